@@ -1,0 +1,128 @@
+===============================
+SAGITTA-BPS integration notes
+===============================
+
+SAGITTA-BPS is a hard block of about 808 by 135 um (first estimate, redone from the first
+synthesis), placed between two sibling demappers on its long edges. It takes eight symbols per
+cycle from the equalizer on its west edge and sends 192 bits of LLRs per cycle to the decoder
+from its east edge. Its configuration ring node is daisy-chained with the other demappers of
+the chip. This page lists what the chip needs to know. Ports and registers are specified in
+*SAGITTA-BPS interface*, and the design in *SAGITTA-BPS specification*.
+
+Outline and pin edges
+=====================
+
+The outline is about 6:1. No pin is placed on the north or south edge.
+
+=======  ====================================================================
+Edge     Pins
+=======  ====================================================================
+west     ``clk``, ``rst_n``, ``in_valid``, ``in_data``, ``scan_en``, ``scan_in``
+east     ``out_valid``, ``out_llr``, ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,
+         ``ring_out_*``, ``scan_out``, ``scan_ring_in``, ``scan_ring_out``
+=======  ====================================================================
+
+Port timing
+===========
+
+The budgets are the delay outside the block, counted from the mean clock arrival at the
+block's registers, with a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load at each port.
+
+===============================  ============  ==========================================
+Ports                            Clock         Outside delay (min, max)
+===============================  ============  ==========================================
+``in_valid``, ``in_data``        ``clk``       0, 425 ps (the equalizer is adjacent)
+``out_valid``, ``out_llr``       ``clk``       0, 470 ps (the decoder is farther away)
+``ring_in_*``, ``ring_out_*``    ``ring_clk``  0, 3.2 ns
+every other port                 its clock     0, 40 % of the period
+===============================  ============  ==========================================
+
+Clocks
+======
+
+``clk`` is 943 ps (1.06 GHz) and ``ring_clk`` 8 ns (125 MHz), asynchronous to each other. In
+scan shift both run at 10 ns.
+
+The port budgets assume that the equalizer's launching registers and the decoder's capturing
+registers see ``clk`` with the same insertion delay as the block's own registers. The chip
+must balance those clocks to the block's insertion-delay budget, the mean delay from the
+``clk`` port to the registers:
+
+=======  ==========
+Corner   Budget
+=======  ==========
+SS       350 ps
+FF       200 ps
+=======  ==========
+
+The budget is checked after clock tree synthesis. Within the block, skew is at most 100 ps.
+
+Resets
+======
+
+Both resets are active low and asynchronous at the ports, and both clocks must run while
+either is low.
+
+==============  ========================================  ====================================
+Reset           Low for at least                          First transfer accepted
+==============  ========================================  ====================================
+``rst_n``       40 clk cycles and 5 ring_clk cycles       the block on ``in_data`` in the
+                                                          fourth clk cycle after the rise
+``ring_rst_n``  5 ring_clk cycles and 8 clk cycles        a frame starting in the fourth
+                                                          ring_clk cycle after the rise, after
+                                                          a low cycle of ``ring_in_valid``
+==============  ========================================  ====================================
+
+A main reset returns the active configuration to its defaults. The ring controller should
+wait 8 ring_clk cycles after ``rst_n`` rises (or poll flags bit 2) and then commit the
+configuration again. A ring reset keeps the active configuration and loses at most the frame
+it interrupts.
+
+Configuration ring
+==================
+
+The ring is byte-wide with a valid, one register per node. A frame is five bytes with the
+valid high throughout, and at least one idle cycle must separate frames:
+
+======  ========  ==========================================================
+Byte    Name      Meaning
+======  ========  ==========================================================
+0       HOP       nodes to skip, each node forwards HOP - 1
+1       CMD       NOP, WRITE, READ, COMMIT or SNAPSHOT (0x00 to 0x04)
+2       ADDR      register address
+3       DATA      write data, or read data on the way back
+4       STATUS    sent as 0x00, returned with the target's status
+======  ========  ==========================================================
+
+The node n places down the ring from the controller (the first is 0) executes frames sent with
+HOP = n. A NOP sent with HOP = 255 comes back with 255 - N and so counts the N nodes. A STATUS
+of 0x00 on return means that no node executed the frame.
+
+Scan
+====
+
+There are 16 main-domain chains from ``scan_in`` to ``scan_out``, running west to east through
+every tile and shifted by ``clk``, and one ring-domain chain from ``scan_ring_in`` to
+``scan_ring_out``, shifted by ``ring_clk``. ``scan_en`` is the shift enable and opens every
+clock gate. It must be 0 in functional mode. The modes are functional and scan shift, with
+shift at 100 MHz.
+
+Power
+=====
+
+The supplies are ``VDD`` and ``VSS``. The block's top metals M8 and M9 carry power only, and the
+chip feeds the M9 straps at bump sites. We propose VDD and VSS straps on M9 alternating every
+25 um across the die, so each rail has a strap every 50 um, and sites every 50 um along each
+strap:
+
+=======  ===========================  ============================  ======
+Rail     x of the straps (um)         y of the sites (um)           Sites
+=======  ===========================  ============================  ======
+VDD      12.5 + 50·i, i = 0 .. 15     17.5, 67.5, 117.5             48
+VSS      37.5 + 50·i, i = 0 .. 15     17.5, 67.5, 117.5             48
+=======  ===========================  ============================  ======
+
+Coordinates are from the south-west corner of the block. The sign-off uses exactly these sites
+as the power sources of the top level. The block's static drop budget is 2 % per rail, 0.5 %
+inside each tile and 1.5 % from the sites to the tiles, so the drop of the chip's own grid
+up to the sites comes on top of it.

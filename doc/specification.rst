@@ -1,0 +1,700 @@
+==========================
+SAGITTA-BPS specification
+==========================
+
+The design
+==========
+
+SAGITTA-BPS is the soft-output blind phase-search demapper of a 400ZR-class coherent DSP. It
+receives eight equalized 16-QAM symbols per cycle of the main clock (``clk``, 943 ps), with
+I and Q as signed 7-bit samples and the constellation levels at ±16 and ±48. For every symbol
+it finds which of PHASES test phases (16, spread over a quarter turn) fits best over a window
+of 32 symbols, removes the quarter-turn ambiguity by counting cycle slips, and delivers four
+6-bit max-log LLRs. A byte-wide configuration ring on its own clock (``ring_clk``, 8 ns) sets
+the LLR weights and the unwrapper, and reads back two status counters.
+
+The block is built on ASAP7 as a row of PHASES identical hardened tiles (``bps_tile``), one per
+test phase, and a top level (``sagitta_bps``) that owns the two ends of the row:
+
+::
+
+     west strip                       row of tiles                              east block
+   +-----------+   +--------+   +--------+         +--------+   +--------------------------+
+   | input     |-->| tile 0 |-->| tile 1 |-->...-->| tile   |-->| unwrapper -> LLR unit -->|--> out_llr
+   | stage     |   | k = 0  |   | k = 1  |         | P - 1  |   |        ^                 |
+   +-----------+   +--------+   +--------+         +--------+   | active configuration     |
+     ^ in_data     samples, reset wave and chain go east         | ring node <--> ring      |
+                   one register per tile                         +--------------------------+
+
+Each tile rotates the eight symbols of a block by its own test phase, slices them, forms the
+squared distances, sums them over the window, and compares its metric per symbol with the best
+and second-best metric coming from the west. The winner's metric, phase index and rotated
+symbol travel east with the second-best metric, beside the samples, which every tile
+registers once for its eastern neighbour. At the east end the unwrapper turns the eight best
+phase indices of each block into quadrant counts, and the LLR unit turns the winning symbol
+back by its count and weights its LLRs by how clearly the best phase won.
+
+Ports and register-level behaviour are given in *SAGITTA-BPS interface*. The reference model
+``model/bps_model.py`` follows this document bit for bit.
+
+Pipeline and latency
+====================
+
+Every stage runs in every cycle and the valid bit travels with its data, so nothing stalls and
+the latency is fixed. It is counted from the cycle in which a block is on ``in_data`` with
+``in_valid`` (cycle 0) to the cycle in which its LLRs are on ``out_llr`` with ``out_valid``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Register holding block b
+     - Cycle
+     - At PHASES = 16
+   * - Input stage register
+     - 1
+     - 1
+   * - Tile k input (feed) register, drives ``feed_*_out``
+     - k + 2
+     - 2 .. 17
+   * - Tile k rotate stage 1, stage 2
+     - k + 3, k + 4
+     -
+   * - Tile k distance register
+     - k + 5
+     -
+   * - Tile k look-ahead, two stages
+     - k + 6, k + 7
+     -
+   * - Tile k window stage 1, stage 2 (eight metrics)
+     - k + 8, k + 9
+     -
+   * - Tile k select register, drives ``best_*_out``
+     - k + 10
+     - 10 .. 25
+   * - Unwrapper register
+     - PHASES + 10
+     - 26
+   * - LLR stage 1
+     - PHASES + 11
+     - 27
+   * - Output register (``out_valid``, ``out_llr``)
+     - PHASES + 12
+     - 28
+
+The latency is PHASES + 12, which is 28 at PHASES = 16 against a limit of 31. The three spare
+cycles are kept for timing fixes and are spent only with a run record that shows the need.
+
+Inside a tile, the look-ahead waits for the two blocks after b, so that in the cycle after the
+look-ahead the five-block distance store holds the distances of blocks b + 2 down to b - 2.
+The rotated symbols of block b are delayed inside the tile so that they reach the select stage
+together with the block's metrics. Tile k's select stage combines its own window stage 2
+register with tile k-1's select register, which hold the same block in the same cycle. No
+other register sits on a hop between tiles, because each one would add a cycle per tile.
+
+Between valid blocks every output holds. ``out_llr`` keeps the LLRs of the last valid block,
+a tile's ``feed_data_out`` keeps its last valid block, and its chain outputs keep the last
+valid result. All of them are 0 after a reset until the first valid block arrives.
+
+The tile
+========
+
+Phase table
+-----------
+
+Tile k tests the phase θk = (k - PHASES/2)·(π/2)/PHASES, so the phases run from -45 degrees in
+steps of 90/PHASES degrees. Its coefficients are C = floor(128·cos θk + 0.5) and
+S = floor(128·sin θk + 0.5), signed 9-bit. The strap ``phase_index`` is registered, and C and
+S are looked up from the registered index and registered again, so the multipliers see only
+flops. The RTL holds the three tables below as constants selected by PHASES. A strap value of
+PHASES or more selects C = 128, S = 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - PHASES
+     - (C, S) for k = 0, 1, ...
+   * - 16
+     - (91,-91) (99,-81) (106,-71) (113,-60) (118,-49) (122,-37) (126,-25) (127,-13) (128,0)
+       (127,13) (126,25) (122,37) (118,49) (113,60) (106,71) (99,81)
+   * - 14
+     - (91,-91) (100,-80) (108,-68) (115,-56) (121,-42) (125,-28) (127,-14) (128,0) (127,14)
+       (125,28) (121,42) (115,56) (108,68) (100,80)
+   * - 12
+     - (91,-91) (102,-78) (111,-64) (118,-49) (124,-33) (127,-17) (128,0) (127,17) (124,33)
+       (118,49) (111,64) (102,78)
+
+PHASES must be even. Nothing in the RTL may assume 16 except through PHASES.
+
+Rotation
+--------
+
+The tile turns each symbol by -θk:
+
+- I' = sat7((I·C + Q·S + 64) >> 7)
+- Q' = sat7((Q·C - I·S + 64) >> 7)
+
+The two products of each output are added exactly, and the exact sum is rounded half up once
+(add 64, then an arithmetic shift right by 7, which floors). It is then saturated to
+[-64, 63]. We read "rounding products half up" this way on purpose: rounding each product on
+its own would add a second rounding error. Rotation takes two pipeline stages.
+
+For example, tile 0 (C = 91, S = -91) turns (63, 63) into (0, 63), since Q·C - I·S = 11466
+and (11466 + 64) >> 7 = 90 saturates to 63. Tile PHASES/2 (C = 128, S = 0) passes every
+sample unchanged.
+
+Slicer and distance
+-------------------
+
+Each axis value x of the rotated symbol is sliced to the nearest level:
+
+=================  =======
+x                  level
+=================  =======
+32 .. 63           48
+0 .. 31            16
+-32 .. -1          -16
+-64 .. -33         -48
+=================  =======
+
+With e = x - level on each axis (the magnitude of e is at most 16), the distance is d = eI² + eQ², exact, 0 to 512 in
+10 bits. The boundary values 0 and ±32 go to the upper level. They lie exactly halfway, so
+either choice gives the same distance. A symbol at (0, 0), (-64, -64) or (32, -32) has the
+largest distance, 512.
+
+Window
+------
+
+Slots are numbered n = 8·b + s for block b and lane s, and every cycle is a block of eight
+slots, valid or not. The window metric of slot n is
+
+  M(n) = d(n - 16) + ... + d(n + 15)   (32 slots, 0 to 16384, 15 bits)
+
+where the slots of an invalid block, and every slot before the first block after a reset,
+have d = 0. In block terms, the metric of lane s of block b is the sum of block b-2 lanes
+s..7, all of blocks b-1, b and b+1, and block b+2 lanes 0..s-1.
+
+For example, lane 3 of block 10 is slot 83, and its window runs from slot 67 to slot 98: lanes
+3 to 7 of block 8 (5 slots), all of blocks 9, 10 and 11 (24 slots), and lanes 0 to 2 of block
+12 (3 slots). Lane 0 of a block uses the full blocks b-2 to b+1, and lane 7 uses lane 7 of
+block b-2 and lanes 0 to 6 of block b+2.
+
+The tile keeps five blocks of distances in flops and forms the eight sums from block sums and
+prefix sums within a block, in two register stages. The largest metric, 16384, is reached when
+every distance of five blocks in a row is 512.
+
+Select and tie rule
+-------------------
+
+Per lane, with the tile's own metric M, its own phase index k and its own rotated symbol, and
+the chain from the west (best_in, second_in, phase_in, symbol_in):
+
+- if M < best_in: best = M, phase = k, symbol = own; second = best_in
+- otherwise: best, phase and symbol are passed on; second = min(second_in, M)
+
+Only a strictly smaller metric wins, so among equal metrics the lowest phase index wins. For
+example, if every tile's metric is 16384, tile 0 wins and both metrics leaving the last tile
+are 16384. ``best_valid_out`` is the tile's own pipeline valid for the block, because the
+chain carries no valid of its own.
+
+The top ties tile 0's chain inputs to 32767 (15'h7fff) for both metrics, phase 0 and symbol 0.
+No window reaches this value, so tile 0 always takes the best and passes 32767 on as the
+second, and tile 1 replaces that with a real metric. A tie-off of 16384 would not do, because
+a window can reach it and tile 0 would then lose the comparison to a value that no tile
+produced.
+
+The top
+=======
+
+Input stage
+-----------
+
+The input stage sits in the west strip. ``bps_reset_sync`` turns ``rst_n`` into the west
+reset ``rst``. The input register captures ``in_valid`` and ``in_data`` in every cycle, and
+captures an invalid block while ``rst`` is high. The data flops are enabled by ``in_valid``
+(and by ``rst``), so they hold between valid blocks. The stage registers ``rst`` once and drives
+tile 0's ``rst_in`` with it. This is the first register of the reset wave, which then runs east
+beside the samples with one register per tile.
+
+Unwrapper
+---------
+
+The unwrapper is one register stage. For a valid block it takes the best phase index idx[s]
+of each lane and compares each with the one before it in time:
+
+- prev[0] = ref_idx if ref_valid, else idx[0]; prev[s] = idx[s-1] for s = 1..7
+- delta[s] = idx[s] - prev[s], signed
+- u[s] = -1 if delta[s] > PHASES/2, +1 if delta[s] < -PHASES/2, else 0
+- q[s] = (carry + u[0] + ... + u[s]) mod 4
+
+A step of exactly ±PHASES/2 counts nothing. The reference ``ref_idx`` is the index of lane 7
+of the last valid block, however long ago, and ``ref_valid`` is cleared by reset, so the first
+valid symbol after a reset only sets the reference. On a valid block the stage loads
+carry = q[7], ref_idx = idx[7] and ref_valid = 1. Invalid blocks leave all three unchanged.
+Their enable includes the reset, so a reset clears them even behind a clock gate.
+
+The eight counts and the carry must settle within one cycle, so the steps are formed in
+parallel and summed by a prefix network, with no serial chain through the lanes. The stage
+registers q[s] with the chain data (best symbol, best and second metric) and the valid.
+
+When the unwrapper is disabled by the active configuration, every u and every q is 0, so
+carry becomes 0 with the next valid block. The reference is still tracked, so enabling it
+again counts no false step.
+
+The slip count is a 16-bit saturating count of the valid blocks in which any u[s] is not 0.
+
+Direction of the count
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tiles derotate, so tile k wins when the carrier phase φ is closest to θk (modulo a quarter
+turn). As φ drifts up through +45 degrees, the winner moves from tile PHASES-1 (θ near +45)
+to tile 0 (θ = -45 degrees). The index steps from PHASES-1 to 0, so delta = -(PHASES-1), u = +1
+and the count goes up by one. Tile 0 turns the received symbol by +45 degrees, so its winner is
+the sent symbol turned by +90 degrees. The LLR unit must therefore turn the winner back by
+-90 degrees for every count, which for count 1 takes (I, Q) to (Q, -I).
+
+For example, a symbol sent as (+48, +16) with the carrier at about +50 degrees is won by tile 0
+as about (-16, +48). With count 1 the LLR unit turns it to (+48, +16) and gives the sent bits
+0 1 0 0. The model-generated case ``phase_ramp`` runs the carrier through all four quadrants
+and back across one boundary, and its LLR signs match the sent bits.
+
+LLR unit
+--------
+
+The LLR unit is two register stages, and its second stage is the output register.
+
+Stage 1 turns each winning symbol back by its count q (a turn by -q·90 degrees). Negation
+saturates, so -(-64) = 63.
+
+=====  ============
+q      (I'', Q'')
+=====  ============
+0      (I, Q)
+1      (Q, -I)
+2      (-I, -Q)
+3      (-Q, I)
+=====  ============
+
+It then forms the raw max-log LLRs of x = I'' and y = Q'':
+
+- L0(x) = x for -32 ≤ x ≤ 32, 2x - 32 for x > 32, 2x + 32 for x < -32 (range -96 to 94)
+- L1(x) = 32 - abs(x) (range -32 to 32)
+- b0 = L0(I''), b1 = L1(I''), b2 = L0(Q''), b3 = L1(Q'')
+
+A positive LLR means that the bit is more likely 0. The Gray map on each axis is:
+
+=======  ==========
+Level    (b0, b1)
+=======  ==========
++48      (0, 1)
++16      (0, 0)
+-16      (1, 0)
+-48      (1, 1)
+=======  ==========
+
+The same stage forms the gap between the second-best and the best metric, gap = second - best
+(never negative), its bucket = min(15, gap >> shift) and the weight w = weight[bucket], 4 bits.
+It registers the four raw LLRs and w of each lane, and the valid.
+
+Stage 2 scales and rounds half up once, then clamps:
+
+  llr = clamp((raw · w + 8) >> 4, -32, 31)
+
+So weight 16 would be unity, and the largest weight, 15, scales by 15/16. For example, a raw
+LLR of 94 with weight 15 gives (1410 + 8) >> 4 = 88 and is clamped to 31. The saturation count
+is a 16-bit saturating count of the valid blocks in which any of the 32 LLRs was clamped.
+
+The default weight table rises with the gap, because a clear winner is more likely the right
+phase:
+
+=======  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+bucket   0   1   2   3   4   5   6   7   8   9   10  11  12  13  14  15
+weight   2   4   6   7   8   9   10  11  12  12  13  13  14  14  15  15
+=======  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+
+With the default gap shift of 6, one bucket is 64 units of metric, about two symbols' worth
+of a slicing error of 4 on both axes, and the top bucket starts at a gap of 960.
+
+Only the LLR unit's clamps are counted. No pin carries saturations of the tiles' rotations
+east, so they are not in the status.
+
+Active configuration
+--------------------
+
+The active configuration lives in the main domain and is reset to its defaults by the east
+reset:
+
+=================  =================================  =========
+Field              Used by                            Default
+=================  =================================  =========
+weight table       LLR stage 1                        above
+gap shift (4 bit)  LLR stage 1                        6
+unwrapper enable   unwrapper                          1
+=================  =================================  =========
+
+It changes only when a commit is loaded from the ring, and then all fields change at one clk
+edge. Each unit uses the configuration that is active in the cycle before a block enters its
+register, so every block sees one configuration in each unit. Because the unwrapper is one
+stage ahead of LLR stage 1, the block that enters the unwrapper register at the loading edge
+was unwrapped with the old enable and is weighted with the new gap shift and table. In the model, a load from cycle L means that the
+unwrapper uses the new enable for blocks on ``in_data`` in cycle L - PHASES - 9 or later, and
+LLR stage 1 uses the new table for blocks from cycle L - PHASES - 10 on.
+
+Clock gating
+============
+
+Clock gates are ``bps_clock_gate`` wrappers around the kit's ICG, with ``scan_en`` on the test
+enable. We gate only registers whose contents are dead while their valid is low:
+
+- the input register, rotate stages, distance register and select register of every tile,
+  and the input stage register, each enabled by its stage valid,
+- the unwrapper's data, both LLR stages and the output register, each by its stage valid,
+- the five-block distance store and the window registers, enabled while any block in them,
+  or entering them, is valid. An invalid block enters the store as zero distance.
+
+Every gate's enable includes the domain's synchronous reset (enable = valid | rst), so every
+gated register still sees its reset. The same holds for the registers kept across invalid
+blocks: the unwrapper's carry and reference, and the active configuration. Valid bits and the
+reset wave are never gated.
+
+Gating the distance store by the stage valid alone would be wrong. An invalid block would not
+enter the store, and the blocks around a gap would be scored over shifted windows that miss
+its zero distances.
+
+Resets
+======
+
+There are two resets, both active low and asynchronous at the ports. ``bps_reset_sync`` turns
+each into a synchronous active-high reset of its own domain. No flop has an asynchronous
+reset. The commit transfer register, the status hold register and the synchronizer flops
+have no reset, and every other register does.
+
+Main reset and the reset wave
+-----------------------------
+
+The west reset leaves the input stage as a wave, one register per tile beside the samples, so
+tile k enters and leaves reset one cycle after tile k-1. The east units (unwrapper, LLR unit
+and the main side of the configuration) take the last tile's ``rst_out`` through one more
+register, the east reset. So the main domain enters and leaves reset in data order, and the
+east end follows the west register by PHASES + 1 cycles.
+
+A main reset alone resets the whole main domain, including the active configuration (back to
+the defaults), both counters and ``main_cut``. It keeps the ring's shadow, the snapshot
+registers and the ring state. A handshake in progress is cut and flagged, as described under
+*Handshakes and resets* below.
+
+Blocks in flight are dropped where the wave overtakes them. If ``rst_n`` is low in cycle y
+(sampled at the edge that ends cycle y, and high before), the last block whose LLRs come out
+is the one on ``in_data`` in cycle y - 8. Its LLRs are on ``out_llr`` in cycle y + PHASES + 4,
+and from cycle y + PHASES + 5 on, ``out_valid`` and ``out_llr`` are 0.
+
+First block after a main reset
+------------------------------
+
+Take ``rst_n`` rising cleanly just after clk edge 0. Edges 1 and 2 fill the synchronizer, and
+``rst`` is low after edge 2. The input register takes a block at edge 3, but tile 0 gets the
+reset through two registers (the input stage's and its own), so it is still in reset in that
+cycle and drops the block. The first block that is accepted, and whose LLRs come out, is
+therefore the one on ``in_data`` in the fourth cycle after ``rst_n`` rises (cycle 3, captured
+at edge 4). Its LLRs come out PHASES + 12 cycles later. If ``rst_n`` rises close to an edge,
+everything moves one cycle later. Blocks before it are ignored.
+
+Ring reset
+----------
+
+A ring reset alone returns the ring logic and the shadow to the defaults, clears the snapshot
+registers and the sticky flags, and keeps the active configuration. After a ring reset a node
+neither forwards nor executes anything (``ring_out_valid`` is 0) until it has seen
+``ring_in_valid`` low for one cycle while out of reset, so a frame in progress at the release
+is dropped. With ``ring_rst_n`` rising cleanly just after ring_clk edge 0, the reset is low
+after edge 2, edge 3 samples ``ring_in_valid``, and the first frame accepted is one whose first
+byte is on ``ring_in_data`` in the fourth ring_clk cycle (captured at edge 4), provided
+``ring_in_valid`` was low in the cycle before. Otherwise it is the first frame that starts
+after a low cycle. A ring reset therefore costs at most the frame it interrupts.
+
+Handshakes and resets
+---------------------
+
+The reset state of each domain crosses to the other: the east reset through ``bps_sync`` to
+the ring side (main in reset, flags bit 2), and the ring reset through ``bps_sync`` to the main
+side. The ring side refuses a COMMIT or SNAPSHOT while it sees the main domain in reset.
+
+- If the ring side sees the main domain in reset while a handshake is requesting or releasing,
+  it drops its request, sets that handshake's cut flag, and waits in a drain state until the
+  acknowledge is low. The main side holds its acknowledge at 0 during its reset. Its
+  ``req_prev`` resets to 1, so a request still high at the end of a main reset is not taken
+  as new.
+- A ring reset puts both ring-side handshakes in the drain state with the request low. The
+  main side sets ``main_cut`` if it sees the ring in reset while either of its handshakes is
+  active (synchronized request or acknowledge high), and drops its acknowledge when the
+  request falls. A commit whose request the main side has seen is still loaded.
+
+Minimum lengths
+---------------
+
+Both clocks must run during either reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Reset
+     - Low for at least
+     - Why
+   * - ``rst_n``
+     - 40 clk cycles and 5 ring_clk cycles
+     - Two clk cycles pass the synchronizer and the wave needs PHASES + 2 more to reach the
+       east reset, so 40 cycles keep the whole main domain, input register to output
+       register, in reset together for more than 20 cycles at PHASES = 16. The east reset
+       must then be seen by the ring side: 5 ring_clk cycles give its two-flop synchronizer
+       at least four samples and let a cut handshake drain before the main side leaves
+       reset, so a request is never left high with nobody to answer it. At the nominal
+       periods the ring_clk bound (40 ns, 43 clk cycles) is the longer.
+   * - ``ring_rst_n``
+     - 5 ring_clk cycles and 8 clk cycles
+     - Two ring_clk cycles pass the synchronizer, and the request is low from the next edge.
+       The main side needs two clk cycles to see the ring reset (to set ``main_cut``) and
+       two to three more to drop its acknowledge, and the acknowledge needs up to three
+       ring_clk cycles to cross back, so the drain has ended by the release. The clk bound
+       is the longer one when clk is as slow as ring_clk (both 10 ns in scan shift).
+
+The ring side sees the main domain enter reset about PHASES + 4 clk cycles plus up to three
+ring_clk cycles after ``rst_n`` falls, and sees it leave reset as long after ``rst_n`` rises.
+The controller should wait at least 8 ring_clk cycles after ``rst_n`` rises, or poll flags
+bit 2, before it commits.
+
+Configuration ring
+==================
+
+The ring is byte-wide and valid-qualified, with one register per node, so a frame passes each
+demapper in one ring_clk cycle and the ring never stalls. Frames are five bytes (HOP, CMD,
+ADDR, DATA, STATUS), addressed by hop count, and carry writes and reads of the shadow
+registers, a commit, a status snapshot request and reads of the snapshot. The frame format,
+commands, status byte, register map and the outcome of every case in which requests meet are
+in *SAGITTA-BPS interface*.
+
+The shadow holds the weight table, the gap shift and the unwrapper enable. A commit copies the
+whole shadow into a ring-side transfer register in one ring_clk edge, so the shadow is writable
+again at once. The transfer register crosses to the main domain by a four-phase request and
+acknowledge through ``bps_sync``, one handshake for the commit and one for the snapshot:
+
+- Ring side: idle, then request (req = 1) on accept, then release (req = 0) once the
+  synchronized acknowledge is 1, then idle once it is 0. "Busy" is any state other than idle,
+  or the synchronized acknowledge still at 1.
+- Main side: on the rising edge of the synchronized request (outside reset), a commit loads
+  the active configuration from the transfer register, once, and a snapshot loads the status
+  hold register with ``main_cut``, the saturation count and the slip count and clears
+  ``main_cut``. Either then raises its acknowledge, which falls when the synchronized request
+  is low.
+- Snapshot: the ring side loads its snapshot registers from the status hold register on the
+  rising acknowledge.
+
+Held data on either side (the transfer register, the status hold register) changes only in
+those events and has no reset, so it is never sampled while it changes. Every crossing goes
+through ``bps_sync`` and is bounded by ``set_max_delay`` of one main period.
+
+Test
+====
+
+Full scan is inserted after synthesis. Each tile has 16 chains, stitched by location. The
+top links tile k's chain outputs to tile k+1's inputs, puts its own west-strip flops between
+``scan_in`` and tile 0 and its east-block flops of the main domain between the last tile and
+``scan_out``, so every main chain runs west to east. The ring domain has one chain of its own,
+from ``scan_ring_in`` to ``scan_ring_out``, shifted by ``ring_clk``. No chain ends on the first
+stage of a synchronizer.
+
+``scan_en`` is the shift enable and drives the test enable of every clock gate, so the gates
+are open during shift. It is held at 0 in functional mode. The modes are ``func`` and
+``shift``, with both clocks at 10 ns in ``shift``. In the RTL, ``scan_in`` is not read and
+``scan_out`` is 0.
+
+Vt rules
+========
+
+Synthesis maps to RVT and LVT cells. SLVT cells are allowed only in timing repair. After
+closure, a recovery step on the routed database swaps cells to a higher Vt wherever every mode
+and corner keeps its slack, until each level has at most 28 % SLVT and at least 30 % RVT
+cells. It leaves the clock tree's cells alone, so the tile's insertion delay, to which the top
+is balanced, does not move. Cell leakage at TT, 25 C, is reported before and after recovery.
+
+Floorplan and clocking
+======================
+
+Outline
+-------
+
+The block sits between two sibling instances on its long edges, so it is a strip of about 6:1
+with pins only on the short edges: samples on the west edge, LLRs and the ring on the east
+edge. The tiles stand in one row along the long axis, all in orientation R0, with plain
+channels of 8 um between them. The input stage is a strip of 10 um at the west end. The
+unwrapper, the LLR unit, the ring and the output registers form a block of 30 um at the east
+end. A corridor of about 6 um runs along the north edge, with rows for buffers. It carries the
+top's west-to-east nets that cannot cross a tile, which are the clock trunk and ``scan_en``
+(and the phase straps' tie cells), because M7 runs north to south and M8 is power.
+
+Tile and die size
+-----------------
+
+We size the tile from a first estimate of 2,900 um² of cells at 58 % utilization, which is
+5,000 um² of tile. This estimate is redone from the first synthesis, because it leaves out
+most of the 2,100 or so scan flops and the repair buffers. The width w and height
+h are solved together so that the whole die comes to 6:1:
+
+- die width = 16·w + 17·8 um (channels, including those next to both ends) + 10 um + 30 um
+  = 16·w + 176 um
+- die height = h + 6 um (corridor) + 2 um (edge clearance) = h + 8 um
+- w·h = 5,000 um², and die width = 6 · die height
+
+This gives w = 39.5 um and h = 126.6 um, and a die of about 808 by 135 um (0.109 mm²). The
+flow rounds h to whole rows (0.27 um, 469 rows is 126.63 um) and w to whole sites (0.054 um),
+and repeats the solution from the synthesized area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - First estimate
+     - Source
+   * - Tile cell area
+     - 2,900 um²
+     - redone from synthesis
+   * - Tile, at 58 %
+     - 39.5 × 126.6 um
+     - solved for 6:1
+   * - Channel between tiles
+     - 8 um
+     - at most 10 um
+   * - West strip, east block
+     - 10 um, 30 um
+     - chosen
+   * - North corridor
+     - 6 um
+     - chosen
+   * - Die
+     - 808 × 135 um
+     - 6.0:1
+
+Hop pins
+--------
+
+Each tile's samples, reset wave and chain enter on its west edge and leave on its east edge on
+M4, in the same order and at the same heights, so every hop is a straight M4 wire across one
+channel. The eight lanes run west to east as horizontal bands of h/8 = 15.8 um, in the order
+of their pins, and each lane's pins sit in its own band.
+
+=======================================  ==========  ==========
+Bus                                      West pins   East pins
+=======================================  ==========  ==========
+feed valid, feed data                    1 + 112     1 + 112
+reset wave                               1           1
+best metric, second metric               120 + 120   120 + 120
+best phase, best symbol                  32 + 112    32 + 112
+best valid                               0           1
+scan chains                              16          16
+total                                    514         515
+=======================================  ==========  ==========
+
+Only ``best_valid_out`` has no twin on the west edge. The chain has no valid, and only the last
+tile's ``best_valid_out`` is used. 515 pins on a 126.6 um edge need a pitch of at most 0.246 um.
+We place them every fourth M4 track (4 × 0.048 = 0.192 um), which leaves three free tracks
+between neighbouring pins for pin access and spans 98.9 um. A lane has 62 pins per edge
+(11.9 um) in its 15.8 um band. The shared pins (feed valid, reset, best valid and the scan
+chains) go in the band nearest the north edge. ``clk``, ``scan_en`` and ``phase_index`` are on
+the tile's north edge, opposite the corridor.
+
+Layers and power
+----------------
+
+The tiles route on M1 to M6, and the top on M1 to M7, with M8 and M9 for power only.
+
+The tile's grid uses the kit's M1 and M2 rails under the rows and straps on M5 and M6, with
+its supply pins on M6. The top's own regions (west strip, east block and corridor) get the same
+lower grid. The top adds M7 straps over the whole die, tiles included, to pick up the tiles'
+M6 pins, and M8 and M9 straps above them. The chip feeds the M9 straps at bump sites (see
+*SAGITTA-BPS integration notes*), which are the top's power sources in sign-off.
+
+The static drop limit of 2 % per rail is shared between the levels, because the drops add:
+0.5 % inside a tile, measured from its M6 pins, and 1.5 % at the top, from the bump sites to
+the tiles' pins and to the top's own cells. At 0.7 V these are 3.5 mV and 10.5 mV. Strap
+widths and pitches are set from the first power analysis.
+
+Clock tree
+----------
+
+The main clock enters on the west edge next to the corridor. The top's tree runs along the
+corridor and drops to a tap at each tile's north edge, and each tile has its own tree from its
+``clk`` pin. A trunk fed from one end would put about 15 tile pitches of trunk delay between
+tile 0 and the last tile. So the trunk is either fed from the middle of the row or built as a
+balanced tree. The topology is chosen from the first clock tree runs against three needs:
+
+- skew of at most 100 ps over every register of both levels, as measured by the flat timing,
+- a difference of at most 40 ps between the mean register arrivals of neighbouring tiles, which
+  the hop budget below assumes,
+- a short uncommon clock path between neighbouring tiles, because on-chip variation on that
+  path eats the hop's hold margin. A trunk fed from the middle leaves its longest uncommon
+  path between tiles PHASES/2 - 1 and PHASES/2, and that hop needs the closest look.
+
+The top's own flops at both ends are balanced to the tile's internal insertion delay.
+
+Tile port timing
+----------------
+
+The tile's port budgets come from the top's timing. A hop is the path from tile k's select
+register to tile k+1's select register across one channel. A feed hop is the path from one feed
+register to the next, and the reset wave is timed the same way. We give the period to the three
+parts of a hop as follows, at SS:
+
+===========================================  ========  ==========
+Part                                         Budget    Of 943 ps
+===========================================  ========  ==========
+inside the sender (register to east pin)     150 ps    16 %
+wire across the channel                      47 ps     5 %
+inside the receiver (west pin to register)   677 ps    72 %
+setup uncertainty                            30 ps     3 %
+neighbour skew                               39 ps     4 %
+===========================================  ========  ==========
+
+The receiver gets most of it, because the select stage's compare and multiplexers sit between
+its west pins and its select register, while the sender only drives its pin from a register.
+In the tile's constraints this becomes an input delay of 236 ps (943 - 30 - 677) on every
+west-edge hop input and an output delay of 763 ps (943 - 30 - 150) on every east-edge hop
+output, counted from the mean clock arrival at the tile's registers. Because each tile is
+checked with its own 30 ps of uncertainty, the two checks together keep another 30 ps in hand
+across the hop.
+
+Hold is checked at FF. A hop must hold with up to 40 ps between the neighbours' mean clock
+arrivals, plus the 8 ps hold uncertainty. The sender guarantees at least 25 ps from its clock
+to its east pin (output delay -min of -25 ps), and the receiver at least its register's hold
+time plus 23 ps from its west pin (input delay -min of -15 ps with the 8 ps uncertainty). The
+two shares add to the 40 ps of neighbour skew. The feed hop has no logic between its
+registers, so the hold buffers, if any are needed, go on the receiver's feed and reset inputs.
+
+The top's own ports take their budgets from the block's port limits: an input delay of 425 ps on
+``in_*`` leaves 488 ps from the west pins to the input register, an output delay of 470 ps on
+``out_*`` leaves 443 ps from the output register to the east pins, the ring ports have 3.2 ns
+of the 8 ns ring period outside, and every other port has 40 % of its clock's period outside.
+The input and output registers are placed next to their pins.
+
+Insertion-delay budget
+----------------------
+
+Port budgets count from the mean clock arrival at the registers. So the top's port constraints
+assume that the neighbours (the equalizer that launches ``in_*`` and the decoder that captures
+``out_*``) clock their registers with the same insertion delay as ours. We therefore fix a
+budget for the mean insertion delay of the main clock, from the ``clk`` port to the registers,
+per corner:
+
+=======  ============  ============================  ==================
+Corner   Budget        Top tree (port to tile pin)   Tile tree
+=======  ============  ============================  ==================
+SS       ≤ 350 ps      ≤ 220 ps                      ≤ 130 ps
+FF       ≤ 200 ps      ≤ 125 ps                      ≤ 75 ps
+=======  ============  ============================  ==================
+
+This budget is the neighbours' clock latency in the top's port constraints, and the integration
+notes give it as the value to which the chip must balance the equalizer's and the decoder's
+clocks. It is checked after clock tree synthesis at both corners. A measured mean above the
+budget is a change of the interface and goes back to the chip team. The registers on port
+paths are held within 30 ps of the mean at every corner.
