@@ -1,0 +1,30 @@
+# bps_tile, scan shift mode (ps, fF)
+
+# Main clock at the shift rate
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Mode
+# Scan enable is held high in shift mode, so every clock gate is open and every scan flop takes SI.
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port budgets, 40 % of the period on each side
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set port_budget 4000
+set data_inputs [all_inputs -no_clocks]
+set_input_delay {*}$outside -max $port_budget $data_inputs
+set_input_delay {*}$outside -min 0 $data_inputs
+set_output_delay {*}$outside -max $port_budget [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

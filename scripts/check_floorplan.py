@@ -1,0 +1,308 @@
+#!/usr/bin/env python3
+"""Hold a placed level and the flow's settings to the floorplan and scan targets."""
+
+import argparse
+import re
+import sys
+
+from defread import read_def, read_lef_sizes
+
+# Targets of the specification (Floorplan and clocking, Test)
+TILE_UTILIZATION_PCT = 58.0
+TILE_UTILIZATION_TOLERANCE = 3.0
+CHANNEL_MAX_UM = 10.0
+OUTLINE_RATIO = 6.0
+OUTLINE_TOLERANCE = 0.5
+TILE_CHAINS = 16
+MAX_LAYER = {"tile": "M6", "top": "M7"}
+HOP_LAYER = "M4"
+
+EDGE_TOLERANCE_UM = 0.5
+
+TILE_EDGES = {
+    "west": [r"feed_valid_in", r"feed_data_in\[", r"rst_in", r"best_metric_in\[", r"second_metric_in\[",
+             r"best_phase_in\[", r"best_symbol_in\[", r"scan_in\["],
+    "east": [r"feed_valid_out", r"feed_data_out\[", r"rst_out", r"best_valid_out", r"best_metric_out\[",
+             r"second_metric_out\[", r"best_phase_out\[", r"best_symbol_out\[", r"scan_out\["],
+    "north": [r"clk$", r"scan_en$", r"phase_index\["],
+}
+
+TOP_EDGES = {
+    "west": [r"clk$", r"rst_n$", r"in_valid$", r"in_data\[", r"scan_en$", r"scan_in\["],
+    "east": [r"out_valid$", r"out_llr\[", r"ring_clk$", r"ring_rst_n$", r"ring_in_valid$", r"ring_in_data\[",
+             r"ring_out_valid$", r"ring_out_data\[", r"scan_out\[", r"scan_ring_in$", r"scan_ring_out$"],
+}
+
+SUPPLY_PINS = re.compile(r"^(VDD|VSS)$")
+
+
+class Report:
+    def __init__(self):
+        self.failed = 0
+        self.passed = 0
+
+    def item(self, ok, name, detail):
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+def edge_of(pin, die):
+    x0, y0, x1, y1 = die
+    if abs(pin.x - x0) <= EDGE_TOLERANCE_UM:
+        return "west"
+    if abs(pin.x - x1) <= EDGE_TOLERANCE_UM:
+        return "east"
+    if abs(pin.y - y1) <= EDGE_TOLERANCE_UM:
+        return "north"
+    if abs(pin.y - y0) <= EDGE_TOLERANCE_UM:
+        return "south"
+    return "inside"
+
+
+def check_pin_edges(report, design, edges):
+    signal_pins = {name: pin for name, pin in design.pins.items() if not SUPPLY_PINS.match(name)}
+    misplaced = []
+    unknown = []
+    for name, pin in sorted(signal_pins.items()):
+        if not pin.layer:
+            misplaced.append(f"{name} unplaced")
+            continue
+        expected = [edge for edge, patterns in edges.items() if any(re.match(p, name) for p in patterns)]
+        if not expected:
+            unknown.append(name)
+            continue
+        actual = edge_of(pin, design.die)
+        if actual not in expected:
+            misplaced.append(f"{name} on {actual}, expected {expected[0]}")
+    report.item(not misplaced and not unknown, "pin_edges",
+                f"{len(signal_pins)} signal pins; misplaced {misplaced[:5]}{'...' if len(misplaced) > 5 else ''}"
+                f"; not in the plan {unknown[:5]}")
+    long_edge = [name for name, pin in signal_pins.items() if edge_of(pin, design.die) in ("north", "south")]
+    return long_edge
+
+
+def check_hop_pins(report, design):
+    pairs = 0
+    misaligned = []
+    wrong_layer = []
+    for name, pin in design.pins.items():
+        match = re.match(r"(\w+?)_in(\[\d+\])?$", name)
+        if not match:
+            continue
+        partner = design.pins.get(f"{match.group(1)}_out{match.group(2) or ''}")
+        if partner is None:
+            continue
+        pairs += 1
+        if abs(partner.y - pin.y) > 0.001:
+            misaligned.append(name)
+        for end in (pin, partner):
+            if end.layer != HOP_LAYER:
+                wrong_layer.append(end.name)
+    report.item(pairs > 0 and not misaligned, "hop_pin_heights",
+                f"{pairs} west/east pairs, {len(misaligned)} at different heights {misaligned[:5]}")
+    report.item(pairs > 0 and not wrong_layer, "hop_pin_layer",
+                f"hop pins on {HOP_LAYER}; others {wrong_layer[:5]}")
+
+
+def check_utilization(report, design, sizes, row_site_height):
+    area = 0.0
+    missing = set()
+    for component in design.components.values():
+        size = sizes.get(component.cell)
+        if size is None:
+            missing.add(component.cell)
+            continue
+        if size[2].startswith("CORE") and "WELLTAP" not in size[2] and "SPACER" not in size[2]:
+            area += size[0] * size[1]
+    rows = sum(count_x * step_x * row_site_height for _, _, _, count_x, count_y, step_x in design.rows)
+    if missing or rows == 0:
+        report.item(False, "utilization", f"cells without a LEF size {sorted(missing)[:5]}, row area {rows}")
+        return
+    utilization = 100.0 * area / rows
+    low = TILE_UTILIZATION_PCT - TILE_UTILIZATION_TOLERANCE
+    high = TILE_UTILIZATION_PCT + TILE_UTILIZATION_TOLERANCE
+    report.item(low <= utilization <= high, "utilization",
+                f"{utilization:.1f} % of the rows (target {TILE_UTILIZATION_PCT} % +- {TILE_UTILIZATION_TOLERANCE})")
+
+
+def is_scan_flop(cell):
+    return cell.startswith("SDF")
+
+
+def trace_chains(design, sizes, start_pins, end_pins, through_macros):
+    """Follow each chain from its input port to its output port, through buffers and macros."""
+    loads = {}
+    drivers = {}
+    for net, connections in design.nets.items():
+        for instance, pin in connections:
+            if instance == "PIN":
+                port = design.pins.get(pin)
+                if port is not None and port.direction == "INPUT":
+                    drivers[net] = ("PIN", pin)
+                else:
+                    loads.setdefault(net, []).append(("PIN", pin))
+                continue
+            cell = design.components[instance].cell if instance in design.components else ""
+            if pin in ("QN", "Q", "Y") or (through_macros and instance in through_macros and "_out" in pin):
+                drivers[net] = (instance, pin)
+            else:
+                loads.setdefault(net, []).append((instance, pin))
+    net_of = {}
+    for net, connections in design.nets.items():
+        for instance, pin in connections:
+            net_of[(instance, pin)] = net
+
+    def next_elements(net):
+        """Chain elements reached from a net, through buffers and inverters on any branch."""
+        found = []
+        pending = [net]
+        seen = set()
+        while pending:
+            current = pending.pop()
+            if current is None or current in seen:
+                continue
+            seen.add(current)
+            for instance, pin in loads.get(current, []):
+                if instance == "PIN":
+                    if pin in end_pins:
+                        found.append(("end", pin, None))
+                    continue
+                cell = design.components[instance].cell if instance in design.components else ""
+                if pin == "SI" and is_scan_flop(cell):
+                    found.append(("flop", instance, net_of.get((instance, "QN"))))
+                elif through_macros and instance in through_macros and pin.startswith("scan_in"):
+                    found.append(("macro", instance, net_of.get((instance, pin.replace("scan_in", "scan_out")))))
+                elif re.match(r"(BUF|INV|HB)", cell) and pin == "A":
+                    pending.append(net_of.get((instance, "Y")))
+        return found
+
+    chains = []
+    for start in start_pins:
+        net = net_of.get(("PIN", start))
+        members = []
+        macros = []
+        end = None
+        visited = set()
+        while net is not None and net not in visited:
+            visited.add(net)
+            found = next_elements(net)
+            if len(found) != 1:
+                break
+            kind, name, net = found[0]
+            if kind == "end":
+                end = name
+                break
+            if kind == "flop":
+                members.append(name)
+            else:
+                macros.append(name)
+        chains.append((start, end, members, macros))
+    return chains
+
+
+def check_chains(report, design, sizes, level, tiles):
+    starts = sorted(name for name in design.pins if re.match(r"scan_in\[\d+\]$", name))
+    ends = {name for name in design.pins if re.match(r"scan_out\[\d+\]$", name)}
+    if level == "top":
+        starts += [name for name in design.pins if name == "scan_ring_in"]
+        ends |= {name for name in design.pins if name == "scan_ring_out"}
+    chains = trace_chains(design, sizes, starts, ends, set(tiles))
+    scan_flops = {name for name, component in design.components.items() if is_scan_flop(component.cell)}
+    plain_flops = {name for name, component in design.components.items()
+                   if re.match(r"DFF", component.cell)}
+    in_chains = [member for _, _, members, _ in chains for member in members]
+    broken = [start for start, end, _, _ in chains if end is None]
+    twice = len(in_chains) - len(set(in_chains))
+    left_out = scan_flops - set(in_chains)
+    report.item(len(starts) == TILE_CHAINS + (1 if level == "top" else 0) and not broken,
+                "chains_complete",
+                f"{len(starts)} chains, {len(broken)} do not reach a scan output {broken[:4]}")
+    report.item(not left_out and twice == 0 and not plain_flops, "chains_cover_flops",
+                f"{len(scan_flops)} scan flops, {len(left_out)} in no chain, {twice} in two, "
+                f"{len(plain_flops)} flops without scan")
+    if level == "top" and tiles:
+        short = [start for start, _, _, macros in chains if start.startswith("scan_in[") and len(macros) != len(tiles)]
+        report.item(not short, "chains_through_tiles",
+                    f"every main chain passes all {len(tiles)} tiles; short {short[:4]}")
+    ends_on_first_stage = []
+    for start, end, members, _ in chains:
+        if members and "first_stage" in members[-1]:
+            ends_on_first_stage.append(start)
+    report.item(not ends_on_first_stage, "chains_end_not_on_synchronizer",
+                f"chains whose last flop is a synchronizer's first stage {ends_on_first_stage}")
+    if chains:
+        lengths = [len(members) for _, _, members, _ in chains if members]
+        if lengths:
+            print(f"note: chain lengths {min(lengths)} to {max(lengths)} flops")
+
+
+def check_top_outline(report, design, sizes, phases):
+    x0, y0, x1, y1 = design.die
+    ratio = (x1 - x0) / (y1 - y0)
+    report.item(abs(ratio - OUTLINE_RATIO) <= OUTLINE_TOLERANCE, "outline_ratio",
+                f"{x1 - x0:.1f} x {y1 - y0:.1f} um, {ratio:.2f}:1 (target {OUTLINE_RATIO}:1)")
+    tiles = sorted((component for component in design.components.values() if component.cell == "bps_tile"),
+                   key=lambda component: component.x)
+    report.item(len(tiles) == phases, "tile_count", f"{len(tiles)} tiles, PHASES = {phases}")
+    if not tiles:
+        return []
+    orientations = {component.orient for component in tiles}
+    fixed = all(component.status == "FIXED" for component in tiles)
+    report.item(orientations == {"N"} and fixed, "tile_orientation", f"orientations {orientations}, all FIXED {fixed}")
+    rows = {round(component.y, 3) for component in tiles}
+    report.item(len(rows) == 1, "tile_row", f"tile rows at y = {sorted(rows)}")
+    width = sizes["bps_tile"][0]
+    channels = [tiles[index + 1].x - (tiles[index].x + width) for index in range(len(tiles) - 1)]
+    report.item(all(0 < channel <= CHANNEL_MAX_UM for channel in channels), "channel_width",
+                f"channels {min(channels):.2f} to {max(channels):.2f} um (at most {CHANNEL_MAX_UM})")
+    return [component.name for component in tiles]
+
+
+def check_layers(report, settings_text, level):
+    match = re.search(r"set\s+max_routing_layer\((%s)\)\s+(\S+)" % level, settings_text)
+    expected = MAX_LAYER[level]
+    report.item(bool(match) and match.group(2) == expected, "routing_layers",
+                f"settings give {match.group(2) if match else 'nothing'} as the top signal layer, target {expected}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", choices=["tile", "top"], required=True)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--phases", type=int, default=16)
+    parser.add_argument("--row-height", type=float, default=0.27)
+    arguments = parser.parse_args()
+
+    report = Report()
+    try:
+        design = read_def(arguments.def_path)
+        sizes = read_lef_sizes(arguments.lef)
+        settings_text = open(arguments.settings).read()
+    except (OSError, ValueError) as error:
+        print(f"FAIL read: {error}")
+        print("0 passed, 1 failed")
+        return 1
+
+    tiles = []
+    if arguments.level == "tile":
+        long_edge = check_pin_edges(report, design, TILE_EDGES)
+        check_hop_pins(report, design)
+        check_utilization(report, design, sizes, arguments.row_height)
+    else:
+        long_edge = check_pin_edges(report, design, TOP_EDGES)
+        report.item(not long_edge, "long_edges_empty", f"pins on the north or south edge {long_edge[:5]}")
+        tiles = check_top_outline(report, design, sizes, arguments.phases)
+    check_layers(report, settings_text, arguments.level)
+    check_chains(report, design, sizes, arguments.level, tiles)
+
+    print(f"{report.passed} passed, {report.failed} failed")
+    return 0 if report.failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,42 @@
+include = "signoff/bps_tile.limits.toml"
+design = "designs/bps_tile.json"
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/bps_tile/synth/bps_tile.v"
+def = "$build/bps_tile/6_final.def"
+gds = "$build/bps_tile/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bps_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bps_tile.shift.sdc"]
+
+# Hop budget: the launching tile keeps 35 % of the period, the channel 10 % and the capturing tile 55 %
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.424]
+output_ns = [0.0, 0.613]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Scan shift, 40 % of the period on each side
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The flops are swapped for scan flops after the floorplan and stitched into 16 chains after the first placement, so the RTL reads no scan_in and ties scan_out low."
