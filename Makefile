@@ -20,14 +20,16 @@ TOP_SDC := constraints/$(TOP).func.sdc
 SLOW_LIBS := $(shell echo 'source flow/settings.tcl; puts $$slow_libs' | tclsh)
 LEFS := $(shell echo 'source flow/settings.tcl; puts $$lefs' | tclsh)
 PHASES := $(shell echo 'source flow/settings.tcl; puts $$phases' | tclsh)
+VIEW_CORNERS := $(shell echo 'source flow/settings.tcl; puts [string tolower $$view_corners]' | tclsh)
 SETTINGS := flow/settings.tcl
 
 include tools/tools.mk
 
 .PHONY: all synth top-synth floorplan grid scan place timing checks proof ci-flow floorplan-check early ci counts FORCE
+.PHONY: views top-floorplan top-grid top-scan top-place top-timing pictures top-floorplan-check top-early
 .DELETE_ON_ERROR:
 
-all: timing checks proof top-synth counts
+all: timing checks proof top-synth counts views top-timing pictures
 
 # Content hashes
 # $(call content_hash,NAME,FILES,TEXT) rewrites $(HASH_DIR)/NAME.sha only when the files or the text
@@ -99,8 +101,84 @@ checks: $(TILE_DIR)/reports/place_checks/checks.txt
 proof: $(TILE_DIR)/proof/passed
 ci-flow: checks proof
 
+# Tile views for the top: abstract and one timing view a corner, from the placed tile
+TILE_VIEWS := $(TILE_DIR)/views
+VIEW_SDC := constraints/$(TILE).views.sdc
+TILE_LEF := $(TILE_VIEWS)/$(TILE).lef
+TILE_LIBS := $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/$(TILE)_$(corner).lib)
+TILE_SLOW_LIB := $(TILE_VIEWS)/$(TILE)_ss.lib
+
+$(eval $(call content_hash,tile_abstract,flow/tile_abstract.tcl $(SETTINGS) $(TILE_DIR)/4_place.odb,$(LAYOUT_VERSION)))
+$(TILE_LEF): $(HASH_DIR)/tile_abstract.sha
+	$(call layout,flow/tile_abstract.tcl,$(TILE_DIR)/logs/5_abstract.log,FLOW_INPUT=$(TILE_DIR)/4_place.odb FLOW_RESULT=$@)
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call content_hash,tile_view_$(corner),flow/tile_timing_view.tcl $(SETTINGS) $(VIEW_SDC) $(TILE_DIR)/4_place.odb,$(LAYOUT_VERSION))))
+$(TILE_VIEWS)/$(TILE)_%.lib: $(HASH_DIR)/tile_view_%.sha
+	$(call layout,flow/tile_timing_view.tcl,$(TILE_DIR)/logs/5_view_$*.log,FLOW_CORNER=$* FLOW_INPUT=$(TILE_DIR)/4_place.odb FLOW_SDC=$(VIEW_SDC) FLOW_RESULT=$@)
+
+views: $(TILE_LEF) $(TILE_LIBS)
+
+# Top floorplan, grid and scan swap, with the tiles as fixed macros
+TOP_MACROS := FLOW_MACRO_LEFS=$(TILE_LEF) FLOW_MACRO_LIBS=$(TILE_SLOW_LIB)
+
+$(eval $(call content_hash,top_floorplan,flow/top_floorplan.tcl $(SETTINGS) $(TOP_SDC) $(TOP_DIR)/synth/$(TOP).v $(TILE_LEF) $(TILE_SLOW_LIB),$(LAYOUT_VERSION)))
+$(TOP_DIR)/1_floorplan.odb: $(HASH_DIR)/top_floorplan.sha
+	$(call layout,flow/top_floorplan.tcl,$(TOP_DIR)/logs/1_floorplan.log,DESIGN=$(TOP) $(TOP_MACROS) FLOW_NETLIST=$(TOP_DIR)/synth/$(TOP).v FLOW_SDC=$(TOP_SDC) FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(TOP_DIR)/reports)
+
+$(eval $(call content_hash,top_grid,flow/top_grid.tcl $(SETTINGS) $(TOP_DIR)/1_floorplan.odb,$(LAYOUT_VERSION)))
+$(TOP_DIR)/2_grid.odb: $(HASH_DIR)/top_grid.sha
+	$(call layout,flow/top_grid.tcl,$(TOP_DIR)/logs/2_grid.log,FLOW_INPUT=$(TOP_DIR)/1_floorplan.odb FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(TOP_DIR)/reports)
+
+$(eval $(call content_hash,top_scan,flow/scan_swap.tcl $(SETTINGS) $(TOP_DIR)/2_grid.odb,$(LAYOUT_VERSION)))
+$(TOP_DIR)/3_scan.odb: $(HASH_DIR)/top_scan.sha
+	$(call layout,flow/scan_swap.tcl,$(TOP_DIR)/logs/3_scan.log,FLOW_INPUT=$(TOP_DIR)/2_grid.odb FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(TOP_DIR)/reports)
+
+top-floorplan: $(TOP_DIR)/1_floorplan.odb
+top-grid: $(TOP_DIR)/2_grid.odb
+top-scan: $(TOP_DIR)/3_scan.odb
+
+# Top placement, with scan stitching, and its timing at the slow corner
+$(eval $(call content_hash,top_place,flow/top_place.tcl flow/top_scan_stitch.tcl $(SETTINGS) $(TOP_SDC) $(TILE_SLOW_LIB) $(TOP_DIR)/3_scan.odb,$(LAYOUT_VERSION)))
+$(TOP_DIR)/4_place.odb: $(HASH_DIR)/top_place.sha
+	$(call layout,flow/top_place.tcl,$(TOP_DIR)/logs/4_place.log,$(TOP_MACROS) FLOW_INPUT=$(TOP_DIR)/3_scan.odb FLOW_SDC=$(TOP_SDC) FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(TOP_DIR)/reports)
+
+$(eval $(call content_hash,top_timing,flow/top_timing.tcl $(SETTINGS) $(TOP_SDC) $(TILE_SLOW_LIB) $(TOP_DIR)/4_place.odb,$(LAYOUT_VERSION)))
+$(TOP_DIR)/reports/place_timing/timing.txt: $(HASH_DIR)/top_timing.sha
+	$(call layout,flow/top_timing.tcl,$(TOP_DIR)/logs/4_place_timing.log,$(TOP_MACROS) FLOW_INPUT=$(TOP_DIR)/4_place.odb FLOW_SDC=$(TOP_SDC) FLOW_REPORTS=$(@D))
+
+top-place: $(TOP_DIR)/4_place.odb
+top-timing: $(TOP_DIR)/reports/place_timing/timing.txt
+
+# Pictures of the placed levels for the README
+# $(call picture,DEF,LEFS,PNG,LONGEST_SIDE_PX,LAYERS)
+define picture
+mkdir -p $(BUILD)/logs
+QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_picture.py -rd def=$(1) -rd lefs='$(2)' -rd png=$(3) \
+  -rd pixels=$(4) -rd layers='$(5)' > $(BUILD)/logs/$(notdir $(3:.png=.log)) 2>&1 \
+  || { tail -n 30 $(BUILD)/logs/$(notdir $(3:.png=.log)); exit 1; }
+endef
+PICTURES := doc/images/$(TILE)_placed.png doc/images/$(TOP)_placed.png
+
+doc/images/$(TILE)_placed.png: scripts/layout_picture.py $(TILE_DIR)/4_place.odb
+	$(call picture,$(TILE_DIR)/4_place.def,$(LEFS),$@,900,)
+
+doc/images/$(TOP)_placed.png: scripts/layout_picture.py $(TOP_DIR)/4_place.odb $(TILE_LEF)
+	$(call picture,$(TOP_DIR)/4_place.def,$(LEFS) $(TILE_LEF),$@,2000,OUTLINE M6.PIN M9 M4.PIN)
+
+pictures: $(PICTURES)
+
+# Floorplan and scan targets of the placed top
+top-floorplan-check: $(TOP_DIR)/4_place.odb $(TILE_LEF)
+	python3 scripts/check_floorplan.py --level top --def $(TOP_DIR)/4_place.def --lef $(LEFS) $(TILE_LEF) \
+	  --settings $(SETTINGS) --phases $(PHASES) | tee $(TOP_DIR)/reports/floorplan_check.txt; \
+	  exit $${PIPESTATUS[0]}
+
+# Early sign-off of the placed top, with the tile's views
+top-early: $(TOP_DIR)/4_place.odb views
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) --early $(TOP_DIR)/4_place.def --out $(BUILD)/signoff/$(TOP).placed.early
+
 # Early sign-off of the constraints, one level at a time
-early: $(TILE_DIR)/4_place.odb $(TOP_DIR)/synth/$(TOP).v
+early: $(TILE_DIR)/4_place.odb $(TOP_DIR)/synth/$(TOP).v views
 	signoff run signoff/$(TILE).toml -D build=$(BUILD) --early $(TILE_DIR)/4_place.def --out $(BUILD)/signoff/$(TILE).early
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) --early $(TOP_DIR)/synth/$(TOP).v --out $(BUILD)/signoff/$(TOP).early
 

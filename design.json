@@ -30,7 +30,7 @@
     "files": ["tb/bps_ref_pkg.sv", "tb/sagitta_bps_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=gaps",
@@ -48,7 +48,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/bps_model.py",
-  "macros": [],
+  "macros": ["bps_tile"],
   "platform": "asap7",
   "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/sagitta_bps.func.sdc"]},
   "goal": {"figure": null, "claimed": null},

@@ -2,12 +2,12 @@
 SAGITTA-BPS integration notes
 ===============================
 
-SAGITTA-BPS is a hard block of about 808 by 135 um (first estimate, redone from the first
-synthesis), placed between two sibling demappers on its long edges. It takes eight symbols per
-cycle from the equalizer on its west edge and sends 192 bits of LLRs per cycle to the decoder
-from its east edge. Its configuration ring node is daisy-chained with the other demappers of
-the chip. This page lists what the chip needs to know. Ports and registers are specified in
-*SAGITTA-BPS interface*, and the design in *SAGITTA-BPS specification*.
+SAGITTA-BPS is a hard block of 686.2 by 114.5 um (from the first synthesis), placed between two
+sibling demappers on its long edges. It takes eight symbols per cycle from the equalizer on its
+west edge and sends 192 bits of LLRs per cycle to the decoder from its east edge. Its
+configuration ring node is daisy-chained with the other demappers of the chip. This page lists
+what the chip needs to know. Ports and registers are specified in *SAGITTA-BPS interface*, and
+the design in *SAGITTA-BPS specification*.
 
 Outline and pin edges
 =====================
@@ -118,8 +118,8 @@ strap:
 =======  ===========================  ============================  ======
 Rail     x of the straps (um)         y of the sites (um)           Sites
 =======  ===========================  ============================  ======
-VDD      12.5 + 50·i, i = 0 .. 15     17.5, 67.5, 117.5             48
-VSS      37.5 + 50·i, i = 0 .. 15     17.5, 67.5, 117.5             48
+VDD      12.5 + 50·i, i = 0 .. 13     17.5, 67.5                    28
+VSS      37.5 + 50·i, i = 0 .. 12     17.5, 67.5                    26
 =======  ===========================  ============================  ======
 
 Coordinates are from the south-west corner of the block. The sign-off uses exactly these sites

@@ -137,8 +137,8 @@ The tile turns each symbol by -θk:
 
 The two products of each output are added exactly, and the exact sum is rounded half up once
 (add 64, then an arithmetic shift right by 7, which floors). It is then saturated to
-[-64, 63]. We read "rounding products half up" this way on purpose: rounding each product on
-its own would add a second rounding error. Rotation takes two pipeline stages.
+[-64, 63]. Each product is not rounded on its own, since that would add a second rounding
+error. Rotation takes two pipeline stages.
 
 For example, tile 0 (C = 91, S = -91) turns (63, 63) into (0, 63), since Q·C - I·S = 11466
 and (11466 + 64) >> 7 = 90 saturates to 63. Tile PHASES/2 (C = 128, S = 0) passes every
@@ -536,33 +536,36 @@ top's west-to-east nets that cannot cross a tile, which are the clock trunk and 
 Tile and die size
 -----------------
 
-We size the tile from a first estimate of 2,900 um² of cells at 58 % utilization, which is
-5,000 um² of tile. This estimate is redone from the first synthesis, because it leaves out
-most of the 2,100 or so scan flops and the repair buffers. The width w and height
-h are solved together so that the whole die comes to 6:1:
+The plan's first estimate was 2,900 um² of cells a tile. The first synthesis gave 1,670 um²
+(11,890 cells, 1,998 of them flops), and the floorplan is sized from that. The tile's core must
+hold 58 % of what will be placed in it, which is the synthesized area plus what the scan-flop
+swap adds (145.7 um²) plus one port buffer on each port but the clock (75.4 um²), so 1,891 um²
+in a core of 3,269 um². The width w and height h of the tile die are then solved together, with
+a margin of 1.08 um (four rows) between the die and the core on each side:
 
-- die width = 16·w + 17·8 um (channels, including those next to both ends) + 10 um + 30 um
-  = 16·w + 176 um
-- die height = h + 6 um (corridor) + 2 um (edge clearance) = h + 8 um
-- w·h = 5,000 um², and die width = 6 · die height
+- die width = 10 um (west strip) + 16·w + 15·8 um (channels) + 30 um (east block)
+- die height = h + 6 um (corridor)
+- (w - 2.16 um)·(h - 2.16 um) = 3,269 um², and die width = 6 · die height
 
-This gives w = 39.5 um and h = 126.6 um, and a die of about 808 by 135 um (0.109 mm²). The
-flow rounds h to whole rows (0.27 um, 469 rows is 126.63 um) and w to whole sites (0.054 um),
-and repeats the solution from the synthesized area.
+This is a quadratic in w. Its root, rounded up to whole sites (0.054 um) and to an even number of
+rows (0.27 um), so that a tile abuts the top's rails in either row parity, gives the sizes below.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
    * - Item
-     - First estimate
+     - Size
      - Source
-   * - Tile cell area
-     - 2,900 um²
-     - redone from synthesis
-   * - Tile, at 58 %
-     - 39.5 × 126.6 um
-     - solved for 6:1
+   * - Tile cells, synthesized
+     - 1,670 um²
+     - first synthesis
+   * - Tile core, 394 rows
+     - 30.726 × 106.380 um
+     - 58 % of cells, swap and port buffers
+   * - Tile die
+     - 32.886 × 108.540 um
+     - 1.08 um margin
    * - Channel between tiles
      - 8 um
      - at most 10 um
@@ -573,8 +576,12 @@ and repeats the solution from the synthesized area.
      - 6 um
      - chosen
    * - Die
-     - 808 × 135 um
-     - 6.0:1
+     - 686.2 × 114.5 um (0.079 mm²)
+     - 5.99:1
+
+The sizes are computed by the floorplan script from the netlist, so a change in the synthesized
+area moves them without an edit here being needed first. The figures above come from the flow's
+trial run on the RTL at its first commit.
 
 Hop pins
 --------
@@ -597,12 +604,11 @@ total                                    514         515
 =======================================  ==========  ==========
 
 Only ``best_valid_out`` has no twin on the west edge. The chain has no valid, and only the last
-tile's ``best_valid_out`` is used. 515 pins on a 126.6 um edge need a pitch of at most 0.246 um.
-We place them every fourth M4 track (4 × 0.048 = 0.192 um), which leaves three free tracks
-between neighbouring pins for pin access and spans 98.9 um. A lane has 62 pins per edge
-(11.9 um) in its 15.8 um band. The shared pins (feed valid, reset, best valid and the scan
-chains) go in the band nearest the north edge. ``clk``, ``scan_en`` and ``phase_index`` are on
-the tile's north edge, opposite the corridor.
+tile's ``best_valid_out`` is used. The 515 pin slots of an edge are spread evenly over the core's
+height (a pitch of 0.207 um), lane 0 at the south and lane 7 at the north, each lane with its
+two scan chains at the ends of its band. The single-bit controls (feed valid, reset wave, best
+valid) sit in the middle of the edge. ``clk``, ``scan_en`` and ``phase_index`` are on the tile's
+north edge on M5, between the straps, opposite the corridor.
 
 Layers and power
 ----------------
@@ -649,27 +655,22 @@ parts of a hop as follows, at SS:
 ===========================================  ========  ==========
 Part                                         Budget    Of 943 ps
 ===========================================  ========  ==========
-inside the sender (register to east pin)     150 ps    16 %
-wire across the channel                      47 ps     5 %
-inside the receiver (west pin to register)   677 ps    72 %
-setup uncertainty                            30 ps     3 %
-neighbour skew                               39 ps     4 %
+inside the sender (register to east pin)     330 ps    35 %
+channel wire and skew between neighbours     94 ps     10 %
+inside the receiver (west pin to register)   519 ps    55 %
 ===========================================  ========  ==========
 
-The receiver gets most of it, because the select stage's compare and multiplexers sit between
-its west pins and its select register, while the sender only drives its pin from a register.
-In the tile's constraints this becomes an input delay of 236 ps (943 - 30 - 677) on every
-west-edge hop input and an output delay of 763 ps (943 - 30 - 150) on every east-edge hop
-output, counted from the mean clock arrival at the tile's registers. Because each tile is
-checked with its own 30 ps of uncertainty, the two checks together keep another 30 ps in hand
-across the hop.
+The receiver gets the larger share because the select stage's compare and multiplexers sit
+between its west pins and its select register, while the sender drives its pin from a register
+through a port buffer. In the tile's constraints this becomes an input delay of 424 ps (45 %)
+on every west-edge and north-edge input and an output delay of 613 ps (65 %) on every east-edge
+output, counted from the mean clock arrival at the tile's registers. Each side is also checked
+with its own 30 ps of setup uncertainty, which keeps another 30 ps in hand across the hop.
 
-Hold is checked at FF. A hop must hold with up to 40 ps between the neighbours' mean clock
-arrivals, plus the 8 ps hold uncertainty. The sender guarantees at least 25 ps from its clock
-to its east pin (output delay -min of -25 ps), and the receiver at least its register's hold
-time plus 23 ps from its west pin (input delay -min of -15 ps with the 8 ps uncertainty). The
-two shares add to the 40 ps of neighbour skew. The feed hop has no logic between its
-registers, so the hold buffers, if any are needed, go on the receiver's feed and reset inputs.
+Hold is checked at FF with an input and output delay of 0 ps (-min), so each tile holds on its
+own, and the sender's clock-to-output delay is the hop's hold margin against the difference of
+the neighbours' clock arrivals. The flat timing across both levels checks every hop once the
+clock trees are built.
 
 The top's own ports take their budgets from the block's port limits: an input delay of 425 ps on
 ``in_*`` leaves 488 ps from the west pins to the input register, an output delay of 470 ps on

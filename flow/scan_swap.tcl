@@ -45,9 +45,10 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
-# Every register must now be a scan flop
+# Every register must now be a scan flop; a hardened block brings its own chains
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master isBlock]} continue
   if {[$master isSequential] && ![string match SDF* [$master getName]] && ![string match ICG* [$master getName]]} {
     lappend plain_left "[$inst getName] ([$master getName])"
   }

@@ -76,6 +76,11 @@ set tile_margin 1.08
 set pin_layer_edge M4
 set pin_layer_north M5
 
+# Top floorplan
+# The top's rows stand clear of the tiles' west and east edges by row_halo, so that its cells leave
+# the tiles' edge pins free.
+set row_halo 1.08
+
 # Taps
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -92,6 +97,26 @@ set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 10.8
 set m6_offset 5.4
+
+# Power grid of the top
+# The top's own regions repeat the tile's lower grid. M7 crosses the whole die at the pitch of the
+# tiles' M6 pins, M8 runs west to east, and M9 follows the bump pitch of the integration notes
+# (each net every 50 um, VDD first at 12.5 um and VSS at 37.5 um, sites every 50 um from 17.5 um).
+set m7_width 0.544
+set m7_pitch 10.8
+set m7_offset 2.7
+set m8_width 1.6
+set m8_pitch 21.6
+set m8_offset 4.0
+set m9_width 1.6
+set m9_pitch 50.0
+set m9_first_center 12.5
+set bump_pitch 50.0
+set bump_first_y 17.5
+# The grid's default via arrays above M6 break the cut spacing of V6 and V8, so their pitch is set.
+set m6_m7_cut_pitch 0.078
+set m7_m8_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
 
 # Scan
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
@@ -113,3 +138,6 @@ if {[info exists ::env(THREADS)]} {
 
 # Placed timing
 set wire_rc_clock_layer M5
+
+# Tile views for the top
+set view_corners {SS TT FF}

@@ -9,9 +9,14 @@ synth = "$build/sagitta_bps/synth/sagitta_bps.v"
 def = "$build/sagitta_bps/6_final.def"
 gds = "$build/sagitta_bps/6_final.gds"
 
-# The hardened tile; its views come from its own flow
+# The hardened tile. Until the tile is routed, its abstract and timing views are those of the placed
+# tile before its clock tree, each timing view written with one corner loaded. The GDS is the tile's
+# final layout.
 [[macro]]
 name = "bps_tile"
+lef = "$build/bps_tile/views/bps_tile.lef"
+gds = "$build/bps_tile/6_final.gds"
+lib = { SS = "$build/bps_tile/views/bps_tile_ss.lib", TT = "$build/bps_tile/views/bps_tile_tt.lib", FF = "$build/bps_tile/views/bps_tile_ff.lib" }
 
 [[mode]]
 name = "func"
@@ -60,4 +65,4 @@ reason = "The status hold register changes only on the rising edge of the synchr
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
 stage = "layout"
-reason = "Scan flops and chains are inserted after synthesis, so the RTL reads no scan input and ties the scan outputs low."
+reason = "Scan flops and chains are inserted after synthesis. The RTL reads no scan input of its own, passes the main chains through the tiles, whose RTL ties them low, and ties the ring chain low."

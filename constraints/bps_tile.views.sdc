@@ -1,0 +1,40 @@
+# bps_tile, functional mode for the timing views (ps, fF)
+# The functional constraints without set_driving_cell, which the view writer would count into every arc.
+
+# Main clock
+create_clock -name clk -period 943 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Mode
+# Scan enable is held low in functional mode, so the clock gates follow their enables and the scan muxes pass D.
+set_case_analysis 0 [get_ports scan_en]
+
+# Loads
+set_load 10 [all_outputs]
+
+# Hop budget, as in the functional constraints
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set input_budget 424
+set output_budget 613
+
+# West edge: sample feed, reset wave, chain
+set west_inputs [get_ports {feed_valid_in feed_data_in* rst_in best_metric_in* second_metric_in* best_phase_in* best_symbol_in* scan_in*}]
+set_input_delay {*}$outside -max $input_budget $west_inputs
+set_input_delay {*}$outside -min 0 $west_inputs
+
+# North edge: phase straps and scan enable
+set north_inputs [get_ports {phase_index* scan_en}]
+set_input_delay {*}$outside -max $input_budget $north_inputs
+set_input_delay {*}$outside -min 0 $north_inputs
+
+# East edge
+set_output_delay {*}$outside -max $output_budget [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

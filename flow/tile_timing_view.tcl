@@ -1,0 +1,32 @@
+# Tile timing view at one corner: the placed tile before its clock tree, for the top's trial placement
+source [file join [file dirname [info script]] settings.tcl]
+set corner [string toupper $::env(FLOW_CORNER)]
+set result $::env(FLOW_RESULT)
+file mkdir [file dirname $result]
+set_thread_count $threads
+
+# One corner a session, since with several loaded every view takes the slow clock-to-output
+foreach vt [concat $design_vts $repair_vts] {
+  foreach lib $libs($corner,$vt) {
+    read_liberty $lib
+  }
+}
+read_db $::env(FLOW_INPUT)
+read_sdc $::env(FLOW_SDC)
+source [file join $platform_dir setRC.tcl]
+set_wire_rc -clock -layer $wire_rc_clock_layer
+estimate_parasitics -placement
+
+set library bps_tile_[string tolower $corner]
+write_timing_model -library_name $library $result.raw
+
+# Header
+set note "bps_tile at $corner: the placed tile before its clock tree (ideal clock), for the top's trial placement"
+set source [open $result.raw]
+set text [read $source]
+close $source
+set view [open $result w]
+puts $view "/* $note */"
+puts -nonewline $view [string map [list {comment : "";} "comment : \"$note\";"] $text]
+close $view
+file delete $result.raw
