@@ -251,7 +251,13 @@ module bps_ring
       shadow_unwrap_enable <= 1'b1;
     end else if (write_shadow) begin
       if (weight_address) begin
-        shadow_weights[RING_BITS*address[2:0] +: RING_BITS] <= data;
+        // One constant part-select a byte: a variable base comes back from some Verilog
+        // writers as a negative offset, which a simulator then reads as 0.
+        for (int i = 0; i < WEIGHTS*WEIGHT_BITS/RING_BITS; i++) begin
+          if (address[2:0] == 3'(i)) begin
+            shadow_weights[RING_BITS*i +: RING_BITS] <= data;
+          end
+        end
       end else begin
         shadow_gap_shift <= data[SHIFT_BITS-1:0];
         shadow_unwrap_enable <= data[SHIFT_BITS];
