@@ -3,6 +3,7 @@
 SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 4
+SIGNOFF_JOBS ?= 12
 
 TILE := bps_tile
 TOP := sagitta_bps
@@ -24,8 +25,10 @@ VIEW_CORNERS := $(shell echo 'source flow/settings.tcl; puts [string tolower $$v
 SETTINGS := flow/settings.tcl
 
 include tools/tools.mk
+SIM_DIR := $(BUILD)/sim
+include tools/sim.mk
 
-.PHONY: all synth top-synth floorplan grid scan place timing checks proof ci-flow floorplan-check early ci counts FORCE
+.PHONY: model-check all synth top-synth floorplan grid scan place timing checks proof ci-flow floorplan-check early ci counts FORCE
 .PHONY: views top-floorplan top-grid top-scan top-place top-timing pictures top-floorplan-check top-early
 .DELETE_ON_ERROR:
 
@@ -189,9 +192,13 @@ floorplan-check: $(TILE_DIR)/4_place.odb
 	  exit $${PIPESTATUS[0]}
 
 # Landing checks
-ci: ci-flow early floorplan-check
-	signoff run signoff/$(TILE).toml --only lock,design,bench --out $(BUILD)/signoff/$(TILE).quick
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff/$(TOP).quick
+# The model's self-test and the four-state reset run come first, since they take seconds.
+ci: model-check xcheck ci-flow early floorplan-check
+	signoff run signoff/$(TILE).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/$(TILE).quick
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/$(TOP).quick
+
+model-check:
+	python3 model/bps_model.py --selftest
 
 # Cell counts of the tile and of the top's own logic
 counts: $(TILE_DIR)/synth/$(TILE).v $(TOP_DIR)/synth/$(TOP).v

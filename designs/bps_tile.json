@@ -20,7 +20,7 @@
     "files": ["tb/bps_ref_pkg.sv", "tb/bps_tile_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 2,
     "plusargs": [
       "+test=workload",
       "+test=gaps",

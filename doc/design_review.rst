@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below came with a failing case that
+was worked through the plan, and the plan was changed as stated. A second set
+of cases (S1 to S4) was raised later against the plan as written; all four
+held, and the specification now settles them.
+
+The "covered by" column names the testbench run (``+test=NAME`` of
+``sagitta_bps_tb`` or ``bps_tile_tb``) or the flow run that shows the case.
+A case whose check is not built yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The latency rows add to 28 cycles at PHASES = 16 while the total said
+       27, so spending four spare cycles would give 32, over the limit of 31.
+     - high
+     - Latency is PHASES + 12 (28), counted from the cycle a block is on
+       ``in_data`` to the cycle its LLRs are on ``out_llr``. Three spare
+       cycles remain, spent only with a run record.
+     - ``workload`` prints ``FIGURE latency_cycles`` and the goal
+       ``bench_max_latency_cycles`` holds it to 31; an assertion checks
+       exactly PHASES + 12 on every block.
+   * - R2
+     - With the distance store gated by stage valid, an invalid block never
+       enters it. For blocks 7, 8, 9 valid, 10 invalid and 11 onward valid,
+       blocks 8, 9, 11 and 12 are scored over shifted windows.
+     - high
+     - The store and the window registers shift every cycle while any block
+       in them is valid, and an invalid block enters as zero distance. Only
+       stages that are dead while invalid are gated by valid.
+     - ``gaps`` (single-cycle and long gaps, symbol by symbol against the
+       model), and the tile bench's ``gaps``.
+   * - R3
+     - Valid-enabled clock gates never pass the synchronous reset, so the
+       unwrapper keeps a count of 2 and an index of 13 across a reset and
+       counts a false slip on the first index after release.
+     - high
+     - Every gate's enable includes its domain's synchronous reset. The
+       unwrapper's carry and reference and the active configuration are
+       enabled by reset too. The first valid symbol after reset only sets the
+       reference.
+     - ``main_reset`` (reset in mid-traffic with a non-zero quadrant count),
+       and the four-state reset simulation from X and from a random start
+       (``make xcheck``).
+   * - R4
+     - Loading the active configuration while the request is high samples the
+       shadow while a ring reset clears it, and a main reset in mid-snapshot
+       clears the held status while the ring still samples it.
+     - high
+     - The destination loads once, on the rising edge of its synchronized
+       request. Held data changes only while its handshake is idle and has no
+       reset. A handshake cut by a reset returns both sides to idle and sets a
+       sticky flag.
+     - ``reset_commit`` and ``reset_snapshot`` (each reset alone and both
+       together, at their minimum lengths, started in each cycle of a commit
+       and of a snapshot).
+   * - R5
+     - The shadow froze for four to five ring cycles after a commit, so a
+       write right after a commit was lost, and a commit during a main reset
+       was accepted while the logic behind it was in reset.
+     - high
+     - A commit copies the shadow into a transfer register in one ring cycle.
+       Each domain's reset state crosses to the other, and a commit or
+       snapshot during the other side's reset is refused and flagged.
+     - ``ring`` (a commit followed at once by a write, and a commit during a
+       main reset, both checked by read-back).
+   * - R6
+     - ``test_mode`` had no function and would stand as an unread input.
+     - medium
+     - Removed. ``scan_en`` is the shift enable and the clock gates' test
+       enable.
+     - The sign-off's structure check (not run yet: it needs the final
+       netlist).
+   * - R7
+     - A trunk fed from the middle split tiles 7 and 8 at its root, which
+       puts about 29 ps of on-chip variation on that hop at SS.
+     - medium
+     - The trunk's topology is chosen from the first clock tree runs, against
+       skew within 100 ps and a short uncommon path between neighbours.
+     - Not built yet: the flat timing run across both levels, with hold on
+       every hop at FF, follows the first clock trees.
+   * - R8
+     - Vt recovery on the tile's clock buffers after the top is balanced adds
+       about 14 ps a stage at SS to the tile's insertion delay.
+     - medium
+     - Recovery leaves clock tree cells alone.
+     - Not built yet: flat timing after recovery, compared with before.
+   * - R9
+     - Tile 0's "largest metric" tie-off could mean 16384, which a window
+       can reach.
+     - low
+     - Tied to all ones (32767).
+     - ``workload`` and ``extremes`` (blocks with every distance at its
+       maximum), and the tile bench's ``extremes``.
+   * - S1
+     - The tile turns symbols by minus its test phase. When the carrier drifts
+       up through +45 degrees the best index steps from 15 to 0 and the count
+       rises to 1, while tile 0's winner is the sent symbol turned by +90
+       degrees. Turning it by a further +90 degrees, as "rotate by the count"
+       reads, negates it, and a model written from the same sentence agrees.
+     - high
+     - The LLR unit turns each winner by minus its count times 90 degrees:
+       for a count of 1, (I, Q) becomes (Q, -I).
+     - ``ramp`` (a carrier ramp through all four quadrants and back, LLR
+       signs against the transmitted bits), and ``vectors`` (the model's
+       phase-ramp case).
+   * - S2
+     - A second commit that arrives while the first is still crossing had no
+       defined outcome: one reading drops it silently, another copies a
+       shadow that later writes changed.
+     - high
+     - A commit or snapshot is refused whenever its handshake is not idle,
+       and the frame's status says busy.
+     - ``busy`` (back-to-back commits at the shortest frame spacing; the
+       active table must be the one the statuses imply).
+   * - S3
+     - After a ring reset in mid-frame a node that counts valid bytes takes
+       a payload byte as a hop count, can execute it, and stays misaligned.
+     - high
+     - Valid stays high for a whole frame and low for at least one cycle
+       between frames. A node executes only a complete frame, and after a
+       reset forwards nothing until it has seen valid low.
+     - ``ring_reset`` (a ring reset in mid-frame, then frames checked byte by
+       byte).
+   * - S4
+     - Port budgets had no clock reference, so the clock's insertion delay
+       could use up the LLR output budget, or be hidden by giving the
+       neighbours the same latency.
+     - medium
+     - An insertion-delay budget per corner is set in the specification,
+       the port constraints count from the mean clock arrival at the
+       registers, and the integration notes give the value to which the chip
+       balances the neighbours' clocks.
+     - Not built yet: checked after clock tree synthesis by the sign-off's
+       clock and port checks.
+
+Noted without a shown failure
+-----------------------------
+
+- The half-up rounding is read as applied once to each derotated component,
+  after the exact sum of its two products.
+- The tile's first area estimate may be low once scan flops and repair
+  buffers are in, so the outline is redone from the first synthesis.
+- The top's 1.5 % share of the static drop is close to what the kit gives at
+  a similar power density. The bump sites used as power sources are given in
+  the integration notes.
+- Only the LLR unit's saturations are counted in the status, because no pin
+  carries the tiles' saturations east.
