@@ -128,6 +128,48 @@ def check_utilization(report, design, sizes, row_site_height):
                 f"{utilization:.1f} % of the rows (target {TILE_UTILIZATION_PCT} % +- {TILE_UTILIZATION_TOLERANCE})")
 
 
+def check_core_keepout(report, design, sizes, row_site_height):
+    """No cell in the margin between the die and the rows."""
+    if not design.rows:
+        report.item(False, "keepout_margin", "no rows")
+        return
+    x0 = min(row[1] for row in design.rows)
+    y0 = min(row[2] for row in design.rows)
+    x1 = max(row[1] + row[3] * row[5] for row in design.rows)
+    y1 = max(row[2] for row in design.rows) + row_site_height
+    outside = []
+    for component in design.components.values():
+        size = sizes.get(component.cell)
+        if size is None or not component.status:
+            continue
+        if (component.x < x0 - 0.001 or component.y < y0 - 0.001 or
+                component.x + size[0] > x1 + 0.001 or component.y + size[1] > y1 + 0.001):
+            outside.append(component.name)
+    report.item(not outside, "keepout_margin",
+                f"cells outside the core ({x0:.2f}, {y0:.2f}) to ({x1:.2f}, {y1:.2f}): {len(outside)} {outside[:4]}")
+
+
+def check_channel_keepout(report, design, sizes, tiles):
+    """The channels between tiles stay plain: no cell stands in one."""
+    boxes = []
+    width, height = sizes["bps_tile"][0], sizes["bps_tile"][1]
+    for west, east in zip(tiles, tiles[1:]):
+        left = design.components[west]
+        right = design.components[east]
+        boxes.append((left.x + width, left.y, right.x, left.y + height))
+    inside = []
+    for component in design.components.values():
+        size = sizes.get(component.cell)
+        if size is None or component.cell == "bps_tile" or not component.status:
+            continue
+        for x0, y0, x1, y1 in boxes:
+            if component.x < x1 and component.x + size[0] > x0 and component.y < y1 and component.y + size[1] > y0:
+                inside.append(component.name)
+                break
+    report.item(bool(boxes) and not inside, "keepout_channels",
+                f"{len(boxes)} channels, cells in them: {len(inside)} {inside[:4]}")
+
+
 def is_scan_flop(cell):
     return cell.startswith("SDF")
 
@@ -293,10 +335,12 @@ def main():
         long_edge = check_pin_edges(report, design, TILE_EDGES)
         check_hop_pins(report, design)
         check_utilization(report, design, sizes, arguments.row_height)
+        check_core_keepout(report, design, sizes, arguments.row_height)
     else:
         long_edge = check_pin_edges(report, design, TOP_EDGES)
         report.item(not long_edge, "long_edges_empty", f"pins on the north or south edge {long_edge[:5]}")
         tiles = check_top_outline(report, design, sizes, arguments.phases)
+        check_channel_keepout(report, design, sizes, tiles)
     check_layers(report, settings_text, arguments.level)
     check_chains(report, design, sizes, arguments.level, tiles)
 
