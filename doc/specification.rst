@@ -367,8 +367,8 @@ Resets
 
 There are two resets, both active low and asynchronous at the ports. ``bps_reset_sync`` turns
 each into a synchronous active-high reset of its own domain. No flop has an asynchronous
-reset. The commit transfer register, the status hold register and the synchronizer flops
-have no reset. Neither have the tile's strap register and its C and S registers, which reload
+reset. The commit transfer register, the status hold register, the synchronizer flops and the
+registers of the reset wave itself have no reset. Neither have the tile's strap register and its C and S registers, which reload
 in every cycle from the straps: a reset value would still stand in C and S when the first block
 after a reset reaches the rotator. Every other register has a reset.
 
