@@ -31,3 +31,60 @@ xcheck-random: $(SIM_DIR)/xcheck.f
 $(SIM_DIR)/xcheck.f: design.json
 	@mkdir -p $(SIM_DIR)
 	@printf '%s\n' $(XCHECK_FILES) > $@
+
+# Scan shift through every chain of the placed tile, and of the placed top with its placed tiles
+SCAN_DIR ?= $(SIM_DIR)/scan
+KIT_CELL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_CELL_MODELS = $(wildcard $(KIT_CELL_DIR)/asap7sc7p5t_*_RVT_TT_*.v)
+SCAN_THREADS ?= $(POPPY_THREADS)
+SCAN_FLAGS = --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS) -nospecify --timescale 1ns/1ps
+SCAN_TILE_NETLIST = $(TILE_DIR)/4_place.v
+SCAN_TOP_NETLIST = $(TOP_DIR)/4_place.v
+SCAN_TILE_CHAINS = $(TILE_DIR)/reports/scan_chains.txt
+SCAN_TOP_CHAINS = $(TOP_DIR)/reports/scan_chains.txt
+
+.PHONY: scan-sim scan-sim-tile scan-sim-top
+
+scan-sim: scan-sim-tile scan-sim-top
+
+# The kit has behavioural models of its RVT cells only. The LVT and SLVT cells of the same name
+# have the same function, so each becomes a wrapper around its RVT model.
+$(SCAN_DIR)/vt_cells.v: $(KIT_CELL_MODELS)
+	@test -n "$(KIT_CELL_MODELS)" || { echo "no cell models under $(KIT_CELL_DIR)"; exit 1; }
+	@mkdir -p $(@D)
+	@awk '/^module [A-Za-z0-9_]+_ASAP7_75t_R / { \
+	    cell = $$2; sub(/R$$/, "", cell); ports = $$0; sub(/^[^(]*\(/, "", ports); sub(/\).*/, "", ports); \
+	    header = 1; declarations = ""; next } \
+	  header && /^[ \t]*(input|output)/ { declarations = declarations $$0 "\n"; next } \
+	  header { header = 0; count = split(ports, pin, /, */); connections = ""; \
+	    for (i = 1; i <= count; i++) connections = connections (i > 1 ? ", " : "") "." pin[i] "(" pin[i] ")"; \
+	    printf "module %sL (%s);\n%s  %sR rvt (%s);\nendmodule\n", cell, ports, declarations, cell, connections; \
+	    printf "module %sSL (%s);\n%s  %sR rvt (%s);\nendmodule\n", cell, ports, declarations, cell, connections }' \
+	  $(KIT_CELL_MODELS) > $@
+
+# Every scan flop of a netlist must stand in its stitching report, whose lines give the lengths.
+# A top chain runs through the same chain of every tile.
+scan-sim-tile: $(TILE_DIR)/4_place.odb $(SCAN_DIR)/vt_cells.v
+	@test $$(grep -c '^ *SDF' $(SCAN_TILE_NETLIST)) -eq $$(wc -l < $(SCAN_TILE_CHAINS)) \
+	  || { echo "$(SCAN_TILE_CHAINS) does not list every scan flop of $(SCAN_TILE_NETLIST)"; exit 1; }
+	@awk '{ count[$$1]++ } END { for (chain in count) print "+length" chain "=" count[chain] }' \
+	  $(SCAN_TILE_CHAINS) > $(SCAN_DIR)/tile_lengths.f
+	@printf '%s\n' $(KIT_CELL_MODELS) $(SCAN_DIR)/vt_cells.v $(SCAN_TILE_NETLIST) rtl/bps_pkg.sv \
+	  tb/bps_scan_tb.sv > $(SCAN_DIR)/tile.f
+	$(POPPY) sim -f $(SCAN_DIR)/tile.f -f $(SCAN_DIR)/tile_lengths.f --top bps_tile_scan_tb $(SCAN_FLAGS) \
+	  > $(SCAN_DIR)/tile.log 2>&1 || { tail -20 $(SCAN_DIR)/tile.log; exit 1; }
+	@tail -1 $(SCAN_DIR)/tile.log | grep -qx "BENCH PASS" || { tail -20 $(SCAN_DIR)/tile.log; exit 1; }
+	@grep "chains shift" $(SCAN_DIR)/tile.log
+
+scan-sim-top: $(TILE_DIR)/4_place.odb $(TOP_DIR)/4_place.odb $(SCAN_DIR)/vt_cells.v
+	@test $$(grep -c '^ *SDF' $(SCAN_TOP_NETLIST)) -eq $$(wc -l < $(SCAN_TOP_CHAINS)) \
+	  || { echo "$(SCAN_TOP_CHAINS) does not list every scan flop of $(SCAN_TOP_NETLIST)"; exit 1; }
+	@awk 'FNR == NR { tile[$$1]++; next } $$1 == "ring" { ring++; next } { own[$$1]++ } \
+	  END { for (chain in tile) print "+length" chain "=" own[chain] + $(PHASES) * tile[chain]; \
+	    print "+ring_length=" ring }' $(SCAN_TILE_CHAINS) $(SCAN_TOP_CHAINS) > $(SCAN_DIR)/top_lengths.f
+	@printf '%s\n' $(KIT_CELL_MODELS) $(SCAN_DIR)/vt_cells.v $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST) \
+	  rtl/bps_pkg.sv tb/bps_scan_tb.sv > $(SCAN_DIR)/top.f
+	$(POPPY) sim -f $(SCAN_DIR)/top.f -f $(SCAN_DIR)/top_lengths.f --top sagitta_bps_scan_tb $(SCAN_FLAGS) \
+	  > $(SCAN_DIR)/top.log 2>&1 || { tail -20 $(SCAN_DIR)/top.log; exit 1; }
+	@tail -1 $(SCAN_DIR)/top.log | grep -qx "BENCH PASS" || { tail -20 $(SCAN_DIR)/top.log; exit 1; }
+	@grep "chains shift" $(SCAN_DIR)/top.log

@@ -8,6 +8,7 @@ PROOF_BUDGET ?= 1800
 # Files of this folder that a stage reads, for its content hash
 SYNTH_INPUTS := tools/synth.tcl
 CHECK_INPUTS := tools/ci_checks.tcl
+CTS_HOOK := tools/cts_hook.tcl
 PROOF_INPUTS := tools/eqcheck.yaml.in
 
 # Versions go into the content hashes, so a new tool redoes its stages
