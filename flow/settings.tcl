@@ -86,27 +86,30 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # Power grid of the tile
-# The lanes run west to east, so the horizontal layers carry most signals: M6 straps are kept at
-# twice the pitch of the M5 straps to leave M6 tracks for the data.
+# The first routed tile dropped 0.61 % with 0.12 um M5 straps and M6 straps every 10.8 um, over the
+# 0.5 % that the tile may take. With wider M5 straps and M6 straps at the M5 pitch it drops 0.30 %,
+# for 9 % of the M5 tracks and 12 % of the M6 tracks.
 set rail_width 0.018
-set m5_width 0.12
+set m5_width 0.216
 set m5_spacing 0.072
 set m5_pitch 5.4
 set m5_offset 2.7
 set m6_width 0.288
 set m6_spacing 0.096
-set m6_pitch 10.8
-set m6_offset 5.4
+set m6_pitch 5.4
+set m6_offset 2.7
 
 # Power grid of the top
-# The top's own regions repeat the tile's lower grid. M7 crosses the whole die at the pitch of the
-# tiles' M6 pins, M8 runs west to east, and M9 follows the bump pitch of the integration notes
-# (each net every 50 um, VDD first at 12.5 um and VSS at 37.5 um, sites every 50 um from 17.5 um).
+# The top's own regions repeat the tile's lower grid. M7 crosses the whole die, M8 runs west to
+# east, and M9 follows the bump pitch of the integration notes (each net every 50 um, VDD first at
+# 12.5 um and VSS at 37.5 um, sites every 50 um from 17.5 um). The drop comes mostly from current
+# that runs along the thin M9 strap from a bump site to the nearest M8 strap of its net, so M8 and
+# M7 pairs repeat every 5.4 um: at 21.6 and 10.8 um the first routed top dropped 6.8 % on VDD.
 set m7_width 0.544
-set m7_pitch 10.8
+set m7_pitch 5.4
 set m7_offset 2.7
 set m8_width 1.6
-set m8_pitch 21.6
+set m8_pitch 5.4
 set m8_offset 4.0
 set m9_width 1.6
 set m9_pitch 50.0
@@ -139,5 +142,40 @@ if {[info exists ::env(THREADS)]} {
 # Placed timing
 set wire_rc_clock_layer M5
 
+# Clock tree and repair
+# The slew aim is the sign-off's clock-pin limit at the typical corner, met at the slow one, where
+# edges are slower. The margins cover flat timing across both levels, which reads setup and hold
+# inside the tile a few ps worse than the tile alone, and what routing takes back.
+set cts_max_slew 60
+set cts_max_skew 30
+set setup_margin 15
+set hold_margin 8
+set repair_rounds 3
+
+# Routing and fill
+set global_route_adjustment 0.25
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set rcx_rules [file join $platform_dir rcx_patterns.rules]
+set gds_files {}
+foreach {vt tag} $vt_tags {
+  lappend gds_files [file join $platform_dir gds asap7sc7p5t_28_${tag}_220121a.gds]
+}
+set klayout_tech [file join $platform_dir KLayout asap7.lyt]
+
 # Tile views for the top
 set view_corners {SS TT FF}
+
+# Top clock trees
+# The main clock gets the builder's own tree, with every tile's clk pin a sink at the tile's
+# insertion delay ("tree"), or a trunk fed from the middle of the row ("trunk"). The trunk spread
+# the tiles' clocks over 223 ps at SS, so the tree is kept.
+set clock_topology tree
+set clock_trunk_cell BUFx12f_ASAP7_75t_L
+set clock_tap_cell BUFx8_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_feed_step 80.0
+set top_cts_max_skew 40
+
+# Top routing
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3

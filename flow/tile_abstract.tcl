@@ -1,4 +1,4 @@
-# Tile abstract of the placed tile, before its clock tree, for the top's trial placement
+# Tile abstract of the routed tile, for the top
 source [file join [file dirname [info script]] settings.tcl]
 set result $::env(FLOW_RESULT)
 file mkdir [file dirname $result]
@@ -14,7 +14,7 @@ set source [open $result.raw]
 set text [read $source]
 close $source
 set view [open $result w]
-puts $view "# bps_tile abstract: the placed tile before its clock tree, for the top's trial placement"
+puts $view "# bps_tile abstract: the routed tile"
 puts -nonewline $view $text
 close $view
 file delete $result.raw

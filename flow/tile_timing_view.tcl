@@ -1,4 +1,4 @@
-# Tile timing view at one corner: the placed tile before its clock tree, for the top's trial placement
+# Tile timing view at one corner: the routed tile with its clock tree and extracted wires, for the top
 source [file join [file dirname [info script]] settings.tcl]
 set corner [string toupper $::env(FLOW_CORNER)]
 set result $::env(FLOW_RESULT)
@@ -12,16 +12,17 @@ foreach vt [concat $design_vts $repair_vts] {
   }
 }
 read_db $::env(FLOW_INPUT)
+set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 source [file join $platform_dir setRC.tcl]
-set_wire_rc -clock -layer $wire_rc_clock_layer
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $rcx_rules
 
 set library bps_tile_[string tolower $corner]
 write_timing_model -library_name $library $result.raw
 
 # Header
-set note "bps_tile at $corner: the placed tile before its clock tree (ideal clock), for the top's trial placement"
+set note "bps_tile at $corner: the routed tile, clock tree and extracted wires included"
 set source [open $result.raw]
 set text [read $source]
 close $source

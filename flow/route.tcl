@@ -1,0 +1,89 @@
+# Tile detailed route, fillers and the final database, then its timing on extracted wires
+source [file join [file dirname [info script]] settings.tcl]
+set result $::env(FLOW_RESULT)
+set report_dir $::env(FLOW_REPORTS)
+set sdc_file $::env(FLOW_SDC)
+file mkdir $report_dir
+set_thread_count $threads
+
+define_corners ss ff
+foreach corner {SS FF} {
+  foreach vt [concat $design_vts $repair_vts] {
+    foreach lib $libs($corner,$vt) {
+      read_liberty -corner [string tolower $corner] $lib
+    }
+  }
+}
+read_db $::env(FLOW_INPUT)
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source [file join $platform_dir setRC.tcl]
+set_dont_use [lsearch -all -inline -not -exact $dont_use_cells *_ASAP7_75t_SL]
+
+# Route
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -output_drc [file join $report_dir route_drc.rpt] \
+  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer(tile)
+
+# Repair on extracted wires
+# The estimates before routing price the wires differently from extraction, so a few port registers
+# end up late or early against the mean arrival, and setup loses most of its margin. Setup and hold
+# are repaired again on the extracted wires, and the nets whose pins changed are routed again.
+# Rerouting takes back part of the gain, so this goes on for a few rounds until half of each
+# margin is left.
+set block [ord::get_db_block]
+for {set round 1} {$round <= $repair_rounds} {incr round} {
+  extract_parasitics -ext_model_file $rcx_rules
+  set setup_worst [sta::worst_slack -max]
+  set hold_worst [sta::worst_slack -min]
+  puts [format "repair round %d: setup %.1f ps, hold %.1f ps" $round $setup_worst $hold_worst]
+  if {$setup_worst >= $setup_margin / 2.0 && $hold_worst >= $hold_margin / 2.0} break
+
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} continue
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  puts "repair round $round: $moved cells added or moved"
+  detailed_route -output_drc [file join $report_dir route_drc.rpt] \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer(tile)
+}
+
+# Fill and supplies
+filler_placement $filler_cells
+global_connect
+check_placement -verbose -report_file_name [file join $report_dir final_placement_faults.txt]
+
+# The database and DEF go out before extraction, which drops the router's patches
+write_db $result.odb
+write_def $result.def
+
+# Timing on extracted wires
+extract_parasitics -ext_model_file $rcx_rules
+source [file join [file dirname [info script]] corner_timing.tcl]
+write_corner_timing [file join $report_dir final_timing.txt] {ss ff}
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > [file join $report_dir final_setup.txt]
+report_checks -path_delay min -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > [file join $report_dir final_hold.txt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > [file join $report_dir final_limits.txt]
+foreach corner {ss ff} {
+  report_clock_latency -clock clk -corner $corner -digits 1
+}
+report_cell_usage -verbose > [file join $report_dir final_cells.txt]
+report_design_area

@@ -1,0 +1,23 @@
+# Netlist and extracted parasitics of the routed tile, for flat timing across both levels
+source [file join [file dirname [info script]] settings.tcl]
+set result $::env(FLOW_RESULT)
+file mkdir [file dirname $result]
+set_thread_count $threads
+
+read_db $::env(FLOW_INPUT)
+
+# Taps and fillers carry no logic
+set physical_only [list $tap_cell]
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    foreach pattern $filler_cells {
+      if {[string match $pattern [$master getName]]} {
+        lappend physical_only [$master getName]
+      }
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $result.v
+
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $result.spef
