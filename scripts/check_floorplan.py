@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-from defread import read_def, read_lef_sizes
+from defread import read_def, read_lef_sizes, read_wire_layers
 
 # Targets of the specification (Floorplan and clocking, Test)
 TILE_UTILIZATION_PCT = 58.0
@@ -15,6 +15,8 @@ OUTLINE_RATIO = 6.0
 OUTLINE_TOLERANCE = 0.5
 TILE_CHAINS = 16
 MAX_LAYER = {"tile": "M6", "top": "M7"}
+MAX_SUPPLY_LAYER = {"tile": "M6", "top": "M9"}
+SUPPLY_USES = {"POWER", "GROUND"}
 HOP_LAYER = "M4"
 
 EDGE_TOLERANCE_UM = 0.5
@@ -107,7 +109,7 @@ def check_hop_pins(report, design):
                 f"hop pins on {HOP_LAYER}; others {wrong_layer[:5]}")
 
 
-def check_utilization(report, design, sizes, row_site_height):
+def check_utilization(report, design, sizes, row_site_height, judged=True):
     area = 0.0
     missing = set()
     for component in design.components.values():
@@ -122,6 +124,10 @@ def check_utilization(report, design, sizes, row_site_height):
         report.item(False, "utilization", f"cells without a LEF size {sorted(missing)[:5]}, row area {rows}")
         return
     utilization = 100.0 * area / rows
+    # The target sizes the core for the placed netlist, before the clock tree and repair add cells.
+    if not judged:
+        print(f"note: utilization {utilization:.1f} % of the rows after the back end")
+        return
     low = TILE_UTILIZATION_PCT - TILE_UTILIZATION_TOLERANCE
     high = TILE_UTILIZATION_PCT + TILE_UTILIZATION_TOLERANCE
     report.item(low <= utilization <= high, "utilization",
@@ -310,6 +316,31 @@ def check_layers(report, settings_text, level):
                 f"settings give {match.group(2) if match else 'nothing'} as the top signal layer, target {expected}")
 
 
+def check_wire_layers(report, wires, level):
+    """Signal and supply shapes of the DEF (pins, wires and vias) stay on their level's layers."""
+    order = {layer: index for index, layer in enumerate(wires.routing_layers)}
+    limits = {"signal": MAX_LAYER[level], "supply": MAX_SUPPLY_LAYER[level]}
+    shapes = [(name, "supply" if use in SUPPLY_USES else "signal", layers)
+              for name, (use, layers) in wires.nets.items()]
+    shapes += [(f"pin {name}", "supply" if use in SUPPLY_USES or SUPPLY_PINS.match(name) else "signal", layers)
+               for name, (use, layers, _) in wires.pins.items()]
+    for kind, limit in limits.items():
+        used = set()
+        over = []
+        for name, shape_kind, layers in shapes:
+            if shape_kind != kind:
+                continue
+            used |= layers
+            high = [layer for layer in layers if order[layer] > order[limit]]
+            if high:
+                over.append(f"{name} on {'/'.join(sorted(high))}")
+        routed = sum(1 for name, shape_kind, layers in shapes if shape_kind == kind and layers)
+        top_used = max(used, key=order.get) if used else "none"
+        report.item(routed > 0 and not over, f"{kind}_layers",
+                    f"{routed} {kind} nets and pins with shapes, highest {top_used}, limit {limit}; "
+                    f"above it: {len(over)} {over[:4]}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", choices=["tile", "top"], required=True)
@@ -318,12 +349,14 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--phases", type=int, default=16)
     parser.add_argument("--row-height", type=float, default=0.27)
+    parser.add_argument("--stage", choices=["placed", "routed"], default="placed")
     arguments = parser.parse_args()
 
     report = Report()
     try:
         design = read_def(arguments.def_path)
         sizes = read_lef_sizes(arguments.lef)
+        wires = read_wire_layers(arguments.def_path, arguments.lef) if arguments.stage == "placed" else None
         settings_text = open(arguments.settings).read()
     except (OSError, ValueError) as error:
         print(f"FAIL read: {error}")
@@ -334,7 +367,7 @@ def main():
     if arguments.level == "tile":
         long_edge = check_pin_edges(report, design, TILE_EDGES)
         check_hop_pins(report, design)
-        check_utilization(report, design, sizes, arguments.row_height)
+        check_utilization(report, design, sizes, arguments.row_height, arguments.stage == "placed")
         check_core_keepout(report, design, sizes, arguments.row_height)
     else:
         long_edge = check_pin_edges(report, design, TOP_EDGES)
@@ -342,6 +375,9 @@ def main():
         tiles = check_top_outline(report, design, sizes, arguments.phases)
         check_channel_keepout(report, design, sizes, tiles)
     check_layers(report, settings_text, arguments.level)
+    # Wires of the routed layout are held to the same layers by the sign-off's routing check.
+    if wires is not None:
+        check_wire_layers(report, wires, arguments.level)
     check_chains(report, design, sizes, arguments.level, tiles)
 
     print(f"{report.passed} passed, {report.failed} failed")

@@ -117,3 +117,70 @@ def read_lef_sizes(paths):
                 sizes[macro.group(1)] = (float(size.group(1)), float(size.group(2)),
                                          (cls.group(1) + (cls.group(2) or "")).strip() if cls else "")
     return sizes
+
+
+@dataclass
+class WireLayers:
+    routing_layers: list = field(default_factory=list)
+    nets: dict = field(default_factory=dict)
+    pins: dict = field(default_factory=dict)
+
+
+def read_layer_stack(paths):
+    """Routing layers from bottom to top, and the metal layers of each via, from the LEF files."""
+    routing = []
+    vias = {}
+    for path in paths:
+        text = open(path).read()
+        for layer in re.finditer(r"^LAYER\s+(\S+)\s*\n(.*?)^END\s+\1", text, re.S | re.M):
+            if re.search(r"^\s*TYPE\s+ROUTING\s*;", layer.group(2), re.M) and layer.group(1) not in routing:
+                routing.append(layer.group(1))
+        for via in re.finditer(r"^VIA\s+(\S+).*?\n(.*?)^END\s+\1", text, re.S | re.M):
+            vias[via.group(1)] = set(re.findall(r"^\s*LAYER\s+(\S+)\s*;", via.group(2), re.M))
+    return routing, vias
+
+
+def read_wire_layers(path, lef_paths):
+    """Routing layers that each net's wires, vias and pins touch, by net, with the net's use."""
+    routing, vias = read_layer_stack(lef_paths)
+    if not routing:
+        raise ValueError("no routing layer in the LEF files")
+    text = open(path).read()
+    wires = WireLayers(routing_layers=routing)
+
+    via_section = _sections(text, "VIAS")
+    for record in _statements(via_section or ""):
+        name = record.split()[1]
+        layers = re.search(r"\+\s*LAYERS\s+(\S+)\s+\S+\s+(\S+)", record)
+        vias[name] = set(layers.groups()) if layers else set(re.findall(r"\+\s*RECT\s+(\S+)", record))
+
+    pins = _sections(text, "PINS")
+    if pins is None:
+        raise ValueError(f"{path}: no PINS section")
+    for record in _statements(pins):
+        name = record.split()[1]
+        net = re.search(r"\+\s*NET\s+(\S+)", record)
+        use = re.search(r"\+\s*USE\s+(\S+)", record)
+        wires.pins[name] = (use.group(1) if use else "SIGNAL", set(re.findall(r"\+\s*LAYER\s+(\S+)", record)),
+                            net.group(1) if net else name)
+
+    known = set(routing)
+    for section in ("SPECIALNETS", "NETS"):
+        body = _sections(text, section)
+        if body is None:
+            if section == "NETS":
+                raise ValueError(f"{path}: no NETS section")
+            continue
+        for record in _statements(body):
+            name = record.split()[1]
+            use = re.search(r"\+\s*USE\s+(\S+)", record)
+            routed = record[record.find("+"):] if "+" in record else ""
+            layers = set()
+            for token in routed.split():
+                if token in known:
+                    layers.add(token)
+                elif token in vias:
+                    layers |= vias[token] & known
+            previous_use, previous = wires.nets.get(name, ("SIGNAL", set()))
+            wires.nets[name] = (use.group(1) if use else previous_use, previous | layers)
+    return wires
