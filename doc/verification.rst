@@ -14,36 +14,36 @@ The top's bench toggles ``clk`` at the period that the sign-off passes in and ``
 8 ns. It offsets ``ring_clk`` by 0.3 ps so that no two edges of the two clocks meet, and its
 model follows the two-flop synchronizers cycle by cycle.
 
-=================  ===================================================================
-Run                What it covers
-=================  ===================================================================
-``workload``       a sustained stream at eight symbols a cycle with no gap; prints
-                   ``FIGURE symbols_per_cycle`` and ``FIGURE latency_cycles``; asserts a
-                   latency of exactly PHASES + 12; a burst with every distance at its
-                   maximum
-``gaps``           single invalid blocks, short and long idles, symbol by symbol
-``main_reset``     a main reset in mid-traffic with a non-zero quadrant count, ten
-                   times; the last block before it and the first after it; a commit at
-                   the first ring edge after it ends
-``ring_reset``     a ring reset in mid-traffic and in mid-frame; frames from the first
-                   cycle after it ends; shadow back to defaults, active copy kept
-``reset_commit``   each reset alone and both together at their minimum lengths, started
-                   in every cycle of a commit (main reset at 111 starts, ring reset at 14,
-                   both together at 28)
-``reset_snapshot`` the same sweep over a snapshot
-``ring``           the register map, unknown commands and addresses, frames for other
-                   nodes, short and long frames, a commit followed at once by a write, a
-                   commit during a main reset, counters through a snapshot
-``busy``           back-to-back commits at the shortest frame spacing; the active table
-                   must be the one that the statuses imply
-``extremes``       samples of -64 and +63 on every lane, blocks at maximum distance with
-                   a gap shift of 0, the saturation count
-``ramp``           a carrier ramp up through all four quadrants and back, every LLR sign
-                   against the transmitted bits, the slip count, the unwrapper disabled
-``vectors``        the three cases of the Python model, cycle by cycle with the counts
-``config``         random configurations committed during traffic with gaps, mixed
-                   with resets and snapshots (seed 2)
-=================  ===================================================================
+==================  ===================================================================
+Run                 What it covers
+==================  ===================================================================
+``workload``        a sustained stream at eight symbols a cycle with no gap; prints
+                    ``FIGURE symbols_per_cycle`` and ``FIGURE latency_cycles``; asserts a
+                    latency of exactly PHASES + 12; a burst with every distance at its
+                    maximum
+``gaps``            single invalid blocks, short and long idles, symbol by symbol
+``main_reset``      a main reset in mid-traffic with a non-zero quadrant count, ten
+                    times; the last block before it and the first after it; a commit at
+                    the first ring edge after it ends
+``ring_reset``      a ring reset in mid-traffic and in mid-frame; frames from the first
+                    cycle after it ends; shadow back to defaults, active copy kept
+``reset_commit``    each reset alone and both together at their minimum lengths, started
+                    in every cycle of a commit (main reset at 111 starts, ring reset at 14,
+                    both together at 28)
+``reset_snapshot``  the same sweep over a snapshot
+``ring``            the register map, unknown commands and addresses, frames for other
+                    nodes, short and long frames, a commit followed at once by a write, a
+                    commit during a main reset, counters through a snapshot
+``busy``            back-to-back commits at the shortest frame spacing; the active table
+                    must be the one that the statuses imply
+``extremes``        samples of -64 and +63 on every lane, blocks at maximum distance with
+                    a gap shift of 0, the saturation count
+``ramp``            a carrier ramp up through all four quadrants and back, every LLR sign
+                    against the transmitted bits, the slip count, the unwrapper disabled
+``vectors``         the three cases of the Python model, cycle by cycle with the counts
+``config``          random configurations committed during traffic with gaps, mixed
+                    with resets and snapshots (seed 2)
+==================  ===================================================================
 
 Tile runs
 ---------
@@ -65,6 +65,66 @@ the reset and never after. On a copy of the RTL with the reset of ``out_valid`` 
 from X failed from cycle 42 and the target exited with an error. The run from a random start does
 not see that fault, since it has no X.
 
+Scan shift simulation
+---------------------
+
+``make scan-sim`` shifts through every scan chain of the placed netlists, once for the tile
+(``4_place.v`` of ``bps_tile``) and once for the top (``4_place.v`` of ``sagitta_bps``, with all
+sixteen tiles as the tile's placed netlist). The cells are the kit's behavioural models, read
+without delays. The kit only has models of its RVT cells, so the LVT and SLVT cells are
+wrapped around the RVT model of the same name, which has the same function.
+
+The bench (``tb/bps_scan_tb.sv``) holds ``scan_en`` at 1 and both resets inactive, runs both
+clocks at the 10 ns of the ``shift`` mode and feeds each chain its own pseudo-random stream. A
+chain passes when its stream comes out at its ``scan_out`` exactly L shifts later, where L is the
+chain's length in the stitching report, and in every bit after that. Each scan flop has only
+QN, so a chain of odd length returns the stream inverted, and the bench expects that. At the top
+a main chain is its west flops, sixteen times the tile's chain of the same index and its east
+flops. The ring chain is shifted by ``ring_clk``, which runs a quarter period behind ``clk``, so a
+flop of the wrong domain in any chain shortens it by one and fails it. Before each run the target
+checks that the stitching report lists every scan flop of the netlist, so the chains together
+hold every flop.
+
+On the current placement every chain shifts as stitched:
+
+================  ========  ======================================  ==========
+Level             Chains    Length (flops)                          Simulation
+================  ========  ======================================  ==========
+``bps_tile``      16        124 (chains 7 and 15) or 125            under 1 s
+``sagitta_bps``   16 + 1    2052 to 2070, ring chain 225            about 2 s
+================  ========  ======================================  ==========
+
+From an empty build folder ``make scan-sim`` took 37 s with 8 threads, nearly all of it
+synthesis and layout of both levels, and about 3 s once both levels are placed, so it is part
+of ``make ci``.
+
+A chain that fails prints the length at which its stream does come out, if any. On a copy of
+the tile's netlist with the scan inputs of two flops in chains 0 and 1 swapped, both chains
+failed and their streams came out at no length. On a copy of the top's netlist with one link of
+the ring chain and one of main chain 5 left open, those two chains failed in the same way. Given
+a length one short for the tile's chain 0, the bench reported "the stream comes out after 125
+shifts, inverted". Each time the run exited with an error.
+
+Coverage
+--------
+
+The sign-off counts the lines and branches of the RTL that the runs of a level reach together,
+with every instance of a module counted as one. Both levels reach every counted line and branch
+with the runs above, so no run was changed for coverage and nothing is excluded. The points that
+the sign-off does not count lie in constant functions and in code that the constants switch
+off, such as the phase tables for other values of PHASES.
+
+===============  ===================  ===================  ===========
+Level            Lines                Branches             Not counted
+===============  ===================  ===================  ===========
+``bps_tile``     176 of 176 (100 %)   41 of 41 (100 %)     5 points
+``sagitta_bps``  539 of 539 (100 %)   185 of 185 (100 %)   9 points
+===============  ===================  ===================  ===========
+
+The figures come from ``signoff run signoff/NAME.toml --only coverage`` on the benches as they are
+described above. ``make ci`` runs the coverage check with the bench and the mutants at both levels,
+so a run that loses coverage fails there.
+
 Mutants
 -------
 
@@ -73,17 +133,22 @@ mutants over all modules and 20 of 20 in control logic were caught. At the top, 
 caught 30 of 30 and 19 of 20. The survivor is the window store's clock gate enable stuck at 1,
 so that the store shifts in every cycle. Invalid blocks enter the store as zero distance, so
 from reset on no output can differ. It is a power-saving enable, and the sign-off's proof that
-it changes no output did not finish at the top's size. No test can catch it.
+it changes no output did not finish at the top's size. No test can catch it. In a later run with
+the coverage check, the sign-off's analysis set the same mutant aside as a clock gate change and
+drew another in its place, which was caught (20 of 20), so the count moves between 19 and 20
+from run to run.
 
 Known gaps
 ----------
 
-- ``scan_en`` is held at 0 in both benches, and the scan outputs are not checked, because they
-  carry chain data only in the final netlist. A scan shift simulation through every chain is not
-  written yet.
+- ``scan_en`` is held at 0 in both functional benches, which do not check the scan outputs,
+  because the RTL ties them low. The scan shift simulation checks the shift path alone. Capture
+  cycles, the shift at speed with delays, and the netlists after the clock tree and routing are
+  not simulated.
+- The coverage figures are of lines and branches. Toggle and expression coverage of the RTL are
+  not measured.
 - The benches depend on the two-flop depth of the synchronizers, so a change of depth needs the
   models changed with it.
 - The input register takes a block in the cycle before tile 0 leaves reset (edge 3 after
   ``rst_n`` rises), and tile 0 then drops it. The specification counts the first accepted block
   from edge 4, and the benches check exactly that.
-- Coverage is not measured yet.
