@@ -1,6 +1,7 @@
 # SAGITTA-BPS build
 
 SHELL := /bin/bash
+.DEFAULT_GOAL := all
 BUILD ?= build
 THREADS ?= 4
 SIGNOFF_JOBS ?= 12
@@ -29,10 +30,12 @@ SIM_DIR := $(BUILD)/sim
 include tools/sim.mk
 
 .PHONY: model-check all synth top-synth floorplan grid scan place timing checks proof ci-flow floorplan-check early ci counts FORCE
+.PHONY: cts global-route route gds tile-signoff
 .PHONY: views top-floorplan top-grid top-scan top-place top-timing pictures top-floorplan-check top-early
+.PHONY: top-cts top-route top-gds top-signoff
 .DELETE_ON_ERROR:
 
-all: timing checks proof top-synth counts views top-timing pictures
+all: timing checks proof top-synth counts gds views top-timing top-gds pictures
 
 # Content hashes
 # $(call content_hash,NAME,FILES,TEXT) rewrites $(HASH_DIR)/NAME.sha only when the files or the text
@@ -86,6 +89,32 @@ $(TILE_DIR)/reports/place_timing/timing.txt: $(HASH_DIR)/tile_timing.sha
 place: $(TILE_DIR)/4_place.odb
 timing: $(TILE_DIR)/reports/place_timing/timing.txt
 
+# Tile clock tree and repair, global route, detailed route and fill
+$(eval $(call content_hash,tile_cts,flow/cts.tcl flow/corner_timing.tcl $(CTS_HOOK) $(SETTINGS) $(TILE_SDC) $(TILE_DIR)/4_place.odb,$(LAYOUT_VERSION)))
+$(TILE_DIR)/5_cts.odb: $(HASH_DIR)/tile_cts.sha
+	$(call layout,flow/cts.tcl,$(TILE_DIR)/logs/5_cts.log,FLOW_HOOK=$(CTS_HOOK) FLOW_INPUT=$(TILE_DIR)/4_place.odb FLOW_SDC=$(TILE_SDC) FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(TILE_DIR)/reports/cts)
+
+$(eval $(call content_hash,tile_global_route,flow/global_route.tcl flow/corner_timing.tcl $(SETTINGS) $(TILE_SDC) $(TILE_DIR)/5_cts.odb,$(LAYOUT_VERSION)))
+$(TILE_DIR)/6_global_route.odb: $(HASH_DIR)/tile_global_route.sha
+	$(call layout,flow/global_route.tcl,$(TILE_DIR)/logs/6_global_route.log,FLOW_INPUT=$(TILE_DIR)/5_cts.odb FLOW_SDC=$(TILE_SDC) FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(TILE_DIR)/reports/route)
+
+$(eval $(call content_hash,tile_route,flow/route.tcl flow/corner_timing.tcl $(SETTINGS) $(TILE_SDC) $(TILE_DIR)/6_global_route.odb,$(LAYOUT_VERSION)))
+$(TILE_DIR)/6_final.odb: $(HASH_DIR)/tile_route.sha
+	$(call layout,flow/route.tcl,$(TILE_DIR)/logs/6_route.log,FLOW_INPUT=$(TILE_DIR)/6_global_route.odb FLOW_SDC=$(TILE_SDC) FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(TILE_DIR)/reports/route)
+
+# Tile GDS: the routed DEF with the kit's cell layouts
+GDS_CELLS := $(shell echo 'source flow/settings.tcl; puts $$gds_files' | tclsh)
+KLAYOUT_TECH := $(shell echo 'source flow/settings.tcl; puts $$klayout_tech' | tclsh)
+$(TILE_DIR)/6_final.gds: scripts/gds_merge.py $(TILE_DIR)/6_final.odb
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/gds_merge.py -rd def=$(TILE_DIR)/6_final.def -rd lefs='$(LEFS)' \
+	  -rd cells='$(GDS_CELLS)' -rd tech=$(KLAYOUT_TECH) -rd gds=$@ > $(TILE_DIR)/logs/6_gds.log 2>&1 \
+	  || { tail -n 30 $(TILE_DIR)/logs/6_gds.log; exit 1; }
+
+cts: $(TILE_DIR)/5_cts.odb
+global-route: $(TILE_DIR)/6_global_route.odb
+route: $(TILE_DIR)/6_final.odb
+gds: $(TILE_DIR)/6_final.gds
+
 # CI: the tile through global placement, then the proof of its netlist against the RTL
 $(eval $(call content_hash,tile_checks,flow/checks.tcl $(CHECK_INPUTS) $(SETTINGS) $(TILE_SDC) $(TILE_DIR)/4_place.odb,$(LAYOUT_VERSION)))
 $(TILE_DIR)/reports/place_checks/checks.txt: $(HASH_DIR)/tile_checks.sha
@@ -104,22 +133,27 @@ checks: $(TILE_DIR)/reports/place_checks/checks.txt
 proof: $(TILE_DIR)/proof/passed
 ci-flow: checks proof
 
-# Tile views for the top: abstract and one timing view a corner, from the placed tile
+# Tile views for the top: abstract, one timing view a corner, netlist and parasitics, from the routed tile
 TILE_VIEWS := $(TILE_DIR)/views
 VIEW_SDC := constraints/$(TILE).views.sdc
 TILE_LEF := $(TILE_VIEWS)/$(TILE).lef
 TILE_LIBS := $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/$(TILE)_$(corner).lib)
 TILE_SLOW_LIB := $(TILE_VIEWS)/$(TILE)_ss.lib
+TILE_NETLIST := $(TILE_VIEWS)/$(TILE).v
 
-$(eval $(call content_hash,tile_abstract,flow/tile_abstract.tcl $(SETTINGS) $(TILE_DIR)/4_place.odb,$(LAYOUT_VERSION)))
+$(eval $(call content_hash,tile_abstract,flow/tile_abstract.tcl $(SETTINGS) $(TILE_DIR)/6_final.odb,$(LAYOUT_VERSION)))
 $(TILE_LEF): $(HASH_DIR)/tile_abstract.sha
-	$(call layout,flow/tile_abstract.tcl,$(TILE_DIR)/logs/5_abstract.log,FLOW_INPUT=$(TILE_DIR)/4_place.odb FLOW_RESULT=$@)
+	$(call layout,flow/tile_abstract.tcl,$(TILE_DIR)/logs/7_abstract.log,FLOW_INPUT=$(TILE_DIR)/6_final.odb FLOW_RESULT=$@)
 
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call content_hash,tile_view_$(corner),flow/tile_timing_view.tcl $(SETTINGS) $(VIEW_SDC) $(TILE_DIR)/4_place.odb,$(LAYOUT_VERSION))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call content_hash,tile_view_$(corner),flow/tile_timing_view.tcl $(SETTINGS) $(VIEW_SDC) $(TILE_DIR)/6_final.odb,$(LAYOUT_VERSION))))
 $(TILE_VIEWS)/$(TILE)_%.lib: $(HASH_DIR)/tile_view_%.sha
-	$(call layout,flow/tile_timing_view.tcl,$(TILE_DIR)/logs/5_view_$*.log,FLOW_CORNER=$* FLOW_INPUT=$(TILE_DIR)/4_place.odb FLOW_SDC=$(VIEW_SDC) FLOW_RESULT=$@)
+	$(call layout,flow/tile_timing_view.tcl,$(TILE_DIR)/logs/7_view_$*.log,FLOW_CORNER=$* FLOW_INPUT=$(TILE_DIR)/6_final.odb FLOW_SDC=$(VIEW_SDC) FLOW_RESULT=$@)
 
-views: $(TILE_LEF) $(TILE_LIBS)
+$(eval $(call content_hash,tile_netlist,flow/tile_netlist.tcl $(SETTINGS) $(TILE_DIR)/6_final.odb,$(LAYOUT_VERSION)))
+$(TILE_NETLIST): $(HASH_DIR)/tile_netlist.sha
+	$(call layout,flow/tile_netlist.tcl,$(TILE_DIR)/logs/7_netlist.log,FLOW_INPUT=$(TILE_DIR)/6_final.odb FLOW_RESULT=$(basename $@))
+
+views: $(TILE_LEF) $(TILE_LIBS) $(TILE_NETLIST)
 
 # Top floorplan, grid and scan swap, with the tiles as fixed macros
 TOP_MACROS := FLOW_MACRO_LEFS=$(TILE_LEF) FLOW_MACRO_LIBS=$(TILE_SLOW_LIB)
@@ -152,6 +186,28 @@ $(TOP_DIR)/reports/place_timing/timing.txt: $(HASH_DIR)/top_timing.sha
 top-place: $(TOP_DIR)/4_place.odb
 top-timing: $(TOP_DIR)/reports/place_timing/timing.txt
 
+# Top clock trees with repair at SS and FF, then routing, fill and the merged GDS
+TOP_CORNER_LIBS := $(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)/$(TILE)_ff.lib
+TOP_CORNER_MACROS := FLOW_MACRO_LEFS=$(TILE_LEF) FLOW_MACRO_LIBS_SS=$(TILE_VIEWS)/$(TILE)_ss.lib \
+  FLOW_MACRO_LIBS_FF=$(TILE_VIEWS)/$(TILE)_ff.lib
+
+$(eval $(call content_hash,top_cts,flow/top_cts.tcl $(SETTINGS) $(TOP_SDC) $(TOP_CORNER_LIBS) $(TOP_DIR)/4_place.odb,$(LAYOUT_VERSION)))
+$(TOP_DIR)/5_cts.odb: $(HASH_DIR)/top_cts.sha
+	$(call layout,flow/top_cts.tcl,$(TOP_DIR)/logs/5_cts.log,$(TOP_CORNER_MACROS) FLOW_INPUT=$(TOP_DIR)/4_place.odb FLOW_SDC=$(TOP_SDC) FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(TOP_DIR)/reports/cts)
+
+$(eval $(call content_hash,top_route,flow/top_route.tcl $(SETTINGS) $(TOP_SDC) $(TOP_CORNER_LIBS) $(TOP_DIR)/5_cts.odb,$(LAYOUT_VERSION)))
+$(TOP_DIR)/6_final.odb: $(HASH_DIR)/top_route.sha
+	$(call layout,flow/top_route.tcl,$(TOP_DIR)/logs/6_route.log,$(TOP_CORNER_MACROS) FLOW_INPUT=$(TOP_DIR)/5_cts.odb FLOW_SDC=$(TOP_SDC) FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(TOP_DIR)/reports/route)
+
+$(TOP_DIR)/6_final.gds: scripts/top_gds.py $(TOP_DIR)/6_final.odb $(TILE_DIR)/6_final.gds $(TILE_LEF)
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/top_gds.py -rd def=$(TOP_DIR)/6_final.def -rd lefs='$(LEFS) $(TILE_LEF)' \
+	  -rd cells='$(GDS_CELLS)' -rd blocks=$(TILE_DIR)/6_final.gds -rd tech=$(KLAYOUT_TECH) -rd gds=$@ > $(TOP_DIR)/logs/6_gds.log 2>&1 \
+	  || { tail -n 30 $(TOP_DIR)/logs/6_gds.log; exit 1; }
+
+top-cts: $(TOP_DIR)/5_cts.odb
+top-route: $(TOP_DIR)/6_final.odb
+top-gds: $(TOP_DIR)/6_final.gds
+
 # Pictures of the placed levels for the README
 # $(call picture,DEF,LEFS,PNG,LONGEST_SIDE_PX,LAYERS)
 define picture
@@ -160,13 +216,20 @@ QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_picture.py -rd def=$(1) 
   -rd pixels=$(4) -rd layers='$(5)' > $(BUILD)/logs/$(notdir $(3:.png=.log)) 2>&1 \
   || { tail -n 30 $(BUILD)/logs/$(notdir $(3:.png=.log)); exit 1; }
 endef
-PICTURES := doc/images/$(TILE)_placed.png doc/images/$(TOP)_placed.png
+PICTURES := doc/images/$(TILE)_placed.png doc/images/$(TILE)_routed.png doc/images/$(TOP)_placed.png \
+  doc/images/$(TOP)_routed.png
 
 doc/images/$(TILE)_placed.png: scripts/layout_picture.py $(TILE_DIR)/4_place.odb
 	$(call picture,$(TILE_DIR)/4_place.def,$(LEFS),$@,900,)
 
+doc/images/$(TILE)_routed.png: scripts/layout_picture.py $(TILE_DIR)/6_final.odb
+	$(call picture,$(TILE_DIR)/6_final.def,$(LEFS),$@,900,OUTLINE M5 M6 M6.PIN M4.PIN M5.PIN)
+
 doc/images/$(TOP)_placed.png: scripts/layout_picture.py $(TOP_DIR)/4_place.odb $(TILE_LEF)
 	$(call picture,$(TOP_DIR)/4_place.def,$(LEFS) $(TILE_LEF),$@,2000,OUTLINE M6.PIN M9 M4.PIN)
+
+doc/images/$(TOP)_routed.png: scripts/layout_picture.py $(TOP_DIR)/6_final.odb $(TILE_LEF)
+	$(call picture,$(TOP_DIR)/6_final.def,$(LEFS) $(TILE_LEF),$@,2000,OUTLINE M5 M6 M4.PIN)
 
 pictures: $(PICTURES)
 
@@ -181,7 +244,9 @@ top-early: $(TOP_DIR)/4_place.odb views
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) --early $(TOP_DIR)/4_place.def --out $(BUILD)/signoff/$(TOP).placed.early
 
 # Early sign-off of the constraints, one level at a time
-early: $(TILE_DIR)/4_place.odb $(TOP_DIR)/synth/$(TOP).v views
+# The tile's views come from its routed layout, which CI does not build, so the top's early run
+# judges the paths into the tiles only where the views are already built.
+early: $(TILE_DIR)/4_place.odb $(TOP_DIR)/synth/$(TOP).v
 	signoff run signoff/$(TILE).toml -D build=$(BUILD) --early $(TILE_DIR)/4_place.def --out $(BUILD)/signoff/$(TILE).early
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) --early $(TOP_DIR)/synth/$(TOP).v --out $(BUILD)/signoff/$(TOP).early
 
@@ -191,11 +256,29 @@ floorplan-check: $(TILE_DIR)/4_place.odb
 	  --settings $(SETTINGS) --phases $(PHASES) | tee $(TILE_DIR)/reports/floorplan_check.txt; \
 	  exit $${PIPESTATUS[0]}
 
+# Whole sign-off of the routed tile
+tile-signoff: $(TILE_DIR)/6_final.gds
+	signoff run signoff/$(TILE).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TILE)
+
+# Whole sign-off of the routed top, which reads the tile's own whole run
+top-signoff: $(TOP_DIR)/6_final.gds views
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) -D tile_report=$(BUILD)/signoff/$(TILE)/report.json \
+	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP)
+
+# Whole sign-off from a clean build: the tile first, since the top's levels check reads its run,
+# then the project's own checks, each run even where another fails
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory all
+	$(MAKE) --no-print-directory tile-signoff
+	$(MAKE) --no-print-directory top-signoff
+	$(MAKE) --no-print-directory -k signoff-own scan-sim
+
 # Landing checks
 # The model's self-test and the four-state reset run come first, since they take seconds.
-ci: model-check xcheck ci-flow early floorplan-check
-	signoff run signoff/$(TILE).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/$(TILE).quick
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/$(TOP).quick
+ci: model-check xcheck ci-flow early floorplan-check scan-sim
+	signoff run signoff/$(TILE).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(TILE).quick
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(TOP).quick
 
 model-check:
 	python3 model/bps_model.py --selftest
@@ -203,3 +286,89 @@ model-check:
 # Cell counts of the tile and of the top's own logic
 counts: $(TILE_DIR)/synth/$(TILE).v $(TOP_DIR)/synth/$(TOP).v
 	@for level in $(TILE_DIR) $(TOP_DIR); do echo "$$level"; head -n 4 $$level/synth/results.txt; done
+
+# Own sign-off checks: flat timing across both levels, Vt mix, leakage and layout targets
+# A level is read at its final stage once its netlist (FINAL.v, with FINAL.spef) is written, else
+# at its latest database (routed, clock tree or placed), from TILE_DIR and TOP_DIR unless CHECKED_TILE
+# and CHECKED_TOP name the level folders of another build. Before the final netlist, the netlist is
+# written from that database and the parasitics are estimated from its placement.
+.PHONY: flat-timing vt-mix leakage targets signoff-own
+CHECKED_TILE ?= $(TILE_DIR)
+CHECKED_TOP ?= $(TOP_DIR)
+FINAL_$(TILE) ?= $(CHECKED_TILE)/views/$(TILE)
+FINAL_$(TOP) ?= $(CHECKED_TOP)/6_final
+FLAT_CLOCKS ?= propagated
+OWN_DIR := $(BUILD)/checks
+OWN_LEVELS := $(TILE) $(TOP)
+OWN_FOLDER_$(TILE) := $(CHECKED_TILE)
+OWN_FOLDER_$(TOP) := $(CHECKED_TOP)
+own_latest = $(basename $(firstword $(wildcard $(1)/6_final.odb $(1)/5_cts.odb) $(1)/4_place.odb))
+$(foreach level,$(OWN_LEVELS),$(eval OWN_ROUTED_$(level) := $(wildcard $(FINAL_$(level)).v)))
+$(foreach level,$(OWN_LEVELS),$(eval OWN_DB_$(level) := $(if $(OWN_ROUTED_$(level)),$(OWN_FOLDER_$(level))/6_final,$(call own_latest,$(OWN_FOLDER_$(level))))))
+$(foreach level,$(OWN_LEVELS),$(eval OWN_NETLIST_$(level) := $(or $(OWN_ROUTED_$(level)),$(OWN_DIR)/estimate/$(level).v)))
+$(foreach level,$(OWN_LEVELS),$(eval OWN_SPEF_$(level) := $(or $(and $(OWN_ROUTED_$(level)),$(wildcard $(FINAL_$(level)).spef)),$(OWN_DIR)/estimate/$(level).spef)))
+
+$(foreach level,$(OWN_LEVELS),$(eval $(call content_hash,own_estimate_$(level),flow/flat_estimate.tcl $(SETTINGS) $(OWN_DB_$(level)).odb,$(LAYOUT_VERSION))))
+$(OWN_DIR)/estimate/%.spef $(OWN_DIR)/estimate/%.v: $(HASH_DIR)/own_estimate_%.sha
+	$(call layout,flow/flat_estimate.tcl,$(OWN_DIR)/logs/estimate_$*.log,FLOW_INPUT=$(OWN_DB_$*).odb FLOW_RESULT=$(OWN_DIR)/estimate/$*)
+
+# Flat timing, one corner a session
+OWN_FLAT_INPUTS := flow/flat_timing.tcl $(SETTINGS) $(TOP_SDC) $(foreach level,$(OWN_LEVELS),$(OWN_NETLIST_$(level)) $(OWN_SPEF_$(level)))
+$(foreach corner,ss ff,$(eval $(call content_hash,own_flat_$(corner),$(OWN_FLAT_INPUTS),$(LAYOUT_VERSION) $(FLAT_CLOCKS) $(OWN_NETLIST_$(TILE)) $(OWN_NETLIST_$(TOP)))))
+$(OWN_DIR)/flat_timing/%/passed: $(HASH_DIR)/own_flat_%.sha
+	rm -f $(@D)/summary.txt
+	$(call layout,flow/flat_timing.tcl,$(OWN_DIR)/logs/flat_timing_$*.log,FLOW_CORNER=$* FLOW_CLOCKS=$(FLAT_CLOCKS) \
+	  FLOW_TILE_NETLIST=$(OWN_NETLIST_$(TILE)) FLOW_TOP_NETLIST=$(OWN_NETLIST_$(TOP)) FLOW_TILE_SPEF=$(OWN_SPEF_$(TILE)) \
+	  FLOW_TOP_SPEF=$(OWN_SPEF_$(TOP)) FLOW_SDC=$(TOP_SDC) FLOW_REPORTS=$(@D))
+	cp $(@D)/summary.txt $@
+
+flat-timing: $(OWN_DIR)/flat_timing/ss/passed $(OWN_DIR)/flat_timing/ff/passed
+	@cat $^
+
+# Vt mix of each level
+$(foreach level,$(OWN_LEVELS),$(eval $(call content_hash,own_vt_$(level),scripts/vt_mix.py $(OWN_NETLIST_$(level)),)))
+$(OWN_DIR)/vt_mix/%.passed: $(HASH_DIR)/own_vt_%.sha
+	mkdir -p $(@D)
+	python3 scripts/vt_mix.py --level $* --netlist $(OWN_NETLIST_$*) --block $(TILE) > $(@D)/$*.txt; \
+	  status=$$?; cat $(@D)/$*.txt; exit $$status
+	cp $(@D)/$*.txt $@
+
+vt-mix: $(foreach level,$(OWN_LEVELS),$(OWN_DIR)/vt_mix/$(level).passed)
+
+# Leakage of each level at the typical corner, before Vt recovery
+$(eval $(call content_hash,own_leakage_$(TILE),flow/leakage.tcl $(SETTINGS) $(OWN_NETLIST_$(TILE)),$(LAYOUT_VERSION)))
+$(OWN_DIR)/leakage/$(TILE)/passed: $(HASH_DIR)/own_leakage_$(TILE).sha
+	rm -f $(@D)/leakage.txt
+	$(call layout,flow/leakage.tcl,$(OWN_DIR)/logs/leakage_$(TILE).log,FLOW_DESIGN=$(TILE) FLOW_NETLIST=$(OWN_NETLIST_$(TILE)) FLOW_REPORTS=$(@D))
+	cp $(@D)/leakage.txt $@
+
+$(eval $(call content_hash,own_leakage_$(TOP),flow/leakage.tcl $(SETTINGS) $(OWN_NETLIST_$(TOP)) $(OWN_DIR)/leakage/$(TILE)/passed,$(LAYOUT_VERSION)))
+$(OWN_DIR)/leakage/$(TOP)/passed: $(HASH_DIR)/own_leakage_$(TOP).sha
+	rm -f $(@D)/leakage.txt
+	$(call layout,flow/leakage.tcl,$(OWN_DIR)/logs/leakage_$(TOP).log,FLOW_DESIGN=$(TOP) FLOW_BLOCKS=$(TILE) \
+	  FLOW_TILE_LEAKAGE=$(OWN_DIR)/leakage/$(TILE)/leakage.txt FLOW_NETLIST=$(OWN_NETLIST_$(TOP)) FLOW_REPORTS=$(@D))
+	cp $(@D)/leakage.txt $@
+
+leakage: $(OWN_DIR)/leakage/$(TILE)/passed $(OWN_DIR)/leakage/$(TOP)/passed
+	@cat $^
+
+# Floorplan, scan and layer targets of each level, on its latest DEF
+# Utilization and wire layers are judged at placement only: the back end adds the tree and repair
+# cells, and the routed wires are held to their layers by the sign-off's routing check.
+OWN_LEFS_$(TILE) := $(LEFS)
+OWN_LEFS_$(TOP) := $(LEFS) $(CHECKED_TILE)/views/$(TILE).lef
+OWN_LEVEL_$(TILE) := tile
+OWN_LEVEL_$(TOP) := top
+$(foreach level,$(OWN_LEVELS),$(eval $(call content_hash,own_targets_$(level),scripts/check_floorplan.py scripts/defread.py $(SETTINGS) $(OWN_DB_$(level)).odb $(OWN_LEFS_$(level)),$(OWN_DB_$(level)))))
+$(OWN_DIR)/targets/%.passed: $(HASH_DIR)/own_targets_%.sha
+	mkdir -p $(@D)
+	python3 scripts/check_floorplan.py --level $(OWN_LEVEL_$*) --stage $(if $(filter %/4_place,$(OWN_DB_$*)),placed,routed) \
+	  --def $(OWN_DB_$*).def --lef $(OWN_LEFS_$*) --settings $(SETTINGS) --phases $(PHASES) > $(@D)/$*.txt; \
+	  status=$$?; cat $(@D)/$*.txt; exit $$status
+	cp $(@D)/$*.txt $@
+
+targets: $(foreach level,$(OWN_LEVELS),$(OWN_DIR)/targets/$(level).passed)
+
+# Every own check, each run even where another fails
+signoff-own:
+	$(MAKE) --no-print-directory -k flat-timing vt-mix leakage targets

@@ -1,9 +1,10 @@
 Runs
 ====
 
-One row a run that decided something. Slacks are in ps at SS with OCV and uncertainty, before
-any clock tree (ideal clocks), so hold is at SS only. Overflow and DRC need routing, which has
-not been run yet.
+One row a run that decided something. Slacks are in ps at SS with OCV and uncertainty. Up to
+placement the clocks are ideal and hold is at SS. From the clock tree on, hold is the worst over
+the corners (FF where marked). Overflow is the global route's, and DRC counts the router's
+violations after detailed routing.
 
 ====  =============  ==========  ==================  ========  =======  ========  ========  =====  ===========
 Run   Level          Commit      Stage reached       WNS       TNS      Hold      Overflow  DRC    Cell area
@@ -11,6 +12,10 @@ Run   Level          Commit      Stage reached       WNS       TNS      Hold    
 R01   both           e3b3c58     synthesis           \-        \-       \-        \-        \-     1,670 um² tile, 1,095 um² top
 R02   bps_tile       b32e836     global placement    -8.7      -8.7     +15.0     \-        \-     58.8 % of rows
 R03   sagitta_bps    cf9d389     placement           +34.8     0        +15.0     \-        \-     9,520 cells
+R04   bps_tile       \-          routed, sign-off    +22.0     0        +6.6 FF   0         0      1,979 um², 13,793 cells
+R05   sagitta_bps    \-          routed, sign-off    +119.2    0        +10.8 FF  0         0      1,490 um², 12,098 cells
+R06   both           \-          routed, flat        -3.3      -11.3    +6.1 FF   \-        \-     13,798 cells tile, 11,884 top
 ====  =============  ==========  ==================  ========  =======  ========  ========  =====  ===========
 
-Records: ``r01_first_synthesis.rst``, ``r02_tile_placement.rst``, ``r03_top_placement.rst``.
+Records: ``r01_first_synthesis.rst``, ``r02_tile_placement.rst``, ``r03_top_placement.rst``, ``r04_tile_route.rst``,
+``r05_top_route.rst``, ``r06_own_checks.rst``.
