@@ -148,7 +148,7 @@ set wire_rc_clock_layer M5
 # inside the tile a few ps worse than the tile alone, and what routing takes back.
 set cts_max_slew 60
 set cts_max_skew 30
-set setup_margin 15
+set setup_margin 45
 set hold_margin 8
 set repair_rounds 3
 
