@@ -87,8 +87,9 @@ A case whose check is not built yet says so.
      - medium
      - The trunk's topology is chosen from the first clock tree runs, against
        skew within 100 ps and a short uncommon path between neighbours.
-     - Not built yet: the flat timing run across both levels, with hold on
-       every hop at FF, follows the first clock trees.
+     - Run R05 (a trunk fed from the middle against the tree builder's tree;
+       the builder's tree kept, neighbour steps within 6 ps) and the flat
+       timing of R07, with setup and hold on every hop at SS and FF.
    * - R8
      - Vt recovery on the tile's clock buffers after the top is balanced adds
        about 14 ps a stage at SS to the tile's insertion delay.
@@ -141,8 +142,9 @@ A case whose check is not built yet says so.
        the port constraints count from the mean clock arrival at the
        registers, and the integration notes give the value to which the chip
        balances the neighbours' clocks.
-     - Not built yet: checked after clock tree synthesis by the sign-off's
-       clock and port checks.
+     - The flat timing check measures the mean insertion delay against the
+       budget at SS and FF (run R07). It is over the budget and stays open in
+       the sign-off's pending list.
 
 Noted without a shown failure
 -----------------------------
