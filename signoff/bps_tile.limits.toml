@@ -1,7 +1,7 @@
 # SAGITTA-BPS tile: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 52000
+cells = 24000
 
 [limits]
 ir_drop_pct = 0.5
@@ -22,3 +22,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze, from the tile's cell area at 58 % utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3570

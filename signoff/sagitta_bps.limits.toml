@@ -1,7 +1,7 @@
 # SAGITTA-BPS top level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 28000
+cells = 17000
 
 [limits]
 ir_drop_pct = 1.5
@@ -64,3 +64,9 @@ min = 8.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 31
+
+# Outline at RTL freeze: sixteen tiles at 58 % utilization, their channels, the two end regions
+# and the north corridor
+[[goal]]
+figure = "die_area_um2"
+max = 78600
