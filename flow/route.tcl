@@ -26,6 +26,15 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc [file join $report_dir route_drc.rpt] \
   -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer(tile)
 
+# Extraction reaches the timer only through a SPEF, read once for each corner
+proc extract_wires {spef} {
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+}
+
 # Repair on extracted wires
 # The estimates before routing price the wires differently from extraction, so a few port registers
 # end up late or early against the mean arrival, and setup loses most of its margin. Setup and hold
@@ -34,7 +43,7 @@ detailed_route -output_drc [file join $report_dir route_drc.rpt] \
 # margin is left.
 set block [ord::get_db_block]
 for {set round 1} {$round <= $repair_rounds} {incr round} {
-  extract_parasitics -ext_model_file $rcx_rules
+  extract_wires $result.spef
   set setup_worst [sta::worst_slack -max]
   set hold_worst [sta::worst_slack -min]
   puts [format "repair round %d: setup %.1f ps, hold %.1f ps" $round $setup_worst $hold_worst]
@@ -76,7 +85,7 @@ write_db $result.odb
 write_def $result.def
 
 # Timing on extracted wires
-extract_parasitics -ext_model_file $rcx_rules
+extract_wires $result.spef
 source [file join [file dirname [info script]] corner_timing.tcl]
 write_corner_timing [file join $report_dir final_timing.txt] {ss ff}
 report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > [file join $report_dir final_setup.txt]

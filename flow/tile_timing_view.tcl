@@ -16,7 +16,10 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source [file join $platform_dir setRC.tcl]
+# Extraction reaches the timer only through a SPEF
 extract_parasitics -ext_model_file $rcx_rules
+write_spef $result.spef
+read_spef $result.spef
 
 set library bps_tile_[string tolower $corner]
 write_timing_model -library_name $library $result.raw
@@ -30,4 +33,4 @@ set view [open $result w]
 puts $view "/* $note */"
 puts -nonewline $view [string map [list {comment : "";} "comment : \"$note\";"] $text]
 close $view
-file delete $result.raw
+file delete $result.raw $result.spef
