@@ -147,6 +147,10 @@ set wire_rc_clock_layer M5
 # edges are slower. The margins cover flat timing across both levels, which reads setup and hold
 # inside the tile a few ps worse than the tile alone, and what routing takes back.
 set cts_max_slew 60
+# The tile's tree takes the low-threshold buffers alone: the first tree mixed in RVT BUFx2 and BUFx5
+# leaves at 45 ps each at SS, which made it six levels and 166 ps deep.
+set tile_clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set tile_clock_root BUFx16f_ASAP7_75t_L
 set cts_max_skew 30
 set setup_margin 45
 set hold_margin 8
@@ -167,15 +171,49 @@ set view_corners {SS TT FF}
 
 # Top clock trees
 # The main clock gets the builder's own tree, with every tile's clk pin a sink at the tile's
-# insertion delay ("tree"), or a trunk fed from the middle of the row ("trunk"). The trunk spread
-# the tiles' clocks over 223 ps at SS, so the tree is kept.
+# insertion delay ("tree"), or a balanced tree of our own along the north corridor ("corridor"). In
+# both, the nets above the leaves run on wide, double-spaced M6 (M7, the next layer up, runs north
+# to south in this kit) and route on top_clock_layers. The corridor tree brought every tile pin to
+# within 4 ps at 266 ps (SS), but the builder's subtrees under its end taps left the top's own flops
+# spread over 100 ps, so the builder's tree is kept. The corridor's feed has a repeater every
+# clock_repeater_spacing um, near the optimum of the delay per um measured on it.
 set clock_topology tree
-set clock_trunk_cell BUFx12f_ASAP7_75t_L
-set clock_tap_cell BUFx8_ASAP7_75t_L
+set clock_trunk_cell BUFx16f_ASAP7_75t_L
+set clock_tap_cell BUFx12f_ASAP7_75t_L
+set clock_delay_cell BUFx4_ASAP7_75t_L
+# A BUFx4 adds about 26 ps at SS on the end taps' feed (placement estimate); the routed west end
+# came out later than its estimate, so a tap stops short of the next buffer rather than passing it.
+set clock_balance_step 26.0
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_feed_step 80.0
+set clock_tree_groups {2 4 2}
+set clock_repeater_spacing 230.0
+set clock_trunk_resistance 2.86e-3
+set clock_trunk_capacitance 0.17
+set clock_port_repeater_x 1.0
+set clock_trunk_width {M6 0.16 M7 0.16}
+set clock_trunk_spacing {M6 0.072 M7 0.072}
+set top_clock_layers M6-M7
 set top_cts_max_skew 40
+# Hold at the top is repaired before detailed routing only. The top's inputs are timed against a
+# register near the mean arrival, which flat timing picks among the tiles' registers, and that read
+# the west end's scan and sample inputs up to 8 ps worse than the top alone, so the top keeps
+# twice the tile's margin.
+set top_hold_margin 16
 
 # Top routing
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
+
+# Leakage recovery
+# After routing, cells go one threshold flavour up at a time (SLVT to LVT, then LVT to RVT) where
+# every mode and corner keeps these margins on extracted wires (ps). The clock network is found
+# from the timing graph. The patterns keep the clock gates as well, and the physical cells, which
+# have no timing.
+set recovery_setup_margin 45
+set recovery_hold_margin 8
+set recovery_modes {func shift}
+set recovery_corners {SS TT FF}
+set recovery_steps {SLVT LVT LVT RVT}
+set recovery_kept_cells {ICG* TAPCELL* FILLER* DECAP*}
+set recovery_slvt_max_pct 28
+set recovery_rvt_min_pct 30

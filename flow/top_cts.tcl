@@ -27,7 +27,7 @@ read_sdc $::env(FLOW_SDC)
 source [file join $platform_dir setRC.tcl]
 set_wire_rc -clock -layer $wire_rc_clock_layer
 set_dont_use $dont_use_cells
-set_routing_layers -signal $min_routing_layer-$max_routing_layer(top) -clock M4-$max_routing_layer(top)
+set_routing_layers -signal $min_routing_layer-$max_routing_layer(top) -clock $top_clock_layers
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
@@ -60,20 +60,44 @@ set tile_count [llength $tile_pins]
 set corridor_y [expr {[lindex [center [lindex $tile_pins 0]] 1] + $row_height}]
 
 # Main clock
-if {$clock_topology eq "trunk"} {
-  # A trunk fed from the middle of the row: a feed from the west port to a root between the two
-  # middle tiles, then one repeater per tile each way, with a tap beside each tile's clock pin. The
-  # top's flops at each end hang on a tap of their own at the end of their half of the trunk. The
-  # buffers are built from the leaves up, so each insertion only moves loads of the port's net.
+if {$clock_topology eq "corridor"} {
+  # A balanced tree along the north corridor. Each level puts one buffer in the middle of a group
+  # of nodes of the level below (clock_tree_groups, from the tile clk pins up to the root between the
+  # two middle tiles), so every tile pin is the same number of buffers and nearly the same wire
+  # length from the root. A feed of repeaters brings the port's edge to the root. The tree is built
+  # from the leaves up, so each insertion only moves loads of the port's net.
   set trunk_cells {}
-  set index 0
+  set nodes {}
   foreach iterm $tile_pins {
-    lassign [center $iterm] x y
-    set tap($index) [get_full_name [insert_buffer -buffer_cell $clock_tap_cell -load_pins [list [pin_name $iterm]] \
-      -location [list $x $corridor_y] -buffer_name clk_tap_$index -net_name clk_tap_$index]]
-    lappend trunk_cells $tap($index)
-    incr index
+    lappend nodes [list [lindex [center $iterm] 0] [list [pin_name $iterm]]]
   }
+  set level 0
+  foreach group_size $clock_tree_groups {
+    incr level
+    set y [expr {$corridor_y + 3 * $level * $row_height}]
+    set parents {}
+    for {set first 0} {$first < [llength $nodes]} {incr first $group_size} {
+      set group [lrange $nodes $first [expr {$first + $group_size - 1}]]
+      set x_mid [expr {([lindex $group 0 0] + [lindex $group end 0]) / 2.0}]
+      set inputs {}
+      foreach node $group {
+        lappend inputs {*}[lindex $node 1]
+      }
+      set cell [get_full_name [insert_buffer -buffer_cell $clock_trunk_cell -load_pins $inputs \
+        -location [list $x_mid $y] -buffer_name clk_node_$level -net_name clk_node_$level]]
+      lappend trunk_cells $cell
+      lappend parents [list $x_mid [list "$cell/A"]]
+    }
+    set nodes $parents
+  }
+  if {[llength $nodes] != 1} {
+    error "clock_tree_groups {$clock_tree_groups} do not join $tile_count tiles into one root"
+  }
+  lassign [lindex $nodes 0] x_root below
+
+  # The top's own flops at each end hang on an end tap of their own. The west tap is fed from the
+  # repeater at the port, and the east tap from a driver beside the root, so that each can be
+  # delayed to the tiles' registers after its subtree is built.
   set west_sinks {}
   set east_sinks {}
   foreach iterm $own_sinks {
@@ -87,52 +111,73 @@ if {$clock_topology eq "trunk"} {
     -location [list [expr {$west_strip / 2}] $corridor_y] -buffer_name clk_tap_west -net_name clk_west]]
   set end_tap(east) [get_full_name [insert_buffer -buffer_cell $clock_tap_cell -load_pins $east_sinks \
     -location [list [expr {$die_width - $east_block / 2}] $corridor_y] -buffer_name clk_tap_east -net_name clk_east]]
+  set y [expr {$corridor_y + 3 * $level * $row_height}]
+  set east_driver [get_full_name [insert_buffer -buffer_cell $clock_trunk_cell -load_pins [list "$end_tap(east)/A"] \
+    -location [list $x_root $y] -buffer_name clk_east_feed -net_name clk_east_feed]]
+  lappend trunk_cells $east_driver
+  lappend below "$east_driver/A"
+
+  # Feed from the west port to the root, in equal segments no longer than the repeater spacing,
+  # with the first repeater at the port
+  set y [expr {$corridor_y + 3 * ($level + 1) * $row_height}]
+  set segments [expr {int(ceil($x_root / $clock_repeater_spacing))}]
+  for {set step [expr {$segments - 1}]} {$step >= 0} {incr step -1} {
+    if {$step == 0} {
+      set x $clock_port_repeater_x
+      lappend below "$end_tap(west)/A"
+    } else {
+      set x [expr {$x_root * $step / double($segments)}]
+    }
+    set cell [get_full_name [insert_buffer -buffer_cell $clock_trunk_cell -load_pins $below \
+      -location [list $x $y] -buffer_name clk_feed -net_name clk_feed]]
+    lappend trunk_cells $cell
+    set below [list "$cell/A"]
+  }
   lappend trunk_cells $end_tap(west) $end_tap(east)
-
-  set half [expr {$tile_count / 2}]
-  set below "$end_tap(west)/A"
-  for {set index 0} {$index < $half} {incr index} {
-    lassign [center [lindex $tile_pins $index]] x
-    set repeater [get_full_name [insert_buffer -buffer_cell $clock_trunk_cell -load_pins [list "$tap($index)/A" $below] \
-      -location [list $x [expr {$corridor_y + 2 * $row_height}]] -buffer_name clk_trunk_$index -net_name clk_trunk_$index]]
-    lappend trunk_cells $repeater
-    set below "$repeater/A"
-  }
-  set west_head $below
-  set below "$end_tap(east)/A"
-  for {set index [expr {$tile_count - 1}]} {$index >= $half} {incr index -1} {
-    lassign [center [lindex $tile_pins $index]] x
-    set repeater [get_full_name [insert_buffer -buffer_cell $clock_trunk_cell -load_pins [list "$tap($index)/A" $below] \
-      -location [list $x [expr {$corridor_y + 2 * $row_height}]] -buffer_name clk_trunk_$index -net_name clk_trunk_$index]]
-    lappend trunk_cells $repeater
-    set below "$repeater/A"
-  }
-  set root [get_full_name [insert_buffer -buffer_cell $clock_trunk_cell -load_pins [list $west_head $below] \
-    -location [list $die_middle [expr {$corridor_y + 2 * $row_height}]] -buffer_name clk_root -net_name clk_root]]
-  lappend trunk_cells $root
-
-  # Feed along the corridor, one repeater every clock_feed_step um
-  set below "$root/A"
-  for {set x [expr {$die_middle - $clock_feed_step}]} {$x > 0} {set x [expr {$x - $clock_feed_step}]} {
-    set repeater [get_full_name [insert_buffer -buffer_cell $clock_trunk_cell -load_pins [list $below] \
-      -location [list $x [expr {$corridor_y + 2 * $row_height}]] -buffer_name clk_feed -net_name clk_feed]]
-    lappend trunk_cells $repeater
-    set below "$repeater/A"
-  }
   set_dont_touch [get_cells $trunk_cells]
   detailed_placement
+
+  # Wide, double-spaced wires for every net of the trunk but the taps' own
+  create_ndr -name clock_trunk -width $clock_trunk_width -spacing $clock_trunk_spacing
+  set trunk_nets [list [get_full_name [get_nets -of_objects [get_ports clk]]]]
+  foreach cell $trunk_cells {
+    if {$cell eq $end_tap(west) || $cell eq $end_tap(east)} continue
+    lappend trunk_nets [get_full_name [get_nets -of_objects [get_pins $cell/Y]]]
+  }
+  foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net $net
+  }
+  # Repair prices these nets at the default width and would buffer them for slew
+  set_dont_touch [get_nets $trunk_nets]
+
+  # Subtrees of the two end taps, and the ring clock's own tree
   set subtree_nets {}
   foreach cell [list $end_tap(west) $end_tap(east)] {
     lappend subtree_nets [get_full_name [get_nets -of_objects [get_pins $cell/Y]]]
   }
   lappend subtree_nets [get_full_name [get_nets -of_objects [get_ports ring_clk]]]
   clock_tree_synthesis -clk_nets $subtree_nets \
-    -buf_list $clock_buffers -root_buf $clock_trunk_cell -max_slew $cts_max_slew -max_skew $top_cts_max_skew
+    -buf_list $clock_buffers -root_buf $clock_tap_cell -max_slew $cts_max_slew -max_skew $top_cts_max_skew
 } else {
   # Each tile's clk pin is a sink at the insertion delay that its timing view gives
   # (max_clock_tree_path), so the top's own flops at both ends come out balanced to the tiles'
   # registers. ring_clk gets its own tree among the ring's flops in the east block.
   clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_trunk_cell -max_slew $cts_max_slew -max_skew $top_cts_max_skew
+
+  # The builder's upper nets carry its own double-spaced rule; they get the wide rule instead
+  create_ndr -name clock_trunk -width $clock_trunk_width -spacing $clock_trunk_spacing
+  set trunk_rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
+  set trunk_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL" && [$net getNonDefaultRule] ne $trunk_rule} {
+      lappend trunk_nets [$net getName]
+    }
+  }
+  foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net $net
+  }
+  set_dont_touch [get_nets $trunk_nets]
+  puts "wide rule on [llength $trunk_nets] nets of the tree"
 }
 
 # Legalize the tree's cells
@@ -203,6 +248,41 @@ proc tree_figures {label} {
   puts $file [format "hold_tns_ps %.1f" [sta::total_negative_slack -min]]
   close $file
 }
+# End taps of the corridor tree
+# The builder's subtrees under the end taps are shallower than a tile's own tree, so each end tap
+# gets delay buffers ahead of it until its flops' mean arrival at SS meets the mean over every
+# register, tiles included.
+if {$clock_topology eq "corridor"} {
+  # The trunk's wide wires, as extracted on the routed corridor, stand in for the clock's wire
+  # estimate while the end taps are balanced.
+  set_wire_rc -clock -resistance $clock_trunk_resistance -capacitance $clock_trunk_capacitance
+  estimate_parasitics -placement
+  foreach side {west east} sinks [list $west_sinks $east_sinks] {
+    for {set round 0} {$round < 24} {incr round} {
+      set total 0.0
+      foreach pin $sinks {
+        set total [expr {$total + [lindex [arrival ss $pin] 1]}]
+      }
+      set own [expr {$total / [llength $sinks]}]
+      set gap [expr {[mean_clock_arrival clk ss] - $own}]
+      puts [format "end tap %s: flops %.1f ps, gap %.1f ps" $side $own $gap]
+      if {$gap < $clock_balance_step} break
+      lassign [center [[ord::get_db_block] findITerm "$end_tap($side)/A"]] x y
+      set feed_net [get_nets -of_objects [get_pins $end_tap($side)/A]]
+      unset_dont_touch [get_cells $end_tap($side)]
+      unset_dont_touch $feed_net
+      set cell [insert_buffer -buffer_cell $clock_delay_cell -load_pins [list "$end_tap($side)/A"] \
+        -location [list $x $y] -buffer_name clk_delay_$side -net_name clk_delay_$side]
+      set_dont_touch [list $cell [get_cells $end_tap($side)]]
+      set_dont_touch $feed_net
+      detailed_placement
+      estimate_parasitics -placement
+    }
+  }
+  set_wire_rc -clock -layer $wire_rc_clock_layer
+  estimate_parasitics -placement
+}
+
 tree_figures tree
 
 # Repair
@@ -210,7 +290,7 @@ unset_dont_use *_ASAP7_75t_SL
 set_dont_use [lsearch -all -inline -not -exact $dont_use_cells *_ASAP7_75t_SL]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $top_hold_margin
 detailed_placement
 check_placement -verbose -report_file_name [file join $report_dir cts_placement_faults.txt]
 estimate_parasitics -placement

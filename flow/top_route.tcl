@@ -30,7 +30,7 @@ set_dont_use [lsearch -all -inline -not -exact $dont_use_cells *_ASAP7_75t_SL]
 
 # Global route
 # M8 and M9 carry only the grid, so no signal or clock goes above M7.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer(top) -clock M4-$max_routing_layer(top)
+set_routing_layers -signal $min_routing_layer-$max_routing_layer(top) -clock $top_clock_layers
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer(top) $global_route_adjustment
 global_route -congestion_report_file [file join $report_dir congestion.rpt] -verbose
 
@@ -41,7 +41,7 @@ puts $global_file [format "before_repair setup_wns_ps %.1f hold_wns_ps %.1f" [st
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $top_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $report_dir congestion_repaired.rpt]
 estimate_parasitics -global_routing
