@@ -144,15 +144,18 @@ set wire_rc_clock_layer M5
 
 # Clock tree and repair
 # The slew aim is the sign-off's clock-pin limit at the typical corner, met at the slow one, where
-# edges are slower. The margins cover flat timing across both levels, which reads setup and hold
-# inside the tile a few ps worse than the tile alone, and what routing takes back.
+# edges are slower.
 set cts_max_slew 60
 # The tile's tree takes the low-threshold buffers alone: the first tree mixed in RVT BUFx2 and BUFx5
 # leaves at 45 ps each at SS, which made it six levels and 166 ps deep.
 set tile_clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set tile_clock_root BUFx16f_ASAP7_75t_L
 set cts_max_skew 30
-set setup_margin 45
+# Setup margin: with the tile's views read with their wires and its clock edge modeled, flat timing
+# reads the tile's worst setup within 1 ps of the tile alone (+18.9 against +18.5 ps at SS), where
+# it had lost up to 26 ps before. The margin then only covers what routing takes back (the
+# routing rounds stop at half of it) and the 8 ps hold margin's own cost, so 25 ps is kept.
+set setup_margin 25
 set hold_margin 8
 set repair_rounds 3
 
