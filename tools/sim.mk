@@ -88,3 +88,29 @@ scan-sim-top: $(TILE_DIR)/4_place.odb $(TOP_DIR)/4_place.odb $(SCAN_DIR)/vt_cell
 	  > $(SCAN_DIR)/top.log 2>&1 || { tail -20 $(SCAN_DIR)/top.log; exit 1; }
 	@tail -1 $(SCAN_DIR)/top.log | grep -qx "BENCH PASS" || { tail -20 $(SCAN_DIR)/top.log; exit 1; }
 	@grep "chains shift" $(SCAN_DIR)/top.log
+
+# Clock gate rule: the benches with the gate checker bound into every kit clock gate cell
+# The sign-off's own bench runs may not reach inside the design, so this runs here, on the RTL.
+GATE_DIR ?= $(SIM_DIR)/gate_check
+TILE_RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/bps_tile.json'))['files']))")
+GATE_TOP_FILES = $(RTL_FILES) $(KIT_SEQ_MODEL) tb/bps_ref_pkg.sv tb/bps_gate_check.sv tb/sagitta_bps_tb.sv
+GATE_TILE_FILES = $(TILE_RTL_FILES) $(KIT_SEQ_MODEL) tb/bps_ref_pkg.sv tb/bps_gate_check.sv tb/bps_tile_tb.sv
+GATE_FLAGS = --threads $(POPPY_THREADS) --build-threads $(POPPY_THREADS) -nospecify --seed 1 --two-state=0 +gate_check +period_ns=0.943
+.PHONY: gate-check
+
+# $(call gate_run,FILELIST,TOP,MODULE,NAME,PLUSARGS)
+define gate_run
+$(POPPY) sim -f $(1) --top $(2) --two-state-module $(3) $(GATE_FLAGS) $(5) > $(GATE_DIR)/$(3)_$(4).log 2>&1 \
+  || { tail -20 $(GATE_DIR)/$(3)_$(4).log; exit 1; }
+@tail -1 $(GATE_DIR)/$(3)_$(4).log | grep -qx "BENCH PASS" || { grep -m5 ERROR $(GATE_DIR)/$(3)_$(4).log; tail -3 $(GATE_DIR)/$(3)_$(4).log; exit 1; }
+@grep "clock gate check" $(GATE_DIR)/$(3)_$(4).log
+endef
+
+gate-check: design.json designs/bps_tile.json
+	@mkdir -p $(GATE_DIR)
+	@printf '%s\n' $(GATE_TOP_FILES) > $(GATE_DIR)/top.f
+	@printf '%s\n' $(GATE_TILE_FILES) > $(GATE_DIR)/tile.f
+	$(call gate_run,$(GATE_DIR)/top.f,sagitta_bps_tb,sagitta_bps,gaps,+test=gaps)
+	$(call gate_run,$(GATE_DIR)/top.f,sagitta_bps_tb,sagitta_bps,config,+test=config +seed=2)
+	$(call gate_run,$(GATE_DIR)/tile.f,bps_tile_tb,bps_tile,gaps,+test=gaps)
+	$(call gate_run,$(GATE_DIR)/tile.f,bps_tile_tb,bps_tile,mixed,+test=mixed +seed=1)
