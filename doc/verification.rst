@@ -54,6 +54,47 @@ to the cycle its result is on ``best_*_out``. The other runs are ``gaps``, ``res
 in mid-traffic), ``straps`` (all 16 values), ``extremes``, ``ties`` (equal metrics against
 arbitrary incoming best and second metrics) and ``mixed`` with two seeds.
 
+Clock gate check
+----------------
+
+A clock gate that opens more often than the specification allows changes no output, because an
+invalid block enters the distance store as zero distance and every other gated register only
+reloads what it holds. So both benches hold each gate to the rule of the specification (section
+Clock gating) directly. A gate may pass an edge only while a valid block is in or entering the
+registers behind it, or while its domain is in reset. The configuration gate may pass an edge
+only in the east reset or at a commit load, and the status gate only at a snapshot capture.
+
+The bench follows the valid blocks itself, from ``in_valid`` and ``rst_n`` at the top (or
+``feed_valid_in`` and ``rst_in`` at the tile) and the latencies of the pipeline table, and drops
+a block where the reset wave overtakes it. Until the first reset has reached a register, its
+block counts as possibly valid, so a run from a random start is not judged too early. Commit
+loads and snapshot captures come from the bench's model.
+
+The gates are reached through a ``bind`` into every instance of the kit's clock gate cell
+(``ICGx1_ASAP7_75t_R``), in ``tb/bps_gate_check.sv``. Each bound checker finds its gate and tile
+from its instance name. A run fails when a gate's clock rises at an edge at which the rule holds
+the gate closed. With the plusarg ``gate_check`` it also fails unless every gate of the rule is
+found exactly once and every ``bps_clock_gate`` of the RTL holds a checked cell, so that a
+renamed gate or a lost binding cannot silence the check.
+
+The sign-off does not let a bench reach inside the design, and a ``bind`` does, so the check is
+one of the project's own simulations (``make gate-check``, in CI). It runs the two benches on
+the RTL with the bind file added:
+
+===============  ==============================  =======================
+Level            Runs with ``+gate_check``       Gate cells
+===============  ==============================  =======================
+``bps_tile``     ``gaps``, ``mixed`` (seed 1)    6
+``sagitta_bps``  ``gaps``, ``config`` (seed 2)   102 (96 in the tiles)
+===============  ==============================  =======================
+
+All four runs take under 3 s together. With the window store's enable tied to 1, the top's
+``gaps`` run failed at cycle 56 on tile 0's store gate. On the tile with the select gate's
+enable widened by one cycle, and on the top with the output register's gate opened one cycle
+early or the configuration gate held open during a commit request, the runs failed at the gate.
+On a tile whose wrapper held a plain latch instead of the cell, and in a build without the bind
+file, ``+gate_check`` failed the run on the missing cells.
+
 Four-state reset simulation
 ---------------------------
 
@@ -128,15 +169,14 @@ so a run that loses coverage fails there.
 Mutants
 -------
 
-The sign-off draws mutants from the RTL and runs both benches on each. At the tile, 30 of 30
-mutants over all modules and 20 of 20 in control logic were caught. At the top, the bench
-caught 30 of 30 and 19 of 20. The survivor is the window store's clock gate enable stuck at 1,
-so that the store shifts in every cycle. Invalid blocks enter the store as zero distance, so
-from reset on no output can differ. It is a power-saving enable, and the sign-off's proof that
-it changes no output did not finish at the top's size. No test can catch it. In a later run with
-the coverage check, the sign-off's analysis set the same mutant aside as a clock gate change and
-drew another in its place, which was caught (20 of 20), so the count moves between 19 and 20
-from run to run.
+The sign-off draws mutants from the RTL and runs the design's own bench on each. A mutant that
+only opens a clock gate too often changes no output, so no bench that sees only the ports can
+catch it. The top's draw holds one (the window store's enable stuck at 1), which the sign-off's
+analysis sets aside as a clock gate change in some runs and leaves as a survivor in others. The
+clock gate check above catches it (run with the mutant's change in the RTL), but the sign-off's
+mutant runs don't include that check, since it reaches inside the design. The bars (26 of 30
+over all modules and 14 of 20 in control logic) pass with that survivor. The figures of the
+released run are in the runs table.
 
 Known gaps
 ----------
@@ -145,6 +185,9 @@ Known gaps
   because the RTL ties them low. The scan shift simulation checks the shift path alone. Capture
   cycles, the shift at speed with delays, and the netlists after the clock tree and routing are
   not simulated.
+- The clock gate check runs on the RTL only, outside the sign-off, so the sign-off's mutant runs
+  can still leave the window store's enable mutant alive. The check also fails only a gate that
+  is open too often. A gate that stays closed when it must open is left to the output checks.
 - The coverage figures are of lines and branches. Toggle and expression coverage of the RTL are
   not measured.
 - The benches depend on the two-flop depth of the synchronizers, so a change of depth needs the

@@ -1011,4 +1011,269 @@ package bps_ref_pkg;
     endfunction
   endclass
 
+  // Clock gates
+  typedef enum int {
+    GATE_INPUT,
+    GATE_FEED,
+    GATE_ROTATE_1,
+    GATE_ROTATE_2,
+    GATE_DISTANCE,
+    GATE_STORE,
+    GATE_SELECT,
+    GATE_UNWRAP,
+    GATE_LLR_1,
+    GATE_OUTPUT,
+    GATE_CONFIG,
+    GATE_STATUS,
+    GATE_KINDS
+  } gate_kind_t;
+
+  localparam int GATE_ERROR_LIMIT = 10;
+
+  // Unit and gate instance of each kind, as the RTL names them
+  localparam string GATE_PATH [GATE_KINDS] = '{
+    "u_input.u_data_gate.",
+    "u_feed_gate.",
+    "u_rotator.u_sum_gate.",
+    "u_rotator.u_symbol_gate.",
+    "u_distance.u_distance_gate.",
+    "u_window.u_store_gate.",
+    "u_select.u_select_gate.",
+    "u_unwrap.u_stage_gate.",
+    "u_llr.u_stage1_gate.",
+    "u_llr.u_stage2_gate.",
+    "u_config.u_config_gate.",
+    "u_config.u_status_gate."
+  };
+
+  function automatic bit is_tile_gate(int kind);
+    return kind >= GATE_FEED && kind <= GATE_SELECT;
+  endfunction
+
+  // Whether the next edge may open each gate, written by the bench before that edge
+  bit may_open [GATE_KINDS][PHASES] = '{default: '{default: 1'b1}};
+  int gate_cycle = 0;
+  int gate_errors = 0;
+
+  // Gate cells found in the design, and the RTL's clock gate wrappers
+  string gate_name [$];
+  int gate_kind [$];
+  int gate_tile [$];
+  longint gate_closed [$];
+  string wrapper_name [$];
+
+  function automatic int text_find(string text, string part);
+    for (int n = 0; n + part.len() <= text.len(); n++) begin
+      if (text.substr(n, n + part.len() - 1) == part) return n;
+    end
+    return -1;
+  endfunction
+
+  function automatic string path_parent(string path);
+    for (int n = path.len() - 1; n > 0; n--) begin
+      if (path[n] == ".") return path.substr(0, n - 1);
+    end
+    return path;
+  endfunction
+
+  function automatic void gate_fail(string message);
+    gate_errors++;
+    $display("ERROR cycle %0d %s", gate_cycle, message);
+    if (gate_errors >= GATE_ERROR_LIMIT) begin
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic int add_gate(string path);
+    int id;
+    int at;
+    id = gate_name.size();
+    gate_name.push_back(path_parent(path));
+    gate_kind.push_back(GATE_KINDS);
+    gate_tile.push_back(0);
+    gate_closed.push_back(0);
+    for (int kind = 0; kind < GATE_KINDS; kind++) begin
+      if (text_find(path, GATE_PATH[kind]) >= 0) gate_kind[id] = kind;
+    end
+    at = text_find(path, "g_tile[");
+    if (at >= 0) gate_tile[id] = path.substr(at + 7, path.len() - 1).atoi();
+    if (gate_kind[id] == GATE_KINDS || gate_tile[id] < 0 || gate_tile[id] >= PHASES) begin
+      gate_fail($sformatf("clock gate %s has no rule in the check", gate_name[id]));
+      gate_kind[id] = GATE_KINDS;
+    end
+    return id;
+  endfunction
+
+  function automatic void add_wrapper(string path);
+    wrapper_name.push_back(path_parent(path));
+  endfunction
+
+  // After each edge, with whether the gate let it through
+  function automatic void check_edge(int id, bit opened);
+    if (gate_kind[id] == GATE_KINDS || may_open[gate_kind[id]][gate_tile[id]]) return;
+    gate_closed[id]++;
+    if (!opened) return;
+    if (gate_kind[id] == GATE_CONFIG || gate_kind[id] == GATE_STATUS)
+      gate_fail($sformatf("clock gate %s open with no commit or snapshot to load and no reset", gate_name[id]));
+    else
+      gate_fail($sformatf("clock gate %s open with no valid block in or entering its registers and no reset",
+                          gate_name[id]));
+  endfunction
+
+  // Bound cells, with the plusarg gate_check: every gate of the rule is found exactly once, and
+  // every clock gate wrapper of the RTL holds one of them
+  function automatic int gate_report(int tiles, bit top, bit bound);
+    int count [GATE_KINDS][PHASES];
+    int expected;
+    longint closed;
+    bit held;
+    if (!bound) return gate_errors;
+    closed = 0;
+    foreach (count[kind, tile]) count[kind][tile] = 0;
+    foreach (gate_name[id]) begin
+      if (gate_kind[id] != GATE_KINDS) count[gate_kind[id]][gate_tile[id]]++;
+      closed += gate_closed[id];
+    end
+    foreach (count[kind, tile]) begin
+      expected = is_tile_gate(kind) ? int'(tile < tiles) : int'(top && tile == 0);
+      if (count[kind][tile] != expected)
+        gate_fail($sformatf("clock gate check: %0d cells of %s in tile %0d, %0d expected", count[kind][tile],
+                            GATE_PATH[kind].substr(0, GATE_PATH[kind].len() - 2), tile, expected));
+    end
+    foreach (wrapper_name[w]) begin
+      held = 0;
+      foreach (gate_name[id]) begin
+        if (text_find(gate_name[id], {wrapper_name[w], "."}) == 0) held = 1;
+      end
+      if (!held) gate_fail($sformatf("clock gate check: wrapper %s holds no checked gate cell", wrapper_name[w]));
+    end
+    $display("clock gate check: %0d gate cells, %0d edges held closed by the rule, %0d errors",
+             gate_name.size(), closed, gate_errors);
+    return gate_errors;
+  endfunction
+
+  // Valid blocks and reset of one tile, from its feed and reset wave. A valid bit stays set while
+  // the block may be valid as far as the bench knows, and the reset has a "may" and a "sure" bit,
+  // so that everything counts as possibly valid until the first reset has reached the tile.
+  class tile_gates;
+    // Stage 0 is the block entering the input register, 1 the input register, 2 and 3 the
+    // rotate stages, 4 the distance register, 5 and 6 the look-ahead, 7 and 8 the window
+    // stages, 9 the select register
+    bit valid [10];
+    bit reset_may;
+    bit reset_sure;
+
+    function new();
+      foreach (valid[j]) valid[j] = 1'b1;
+      reset_may = 1'b1;
+      reset_sure = 1'b0;
+    endfunction
+
+    function void allow(int tile);
+      may_open[GATE_FEED][tile] = valid[0] || reset_may;
+      may_open[GATE_ROTATE_1][tile] = valid[1] || reset_may;
+      may_open[GATE_ROTATE_2][tile] = valid[2] || reset_may;
+      may_open[GATE_DISTANCE][tile] = valid[3] || reset_may;
+      may_open[GATE_STORE][tile] = valid[4] || valid[5] || valid[6] || valid[7] || valid[8] || reset_may;
+      may_open[GATE_SELECT][tile] = valid[8] || reset_may;
+    endfunction
+
+    // Edge: every stage takes the one before it, cleared by the tile's reset
+    function void step(bit rst_in_may, bit rst_in_sure);
+      for (int j = 9; j >= 1; j--) valid[j] = valid[j-1] && !reset_sure;
+      reset_may = rst_in_may;
+      reset_sure = rst_in_sure;
+    endfunction
+  endclass
+
+  // The whole demapper, from in_valid and rst_n
+  class demapper_gates;
+    tile_gates tiles [PHASES];
+
+    // Reset synchronizer stages as "in reset", the wave register and the east reset
+    bit sync_may [2];
+    bit sync_sure [2];
+    bit wave_may;
+    bit wave_sure;
+    bit east_may;
+    bit east_sure;
+
+    // Input register, unwrapper and LLR stage 1
+    bit input_valid;
+    bit unwrap_valid;
+    bit llr_valid;
+
+    function new();
+      foreach (tiles[k]) tiles[k] = new();
+      sync_may = '{1'b1, 1'b1};
+      sync_sure = '{1'b0, 1'b0};
+      wave_may = 1'b1;
+      wave_sure = 1'b0;
+      east_may = 1'b1;
+      east_sure = 1'b0;
+      input_valid = 1'b1;
+      unwrap_valid = 1'b1;
+      llr_valid = 1'b1;
+    endfunction
+
+    // The configuration loads only on a commit or in the east reset, and the status hold
+    // register only on a snapshot outside it; both events come from the bench's model.
+    function void step(bit in_valid, bit rst_n, bit commit_load, bit snapshot_capture);
+      bit west_may;
+      bit west_sure;
+      tile_gates last;
+      last = tiles[PHASES-1];
+      west_may = sync_may[1];
+      west_sure = sync_sure[1];
+      gate_cycle++;
+
+      // Gates for this edge
+      may_open[GATE_INPUT][0] = in_valid || west_may;
+      tiles[0].valid[0] = input_valid;
+      for (int k = 1; k < PHASES; k++) tiles[k].valid[0] = tiles[k-1].valid[1];
+      foreach (tiles[k]) tiles[k].allow(k);
+      may_open[GATE_UNWRAP][0] = last.valid[9] || east_may;
+      may_open[GATE_LLR_1][0] = unwrap_valid || east_may;
+      may_open[GATE_OUTPUT][0] = llr_valid || east_may;
+      may_open[GATE_CONFIG][0] = commit_load || east_may;
+      may_open[GATE_STATUS][0] = !east_sure && (snapshot_capture || east_may);
+
+      // East end
+      llr_valid = unwrap_valid && !east_sure;
+      unwrap_valid = last.valid[9] && !east_sure;
+      east_may = last.reset_may;
+      east_sure = last.reset_sure;
+
+      // Row of tiles, east first so that each takes its west neighbour's state before the edge
+      for (int k = PHASES - 1; k >= 1; k--) tiles[k].step(tiles[k-1].reset_may, tiles[k-1].reset_sure);
+      tiles[0].step(wave_may, wave_sure);
+
+      // Input stage
+      input_valid = in_valid && !west_sure;
+      wave_may = west_may;
+      wave_sure = west_sure;
+      sync_may[1] = sync_may[0];
+      sync_sure[1] = sync_sure[0];
+      sync_may[0] = !rst_n;
+      sync_sure[0] = !rst_n;
+    endfunction
+  endclass
+
+  // One tile, from its own feed and reset wave inputs
+  class single_tile_gates;
+    tile_gates tile;
+
+    function new();
+      tile = new();
+    endfunction
+
+    function void step(bit feed_valid_in, bit rst_in);
+      gate_cycle++;
+      tile.valid[0] = feed_valid_in;
+      tile.allow(0);
+      tile.step(rst_in, rst_in);
+    endfunction
+  endclass
+
 endpackage

@@ -44,6 +44,7 @@ module bps_tile_tb;
 
   // Reference model, stepped on every rising edge with the inputs the tile samples
   tile_model model = new();
+  single_tile_gates gates = new();
   int cycle = 0;
   int errors = 0;
   int cycle_limit = 100000;
@@ -60,6 +61,7 @@ module bps_tile_tb;
     model.set_chain(best_metric_in, second_metric_in, best_phase_in, best_symbol_in);
     if (track_latency && feed_valid_in && !model.rst_q) feed_cycles.push_back(cycle - 1);
     if (feed_valid_in) valid_blocks++;
+    gates.step(feed_valid_in, rst_in);
     model.step();
     if (cycle > cycle_limit) begin
       $display("ERROR watchdog: test did not finish within %0d cycles", cycle_limit);
@@ -341,6 +343,7 @@ module bps_tile_tb;
       $display("FIGURE latency_cycles %0d", latency_max);
       if (feed_cycles.size() != 0) mismatch("latency", $sformatf("%0d blocks left", feed_cycles.size()), "0");
     end
+    errors += gate_report(1, 1'b0, $test$plusargs("gate_check"));
     $display("tile test %s: %0d cycles, %0d valid blocks, %0d mismatches", test, cycle, valid_blocks, errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");

@@ -50,6 +50,7 @@ module sagitta_bps_tb;
 
   // Reference model, stepped on the rising edge of each clock
   demapper_model model = new();
+  demapper_gates gates = new();
   int cycle = 0;
   int ring_cycle = 0;
   int cycle_limit = 400000;
@@ -70,6 +71,8 @@ module sagitta_bps_tb;
     if (in_valid) valid_in++;
     if (track_latency && in_valid) input_cycles.push_back(cycle - 1);
     if (track_bits && in_valid) sent_bits.push_back(pending_bits);
+    gates.step(in_valid, rst_n, model.commit_req_sync && !model.commit_req_prev,
+               model.snapshot_req_sync && !model.snapshot_req_prev);
     model.rst_n = rst_n;
     model.in_valid = in_valid;
     model.in_data = in_data;
@@ -988,6 +991,7 @@ module sagitta_bps_tb;
       if (input_cycles.size() != 0) mismatch("blocks in flight at the end", $sformatf("%0d", input_cycles.size()), "0");
     end
     if (track_bits && sign_checks == 0) mismatch("LLR signs", "none checked", "checked");
+    errors += gate_report(PHASES, 1'b1, $test$plusargs("gate_check"));
     $display("top test %s: %0d cycles, %0d ring cycles, %0d blocks in, %0d out, %0d commits loaded, %0d snapshots, %0d mismatches",
              test, cycle, ring_cycle, valid_in, valid_out, model.commit_loads, model.snapshot_loads, errors);
     if (errors == 0) $display("BENCH PASS");
