@@ -32,10 +32,10 @@ include tools/sim.mk
 .PHONY: model-check all synth top-synth floorplan grid scan place timing checks proof ci-flow floorplan-check early ci counts FORCE
 .PHONY: cts global-route route gds tile-signoff
 .PHONY: views top-floorplan top-grid top-scan top-place top-timing pictures top-floorplan-check top-early
-.PHONY: top-cts top-route top-gds top-signoff
+.PHONY: top-cts top-route top-gds top-signoff recover top-recover recover-timing top-recover-timing
 .DELETE_ON_ERROR:
 
-all: timing checks proof top-synth counts gds views top-timing top-gds pictures
+all: timing checks proof top-synth counts gds views recover-timing top-timing top-gds top-recover-timing pictures handoff
 
 # Content hashes
 # $(call content_hash,NAME,FILES,TEXT) rewrites $(HASH_DIR)/NAME.sha only when the files or the text
@@ -99,8 +99,40 @@ $(TILE_DIR)/6_global_route.odb: $(HASH_DIR)/tile_global_route.sha
 	$(call layout,flow/global_route.tcl,$(TILE_DIR)/logs/6_global_route.log,FLOW_INPUT=$(TILE_DIR)/5_cts.odb FLOW_SDC=$(TILE_SDC) FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(TILE_DIR)/reports/route)
 
 $(eval $(call content_hash,tile_route,flow/route.tcl flow/corner_timing.tcl $(SETTINGS) $(TILE_SDC) $(TILE_DIR)/6_global_route.odb,$(LAYOUT_VERSION)))
-$(TILE_DIR)/6_final.odb: $(HASH_DIR)/tile_route.sha
+$(TILE_DIR)/6_route.odb: $(HASH_DIR)/tile_route.sha
 	$(call layout,flow/route.tcl,$(TILE_DIR)/logs/6_route.log,FLOW_INPUT=$(TILE_DIR)/6_global_route.odb FLOW_SDC=$(TILE_SDC) FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(TILE_DIR)/reports/route)
+
+# Leakage recovery of the routed tile: its final database
+RECOVER_MODES := func shift
+RECOVER_CORNERS := ss tt ff
+recover_sdcs = $(foreach mode,$(RECOVER_MODES),constraints/$(1).$(mode).sdc)
+recover_sdc_variables = $(foreach mode,$(RECOVER_MODES),FLOW_SDC_$(shell echo $(mode) | tr a-z A-Z)=constraints/$(1).$(mode).sdc)
+
+$(eval $(call content_hash,tile_recover,flow/recover.tcl $(SETTINGS) $(call recover_sdcs,$(TILE)) $(TILE_DIR)/6_route.odb,$(LAYOUT_VERSION)))
+$(TILE_DIR)/6_final.odb: $(HASH_DIR)/tile_recover.sha
+	rm -f $(TILE_DIR)/reports/recover/*.txt
+	$(call layout,flow/recover.tcl,$(TILE_DIR)/logs/6_recover.log,FLOW_INPUT=$(TILE_DIR)/6_route.odb $(call recover_sdc_variables,$(TILE)) \
+	  FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(TILE_DIR)/reports/recover)
+
+# Timing of a recovered level, one session for each mode and corner, which fails on a negative slack
+# $(call recover_timing,LEVEL_DIR,LEVEL,MODE,CORNER,MACRO_LIBS)
+define recover_timing
+$(1)/reports/recover/timing_$(3)_$(4).txt: $(1)/6_final.odb flow/recover_timing.tcl $(SETTINGS) constraints/$(2).$(3).sdc $(5)
+	$$(call layout,flow/recover_timing.tcl,$(1)/logs/6_recover_timing_$(3)_$(4).log,FLOW_MODE=$(3) FLOW_CORNER=$(4) \
+	  FLOW_INPUT=$(1)/6_final.odb FLOW_SDC=constraints/$(2).$(3).sdc FLOW_REPORTS=$(1)/reports/recover $(if $(5),FLOW_MACRO_LIBS=$(5)))
+endef
+recover_sessions = $(foreach mode,$(RECOVER_MODES),$(foreach corner,$(RECOVER_CORNERS),$(1)/reports/recover/timing_$(mode)_$(corner).txt))
+$(foreach mode,$(RECOVER_MODES),$(foreach corner,$(RECOVER_CORNERS),$(eval $(call recover_timing,$(TILE_DIR),$(TILE),$(mode),$(corner),))))
+# Report of a recovered level: the swaps, then the separate timing sessions
+# $(call recover_report,LEVEL_DIR)
+define recover_report
+$(1)/reports/recover/report.txt: $(1)/6_final.odb $(call recover_sessions,$(1))
+	{ cat $(1)/reports/recover/recover.txt; echo; echo 'timing of the recovered level, one session each (ps)'; \
+	  cat $(call recover_sessions,$(1)); } > $$@
+	cat $$@
+endef
+$(eval $(call recover_report,$(TILE_DIR)))
+recover-timing: $(TILE_DIR)/reports/recover/report.txt
 
 # Tile GDS: the routed DEF with the kit's cell layouts
 GDS_CELLS := $(shell echo 'source flow/settings.tcl; puts $$gds_files' | tclsh)
@@ -112,7 +144,8 @@ $(TILE_DIR)/6_final.gds: scripts/gds_merge.py $(TILE_DIR)/6_final.odb
 
 cts: $(TILE_DIR)/5_cts.odb
 global-route: $(TILE_DIR)/6_global_route.odb
-route: $(TILE_DIR)/6_final.odb
+route: $(TILE_DIR)/6_route.odb
+recover: $(TILE_DIR)/6_final.odb
 gds: $(TILE_DIR)/6_final.gds
 
 # CI: the tile through global placement, then the proof of its netlist against the RTL
@@ -196,8 +229,21 @@ $(TOP_DIR)/5_cts.odb: $(HASH_DIR)/top_cts.sha
 	$(call layout,flow/top_cts.tcl,$(TOP_DIR)/logs/5_cts.log,$(TOP_CORNER_MACROS) FLOW_INPUT=$(TOP_DIR)/4_place.odb FLOW_SDC=$(TOP_SDC) FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(TOP_DIR)/reports/cts)
 
 $(eval $(call content_hash,top_route,flow/top_route.tcl $(SETTINGS) $(TOP_SDC) $(TOP_CORNER_LIBS) $(TOP_DIR)/5_cts.odb,$(LAYOUT_VERSION)))
-$(TOP_DIR)/6_final.odb: $(HASH_DIR)/top_route.sha
+$(TOP_DIR)/6_route.odb: $(HASH_DIR)/top_route.sha
 	$(call layout,flow/top_route.tcl,$(TOP_DIR)/logs/6_route.log,$(TOP_CORNER_MACROS) FLOW_INPUT=$(TOP_DIR)/5_cts.odb FLOW_SDC=$(TOP_SDC) FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(TOP_DIR)/reports/route)
+
+# Leakage recovery of the routed top, against the recovered tile's views
+TOP_RECOVER_LIBS := $(foreach corner,$(RECOVER_CORNERS),$(TILE_VIEWS)/$(TILE)_$(corner).lib)
+TOP_RECOVER_MACROS := $(foreach corner,$(RECOVER_CORNERS),FLOW_MACRO_LIBS_$(shell echo $(corner) | tr a-z A-Z)=$(TILE_VIEWS)/$(TILE)_$(corner).lib)
+$(eval $(call content_hash,top_recover,flow/recover.tcl $(SETTINGS) $(call recover_sdcs,$(TOP)) $(TOP_RECOVER_LIBS) $(TOP_DIR)/6_route.odb,$(LAYOUT_VERSION)))
+$(TOP_DIR)/6_final.odb: $(HASH_DIR)/top_recover.sha
+	rm -f $(TOP_DIR)/reports/recover/*.txt
+	$(call layout,flow/recover.tcl,$(TOP_DIR)/logs/6_recover.log,FLOW_INPUT=$(TOP_DIR)/6_route.odb $(TOP_RECOVER_MACROS) \
+	  $(call recover_sdc_variables,$(TOP)) FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(TOP_DIR)/reports/recover)
+
+$(foreach mode,$(RECOVER_MODES),$(foreach corner,$(RECOVER_CORNERS),$(eval $(call recover_timing,$(TOP_DIR),$(TOP),$(mode),$(corner),$(TILE_VIEWS)/$(TILE)_$(corner).lib))))
+$(eval $(call recover_report,$(TOP_DIR)))
+top-recover-timing: $(TOP_DIR)/reports/recover/report.txt
 
 $(TOP_DIR)/6_final.gds: scripts/top_gds.py $(TOP_DIR)/6_final.odb $(TILE_DIR)/6_final.gds $(TILE_LEF)
 	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/top_gds.py -rd def=$(TOP_DIR)/6_final.def -rd lefs='$(LEFS) $(TILE_LEF)' \
@@ -205,7 +251,8 @@ $(TOP_DIR)/6_final.gds: scripts/top_gds.py $(TOP_DIR)/6_final.odb $(TILE_DIR)/6_
 	  || { tail -n 30 $(TOP_DIR)/logs/6_gds.log; exit 1; }
 
 top-cts: $(TOP_DIR)/5_cts.odb
-top-route: $(TOP_DIR)/6_final.odb
+top-route: $(TOP_DIR)/6_route.odb
+top-recover: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 
 # Pictures of the placed levels for the README
@@ -276,7 +323,7 @@ signoff:
 
 # Landing checks
 # The model's self-test and the four-state reset run come first, since they take seconds.
-ci: model-check xcheck ci-flow early floorplan-check scan-sim
+ci: model-check xcheck gate-check ci-flow early floorplan-check scan-sim
 	signoff run signoff/$(TILE).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(TILE).quick
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(TOP).quick
 
@@ -335,7 +382,7 @@ $(OWN_DIR)/vt_mix/%.passed: $(HASH_DIR)/own_vt_%.sha
 
 vt-mix: $(foreach level,$(OWN_LEVELS),$(OWN_DIR)/vt_mix/$(level).passed)
 
-# Leakage of each level at the typical corner, before Vt recovery
+# Leakage of each level at the typical corner, after Vt recovery
 $(eval $(call content_hash,own_leakage_$(TILE),flow/leakage.tcl $(SETTINGS) $(OWN_NETLIST_$(TILE)),$(LAYOUT_VERSION)))
 $(OWN_DIR)/leakage/$(TILE)/passed: $(HASH_DIR)/own_leakage_$(TILE).sha
 	rm -f $(@D)/leakage.txt
@@ -349,7 +396,22 @@ $(OWN_DIR)/leakage/$(TOP)/passed: $(HASH_DIR)/own_leakage_$(TOP).sha
 	  FLOW_TILE_LEAKAGE=$(OWN_DIR)/leakage/$(TILE)/leakage.txt FLOW_NETLIST=$(OWN_NETLIST_$(TOP)) FLOW_REPORTS=$(@D))
 	cp $(@D)/leakage.txt $@
 
-leakage: $(OWN_DIR)/leakage/$(TILE)/passed $(OWN_DIR)/leakage/$(TOP)/passed
+# The same before Vt recovery, on the routed netlists
+$(eval $(call content_hash,own_leakage_routed_$(TILE),flow/leakage.tcl $(SETTINGS) $(CHECKED_TILE)/6_route.v,$(LAYOUT_VERSION)))
+$(OWN_DIR)/leakage_routed/$(TILE)/passed: $(HASH_DIR)/own_leakage_routed_$(TILE).sha
+	rm -f $(@D)/leakage.txt
+	$(call layout,flow/leakage.tcl,$(OWN_DIR)/logs/leakage_routed_$(TILE).log,FLOW_DESIGN=$(TILE) FLOW_NETLIST=$(CHECKED_TILE)/6_route.v FLOW_REPORTS=$(@D))
+	cp $(@D)/leakage.txt $@
+
+$(eval $(call content_hash,own_leakage_routed_$(TOP),flow/leakage.tcl $(SETTINGS) $(CHECKED_TOP)/6_route.v $(OWN_DIR)/leakage_routed/$(TILE)/passed,$(LAYOUT_VERSION)))
+$(OWN_DIR)/leakage_routed/$(TOP)/passed: $(HASH_DIR)/own_leakage_routed_$(TOP).sha
+	rm -f $(@D)/leakage.txt
+	$(call layout,flow/leakage.tcl,$(OWN_DIR)/logs/leakage_routed_$(TOP).log,FLOW_DESIGN=$(TOP) FLOW_BLOCKS=$(TILE) \
+	  FLOW_TILE_LEAKAGE=$(OWN_DIR)/leakage_routed/$(TILE)/leakage.txt FLOW_NETLIST=$(CHECKED_TOP)/6_route.v FLOW_REPORTS=$(@D))
+	cp $(@D)/leakage.txt $@
+
+leakage: $(OWN_DIR)/leakage_routed/$(TILE)/passed $(OWN_DIR)/leakage_routed/$(TOP)/passed \
+  $(OWN_DIR)/leakage/$(TILE)/passed $(OWN_DIR)/leakage/$(TOP)/passed
 	@cat $^
 
 # Floorplan, scan and layer targets of each level, on its latest DEF
@@ -372,3 +434,6 @@ targets: $(foreach level,$(OWN_LEVELS),$(OWN_DIR)/targets/$(level).passed)
 # Every own check, each run even where another fails
 signoff-own:
 	$(MAKE) --no-print-directory -k flat-timing vt-mix leakage targets
+
+# Hand-off views of both levels
+include handoff.mk

@@ -83,6 +83,7 @@ check_placement -verbose -report_file_name [file join $report_dir final_placemen
 # The database and DEF go out before extraction, which drops the router's patches
 write_db $result.odb
 write_def $result.def
+write_verilog -remove_cells [list $tap_cell {*}$filler_cells] $result.v
 
 # Timing on extracted wires
 extract_wires $result.spef

@@ -151,11 +151,11 @@ set cts_max_slew 60
 set tile_clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set tile_clock_root BUFx16f_ASAP7_75t_L
 set cts_max_skew 30
-# Setup margin: with the tile's views read with their wires and its clock edge modeled, flat timing
-# reads the tile's worst setup within 1 ps of the tile alone (+18.9 against +18.5 ps at SS), where
-# it had lost up to 26 ps before. The margin then only covers what routing takes back (the
-# routing rounds stop at half of it) and the 8 ps hold margin's own cost, so 25 ps is kept.
-set setup_margin 25
+# Setup margin: flat timing reads some paths inside a tile worse than the tile alone, by an amount
+# that depends on the tile's phase straps, which the top ties to constants (26.5 ps on tile 8 in
+# build p1, 40.7 ps on tile 11 after recovery in build p5). The tile's repair keeps 45 ps, the worst
+# of these plus 4 ps, and leakage recovery keeps the same.
+set setup_margin 45
 set hold_margin 8
 set repair_rounds 3
 
@@ -211,8 +211,10 @@ set m9_resistance 8.9e-3
 # After routing, cells go one threshold flavour up at a time (SLVT to LVT, then LVT to RVT) where
 # every mode and corner keeps these margins on extracted wires (ps). The clock network is found
 # from the timing graph. The patterns keep the clock gates as well, and the physical cells, which
-# have no timing.
-set recovery_setup_margin 45
+# have no timing. Recovery brings many paths down to the setup margin, and on such paths flat
+# timing read the tile up to 50 ps worse than the tile alone (tile 11's window sums, whose phase
+# straps the top ties to constants), so recovery keeps 55 ps on both levels.
+set recovery_setup_margin 55
 set recovery_hold_margin 8
 set recovery_modes {func shift}
 set recovery_corners {SS TT FF}
