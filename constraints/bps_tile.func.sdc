@@ -16,13 +16,10 @@ set_timing_derate -late -net_delay 1.05
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-
-# Clock edge at the tile's pin
-# The top's tree delivers the edge with these transitions at the tiles' clk pins, slow corner for
-# late timing and fast corner for early timing (flat timing of the routed top).
-set_input_transition -max 35 [get_ports clk]
-set_input_transition -min 23 [get_ports clk]
+# The clock pin takes the same driver as the data pins, which the block's port limits require
+# of clocks too. Into the tile's BUFx16f root it gives a slower edge than the top's tree does
+# (75 ps against 35 ps at SS), which only adds to the tile's own insertion delay.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Hop budget
