@@ -147,9 +147,11 @@ set wire_rc_clock_layer M5
 # edges are slower.
 set cts_max_slew 60
 # The tile's tree takes the low-threshold buffers alone: the first tree mixed in RVT BUFx2 and BUFx5
-# leaves at 45 ps each at SS, which made it six levels and 166 ps deep.
+# leaves at 45 ps each at SS, which made it six levels and 166 ps deep. The root stays a BUFx6f,
+# whose small input lets the ports' BUFx2 driver give it a sharp edge (a BUFx16f root took a 75 ps
+# edge at SS and the mean insertion rose by 99 ps, runs R13 and R14).
 set tile_clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set tile_clock_root BUFx16f_ASAP7_75t_L
+set tile_clock_root BUFx6f_ASAP7_75t_L
 set cts_max_skew 30
 # Setup margin: flat timing reads some paths inside a tile worse than the tile alone, by an amount
 # that depends on the tile's phase straps, which the top ties to constants (26.5 ps on tile 8 in
