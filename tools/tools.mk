@@ -3,6 +3,7 @@
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 EQCHECK ?= eqcheck
+STA ?= sta
 PROOF_BUDGET ?= 1800
 
 # Files of this folder that a stage reads, for its content hash
@@ -15,6 +16,7 @@ PROOF_INPUTS := tools/eqcheck.yaml.in
 SYNTH_VERSION := $(shell $(GATESYN) --version 2>/dev/null | head -n 1)
 LAYOUT_VERSION := $(shell $(LAYPNR) -version 2>/dev/null | head -n 1)
 PROOF_VERSION := $(shell $(EQCHECK) --version 2>/dev/null | head -n 1)
+STA_VERSION := $(shell $(STA) -version 2>/dev/null | head -n 1)
 
 # Wall time of a recipe line, appended to its log
 timed = ( start=$$(date +%s); $(1); status=$$?; echo "wall_s $$(( $$(date +%s) - start ))" >> $(2); exit $$status )
@@ -30,6 +32,15 @@ endef
 define layout
 mkdir -p $(dir $(2))
 $(call timed,env THREADS=$(THREADS) $(3) $(LAYPNR) -exit $(1) > $(2) 2>&1,$(2)) \
+  || { tail -n 30 $(2); exit 1; }
+endef
+
+# $(call static_timing,SCRIPT,LOG,VARIABLES)
+# Flat timing across both levels runs in OpenSTA, since the layout tool's timer was seen to
+# misread paths inside the tiles there (run R14).
+define static_timing
+mkdir -p $(dir $(2))
+$(call timed,env $(3) $(STA) -no_splash -exit $(1) > $(2) 2>&1,$(2)) \
   || { tail -n 30 $(2); exit 1; }
 endef
 
