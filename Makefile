@@ -319,7 +319,7 @@ signoff:
 	$(MAKE) --no-print-directory all
 	$(MAKE) --no-print-directory tile-signoff
 	$(MAKE) --no-print-directory top-signoff
-	$(MAKE) --no-print-directory -k signoff-own scan-sim
+	$(MAKE) --no-print-directory -k signoff-own scan-sim handoff-check
 
 # Landing checks
 # The model's self-test and the four-state reset run come first, since they take seconds.
@@ -361,10 +361,10 @@ $(OWN_DIR)/estimate/%.spef $(OWN_DIR)/estimate/%.v: $(HASH_DIR)/own_estimate_%.s
 
 # Flat timing, one corner a session
 OWN_FLAT_INPUTS := flow/flat_timing.tcl $(SETTINGS) $(TOP_SDC) $(foreach level,$(OWN_LEVELS),$(OWN_NETLIST_$(level)) $(OWN_SPEF_$(level)))
-$(foreach corner,ss ff,$(eval $(call content_hash,own_flat_$(corner),$(OWN_FLAT_INPUTS),$(LAYOUT_VERSION) $(FLAT_CLOCKS) $(OWN_NETLIST_$(TILE)) $(OWN_NETLIST_$(TOP)))))
+$(foreach corner,ss ff,$(eval $(call content_hash,own_flat_$(corner),$(OWN_FLAT_INPUTS),$(STA_VERSION) $(FLAT_CLOCKS) $(OWN_NETLIST_$(TILE)) $(OWN_NETLIST_$(TOP)))))
 $(OWN_DIR)/flat_timing/%/passed: $(HASH_DIR)/own_flat_%.sha
 	rm -f $(@D)/summary.txt
-	$(call layout,flow/flat_timing.tcl,$(OWN_DIR)/logs/flat_timing_$*.log,FLOW_CORNER=$* FLOW_CLOCKS=$(FLAT_CLOCKS) \
+	$(call static_timing,flow/flat_timing.tcl,$(OWN_DIR)/logs/flat_timing_$*.log,FLOW_CORNER=$* FLOW_CLOCKS=$(FLAT_CLOCKS) \
 	  FLOW_TILE_NETLIST=$(OWN_NETLIST_$(TILE)) FLOW_TOP_NETLIST=$(OWN_NETLIST_$(TOP)) FLOW_TILE_SPEF=$(OWN_SPEF_$(TILE)) \
 	  FLOW_TOP_SPEF=$(OWN_SPEF_$(TOP)) FLOW_SDC=$(TOP_SDC) FLOW_REPORTS=$(@D))
 	cp $(@D)/summary.txt $@

@@ -3,7 +3,9 @@ source [file join [file dirname [info script]] settings.tcl]
 set corner [string toupper $::env(FLOW_CORNER)]
 set report_dir $::env(FLOW_REPORTS)
 file mkdir $report_dir
-set_thread_count $threads
+# The flat view is timed in OpenSTA: the layout tool's timer read paths inside the tiles up to
+# 56 ps worse here than OpenSTA and than the tile alone, with path delays that match none of the
+# cells' arcs (run R14).
 
 set skew_limit 100.0
 
@@ -19,7 +21,7 @@ foreach vt [concat $design_vts $repair_vts] {
 read_verilog $::env(FLOW_TILE_NETLIST)
 read_verilog $::env(FLOW_TOP_NETLIST)
 # A cell missing from the Liberty would link as an empty box and cut its paths, so it stops the run.
-if {![link_design -hier -no_black_boxes sagitta_bps]} {
+if {![link_design -no_black_boxes sagitta_bps]} {
   error "the netlists name cells that no $corner Liberty file has"
 }
 
@@ -149,8 +151,10 @@ for {set index 0} {$index < [llength $tiles] - 1} {incr index} {
   foreach {kind pattern} $hop_kinds {
     set outputs [tile_pins $sender "${pattern}.*out(\\\[|$)"]
     set inputs [tile_pins $receiver "${pattern}.*in(\\\[|$)"]
-    set setup [worst_through max $outputs $inputs]
-    set hold [worst_through min $outputs $inputs]
+    # The sender's east pins reach only the receiver, and the timer traces a path through the
+    # sender's hierarchical pin but not also through the receiver's on the same net.
+    set setup [worst_through max $outputs]
+    set hold [worst_through min $outputs]
     if {$setup eq "" || $hold eq ""} {
       lappend failures "hop $index $kind: no timed path through [llength $outputs] outputs and [llength $inputs] inputs"
       continue
