@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below came with a failing case that
 was worked through the plan, and the plan was changed as stated. A second set
 of cases (S1 to S4) was raised later against the plan as written; all four
-held, and the specification now settles them.
+held, and the specification now settles them. S5 came from a review of the
+insertion-delay floor that the specification derives, by a reviewer who had
+no part in the clock tree.
 
 The "covered by" column names the testbench run (``+test=NAME`` of
 ``sagitta_bps_tb`` or ``bps_tile_tb``) or the flow run that shows the case.
@@ -145,6 +147,23 @@ A case whose check is not built yet says so.
      - The flat timing check measures the mean insertion delay against the
        budget at SS and FF (run R07). It is over the budget and stays open in
        the sign-off's pending list.
+
+   * - S5
+     - The floor of the mean insertion delay, first derived from the one
+       feed stage that the port drives (0.162 ps/um at FF) and without the
+       port's own drive, came to 187 ps at FF. Later stages of the same feed
+       run at 0.184 ps/um, and the best straight line of BUFx16f repeaters
+       from the port to the farthest tile pin takes 114 ps, so the floor is
+       about 197 ps (196 to 206 ps) against the budget of 200 ps.
+     - high
+     - The specification derives the floor from the timed best line,
+       port drive included. At SS the floor (about 305 ps) leaves room
+       under the 350 ps budget. At FF it leaves at most 3 ps for the
+       branching of a balanced tree, so the FF budget cannot be met in this
+       outline in practice. The budget is not changed, since the floor does
+       not exceed it. The integration notes give the chip team the measured
+       means to balance to.
+     - Flat timing of the release run (R13) and the trunk figures of R09.
 
 Noted without a shown failure
 -----------------------------

@@ -55,7 +55,22 @@ SS       350 ps
 FF       200 ps
 =======  ==========
 
-The budget is checked after clock tree synthesis. Within the block, skew is at most 100 ps.
+The budget is checked by the flat timing of both levels after routing. The released layout
+misses it:
+
+=======  ==========  ================================  ====================
+Corner   Budget      Mean insertion, release run R15   Floor, balanced tree
+=======  ==========  ================================  ====================
+SS       350 ps      399.5 ps                          about 305 ps
+FF       200 ps      232.8 ps                          about 197 ps
+=======  ==========  ================================  ====================
+
+Until the budget is met, the equalizer's and the decoder's clocks must be balanced to the
+measured means, not to the budget, since the port budgets count from the block's mean arrival.
+That is a change of the interface for the chip team. The floor is the delay from the ``clk``
+port to the farthest tile pin at the best delay per um measured on the block's clock wiring,
+plus the tile's own tree (*SAGITTA-BPS specification*, section Insertion-delay budget). Within
+the block, skew is at most 100 ps (29.9 ps at SS and 27.4 ps at FF in R15).
 
 Resets
 ======
@@ -103,7 +118,9 @@ Scan
 
 There are 16 main-domain chains from ``scan_in`` to ``scan_out``, running west to east through
 every tile and shifted by ``clk``, and one ring-domain chain from ``scan_ring_in`` to
-``scan_ring_out``, shifted by ``ring_clk``. ``scan_en`` is the shift enable and opens every
+``scan_ring_out``, shifted by ``ring_clk``. The chains are stitched by location after placement,
+so their lengths differ (68 to 225 flops); the chip's pattern generator reads them from the
+routed netlist. ``scan_en`` is the shift enable and opens every
 clock gate. It must be 0 in functional mode. The modes are functional and scan shift, with
 shift at 100 MHz.
 
@@ -126,3 +143,45 @@ Coordinates are from the south-west corner of the block. The sign-off uses exact
 as the power sources of the top level. The block's static drop budget is 2 % per rail, 0.5 %
 inside each tile and 1.5 % from the sites to the tiles, so the drop of the chip's own grid
 up to the sites comes on top of it.
+
+Vt mix and leakage
+==================
+
+Each level is closed and then its leakage is recovered, moving cells to a higher threshold
+voltage where every mode and corner keeps its margin. Leakage is the cells' leakage at TT,
+0.7 V, 25 C, from the release run R15. The whole block is 16 tiles and the top's own cells.
+
+===============  =============================  =============================  ===========  ===========
+Level            RVT / LVT / SLVT before        RVT / LVT / SLVT after         Leakage      Leakage
+                                                                               before       after
+===============  =============================  =============================  ===========  ===========
+``bps_tile``     50.7 / 31.2 / 18.2 %           69.5 / 25.2 / 5.3 %            24.51 uW     12.81 uW
+top's own cells  70.6 / 19.1 / 10.2 %           90.9 / 8.9 / 0.2 %             11.85 uW     2.43 uW
+whole block      51.6 / 30.6 / 17.8 %           70.5 / 24.4 / 5.1 %            404.0 uW     207.3 uW
+===============  =============================  =============================  ===========  ===========
+
+Both levels meet the customer's limits (at most 28 % SLVT and at least 30 % RVT at each level)
+before and after recovery.
+
+Hand-off views
+==============
+
+``make handoff`` writes these for each level (``bps_tile`` and ``sagitta_bps``) from the final
+layout, under ``build/handoff/LEVEL/``, and ``make handoff-check`` loads each one:
+
+============================  ===========================================================
+File                          Contents
+============================  ===========================================================
+``LEVEL.gds``                 merged layout, cells (and the tiles at the top) included
+``LEVEL.lef``                 abstract: pins, supply pins, blockages up to M7
+``LEVEL_ss/tt/ff.lib``        timing model per corner, with the clock tree and extracted wires
+``LEVEL.v``, ``LEVEL.pg.v``   netlist without and with supply pins
+``LEVEL.spef``                extracted wires; the kit has one set of rules for all corners
+``LEVEL.func/shift.sdc``      constraints per mode, propagated clocks, port delays as numbers
+``views.txt``                 the list above with the stage and corner of each view
+============================  ===========================================================
+
+The written SDC takes its port delays from a register's clock pin at the mean arrival, which
+resolves only with the netlist loaded. A chip that times the block by its Liberty model alone
+should set its port delays from the numbers in *Port timing* above and the measured insertion
+delay.

@@ -646,6 +646,12 @@ balanced tree. The topology is chosen from the first clock tree runs against thr
 
 The top's own flops at both ends are balanced to the tile's internal insertion delay.
 
+The tree builder's tree met these needs best (runs R04, R05, R09 and R10). Its nets above the
+leaves run on M6 and M7 at 0.16 um width with 0.072 um spacing, which cut their wire delay to a
+few ps per 100 um, and repair leaves them alone. A balanced tree of our own along the corridor
+brought all tile pins within 4 ps of each other, but the top's own flops under it spread over
+100 ps, so it is kept as an option of the flow only.
+
 Tile port timing
 ----------------
 
@@ -701,3 +707,30 @@ notes give it as the value to which the chip must balance the equalizer's and th
 clocks. It is checked after clock tree synthesis at both corners. A measured mean above the
 budget is a change of the interface and goes back to the chip team. The registers on port
 paths are held within 30 ps of the mean at every corner.
+
+The budget was set before the first tree, so we check it against the floor that the outline puts
+under any balanced tree. A balanced tree clocks every tile no earlier than its edge can reach the
+farthest tile pin, and each tile's registers then sit behind the tile's own tree. The farthest
+``clk`` pin (tile 15) lies 640.5 um east and 3.1 um south of the ``clk`` port. On the top's
+clock wiring, wide (0.16 um), double-spaced M6 with LVT BUFx16f repeaters, a steady chain at a
+166 um spacing runs at 0.294 ps/um at SS and 0.184 ps/um at FF (a model fitted to the routed feed
+of run R09, within 0.3 ps of its measured stage). The best straight line of one to four such
+repeaters from the port, the port's own drive included, reaches a tile pin in 170 ps at SS and
+114 ps at FF. The tile's own tree, from its ``clk`` pin to the mean of its registers, was
+134.8 ps at SS and 83.1 ps at FF alone with the edge that the top delivers (run R10), and 143 to
+145 ps and 83 to 84 ps in flat timing. So the floor is:
+
+=======  ==========================  =========  ===========  ========
+Corner   Port to farthest tile pin   Tile tree  Floor        Budget
+=======  ==========================  =========  ===========  ========
+SS       170 ps                      135 ps     about 305    350 ps
+FF       114 ps                      83 ps      about 197    200 ps
+=======  ==========================  =========  ===========  ========
+
+Both floors lie under the budget, so the budget stands. At FF, though, it leaves at most 3 ps for
+the branching of a balanced tree (196 to 206 ps with the wire resistance taken per um instead of
+lumped), so the FF budget cannot be met in this outline in practice. A real tree takes more than
+the floor, because it branches: every tile pin is three or four buffers from the root where a
+straight line needs two. The floor bounds balanced trees only. The skew limit of 100 ps would
+allow a tree that clocks the near tiles earlier. The measured figures are in the runs table
+(runs R09, R10 and R13).

@@ -4,7 +4,9 @@ Runs
 One row a run that decided something. Slacks are in ps at SS with OCV and uncertainty. Up to
 placement the clocks are ideal and hold is at SS. From the clock tree on, hold is the worst over
 the corners (FF where marked). Overflow is the global route's, and DRC counts the router's
-violations after detailed routing.
+violations after detailed routing. From R08 on, overflow is the count of tracks that the last
+round of global routing leaves over, tile / top; the detailed router clears them. R04 to R07
+give 0, although the logs of the same flow (rebuilt at commit 301b452) show 2 and 6 tracks.
 
 ====  =============  ==========  ==================  ========  =======  ========  ========  =====  ===========
 Run   Level          Commit      Stage reached       WNS       TNS      Hold      Overflow  DRC    Cell area
@@ -16,8 +18,16 @@ R04   bps_tile       510882c     routed, sign-off    +22.0     0        +6.6 FF 
 R05   sagitta_bps    510882c     routed, sign-off    +119.2    0        +10.8 FF  0         0      1,490 um², 12,098 cells
 R06   both           bccfa6e     routed, flat        -3.3      -11.3    +6.1 FF   \-        \-     13,798 cells tile, 11,884 top
 R07   both           2a07ee5     sign-off, flat      +1.9      0        +7.7 FF   0         0      13,915 cells tile, 12,172 top
+R08   both           a5797e0     routed, flat        +16.0     0        +9.2 FF   2 / 5     \-     14,007 cells tile, 11,857 top
+R09   both           3fc0bf0     routed, flat        +31.3     0        +2.0 FF   2 / 2     \-     corridor tree, 2,767 hold buffers
+R10   both           3fc0bf0     routed, flat        +31.1     0        +0.9 FF   2 / 6     \-     tree with wide trunk
+R11   both           27fa0cb     routed, flat        +18.9     0        +8.7 FF   1 / 1     \-     tile setup margin 25 ps
+R12   both           27fa0cb     recovered, flat     -22.2     -76.3    +8.1 FF   2 / 1     \-     recovery at 45 ps, 230 um buffers
+R13   both           26456c3     sign-off, flat      +6.1      0        +9.1 FF   1 / 5     0      14,372 cells tile, 11,236 top
+R14   both           ad6cc34     sign-off, flat      +55.1     0        +13.3 FF  1 / 1     0      14,343 cells tile, 11,439 top
 ====  =============  ==========  ==================  ========  =======  ========  ========  =====  ===========
 
 Records: ``r01_first_synthesis.rst``, ``r02_tile_placement.rst``, ``r03_top_placement.rst``, ``r04_tile_route.rst``,
 ``r05_top_route.rst``, ``r06_own_checks.rst``,
-``r07_flat_margin.rst``.
+``r07_flat_margin.rst``, ``r08_extracted_views.rst``, ``r09_clock_trunk.rst`` (R09 and R10),
+``r11_margins.rst`` (R11, R12 and R14's flat timer), ``r13_release_candidates.rst`` (R13 and R14).
