@@ -146,6 +146,21 @@ the ring chain and one of main chain 5 left open, those two chains failed in the
 a length one short for the tile's chain 0, the bench reported "the stream comes out after 125
 shifts, inverted". Each time the run exited with an error.
 
+Hand-off views
+--------------
+
+``make handoff-check`` checks the views that ``make handoff`` writes for each level. One layout
+session per level loads the LEF files, the Liberty views at SS, TT and FF, the netlist (linked
+against the cells and the tile's views), the SPEF and both modes' SDC, and times each mode at
+each corner. A Python script then opens the GDS in KLayout and checks its top cell (and the 16
+tiles at the top), each Liberty view's library name, operating conditions and pins against the
+netlist, the LEF's pins, supplies and pin edges, the supply netlist, the SPEF header, the SDC
+text and the list of views. It fails on a missing file, a line it cannot parse, an error in the
+session, or a warning outside four listed ones. It was seen to fail with the top's SPEF moved
+away, with the last 2,000 lines cut from the tile's FF view (the top's check failed too, finding
+no FF model of the tile), and with the SS view copied over the TT one (wrong library name,
+voltage and temperature). ``make signoff`` runs it.
+
 Coverage
 --------
 
