@@ -1,6 +1,9 @@
 # SAGITTA-BPS build
 
 SHELL := /bin/bash
+# The kit's flow folder, where the machine's environment does not name it
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 .DEFAULT_GOAL := all
 BUILD ?= build
 THREADS ?= 4
