@@ -163,7 +163,7 @@ A case whose check is not built yet says so.
        outline in practice. The budget is not changed, since the floor does
        not exceed it. The integration notes give the chip team the measured
        means to balance to.
-     - Flat timing of the release run (R13) and the trunk figures of R09.
+     - Flat timing of the release run (R15) and the trunk figures of R09.
 
 Noted without a shown failure
 -----------------------------

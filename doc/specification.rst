@@ -733,4 +733,4 @@ lumped), so the FF budget cannot be met in this outline in practice. A real tree
 the floor, because it branches: every tile pin is three or four buffers from the root where a
 straight line needs two. The floor bounds balanced trees only. The skew limit of 100 ps would
 allow a tree that clocks the near tiles earlier. The measured figures are in the runs table
-(runs R09, R10 and R13).
+(runs R09, R10 and R15).

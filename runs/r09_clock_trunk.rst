@@ -49,8 +49,15 @@ Floor
 
 The specification now derives the floor of the mean insertion delay in this outline: the port to
 the farthest tile pin (640.6 um) at the best measured delay per um, plus the tile's own tree.
-That is 167 + 135 = 302 ps at SS and 104 + 83 = 187 ps at FF, under the budget of 350 and
-200 ps, so the budget stands. The best tree so far is about 107 ps (SS) and 65 ps (FF) over the
-floor. Every tile pin sits three or four buffers from the root, where a straight line of
+That first came to 167 + 135 = 302 ps at SS and 104 + 83 = 187 ps at FF. A second review
+(design review S5) showed that the one stage measured here is the fastest of the feed, since the
+port gives it a sharp edge, and that the port's own drive was left out: timed as the best line
+of repeaters from the port, the floor is about 305 ps at SS and 197 ps at FF. Both lie under the
+budget of 350 and 200 ps, so the budget stands, but at FF it leaves the tree almost nothing.
+
+The flat figures in the table above came from the layout tool's timer, and R10's took the tile
+from placement estimates, since its views had not been written; with the tile's extracted
+netlist R10 reads 399.8 / 245.5 ps and 68.6 / 60.6 ps of skew. The release tree (R15) reads
+399.5 / 232.8 ps in OpenSTA, about 95 ps (SS) and 36 ps (FF) over the floor. Every tile pin sits three or four buffers from the root, where a straight line of
 repeaters would need two. The budget stays listed in ``signoff/pending`` with the best figures
 and this cause, after three attempts.

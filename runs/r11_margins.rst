@@ -37,7 +37,8 @@ Flat hold WNS at SS / FF                     +17.1 / +0.9     +19.7 / +8.7     +
 Mean insertion at SS / FF                    409.5 / 251.5    450.4 / 271.0    471.3 / 279.5
 ===========================================  ===============  ===============  ==========
 
-The insertion delay moved by 40 ps between R10 and R11, with no change to the top's tree
+R10's and R12's flat figures took the tile from placement estimates, since those runs did not
+write the tile's views (R11's did). The insertion delay moved by 40 ps between R10 and R11, with no change to the top's tree
 settings. The builder balances the tiles against the insertion delay that their views give,
 so a change inside the tile moves the whole top tree.
 

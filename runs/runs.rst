@@ -20,9 +20,9 @@ R06   both           bccfa6e     routed, flat        -3.3      -11.3    +6.1 FF 
 R07   both           2a07ee5     sign-off, flat      +1.9      0        +7.7 FF   0         0      13,915 cells tile, 12,172 top
 R08   both           a5797e0     routed, flat        +16.0     0        +9.2 FF   2 / 5     \-     14,007 cells tile, 11,857 top
 R09   both           3fc0bf0     routed, flat        +31.3     0        +2.0 FF   2 / 2     \-     corridor tree, 2,767 hold buffers
-R10   both           3fc0bf0     routed, flat        +31.1     0        +0.9 FF   2 / 6     \-     tree with wide trunk
+R10   both           3fc0bf0     routed, flat        +31.1     0        +0.9 FF   2 / 6     \-     tree with wide trunk, tile estimated
 R11   both           27fa0cb     routed, flat        +18.9     0        +8.7 FF   1 / 1     \-     tile setup margin 25 ps
-R12   both           27fa0cb     recovered, flat     -22.2     -76.3    +8.1 FF   2 / 1     \-     recovery at 45 ps, 230 um buffers
+R12   both           27fa0cb     recovered, flat     -22.2     -76.3    +8.1 FF   2 / 1     \-     recovery at 45 ps, tile estimated
 R13   both           26456c3     sign-off, flat      +6.1      0        +9.1 FF   1 / 5     0      14,372 cells tile, 11,236 top
 R14   both           ad6cc34     sign-off, flat      +55.1     0        +13.3 FF  1 / 1     0      14,343 cells tile, 11,439 top
 R15   both           72a8df1     release, sign-off   +55.1     0        +13.3 FF  1 / 1     0      14,343 cells tile, 11,439 top
