@@ -8,8 +8,14 @@ file mkdir $report_dir
 # cells' arcs (run R14).
 
 set skew_limit 100.0
+# Clock tree rules of the specification: neighbouring tiles' mean arrivals, and the registers on
+# the sample and LLR ports against the mean arrival that the port budgets count from
+set neighbour_limit 40.0
+set port_register_limit 30.0
 
-# Insertion-delay budget of the specification, the mean arrival from the clk port at the registers
+# Insertion-delay budget of the specification, the mean arrival from the clk port at the registers.
+# A register's arrival is taken midway between its early and late arrival, as for the port
+# budgets' reference and the sign-off's latency; the late arrival alone carries the 5 % derate.
 array set insertion_budget {SS 350.0 TT 350.0 FF 200.0}
 set failures {}
 
@@ -73,7 +79,9 @@ set hold_tns [sta::total_negative_slack -min]
 set arrivals {}
 if {$propagated} {
   foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
-    lappend arrivals [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] [get_full_name $pin]]
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    lappend arrivals [list $late $early [get_full_name $pin] [expr {($late + $early) / 2.0}]]
   }
 } else {
   lappend failures "skew: not measured with ideal clocks"
@@ -98,7 +106,7 @@ foreach tile $tiles {
   set count 0
   foreach item $arrivals {
     if {[string first $prefix [lindex $item 2]] == 0} {
-      set sum [expr {$sum + [lindex $item 0]}]
+      set sum [expr {$sum + [lindex $item 3]}]
       incr count
     }
   }
@@ -106,6 +114,50 @@ foreach tile $tiles {
   if {$propagated && !$count} {
     lappend failures "skew: no register of clk found in [get_full_name $tile]"
   }
+}
+
+# Largest step between neighbouring tiles' mean arrivals
+set neighbour_step 0.0
+set neighbour_hop -
+for {set index 1} {$index < [llength $tile_means]} {incr index} {
+  set step [expr {abs([lindex $tile_means $index] - [lindex $tile_means [expr {$index - 1}]])}]
+  if {$step > $neighbour_step} {
+    set neighbour_step $step
+    set neighbour_hop [expr {$index - 1}]
+  }
+}
+if {$neighbour_step > $neighbour_limit} {
+  lappend failures [format "neighbours: tiles %s and %d differ by %.1f ps, limit %.0f" $neighbour_hop [expr {$neighbour_hop + 1}] $neighbour_step $neighbour_limit]
+}
+
+# Registers on the sample and LLR ports
+set port_registers {}
+foreach path [find_timing_paths -from [get_ports {in_valid in_data*}] -group_path_count 100000 -endpoint_path_count 1] {
+  lappend port_registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+}
+foreach path [find_timing_paths -to [get_ports {out_valid out_llr*}] -group_path_count 100000 -endpoint_path_count 1] {
+  lappend port_registers [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+}
+set port_registers [lsort -unique $port_registers]
+set port_offset 0.0
+set port_worst -
+set port_count 0
+if {$registers} {
+  set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 3}]] / $registers}]
+  foreach item $arrivals {
+    if {[lsearch -exact $port_registers [file dirname [lindex $item 2]]] < 0} continue
+    incr port_count
+    set offset [expr {abs([lindex $item 3] - $mean)}]
+    if {$offset > $port_offset} {
+      set port_offset $offset
+      set port_worst [lindex $item 2]
+    }
+  }
+}
+if {$propagated && $port_count == 0} {
+  lappend failures "port registers: none found on the sample and LLR ports"
+} elseif {$port_offset > $port_register_limit} {
+  lappend failures [format "port registers: %s is %.1f ps from the mean arrival, limit %.0f" $port_worst $port_offset $port_register_limit]
 }
 
 # Worst slack through each set of pins in turn, or empty where no path is constrained
@@ -189,7 +241,8 @@ if {$setup_wns > 1e6 || $hold_wns > 1e6} {
 }
 set insertion 0.0
 if {$registers} {
-  set insertion [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 0}]] / $registers}]
+  set insertion [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 3}]] / $registers}]
+  set insertion_late [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 0}]] / $registers}]
   if {$insertion > $insertion_budget($corner)} {
     lappend failures [format "insertion %.1f ps mean over %d registers, budget %.0f" $insertion $registers $insertion_budget($corner)]
   }
@@ -216,10 +269,13 @@ if {$registers} {
   puts $summary [format "clock_arrival_earliest_ps %.1f %s" [lindex $earliest 0] [lindex $earliest 2]]
   puts $summary [format "clock_arrival_latest_ps %.1f %s" [lindex $latest 0] [lindex $latest 2]]
   puts $summary [format "insertion_mean_ps %.1f" $insertion]
+  puts $summary [format "insertion_mean_late_ps %.1f" $insertion_late]
   puts $summary [format "skew_ps %.1f" $skew]
   puts $summary [format "skew_late_to_early_ps %.1f" $early_late]
 }
 puts $summary "tile_mean_arrival_ps $tile_means"
+puts $summary [format "neighbour_step_ps %.1f tiles %s" $neighbour_step $neighbour_hop]
+puts $summary [format "port_registers %d worst_offset_ps %.1f %s" $port_count $port_offset $port_worst]
 puts $summary "hop_worst_setup [worst_hop $hops 2]"
 puts $summary "hop_worst_hold [worst_hop $hops 3]"
 foreach failure $failures {
