@@ -101,7 +101,7 @@ $(eval $(call content_hash,tile_global_route,flow/global_route.tcl flow/corner_t
 $(TILE_DIR)/6_global_route.odb: $(HASH_DIR)/tile_global_route.sha
 	$(call layout,flow/global_route.tcl,$(TILE_DIR)/logs/6_global_route.log,FLOW_INPUT=$(TILE_DIR)/5_cts.odb FLOW_SDC=$(TILE_SDC) FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(TILE_DIR)/reports/route)
 
-$(eval $(call content_hash,tile_route,flow/route.tcl flow/corner_timing.tcl $(SETTINGS) $(TILE_SDC) $(TILE_DIR)/6_global_route.odb,$(LAYOUT_VERSION)))
+$(eval $(call content_hash,tile_route,flow/route.tcl flow/extracted_repair.tcl flow/corner_timing.tcl $(SETTINGS) $(TILE_SDC) $(TILE_DIR)/6_global_route.odb,$(LAYOUT_VERSION)))
 $(TILE_DIR)/6_route.odb: $(HASH_DIR)/tile_route.sha
 	$(call layout,flow/route.tcl,$(TILE_DIR)/logs/6_route.log,FLOW_INPUT=$(TILE_DIR)/6_global_route.odb FLOW_SDC=$(TILE_SDC) FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(TILE_DIR)/reports/route)
 
@@ -231,7 +231,7 @@ $(eval $(call content_hash,top_cts,flow/top_cts.tcl $(SETTINGS) $(TOP_SDC) $(TOP
 $(TOP_DIR)/5_cts.odb: $(HASH_DIR)/top_cts.sha
 	$(call layout,flow/top_cts.tcl,$(TOP_DIR)/logs/5_cts.log,$(TOP_CORNER_MACROS) FLOW_INPUT=$(TOP_DIR)/4_place.odb FLOW_SDC=$(TOP_SDC) FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(TOP_DIR)/reports/cts)
 
-$(eval $(call content_hash,top_route,flow/top_route.tcl $(SETTINGS) $(TOP_SDC) $(TOP_CORNER_LIBS) $(TOP_DIR)/5_cts.odb,$(LAYOUT_VERSION)))
+$(eval $(call content_hash,top_route,flow/top_route.tcl flow/extracted_repair.tcl $(SETTINGS) $(TOP_SDC) $(TOP_CORNER_LIBS) $(TOP_DIR)/5_cts.odb,$(LAYOUT_VERSION)))
 $(TOP_DIR)/6_route.odb: $(HASH_DIR)/top_route.sha
 	$(call layout,flow/top_route.tcl,$(TOP_DIR)/logs/6_route.log,$(TOP_CORNER_MACROS) FLOW_INPUT=$(TOP_DIR)/5_cts.odb FLOW_SDC=$(TOP_SDC) FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(TOP_DIR)/reports/route)
 

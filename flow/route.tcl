@@ -26,54 +26,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc [file join $report_dir route_drc.rpt] \
   -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer(tile)
 
-# Extraction reaches the timer only through a SPEF, read once for each corner
-proc extract_wires {spef} {
-  extract_parasitics -ext_model_file $::rcx_rules
-  write_spef $spef
-  foreach corner {ss ff} {
-    read_spef -corner $corner $spef
-  }
-}
-
 # Repair on extracted wires
 # The estimates before routing price the wires differently from extraction, so a few port registers
-# end up late or early against the mean arrival, and setup loses most of its margin. Setup and hold
-# are repaired again on the extracted wires, and the nets whose pins changed are routed again.
-# Rerouting takes back part of the gain, so this goes on for a few rounds until half of each
-# margin is left.
-set block [ord::get_db_block]
-for {set round 1} {$round <= $repair_rounds} {incr round} {
-  extract_wires $result.spef
-  set setup_worst [sta::worst_slack -max]
-  set hold_worst [sta::worst_slack -min]
-  puts [format "repair round %d: setup %.1f ps, hold %.1f ps" $round $setup_worst $hold_worst]
-  if {$setup_worst >= $setup_margin / 2.0 && $hold_worst >= $hold_margin / 2.0} break
-
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [$inst getLocation]
-  }
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
-  detailed_placement
-  set moved 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} continue
-    incr moved
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  global_route -end_incremental
-  puts "repair round $round: $moved cells added or moved"
-  detailed_route -output_drc [file join $report_dir route_drc.rpt] \
-    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer(tile)
-}
+# end up late or early against the mean arrival, and setup loses most of its margin.
+source [file join [file dirname [info script]] extracted_repair.tcl]
+repair_extracted_wires $result.spef $setup_margin $hold_margin [list -output_drc [file join $report_dir route_drc.rpt] \
+  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer(tile)]
 
 # Fill and supplies
 filler_placement $filler_cells

@@ -5,6 +5,9 @@
 # The flops are cut into equal bands from south to north, one chain each, so chain c lies in the
 # lane band of its own scan_in pin. Each chain runs west to east, from scan_in on the west edge to
 # scan_out on the east edge, and zigzags up and down columns of scan_column um to keep the links short.
+# Inside a band the chain takes the flops of one clock gate after another, so that a link crosses
+# between the gated branches of the clock tree at most once for each gate. A link between two
+# branches sees the on-chip variation of both branches, and most such links needed a hold buffer.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set flops {}
@@ -13,7 +16,13 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    lappend flops [list $inst $x $y]
+    set branch clk
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set branch [[$iterm getInst] getName]
+      }
+    }
+    lappend flops [list $inst $x $y $branch]
   }
 }
 set flops [lsort -real -index 2 $flops]
@@ -30,14 +39,25 @@ foreach flop $flops {
 set link_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set chain_file [open [file join $report_dir scan_chains.txt] w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set keyed {}
-  foreach flop $members($chain) {
-    lassign $flop inst x y
-    set column [expr {int($x / $scan_column)}]
-    set along [expr {$column % 2 ? -$y : $y}]
-    lappend keyed [list $inst $column $along]
+  # Branches in turn, each swept west to east or back so that the last one ends at scan_out
+  set branches [lsort -unique [lmap flop $members($chain) {lindex $flop 3}]]
+  set ordered {}
+  set turn [llength $branches]
+  foreach branch $branches {
+    incr turn -1
+    set keyed {}
+    foreach flop $members($chain) {
+      lassign $flop inst x y flop_branch
+      if {$flop_branch ne $branch} continue
+      set column [expr {int($x / $scan_column)}]
+      set along [expr {$column % 2 ? -$y : $y}]
+      if {$turn % 2} {
+        set column [expr {-$column}]
+      }
+      lappend keyed [list $inst $column $along]
+    }
+    lappend ordered {*}[lsort -integer -index 1 [lsort -real -index 2 $keyed]]
   }
-  set ordered [lsort -integer -index 1 [lsort -real -index 2 $keyed]]
 
   # Chain input
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
