@@ -175,34 +175,30 @@ set klayout_tech [file join $platform_dir KLayout asap7.lyt]
 set view_corners {SS TT FF}
 
 # Top clock trees
-# The main clock gets the builder's own tree, with every tile's clk pin a sink at the tile's
-# insertion delay ("tree"), or a balanced tree of our own along the north corridor ("corridor"). In
-# both, the nets above the leaves run on wide, double-spaced M6 (M7, the next layer up, runs north
-# to south in this kit) and route on top_clock_layers. The corridor tree brought every tile pin to
-# within 4 ps at 266 ps (SS), but the builder's subtrees under its end taps left the top's own flops
-# spread over 100 ps, so the builder's tree is kept. The corridor's feed has a repeater every
-# clock_repeater_spacing um, near the optimum of the delay per um measured on it.
-set clock_topology tree
-set clock_trunk_cell BUFx16f_ASAP7_75t_L
+# The main clock gets a spine tree of our own ("spine"): a repeater at the port feeds the middle of
+# the corridor, where a driver for each group of clock_spine_groups drives a spine over its tiles'
+# clk pins, and the west group's driver taps the feed at clock_west_group_x, which brings tiles 0
+# to 3 to within a few ps of tiles 4 to 7 (run R17). "tree" is the builder's own tree with every
+# tile pin a sink, as in release 1.0. The trunk nets run on wide, double-spaced M6 (M7, the next
+# layer up, runs north to south in this kit); wider M6 wires raised the feed's load more than they
+# cut its resistance, and overflowed the corridor (run R16).
+set clock_topology spine
+set clock_feed_cell BUFx24_ASAP7_75t_L
+set clock_group_cell BUFx16f_ASAP7_75t_L
+set clock_spine_groups 4
+set clock_west_group_x 240.0
 set clock_tap_cell BUFx12f_ASAP7_75t_L
-set clock_delay_cell BUFx4_ASAP7_75t_L
-# A BUFx4 adds about 26 ps at SS on the end taps' feed (placement estimate); the routed west end
-# came out later than its estimate, so a tap stops short of the next buffer rather than passing it.
-set clock_balance_step 26.0
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_tree_groups {2 4 2}
-set clock_repeater_spacing 230.0
-set clock_trunk_resistance 2.86e-3
-set clock_trunk_capacitance 0.17
+set clock_trunk_cell BUFx16f_ASAP7_75t_L
 set clock_port_repeater_x 1.0
 set clock_trunk_width {M6 0.16 M7 0.16}
 set clock_trunk_spacing {M6 0.072 M7 0.072}
 set top_clock_layers M6-M7
 set top_cts_max_skew 40
-# Hold at the top is repaired before detailed routing only. The top's inputs are timed against a
-# register near the mean arrival, which flat timing picks among the tiles' registers, and that read
-# the west end's scan and sample inputs up to 8 ps worse than the top alone, so the top keeps
-# twice the tile's margin.
+# Hold at the top is repaired on extracted wires only, after detailed routing. The top's inputs are
+# timed against a register near the mean arrival, which flat timing picks among the tiles'
+# registers, and that read the west end's scan and sample inputs up to 8 ps worse than the top
+# alone, so the top keeps twice the tile's margin.
 set top_hold_margin 16
 
 # Top routing

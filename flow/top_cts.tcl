@@ -1,4 +1,6 @@
-# Top clock trees, then setup and hold repair at SS and FF against the built trees
+# Top clock trees, then setup repair at SS and FF against the built trees
+# Hold is repaired only on extracted wires after routing. Before routing the wide trunk is priced at
+# the default width, which put 48 ps of false skew into the east block and some 1,000 hold buffers.
 source [file join [file dirname [info script]] settings.tcl]
 set result $::env(FLOW_RESULT)
 set report_dir $::env(FLOW_REPORTS)
@@ -34,6 +36,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
 set die_middle [expr {$die_width / 2}]
+set die_height [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set main_period [get_property [get_clocks clk] period]
 
 proc center {iterm} {
   set box [$iterm getBBox]
@@ -57,107 +61,100 @@ foreach iterm [$clock_net getITerms] {
 }
 set tile_pins [lmap item [lsort -real -index 0 $tile_pins] {lindex $item 1}]
 set tile_count [llength $tile_pins]
-set corridor_y [expr {[lindex [center [lindex $tile_pins 0]] 1] + $row_height}]
 
 # Main clock
-if {$clock_topology eq "corridor"} {
-  # A balanced tree along the north corridor. Each level puts one buffer in the middle of a group
-  # of nodes of the level below (clock_tree_groups, from the tile clk pins up to the root between the
-  # two middle tiles), so every tile pin is the same number of buffers and nearly the same wire
-  # length from the root. A feed of repeaters brings the port's edge to the root. The tree is built
-  # from the leaves up, so each insertion only moves loads of the port's net.
-  set trunk_cells {}
-  set nodes {}
-  foreach iterm $tile_pins {
-    lappend nodes [list [lindex [center $iterm] 0] [list [pin_name $iterm]]]
-  }
-  set level 0
-  foreach group_size $clock_tree_groups {
-    incr level
-    set y [expr {$corridor_y + 3 * $level * $row_height}]
-    set parents {}
-    for {set first 0} {$first < [llength $nodes]} {incr first $group_size} {
-      set group [lrange $nodes $first [expr {$first + $group_size - 1}]]
-      set x_mid [expr {([lindex $group 0 0] + [lindex $group end 0]) / 2.0}]
-      set inputs {}
-      foreach node $group {
-        lappend inputs {*}[lindex $node 1]
-      }
-      set cell [get_full_name [insert_buffer -buffer_cell $clock_trunk_cell -load_pins $inputs \
-        -location [list $x_mid $y] -buffer_name clk_node_$level -net_name clk_node_$level]]
-      lappend trunk_cells $cell
-      lappend parents [list $x_mid [list "$cell/A"]]
-    }
-    set nodes $parents
-  }
-  if {[llength $nodes] != 1} {
-    error "clock_tree_groups {$clock_tree_groups} do not join $tile_count tiles into one root"
-  }
-  lassign [lindex $nodes 0] x_root below
-
-  # The top's own flops at each end hang on an end tap of their own. The west tap is fed from the
-  # repeater at the port, and the east tap from a driver beside the root, so that each can be
-  # delayed to the tiles' registers after its subtree is built.
+if {$clock_topology eq "spine"} {
+  # One repeater at the port drives a feed to the middle of the corridor. There, one driver for
+  # each group of tiles drives a spine that taps the group's clk pins as it passes, so every tile
+  # pin is two buffers from the port and the middle tiles are clocked earliest. The west group's
+  # driver taps the feed on its way instead, at clock_west_group_x. The top's own registers hang on
+  # an end tap at each end of the row, fed from the end group's spine.
   set west_sinks {}
   set east_sinks {}
   foreach iterm $own_sinks {
     if {[lindex [center $iterm] 0] < $die_middle} {
-      lappend west_sinks [pin_name $iterm]
+      lappend west_sinks $iterm
     } else {
-      lappend east_sinks [pin_name $iterm]
+      lappend east_sinks $iterm
     }
   }
-  set end_tap(west) [get_full_name [insert_buffer -buffer_cell $clock_tap_cell -load_pins $west_sinks \
-    -location [list [expr {$west_strip / 2}] $corridor_y] -buffer_name clk_tap_west -net_name clk_west]]
-  set end_tap(east) [get_full_name [insert_buffer -buffer_cell $clock_tap_cell -load_pins $east_sinks \
-    -location [list [expr {$die_width - $east_block / 2}] $corridor_y] -buffer_name clk_tap_east -net_name clk_east]]
-  set y [expr {$corridor_y + 3 * $level * $row_height}]
-  set east_driver [get_full_name [insert_buffer -buffer_cell $clock_trunk_cell -load_pins [list "$end_tap(east)/A"] \
-    -location [list $x_root $y] -buffer_name clk_east_feed -net_name clk_east_feed]]
-  lappend trunk_cells $east_driver
-  lappend below "$east_driver/A"
 
-  # Feed from the west port to the root, in equal segments no longer than the repeater spacing,
-  # with the first repeater at the port
-  set y [expr {$corridor_y + 3 * ($level + 1) * $row_height}]
-  set segments [expr {int(ceil($x_root / $clock_repeater_spacing))}]
-  for {set step [expr {$segments - 1}]} {$step >= 0} {incr step -1} {
-    if {$step == 0} {
-      set x $clock_port_repeater_x
-      lappend below "$end_tap(west)/A"
-    } else {
-      set x [expr {$x_root * $step / double($segments)}]
+  # End taps, each in the middle of its registers and gates
+  foreach side {west east} sinks [list $west_sinks $east_sinks] {
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach iterm $sinks {
+      lassign [center $iterm] x y
+      set x_sum [expr {$x_sum + $x}]
+      set y_sum [expr {$y_sum + $y}]
     }
-    set cell [get_full_name [insert_buffer -buffer_cell $clock_trunk_cell -load_pins $below \
-      -location [list $x $y] -buffer_name clk_feed -net_name clk_feed]]
-    lappend trunk_cells $cell
-    set below [list "$cell/A"]
+    set location [list [expr {$x_sum / [llength $sinks]}] [expr {$y_sum / [llength $sinks]}]]
+    set end_tap($side) [get_full_name [insert_buffer -buffer_cell $clock_tap_cell \
+      -load_pins [lmap iterm $sinks {pin_name $iterm}] -location $location \
+      -buffer_name clk_tap_$side -net_name clk_$side]]
   }
-  lappend trunk_cells $end_tap(west) $end_tap(east)
-  set_dont_touch [get_cells $trunk_cells]
+
+  # Subtrees of the end taps
+  # The builder balances the branches behind clock gates only in a tree that starts at a clock's
+  # source, and not on a list of nets (the corridor tree of R09 lost its skew there). So each end
+  # tap is the source of a clock of its own while its subtree is built, and the tile pins are off
+  # the clock net meanwhile.
+  foreach iterm $tile_pins {
+    $iterm disconnect
+  }
+  delete_clock [get_clocks clk]
+  foreach side {west east} {
+    create_clock -name clk_$side -period $main_period [get_pins $end_tap($side)/Y]
+  }
+  clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_tap_cell -max_slew $cts_max_slew -max_skew $top_cts_max_skew
+  delete_clock [get_clocks {clk_west clk_east}]
+  read_sdc $::env(FLOW_SDC)
+  foreach iterm $tile_pins {
+    $iterm connect $clock_net
+  }
+
+  # Group drivers
+  set y_trunk [expr {$die_height - $corridor / 2.0 + 0.5}]
+  set group_size [expr {$tile_count / $clock_spine_groups}]
+  set group_cells {}
+  for {set group 0} {$group < $clock_spine_groups} {incr group} {
+    set members [lrange $tile_pins [expr {$group * $group_size}] [expr {($group + 1) * $group_size - 1}]]
+    set loads [lmap iterm $members {pin_name $iterm}]
+    if {$group == 0} {
+      lappend loads $end_tap(west)/A
+      set x_group $clock_west_group_x
+    } else {
+      set x_group [expr {$die_middle + ($group - ($clock_spine_groups - 1) / 2.0) * 1.5}]
+    }
+    if {$group == $clock_spine_groups - 1} {
+      lappend loads $end_tap(east)/A
+    }
+    lappend group_cells [get_full_name [insert_buffer -buffer_cell $clock_group_cell -load_pins $loads \
+      -location [list $x_group $y_trunk] -buffer_name clk_group_$group -net_name clk_group_$group]]
+  }
+
+  # Feed from the port
+  set feed [get_full_name [insert_buffer -buffer_cell $clock_feed_cell \
+    -load_pins [lmap cell $group_cells {string cat $cell /A}] \
+    -location [list $clock_port_repeater_x $y_trunk] -buffer_name clk_feed -net_name clk_feed]]
+  set trunk_cells [concat $feed $group_cells]
+  set_dont_touch [get_cells [concat $trunk_cells $end_tap(west) $end_tap(east)]]
   detailed_placement
 
-  # Wide, double-spaced wires for every net of the trunk but the taps' own
+  # Wide, double-spaced wires from the port to the tile pins and the end taps
+  # The router left parts of the first spines on thin M4 beside the corridor's power straps, so the
+  # nets are also held to the wide layers, where only the ways into pins may leave them.
   create_ndr -name clock_trunk -width $clock_trunk_width -spacing $clock_trunk_spacing
   set trunk_nets [list [get_full_name [get_nets -of_objects [get_ports clk]]]]
   foreach cell $trunk_cells {
-    if {$cell eq $end_tap(west) || $cell eq $end_tap(east)} continue
     lappend trunk_nets [get_full_name [get_nets -of_objects [get_pins $cell/Y]]]
   }
   foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net $net
   }
+  set_net_routing -layers $top_clock_layers [get_nets $trunk_nets]
   # Repair prices these nets at the default width and would buffer them for slew
   set_dont_touch [get_nets $trunk_nets]
-
-  # Subtrees of the two end taps, and the ring clock's own tree
-  set subtree_nets {}
-  foreach cell [list $end_tap(west) $end_tap(east)] {
-    lappend subtree_nets [get_full_name [get_nets -of_objects [get_pins $cell/Y]]]
-  }
-  lappend subtree_nets [get_full_name [get_nets -of_objects [get_ports ring_clk]]]
-  clock_tree_synthesis -clk_nets $subtree_nets \
-    -buf_list $clock_buffers -root_buf $clock_tap_cell -max_slew $cts_max_slew -max_skew $top_cts_max_skew
 } else {
   # Each tile's clk pin is a sink at the insertion delay that its timing view gives
   # (max_clock_tree_path), so the top's own flops at both ends come out balanced to the tiles'
@@ -248,41 +245,6 @@ proc tree_figures {label} {
   puts $file [format "hold_tns_ps %.1f" [sta::total_negative_slack -min]]
   close $file
 }
-# End taps of the corridor tree
-# The builder's subtrees under the end taps are shallower than a tile's own tree, so each end tap
-# gets delay buffers ahead of it until its flops' mean arrival at SS meets the mean over every
-# register, tiles included.
-if {$clock_topology eq "corridor"} {
-  # The trunk's wide wires, as extracted on the routed corridor, stand in for the clock's wire
-  # estimate while the end taps are balanced.
-  set_wire_rc -clock -resistance $clock_trunk_resistance -capacitance $clock_trunk_capacitance
-  estimate_parasitics -placement
-  foreach side {west east} sinks [list $west_sinks $east_sinks] {
-    for {set round 0} {$round < 24} {incr round} {
-      set total 0.0
-      foreach pin $sinks {
-        set total [expr {$total + [lindex [arrival ss $pin] 1]}]
-      }
-      set own [expr {$total / [llength $sinks]}]
-      set gap [expr {[mean_clock_arrival clk ss] - $own}]
-      puts [format "end tap %s: flops %.1f ps, gap %.1f ps" $side $own $gap]
-      if {$gap < $clock_balance_step} break
-      lassign [center [[ord::get_db_block] findITerm "$end_tap($side)/A"]] x y
-      set feed_net [get_nets -of_objects [get_pins $end_tap($side)/A]]
-      unset_dont_touch [get_cells $end_tap($side)]
-      unset_dont_touch $feed_net
-      set cell [insert_buffer -buffer_cell $clock_delay_cell -load_pins [list "$end_tap($side)/A"] \
-        -location [list $x $y] -buffer_name clk_delay_$side -net_name clk_delay_$side]
-      set_dont_touch [list $cell [get_cells $end_tap($side)]]
-      set_dont_touch $feed_net
-      detailed_placement
-      estimate_parasitics -placement
-    }
-  }
-  set_wire_rc -clock -layer $wire_rc_clock_layer
-  estimate_parasitics -placement
-}
-
 tree_figures tree
 
 # Repair
@@ -290,7 +252,6 @@ unset_dont_use *_ASAP7_75t_SL
 set_dont_use [lsearch -all -inline -not -exact $dont_use_cells *_ASAP7_75t_SL]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $top_hold_margin
 detailed_placement
 check_placement -verbose -report_file_name [file join $report_dir cts_placement_faults.txt]
 estimate_parasitics -placement

@@ -34,14 +34,13 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer(top) -clock $to
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer(top) $global_route_adjustment
 global_route -congestion_report_file [file join $report_dir congestion.rpt] -verbose
 
-# Repair on global routes
+# Setup repair on global routes
 estimate_parasitics -global_routing
 set global_file [open [file join $report_dir global_route_timing.txt] w]
 puts $global_file [format "before_repair setup_wns_ps %.1f hold_wns_ps %.1f" [sta::worst_slack -max] [sta::worst_slack -min]]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $top_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $report_dir congestion_repaired.rpt]
 estimate_parasitics -global_routing
@@ -52,7 +51,14 @@ report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fan
 report_checks -path_delay min -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > [file join $report_dir global_route_hold.txt]
 
 # Detailed route
-detailed_route -output_drc [file join $report_dir route_drc.rpt] -verbose 1
+set route_arguments [list -output_drc [file join $report_dir route_drc.rpt] -verbose 1]
+detailed_route {*}$route_arguments
+
+# Setup and hold repair on extracted wires
+# Hold is first repaired here: the estimates before routing price the trunk's wide wires at the
+# default width and read false skew inside the end blocks.
+source [file join [file dirname [info script]] extracted_repair.tcl]
+repair_extracted_wires $result.spef $setup_margin $top_hold_margin $route_arguments
 
 # Fill
 filler_placement $filler_cells

@@ -1,4 +1,4 @@
-# Delay per um of the top's clock feed, and the clock arrival at each tile pin, at one corner
+# Arrivals along the top's clock trunk and at each tile pin, at one corner
 source [file join [file dirname [info script]] settings.tcl]
 set corner [string toupper $::env(FLOW_CORNER)]
 set result $::env(FLOW_RESULT)
@@ -36,42 +36,35 @@ proc pin_x {name} {
   return [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
 }
 
-# Feed repeaters, west to east: each stage is a repeater and the wide wire that it drives
-set feed {}
-foreach inst [$block getInsts] {
-  if {[string match clk_feed* [$inst getName]]} {
-    lappend feed [list [pin_x "[$inst getName]/A"] [$inst getName]]
-  }
-}
-set feed [lsort -real -index 0 $feed]
-if {[llength $feed] < 2} {
-  error "the clock feed has [llength $feed] repeaters, too few to measure"
-}
+# Cells of the top's clock trunk, west to east: arrival and slew at each input and output
 set report [open $result w]
 puts $report "corner $corner"
-set rates {}
-for {set index 1} {$index < [llength $feed]} {incr index} {
-  lassign [lindex $feed [expr {$index - 1}]] x_from from
-  lassign [lindex $feed $index] x_to to
-  set delay [expr {[late_arrival $to/A] - [late_arrival $from/A]}]
-  set length [expr {$x_to - $x_from}]
-  lappend rates [expr {$delay / $length}]
-  puts $report [format "feed_stage %s to %s length_um %.1f delay_ps %.1f ps_per_um %.3f" $from $to $length $delay [lindex $rates end]]
+set trunk {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_(feed|group|tap)} [$inst getName]]} {
+    lappend trunk [list [pin_x "[$inst getName]/A"] [$inst getName]]
+  }
 }
-puts $report [format "feed_ps_per_um %.3f" [tcl::mathfunc::min {*}$rates]]
+if {![llength $trunk]} {
+  error "no cell of the clock trunk found"
+}
+foreach item [lsort -real -index 0 $trunk] {
+  lassign $item x name
+  foreach pin {A Y} {
+    puts $report [format "trunk %-20s x_um %6.1f %s arrival_ps %6.1f slew_ps %6.1f" $name $x $pin \
+      [late_arrival $name/$pin] [get_property [get_pins $name/$pin] slew_max_rise]]
+  }
+}
 
 # Tile clock pins
-set latest 0.0
-set farthest 0.0
+set arrivals {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set name "[$inst getName]/clk"
-  set arrival [late_arrival $name]
-  set x [pin_x $name]
-  puts $report [format "tile_pin %s x_um %.1f arrival_ps %.1f" [$inst getName] $x $arrival]
-  set latest [expr {max($latest, $arrival)}]
-  set farthest [expr {max($farthest, $x)}]
+  lappend arrivals [late_arrival $name]
+  puts $report [format "tile_pin %-20s x_um %6.1f arrival_ps %6.1f slew_ps %6.1f" [$inst getName] [pin_x $name] \
+    [lindex $arrivals end] [get_property [get_pins $name] slew_max_rise]]
 }
-puts $report [format "farthest_tile_pin_um %.1f" $farthest]
-puts $report [format "latest_tile_pin_arrival_ps %.1f" $latest]
+puts $report [format "tile_pin_arrival_ps mean %.1f from %.1f to %.1f" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 close $report
