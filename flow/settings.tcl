@@ -153,11 +153,11 @@ set cts_max_slew 60
 set tile_clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set tile_clock_root BUFx6f_ASAP7_75t_L
 set cts_max_skew 30
-# Setup margin: flat timing reads some paths inside a tile worse than the tile alone, by an amount
-# that depends on the tile's phase straps, which the top ties to constants (26.5 ps on tile 8 in
-# build p1, 40.7 ps on tile 11 after recovery in build p5). The tile's repair keeps 45 ps, the worst
-# of these plus 4 ps, and leakage recovery keeps the same.
-set setup_margin 45
+# Setup margin: the first flat timing in the layout tool read paths inside a tile up to 41 ps
+# worse than the tile alone, which set 45 ps here. OpenSTA reads the same paths as the tile alone
+# (run R14), and the flow's extracted timing came within 2 to 4 ps of the sign-off's (R15), so the
+# repair now keeps 20 ps, for those differences and the slower clock edge at the outer tiles' pins.
+set setup_margin 20
 set hold_margin 8
 set repair_rounds 3
 
@@ -209,10 +209,11 @@ set m9_resistance 8.9e-3
 # After routing, cells go one threshold flavour up at a time (SLVT to LVT, then LVT to RVT) where
 # every mode and corner keeps these margins on extracted wires (ps). The clock network is found
 # from the timing graph. The patterns keep the clock gates as well, and the physical cells, which
-# have no timing. Recovery brings many paths down to the setup margin, and on such paths flat
-# timing read the tile up to 50 ps worse than the tile alone (tile 11's window sums, whose phase
-# straps the top ties to constants), so recovery keeps 55 ps on both levels.
-set recovery_setup_margin 55
+# have no timing. Recovery brings many paths down to its setup margin. The 55 ps kept before
+# covered a flat loss that was the layout tool's timer's (run R14), so recovery now keeps 15 ps on
+# both levels, for the 2 to 4 ps between the flow's extracted timing and the sign-off's and the
+# few ps by which flat timing reads the top's own port paths worse than the top alone.
+set recovery_setup_margin 15
 set recovery_hold_margin 8
 set recovery_modes {func shift}
 set recovery_corners {SS TT FF}
