@@ -266,6 +266,14 @@ QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_picture.py -rd def=$(1) 
   -rd pixels=$(4) -rd layers='$(5)' > $(BUILD)/logs/$(notdir $(3:.png=.log)) 2>&1 \
   || { tail -n 30 $(BUILD)/logs/$(notdir $(3:.png=.log)); exit 1; }
 endef
+
+# $(call gds_picture,GDS,PNG,LONGEST_SIDE_PX,LAYERS,NETS)
+define gds_picture
+mkdir -p $(BUILD)/logs
+QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_picture.py -rd gds=$(1) -rd png=$(2) \
+  -rd pixels=$(3) -rd layers='$(4)' -rd nets='$(5)' > $(BUILD)/logs/$(notdir $(2:.png=.log)) 2>&1 \
+  || { tail -n 30 $(BUILD)/logs/$(notdir $(2:.png=.log)); exit 1; }
+endef
 PICTURES := doc/images/$(TILE)_placed.png doc/images/$(TILE)_routed.png doc/images/$(TOP)_placed.png \
   doc/images/$(TOP)_routed.png
 
@@ -278,8 +286,9 @@ doc/images/$(TILE)_routed.png: scripts/layout_picture.py $(TILE_DIR)/6_final.odb
 doc/images/$(TOP)_placed.png: scripts/layout_picture.py $(TOP_DIR)/4_place.odb $(TILE_LEF)
 	$(call picture,$(TOP_DIR)/4_place.def,$(LEFS) $(TILE_LEF),$@,2000,OUTLINE M6.PIN M9 M4.PIN)
 
-doc/images/$(TOP)_routed.png: scripts/layout_picture.py $(TOP_DIR)/6_final.odb $(TILE_LEF)
-	$(call picture,$(TOP_DIR)/6_final.def,$(LEFS) $(TILE_LEF),$@,2000,OUTLINE M5 M6 M4.PIN)
+# The routed top is drawn from its merged GDS, so that the tiles show their cells
+doc/images/$(TOP)_routed.png: scripts/layout_picture.py $(TOP_DIR)/6_final.gds
+	$(call gds_picture,$(TOP_DIR)/6_final.gds,$@,2000,,*clk*)
 
 pictures: $(PICTURES)
 
