@@ -15,7 +15,8 @@ set port_register_limit 30.0
 
 # Insertion-delay budget of the specification, the mean arrival from the clk port at the registers.
 # A register's arrival is taken midway between its early and late arrival, as for the port
-# budgets' reference and the sign-off's latency; the late arrival alone carries the 5 % derate.
+# budgets' reference and the sign-off's latency. The late mean, with the late derates on the
+# whole clock path, is reported beside it.
 array set insertion_budget {SS 350.0 TT 350.0 FF 200.0}
 set failures {}
 
@@ -214,6 +215,19 @@ for {set index 0} {$index < [llength $tiles] - 1} {incr index} {
     puts $hop_file [format "%-4s %-6s %10.1f %10.1f" $index $kind $setup $hold]
     lappend hops [list $index $kind $setup $hold]
   }
+}
+
+# End hops: from the input stage into tile 0, and from the last tile into the east block
+foreach {index kind tile pattern} [list west end [lindex $tiles 0] {_in(\[|$)} east end [lindex $tiles end] {_out(\[|$)}] {
+  set pins [tile_pins $tile $pattern]
+  set setup [worst_through max $pins]
+  set hold [worst_through min $pins]
+  if {$setup eq "" || $hold eq ""} {
+    lappend failures "hop $index: no timed path through [llength $pins] pins of [get_full_name $tile]"
+    continue
+  }
+  puts $hop_file [format "%-4s %-6s %10.1f %10.1f" $index $kind $setup $hold]
+  lappend hops [list $index $kind $setup $hold]
 }
 close $hop_file
 
