@@ -633,24 +633,38 @@ Clock tree
 
 The main clock enters on the west edge next to the corridor. The top's tree runs along the
 corridor and drops to a tap at each tile's north edge, and each tile has its own tree from its
-``clk`` pin. A trunk fed from one end would put about 15 tile pitches of trunk delay between
-tile 0 and the last tile. So the trunk is either fed from the middle of the row or built as a
-balanced tree. The topology is chosen from the first clock tree runs against three needs:
+``clk`` pin. The tree must meet three needs:
 
 - skew of at most 100 ps over every register of both levels, as measured by the flat timing,
 - a difference of at most 40 ps between the mean register arrivals of neighbouring tiles, which
   the hop budget below assumes,
 - a short uncommon clock path between neighbouring tiles, because on-chip variation on that
-  path eats the hop's hold margin. A trunk fed from the middle leaves its longest uncommon
-  path between tiles PHASES/2 - 1 and PHASES/2, and that hop needs the closest look.
+  path eats the hop's hold margin.
 
-The top's own flops at both ends are balanced to the tile's internal insertion delay.
+The registers on the sample and LLR ports must also stay within 30 ps of the mean arrival at
+every corner, since their port budgets count from it.
 
-The tree builder's tree met these needs best (runs R04, R05, R09 and R10). Its nets above the
-leaves run on M6 and M7 at 0.16 um width with 0.072 um spacing, which cut their wire delay to a
-few ps per 100 um, and repair leaves them alone. A balanced tree of our own along the corridor
-brought all tile pins within 4 ps of each other, but the top's own flops under it spread over
-100 ps, so it is kept as an option of the flow only.
+The top's tree is a spine tree of our own. A BUFx24 repeater at the ``clk`` port drives a feed
+of wide M6 (0.16 um, double-spaced) to the middle of the corridor. The tiles form four groups of
+four. The drivers of groups 1 to 3 stand at the middle of the corridor,
+and the west group's driver taps the feed on its way, 240 um from the port. Each driver
+(BUFx16f) drives one wide spine along its tiles' north edges, which taps every ``clk`` pin as it
+passes. Every tile pin is therefore two buffers from the port, where a balanced tree needed
+three or four. The middle groups are clocked first, and the east group, whose spine starts about
+170 um from its first tile, last.
+
+The top's own registers hang on an end tap at each end of the row, fed from the end group's
+spine: the input stage in the west strip, and the unwrapper, the LLR unit, the configuration unit
+and the east reset register in the east block. The builder builds each end tap's subtree in a
+session where the tap is the source of a clock of its own, because it balances the branches
+behind clock gates only in a tree that starts at a clock source. Run R09 built these subtrees from
+a list of nets and left the east block's registers spread over 100 ps.
+
+Each tile's own tree is the builder's tree from the tile's ``clk`` pin, with a BUFx6f root, the
+six clock gates and LVT leaf buffers. Half the tile's registers sit behind the window store's
+gate, and the gate and its leaves take about 106 ps at SS. Shallower trees (no root, own roots,
+gates at their sinks, copied gates) were tried in run R16 and none was faster. The sign-off's
+port limits keep a buffer at the ``clk`` port, so the root stays.
 
 Tile port timing
 ----------------
@@ -693,14 +707,7 @@ Port budgets count from the mean clock arrival at the registers. So the top's po
 assume that the neighbours (the equalizer that launches ``in_*`` and the decoder that captures
 ``out_*``) clock their registers with the same insertion delay as ours. We therefore fix a
 budget for the mean insertion delay of the main clock, from the ``clk`` port to the registers,
-per corner:
-
-=======  ============  ============================  ==================
-Corner   Budget        Top tree (port to tile pin)   Tile tree
-=======  ============  ============================  ==================
-SS       ≤ 350 ps      ≤ 220 ps                      ≤ 130 ps
-FF       ≤ 200 ps      ≤ 125 ps                      ≤ 75 ps
-=======  ============  ============================  ==================
+of 350 ps at SS and 200 ps at FF. Its split between the levels is given below.
 
 This budget is the neighbours' clock latency in the top's port constraints, and the integration
 notes give it as the value to which the chip must balance the equalizer's and the decoder's
@@ -727,10 +734,74 @@ SS       170 ps                      135 ps     about 305    350 ps
 FF       114 ps                      83 ps      about 197    200 ps
 =======  ==========================  =========  ===========  ========
 
-Both floors lie under the budget, so the budget stands. At FF, though, it leaves at most 3 ps for
-the branching of a balanced tree (196 to 206 ps with the wire resistance taken per um instead of
-lumped), so the FF budget cannot be met in this outline in practice. A real tree takes more than
-the floor, because it branches: every tile pin is three or four buffers from the root where a
-straight line needs two. The floor bounds balanced trees only. The skew limit of 100 ps would
-allow a tree that clocks the near tiles earlier. The measured figures are in the runs table
-(runs R09, R10 and R15).
+Both floors lie under the budget, so the budget stands. At FF, though, a balanced tree is left at
+most 3 ps for its branching (196 to 206 ps with the wire resistance taken per um instead of
+lumped), and the builder's balanced tree measured 222 ps (run R15, midway arrivals). The floor
+bounds balanced trees only. The skew limit of 100 ps allows a tree that clocks the middle tiles
+earlier, which the spine tree does.
+
+A register's arrival is taken midway between its early and its late arrival, as for the port
+budgets' reference register and for the sign-off's clock latency. The late arrival carries the
+late derate of 5 % on every cell and wire of the clock path, so the late mean lies 7 to 8 % above
+the midway one in flat timing. The floor above is in late terms. Both means are reported, and
+release 1.0 reads 370.7 / 217.0 ps midway against 399.5 / 232.8 ps late. The change of measure
+is part of why FF now passes, and the integration notes give both means.
+
+Split of the budget
+~~~~~~~~~~~~~~~~~~~
+
+The spine tree spends part of the skew limit on purpose. Its budget is split as follows. The
+expected figures come from routed trial trees and the flat timing of one of them (run R16);
+the flat timing of the built tree is in run R17. Means are midway:
+
+=====================================================  ===================  ===================
+Part                                                   SS, budget (expect)  FF, budget (expect)
+=====================================================  ===================  ===================
+Top's tree, port to tile pins, mean                    200 ps (160)         115 ps (110)
+Spread of the tile pins' arrivals                      50 ps (42)           40 ps (39)
+Tile's tree, ``clk`` pin to its registers, mean        150 ps (142)         85 ps (78)
+Tile's tree, spread of its registers                   25 ps (12)           25 ps (13)
+Top's own registers, from the block's mean             30 ps                30 ps
+Mean over every register                               350 ps (303)         200 ps (189)
+=====================================================  ===================  ===================
+
+The top's part follows from the delays of its stages, as the layout tool times them on extracted
+wires (late arrivals). The port's BUFx2 drive brings the edge to the feed repeater in 10 ps at SS
+and 5 ps at FF. The repeater and its 342 um feed take 73 and 55 ps, about as fast as the
+repeated line of run R09 over the same length, since one wide wire needs no repeater in between.
+A group driver and its spine take 60 to 69 ps at SS and 35 to 43 ps at FF to the middle groups'
+pins, 77 to 88 and 49 to 60 ps to the west group's, and 92 to 103 and 64 to 74 ps to the east
+group's, whose spine starts 172 um from the middle. The wires of the feed and the spines take
+about the same time at both corners, so the FF figures lie closer to the SS ones than the cells
+alone would. The tile's part is the flat timing's tile means less the pin arrivals.
+
+The split keeps the rules:
+
+- Skew, latest late arrival less earliest late arrival: the tile pins spread by at most 50 ps,
+  each tile's registers by about 12 ps more, and the top's own registers lie inside the tiles'
+  span. So the skew stays near 65 ps, under the limit of 100 ps.
+- Neighbours: within a group the step between pins is 2 to 5 ps. Between groups 0 and 1 (tiles 3
+  and 4) the west driver's tap on the feed keeps it near 10 ps. Between groups 2 and 3 (tiles 11
+  and 12) it is about 25 ps at the pins and 33 to 36 ps at the registers at SS, since the east
+  group's slower edge (up to 180 ps at SS) also slows the tile's root. That is the closest to the
+  40 ps limit.
+- Port registers: the input stage hangs on the west group and the LLR unit on the east group,
+  each behind a subtree that the builder balances at about the tiles' own depth. By the pins'
+  arrivals the LLR unit could lie up to 30 ps after the mean; the flat timing measures it, and
+  the trials read 14 to 20 ps.
+
+Hops lose what the clock gives the other side, with the on-chip variation of the part of the
+clock path that the two tiles do not share. At the group boundaries (hops 3, 7 and 11) that part
+starts at the feed repeater's output. Hold at FF loses where the receiving tile is clocked later,
+most at hop 11 (tile 12 about 24 ps after tile 11): the worst hop hold of 61 ps at FF in run R15
+(a scan hop, with neighbours within 10 ps) leaves about 37 ps there. Setup at SS loses where the
+receiving tile is clocked earlier, in the west half (2 to 11 ps a hop): the worst hop setup of
+252 ps in run R15 leaves more than 200 ps. The two end hops, from the input stage into tile 0
+and from tile 15 into the east block, have their own rows. The flat timing checks every hop,
+the neighbour steps and the port registers at both corners, in the functional mode.
+
+The trunk's edges are slow where a spine is long: up to 180 ps at the east group's pins at SS,
+within the 311 ps that the tile's view allows at its ``clk`` pin. The sign-off's extraction
+prices the trunk's 0.16 um wires as 0.032 um wires, since the kit's extraction rules have M6
+tables for that width only, and reads these edges at up to 441 ps. That is listed as an open
+item of the sign-off (see the integration notes).
