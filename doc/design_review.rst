@@ -7,7 +7,9 @@ was worked through the plan, and the plan was changed as stated. A second set
 of cases (S1 to S4) was raised later against the plan as written; all four
 held, and the specification now settles them. S5 came from a review of the
 insertion-delay floor that the specification derives, by a reviewer who had
-no part in the clock tree.
+no part in the clock tree. S6 to S11 came from a review of the spine tree's plan for
+release 1.1, by another reviewer who had no part in the tree, and the plan was
+corrected as stated.
 
 The "covered by" column names the testbench run (``+test=NAME`` of
 ``sagitta_bps_tb`` or ``bps_tile_tb``) or the flow run that shows the case.
@@ -164,6 +166,56 @@ A case whose check is not built yet says so.
        not exceed it. The integration notes give the chip team the measured
        means to balance to.
      - Flat timing of the release run (R15) and the trunk figures of R09.
+
+   * - S6
+     - The neighbour step, the port registers, the skew and the hops rested
+       on the flat timing of a sibling trial (wider outer leads), not on the
+       tree that the flow builds.
+     - high
+     - The built tree was timed flat (run R17) and the specification cites
+       it. R17 reads a largest step of 33.2 ps, port registers within
+       18.2 ps and skew 62.4 ps at SS.
+     - Flat timing of R17 and of the release run.
+   * - S7
+     - The expected FF mean of 192 ps mixed a late tile-tree figure with
+       midway pin figures; the layout tool's own mean, divided by 1.05,
+       gave 200.8 ps.
+     - high
+     - Expected figures now come from flat timing only (tile tree 78 ps at
+       FF midway, mean 189 ps). The built tree reads 191.9 ps.
+     - Flat timing of R16 and R17.
+   * - S8
+     - The change of measure to midway arrivals was not stated plainly: part
+       of the FF pass comes from it (the late mean is 206.6 ps), and the
+       late mean lies 7 to 8 % above the midway one, not 5 %.
+     - medium
+     - The specification states both means and what the change does, and
+       release 1.0's midway figures (370.7 / 217.0 ps). The integration
+       notes give both means.
+     - Flat timing summaries (insertion_mean_ps and insertion_mean_late_ps).
+   * - S9
+     - The plan put the step between tiles 11 and 12 at about 30 ps; the
+       sibling measured 36.4 ps, against the 40 ps limit, from the east
+       group's slow edge slowing the tile's root.
+     - medium
+     - The specification gives 33 to 36 ps and names it the closest rule.
+       The flat timing now fails on a step over 40 ps.
+     - R17 (33.2 ps); R16's trial with a 49.6 ps step failed the check.
+   * - S10
+     - Slews at the tile clock pins (up to 180 ps at SS) were not in the
+       plan, and the top's sign-off was not consulted on them.
+     - medium
+     - The specification gives them against the view's 311 ps limit. The
+       sign-off reads up to 441 ps, from an extraction that prices the
+       trunk's wide wires at minimum width; that is an open item.
+     - Top sign-off of R17.
+   * - S11
+     - Hop 7 is also a group boundary, the worst hop hold was a scan hop, and
+       the end hops into tile 0 and out of tile 15 had no rows.
+     - low
+     - The plan names hops 3, 7 and 11 and the scan hop, and the flat
+       timing reports the two end hops.
+     - hops.txt of R17.
 
 Noted without a shown failure
 -----------------------------

@@ -26,9 +26,13 @@ R12   both           27fa0cb     recovered, flat     -22.2     -76.3    +8.1 FF 
 R13   both           26456c3     sign-off, flat      +6.1      0        +9.1 FF   1 / 5     0      14,372 cells tile, 11,236 top
 R14   both           ad6cc34     sign-off, flat      +55.1     0        +13.3 FF  1 / 1     0      14,343 cells tile, 11,439 top
 R15   both           72a8df1     release, sign-off   +55.1     0        +13.3 FF  1 / 1     0      14,343 cells tile, 11,439 top
+R16   top            72a8df1     routed, flat        \-        \-       \-        \-        \-     trial trees, no sign-off
+R17   both           8bb85cb     sign-off, flat      +15.1     0        +8.1 FF   \-        0      13,970 cells tile, 10,827 top
+R18   both           58f66fa     sign-off, flat      +15.1     0        +8.1 FF   \-        0      13,970 cells tile, 10,827 top
 ====  =============  ==========  ==================  ========  =======  ========  ========  =====  ===========
 
 Records: ``r01_first_synthesis.rst``, ``r02_tile_placement.rst``, ``r03_top_placement.rst``, ``r04_tile_route.rst``,
 ``r05_top_route.rst``, ``r06_own_checks.rst``,
 ``r07_flat_margin.rst``, ``r08_extracted_views.rst``, ``r09_clock_trunk.rst`` (R09 and R10),
-``r11_margins.rst`` (R11, R12 and R14's flat timer), ``r13_release_candidates.rst`` (R13 and R14), ``r15_release.rst``.
+``r11_margins.rst`` (R11, R12 and R14's flat timer), ``r13_release_candidates.rst`` (R13 and R14), ``r15_release.rst``, ``r16_clock_trials.rst``,
+``r17_spine_tree.rst`` (R17 and R18).
