@@ -17,9 +17,11 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
 # The clock pin takes the same driver as the data pins, which the block's port limits require
-# of clocks too. Into the tile's BUFx16f root it gives a slower edge than the top's tree does
-# (75 ps against 35 ps at SS), which only adds to the tile's own insertion delay.
+# of clocks too. The top's trunk delivers a slower edge than that driver alone gives (78 against
+# 58 ps at the root's input at SS, run R19), so the clock port carries the load that slows the
+# driver's edge to the trunk's at its slowest tile pin.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 2.8 [get_ports clk]
 set_load 10 [all_outputs]
 
 # Hop budget

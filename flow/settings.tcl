@@ -175,24 +175,23 @@ set klayout_tech [file join $platform_dir KLayout asap7.lyt]
 set view_corners {SS TT FF}
 
 # Top clock trees
-# The main clock gets a spine tree of our own ("spine"): a repeater at the port feeds the middle of
-# the corridor, where a driver for each group of clock_spine_groups drives a spine over its tiles'
-# clk pins, and the west group's driver taps the feed at clock_west_group_x, which brings tiles 0
-# to 3 to within a few ps of tiles 4 to 7 (run R17). "tree" is the builder's own tree with every
-# tile pin a sink, as in release 1.0. The trunk nets run on wide, double-spaced M6 (M7, the next
-# layer up, runs north to south in this kit); wider M6 wires raised the feed's load more than they
-# cut its resistance, and overflowed the corridor (run R16).
-set clock_topology spine
-set clock_feed_cell BUFx24_ASAP7_75t_L
-set clock_group_cell BUFx16f_ASAP7_75t_L
-set clock_spine_groups 4
-set clock_west_group_x 240.0
+# The main clock's trunk is a balanced tree of repeaters on M6 at the width that the extraction
+# rules tabulate (0.032 um), with a spacing-only rule that clears its neighbours. A group driver
+# sits in the middle of each group of four tile pins, hubs pair the groups up, and no edge runs
+# longer than the repeater spacing, so each tile pin is five stages from the port. The spacing lies
+# between the optimum lengths at FF and SS for the wire that R19 extracted (13.1 ohm and 0.109 fF
+# per um), and the trunk's cells are SLVT (see the specification, clocking).
+set clock_groups 4
+set clock_repeater_spacing 170.0
+set clock_port_cell BUFx12f_ASAP7_75t_SL
+set clock_repeater_cell BUFx12f_ASAP7_75t_SL
+set clock_hub_cell BUFx12f_ASAP7_75t_SL
+set clock_group_cell BUFx16f_ASAP7_75t_SL
+set clock_port_repeater_x 1.0
+set clock_trunk_spacing {M6 0.24 M7 0.24}
+set trunk_wire_rc {0.0131 0.109}
 set clock_tap_cell BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_trunk_cell BUFx16f_ASAP7_75t_L
-set clock_port_repeater_x 1.0
-set clock_trunk_width {M6 0.16 M7 0.16}
-set clock_trunk_spacing {M6 0.072 M7 0.072}
 set top_clock_layers M6-M7
 set top_cts_max_skew 40
 # Hold at the top is repaired on extracted wires only, after detailed routing. The top's inputs are

@@ -1,16 +1,11 @@
 # Top clock trees, then setup repair at SS and FF against the built trees
-# Hold is repaired only on extracted wires after routing. Before routing the wide trunk is priced at
-# the default width, which put 48 ps of false skew into the east block and some 1,000 hold buffers.
+# Hold is repaired only on extracted wires after routing, since the estimates here read the tile
+# pins up to 10 ps away from the extracted wires (run R19).
 source [file join [file dirname [info script]] settings.tcl]
 set result $::env(FLOW_RESULT)
 set report_dir $::env(FLOW_REPORTS)
 file mkdir $report_dir
 set_thread_count $threads
-
-# Topology, which a comparison run may set from outside
-if {[info exists ::env(FLOW_CLOCK_TOPOLOGY)]} {
-  set clock_topology $::env(FLOW_CLOCK_TOPOLOGY)
-}
 
 # Corners
 define_corners ss ff
@@ -28,6 +23,10 @@ read_db $::env(FLOW_INPUT)
 read_sdc $::env(FLOW_SDC)
 source [file join $platform_dir setRC.tcl]
 set_wire_rc -clock -layer $wire_rc_clock_layer
+# The trunk's M6 and M7 wires are estimated as extracted at the tabulated width and wide spacing
+foreach layer {M6 M7} {
+  set_layer_rc -layer $layer -resistance [lindex $trunk_wire_rc 0] -capacitance [lindex $trunk_wire_rc 1]
+}
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer(top) -clock $top_clock_layers
 estimate_parasitics -placement
@@ -63,119 +62,144 @@ set tile_pins [lmap item [lsort -real -index 0 $tile_pins] {lindex $item 1}]
 set tile_count [llength $tile_pins]
 
 # Main clock
-if {$clock_topology eq "spine"} {
-  # One repeater at the port drives a feed to the middle of the corridor. There, one driver for
-  # each group of tiles drives a spine that taps the group's clk pins as it passes, so every tile
-  # pin is two buffers from the port and the middle tiles are clocked earliest. The west group's
-  # driver taps the feed on its way instead, at clock_west_group_x. The top's own registers hang on
-  # an end tap at each end of the row, fed from the end group's spine.
-  set west_sinks {}
-  set east_sinks {}
-  foreach iterm $own_sinks {
-    if {[lindex [center $iterm] 0] < $die_middle} {
-      lappend west_sinks $iterm
-    } else {
-      lappend east_sinks $iterm
-    }
+# The tile pins fall into clock_groups groups of neighbours, each driven by a group driver at the
+# group's middle. Group drivers pair up under hubs, hubs under hubs, up to one root, and a repeater
+# at the port feeds the root. The wires are drawn at the width that the extraction rules tabulate,
+# so no edge runs longer than clock_repeater_spacing without a repeater. Every edge of a level gets
+# the same number of repeaters, so each tile pin is the same number of stages from the port. The
+# top's own registers hang on an end tap at each end of the row, fed by the end group's driver.
+set west_sinks {}
+set east_sinks {}
+foreach iterm $own_sinks {
+  if {[lindex [center $iterm] 0] < $die_middle} {
+    lappend west_sinks $iterm
+  } else {
+    lappend east_sinks $iterm
   }
-
-  # End taps, each in the middle of its registers and gates
-  foreach side {west east} sinks [list $west_sinks $east_sinks] {
-    set x_sum 0.0
-    set y_sum 0.0
-    foreach iterm $sinks {
-      lassign [center $iterm] x y
-      set x_sum [expr {$x_sum + $x}]
-      set y_sum [expr {$y_sum + $y}]
-    }
-    set location [list [expr {$x_sum / [llength $sinks]}] [expr {$y_sum / [llength $sinks]}]]
-    set end_tap($side) [get_full_name [insert_buffer -buffer_cell $clock_tap_cell \
-      -load_pins [lmap iterm $sinks {pin_name $iterm}] -location $location \
-      -buffer_name clk_tap_$side -net_name clk_$side]]
-  }
-
-  # Subtrees of the end taps
-  # The builder balances the branches behind clock gates only in a tree that starts at a clock's
-  # source, and not on a list of nets (the corridor tree of R09 lost its skew there). So each end
-  # tap is the source of a clock of its own while its subtree is built, and the tile pins are off
-  # the clock net meanwhile.
-  foreach iterm $tile_pins {
-    $iterm disconnect
-  }
-  delete_clock [get_clocks clk]
-  foreach side {west east} {
-    create_clock -name clk_$side -period $main_period [get_pins $end_tap($side)/Y]
-  }
-  clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_tap_cell -max_slew $cts_max_slew -max_skew $top_cts_max_skew
-  delete_clock [get_clocks {clk_west clk_east}]
-  read_sdc $::env(FLOW_SDC)
-  foreach iterm $tile_pins {
-    $iterm connect $clock_net
-  }
-
-  # Group drivers
-  set y_trunk [expr {$die_height - $corridor / 2.0 + 0.5}]
-  set group_size [expr {$tile_count / $clock_spine_groups}]
-  set group_cells {}
-  for {set group 0} {$group < $clock_spine_groups} {incr group} {
-    set members [lrange $tile_pins [expr {$group * $group_size}] [expr {($group + 1) * $group_size - 1}]]
-    set loads [lmap iterm $members {pin_name $iterm}]
-    if {$group == 0} {
-      lappend loads $end_tap(west)/A
-      set x_group $clock_west_group_x
-    } else {
-      set x_group [expr {$die_middle + ($group - ($clock_spine_groups - 1) / 2.0) * 1.5}]
-    }
-    if {$group == $clock_spine_groups - 1} {
-      lappend loads $end_tap(east)/A
-    }
-    lappend group_cells [get_full_name [insert_buffer -buffer_cell $clock_group_cell -load_pins $loads \
-      -location [list $x_group $y_trunk] -buffer_name clk_group_$group -net_name clk_group_$group]]
-  }
-
-  # Feed from the port
-  set feed [get_full_name [insert_buffer -buffer_cell $clock_feed_cell \
-    -load_pins [lmap cell $group_cells {string cat $cell /A}] \
-    -location [list $clock_port_repeater_x $y_trunk] -buffer_name clk_feed -net_name clk_feed]]
-  set trunk_cells [concat $feed $group_cells]
-  set_dont_touch [get_cells [concat $trunk_cells $end_tap(west) $end_tap(east)]]
-  detailed_placement
-
-  # Wide, double-spaced wires from the port to the tile pins and the end taps
-  # The router left parts of the first spines on thin M4 beside the corridor's power straps, so the
-  # nets are also held to the wide layers, where only the ways into pins may leave them.
-  create_ndr -name clock_trunk -width $clock_trunk_width -spacing $clock_trunk_spacing
-  set trunk_nets [list [get_full_name [get_nets -of_objects [get_ports clk]]]]
-  foreach cell $trunk_cells {
-    lappend trunk_nets [get_full_name [get_nets -of_objects [get_pins $cell/Y]]]
-  }
-  foreach net $trunk_nets {
-    assign_ndr -ndr clock_trunk -net $net
-  }
-  set_net_routing -layers $top_clock_layers [get_nets $trunk_nets]
-  # Repair prices these nets at the default width and would buffer them for slew
-  set_dont_touch [get_nets $trunk_nets]
-} else {
-  # Each tile's clk pin is a sink at the insertion delay that its timing view gives
-  # (max_clock_tree_path), so the top's own flops at both ends come out balanced to the tiles'
-  # registers. ring_clk gets its own tree among the ring's flops in the east block.
-  clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_trunk_cell -max_slew $cts_max_slew -max_skew $top_cts_max_skew
-
-  # The builder's upper nets carry its own double-spaced rule; they get the wide rule instead
-  create_ndr -name clock_trunk -width $clock_trunk_width -spacing $clock_trunk_spacing
-  set trunk_rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
-  set trunk_nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL" && [$net getNonDefaultRule] ne $trunk_rule} {
-      lappend trunk_nets [$net getName]
-    }
-  }
-  foreach net $trunk_nets {
-    assign_ndr -ndr clock_trunk -net $net
-  }
-  set_dont_touch [get_nets $trunk_nets]
-  puts "wide rule on [llength $trunk_nets] nets of the tree"
 }
+
+# End taps, each in the middle of its registers and gates
+foreach side {west east} sinks [list $west_sinks $east_sinks] {
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach iterm $sinks {
+    lassign [center $iterm] x y
+    set x_sum [expr {$x_sum + $x}]
+    set y_sum [expr {$y_sum + $y}]
+  }
+  set location [list [expr {$x_sum / [llength $sinks]}] [expr {$y_sum / [llength $sinks]}]]
+  set end_tap($side) [get_full_name [insert_buffer -buffer_cell $clock_tap_cell \
+    -load_pins [lmap iterm $sinks {pin_name $iterm}] -location $location \
+    -buffer_name clk_tap_$side -net_name clk_$side]]
+}
+
+# Subtrees of the end taps
+# The builder balances the branches behind clock gates only in a tree that starts at a clock's
+# source, and not on a list of nets (the corridor tree of R09 lost its skew there). So each end
+# tap is the source of a clock of its own while its subtree is built, and the tile pins are off
+# the clock net meanwhile.
+foreach iterm $tile_pins {
+  $iterm disconnect
+}
+delete_clock [get_clocks clk]
+foreach side {west east} {
+  create_clock -name clk_$side -period $main_period [get_pins $end_tap($side)/Y]
+}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_tap_cell -max_slew $cts_max_slew -max_skew $top_cts_max_skew
+delete_clock [get_clocks {clk_west clk_east}]
+read_sdc $::env(FLOW_SDC)
+foreach iterm $tile_pins {
+  $iterm connect $clock_net
+}
+
+# Repeaters on the edge from a parent at x_parent to the cell whose input is pin, bottom up
+# Returns the input pin that the parent drives.
+proc repeat_edge {pin x_parent x_child count name} {
+  global clock_repeater_cell y_trunk
+  for {set index $count} {$index >= 1} {incr index -1} {
+    set x [expr {$x_parent + ($x_child - $x_parent) * $index / ($count + 1.0)}]
+    set cell [get_full_name [insert_buffer -buffer_cell $clock_repeater_cell -load_pins $pin \
+      -location [list $x $y_trunk] -buffer_name ${name}_$index -net_name ${name}_$index]]
+    lappend ::trunk_cells $cell
+    set pin $cell/A
+  }
+  return $pin
+}
+
+proc repeat_count {length} {
+  return [expr {max(0, int(ceil($length / $::clock_repeater_spacing)) - 1)}]
+}
+
+# Group drivers
+set y_trunk [expr {$die_height - $corridor / 2.0 + 0.5}]
+set group_size [expr {$tile_count / $clock_groups}]
+set trunk_cells {}
+set level {}
+for {set group 0} {$group < $clock_groups} {incr group} {
+  set members [lrange $tile_pins [expr {$group * $group_size}] [expr {($group + 1) * $group_size - 1}]]
+  set loads [lmap iterm $members {pin_name $iterm}]
+  set x_group [expr {([lindex [center [lindex $members 0]] 0] + [lindex [center [lindex $members end]] 0]) / 2.0}]
+  if {$group == 0} {
+    lappend loads $end_tap(west)/A
+  }
+  if {$group == $clock_groups - 1} {
+    lappend loads $end_tap(east)/A
+  }
+  set cell [get_full_name [insert_buffer -buffer_cell $clock_group_cell -load_pins $loads \
+    -location [list $x_group $y_trunk] -buffer_name clk_group_$group -net_name clk_group_$group]]
+  lappend trunk_cells $cell
+  lappend level [list $x_group $cell/A]
+}
+
+# Hubs, level by level, with the repeaters of the edges below them
+set depth 0
+while {[llength $level] > 1} {
+  incr depth
+  set pairs {}
+  set longest 0.0
+  foreach {left right} $level {
+    set x_hub [expr {([lindex $left 0] + [lindex $right 0]) / 2.0}]
+    lappend pairs [list $x_hub $left $right]
+    set longest [expr {max($longest, abs($x_hub - [lindex $left 0]), abs([lindex $right 0] - $x_hub))}]
+  }
+  set count [repeat_count $longest]
+  set next {}
+  foreach pair $pairs {
+    lassign $pair x_hub left right
+    set hub_index [llength $next]
+    set loads {}
+    foreach child [list $left $right] side {west east} {
+      lappend loads [repeat_edge [lindex $child 1] $x_hub [lindex $child 0] $count clk_edge_${depth}_${hub_index}_$side]
+    }
+    set cell [get_full_name [insert_buffer -buffer_cell $clock_hub_cell -load_pins $loads \
+      -location [list $x_hub $y_trunk] -buffer_name clk_hub_${depth}_$hub_index -net_name clk_hub_${depth}_$hub_index]]
+    lappend trunk_cells $cell
+    lappend next [list $x_hub $cell/A]
+  }
+  set level $next
+}
+
+# Feed from the port to the root
+lassign [lindex $level 0] x_root root_pin
+set count [repeat_count [expr {$x_root - $clock_port_repeater_x}]]
+set feed_pin [repeat_edge $root_pin $clock_port_repeater_x $x_root $count clk_feed]
+lappend trunk_cells [get_full_name [insert_buffer -buffer_cell $clock_port_cell -load_pins $feed_pin \
+  -location [list $clock_port_repeater_x $y_trunk] -buffer_name clk_port -net_name clk_port]]
+set_dont_touch [get_cells [concat $trunk_cells $end_tap(west) $end_tap(east)]]
+detailed_placement
+puts "clock trunk: [llength $trunk_cells] cells, [expr {$depth + 2}] levels above the groups"
+
+# Trunk wires at the tabulated width with a wide spacing, held to M6 and M7
+create_ndr -name clock_trunk -spacing $clock_trunk_spacing
+set trunk_nets [list [get_full_name [get_nets -of_objects [get_ports clk]]]]
+foreach cell $trunk_cells {
+  lappend trunk_nets [get_full_name [get_nets -of_objects [get_pins $cell/Y]]]
+}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net $net
+}
+set_net_routing -layers $top_clock_layers [get_nets $trunk_nets]
+set_dont_touch [get_nets $trunk_nets]
 
 # Legalize the tree's cells
 set_propagated_clock [all_clocks]
@@ -250,7 +274,11 @@ tree_figures tree
 # Repair
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use [lsearch -all -inline -not -exact $dont_use_cells *_ASAP7_75t_SL]
+# The functional constraints hold scan_en at 0, and the timer gives a constant net no slew, so the
+# enable's tree is freed for the design repair, which then sees its slews as the sign-off does.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose -report_file_name [file join $report_dir cts_placement_faults.txt]

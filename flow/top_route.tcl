@@ -39,7 +39,11 @@ estimate_parasitics -global_routing
 set global_file [open [file join $report_dir global_route_timing.txt] w]
 puts $global_file [format "before_repair setup_wns_ps %.1f hold_wns_ps %.1f" [sta::worst_slack -max] [sta::worst_slack -min]]
 global_route -start_incremental
+# The functional constraints hold scan_en at 0, and the timer gives a constant net no slew, so the
+# enable's tree is freed for the design repair, which then sees its slews as the sign-off does.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $report_dir congestion_repaired.rpt]
@@ -55,8 +59,8 @@ set route_arguments [list -output_drc [file join $report_dir route_drc.rpt] -ver
 detailed_route {*}$route_arguments
 
 # Setup and hold repair on extracted wires
-# Hold is first repaired here: the estimates before routing price the trunk's wide wires at the
-# default width and read false skew inside the end blocks.
+# Hold is first repaired here, since the estimates before routing read the clock tree's arrivals
+# several ps away from the extracted wires.
 source [file join [file dirname [info script]] extracted_repair.tcl]
 repair_extracted_wires $result.spef $setup_margin $top_hold_margin $route_arguments
 

@@ -41,7 +41,7 @@ set report [open $result w]
 puts $report "corner $corner"
 set trunk {}
 foreach inst [$block getInsts] {
-  if {[regexp {^clk_(feed|group|tap)} [$inst getName]]} {
+  if {[regexp {^clk_(port|feed|edge|hub|group|tap)} [$inst getName]]} {
     lappend trunk [list [pin_x "[$inst getName]/A"] [$inst getName]]
   }
 }
