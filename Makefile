@@ -351,7 +351,7 @@ counts: $(TILE_DIR)/synth/$(TILE).v $(TOP_DIR)/synth/$(TOP).v
 # at its latest database (routed, clock tree or placed), from TILE_DIR and TOP_DIR unless CHECKED_TILE
 # and CHECKED_TOP name the level folders of another build. Before the final netlist, the netlist is
 # written from that database and the parasitics are estimated from its placement.
-.PHONY: flat-timing vt-mix leakage targets signoff-own
+.PHONY: flat-timing vt-mix leakage targets clock-wires trunk-report trunk-correlation signoff-own
 CHECKED_TILE ?= $(TILE_DIR)
 CHECKED_TOP ?= $(TOP_DIR)
 FINAL_$(TILE) ?= $(CHECKED_TILE)/views/$(TILE)
@@ -443,9 +443,47 @@ $(OWN_DIR)/targets/%.passed: $(HASH_DIR)/own_targets_%.sha
 
 targets: $(foreach level,$(OWN_LEVELS),$(OWN_DIR)/targets/$(level).passed)
 
+# Clock wires of each level against the widths that the extraction rules tabulate
+OWN_SDC_$(TILE) := $(TILE_SDC)
+OWN_SDC_$(TOP) := $(TOP_SDC)
+OWN_MACRO_LIBS_$(TOP) := $(CHECKED_TILE)/views/$(TILE)_ss.lib
+$(foreach level,$(OWN_LEVELS),$(eval $(call content_hash,own_clock_wires_$(level),flow/clock_wires.tcl $(SETTINGS) $(OWN_SDC_$(level)) $(OWN_DB_$(level)).odb $(OWN_MACRO_LIBS_$(level)),$(LAYOUT_VERSION))))
+$(OWN_DIR)/clock_wires/%.passed: $(HASH_DIR)/own_clock_wires_%.sha
+	rm -f $(@D)/$*.txt
+	$(call layout,flow/clock_wires.tcl,$(OWN_DIR)/logs/clock_wires_$*.log,FLOW_INPUT=$(OWN_DB_$*).odb FLOW_SDC=$(OWN_SDC_$*) \
+	  FLOW_MACRO_LIBS='$(OWN_MACRO_LIBS_$*)' FLOW_RESULT=$(@D)/$*.txt)
+	cp $(@D)/$*.txt $@
+
+clock-wires: $(foreach level,$(OWN_LEVELS),$(OWN_DIR)/clock_wires/$(level).passed)
+	@cat $^
+
+# Arrivals along the top's trunk and at the tile pins, on the final extracted wires
+$(foreach corner,ss ff,$(eval $(call content_hash,own_trunk_$(corner),flow/trunk_report.tcl $(SETTINGS) $(TOP_SDC) $(CHECKED_TOP)/6_final.odb $(CHECKED_TOP)/6_final.spef $(CHECKED_TILE)/views/$(TILE)_$(corner).lib,$(LAYOUT_VERSION))))
+$(OWN_DIR)/trunk/%.txt: $(HASH_DIR)/own_trunk_%.sha
+	$(call layout,flow/trunk_report.tcl,$(OWN_DIR)/logs/trunk_$*.log,FLOW_CORNER=$* FLOW_INPUT=$(CHECKED_TOP)/6_final.odb \
+	  FLOW_SPEF=$(CHECKED_TOP)/6_final.spef FLOW_SDC=$(TOP_SDC) FLOW_MACRO_LIBS=$(CHECKED_TILE)/views/$(TILE)_$*.lib FLOW_RESULT=$@)
+
+trunk-report: $(OWN_DIR)/trunk/ss.txt $(OWN_DIR)/trunk/ff.txt
+	@cat $^
+
+# The same on the sign-off's extraction of the top, and the correlation of the two
+TRUNK_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+CLOCK_GROUPS := $(shell echo 'source flow/settings.tcl; puts $$clock_groups' | tclsh)
+$(foreach corner,ss ff,$(eval $(call content_hash,own_trunk_signoff_$(corner),flow/trunk_report.tcl $(SETTINGS) $(TOP_SDC) $(CHECKED_TOP)/6_final.odb $(TRUNK_SIGNOFF)/parasitics/$(shell echo $(corner) | tr a-z A-Z).spef $(CHECKED_TILE)/views/$(TILE)_$(corner).lib,$(LAYOUT_VERSION))))
+$(OWN_DIR)/trunk/signoff_%.txt: $(HASH_DIR)/own_trunk_signoff_%.sha
+	$(call layout,flow/trunk_report.tcl,$(OWN_DIR)/logs/trunk_signoff_$*.log,FLOW_CORNER=$* FLOW_INPUT=$(CHECKED_TOP)/6_final.odb \
+	  FLOW_SPEF=$(TRUNK_SIGNOFF)/parasitics/$(shell echo $* | tr a-z A-Z).spef FLOW_SDC=$(TOP_SDC) \
+	  FLOW_MACRO_LIBS=$(CHECKED_TILE)/views/$(TILE)_$*.lib FLOW_RESULT=$@)
+
+trunk-correlation: $(OWN_DIR)/trunk/ss.txt $(OWN_DIR)/trunk/ff.txt $(OWN_DIR)/trunk/signoff_ss.txt $(OWN_DIR)/trunk/signoff_ff.txt
+	python3 scripts/trunk_correlation.py --flow-spef $(CHECKED_TOP)/6_final.spef --signoff-spef $(TRUNK_SIGNOFF)/parasitics/SS.spef \
+	  --flow-trunk $(OWN_DIR)/trunk/ss.txt $(OWN_DIR)/trunk/ff.txt --signoff-trunk $(OWN_DIR)/trunk/signoff_ss.txt \
+	  $(OWN_DIR)/trunk/signoff_ff.txt --groups $(CLOCK_GROUPS) > $(OWN_DIR)/trunk/correlation.txt; \
+	  status=$$?; cat $(OWN_DIR)/trunk/correlation.txt; exit $$status
+
 # Every own check, each run even where another fails
 signoff-own:
-	$(MAKE) --no-print-directory -k flat-timing vt-mix leakage targets
+	$(MAKE) --no-print-directory -k flat-timing vt-mix leakage targets clock-wires trunk-report trunk-correlation
 
 # Hand-off views of both levels
 include handoff.mk
