@@ -9,7 +9,9 @@ held, and the specification now settles them. S5 came from a review of the
 insertion-delay floor that the specification derives, by a reviewer who had
 no part in the clock tree. S6 to S11 came from a review of the spine tree's plan for
 release 1.1, by another reviewer who had no part in the tree, and the plan was
-corrected as stated.
+corrected as stated. S12 to S16 came from a review of the repeated trunk's
+derivation, by a reviewer who had no part in that tree, worked against the
+floorplan and the routed trial tree of run R19.
 
 The "covered by" column names the testbench run (``+test=NAME`` of
 ``sagitta_bps_tb`` or ``bps_tile_tb``) or the flow run that shows the case.
@@ -216,6 +218,54 @@ A case whose check is not built yet says so.
      - The plan names hops 3, 7 and 11 and the scan hop, and the flat
        timing reports the two end hops.
      - hops.txt of R17.
+   * - S12
+     - The plan expected the mean at 361 ps at SS, over the 350 ps budget,
+       but derived only the FF miss. The balanced tree's short stages from
+       the root down put the tile pins about 40 ps after a straight line of
+       repeaters to the farthest pin, and no balanced variant modelled reached
+       350 ps.
+     - medium
+     - The specification now states the SS miss and its cause beside the FF
+       one, and both are listed as open. The integration notes give the new
+       means.
+     - Flat timing of R20 (356.4 ps at SS, 237.7 ps at FF).
+   * - S13
+     - Midway arrivals were taken as late ones divided by 1.05; on the trunk
+       the late ones lie 6.2 to 6.5 % above the midway ones, which moves the
+       expected figures by 2 to 3 ps.
+     - low
+     - The specification uses the measured ratio (floor 317 / 214 ps,
+       expected mean 358 / 235 ps). No conclusion changes.
+     - Flat timing of R20 (insertion_mean_ps against insertion_mean_late_ps).
+   * - S14
+     - The repeater's delay in the spacing formula was taken into 15 fF,
+       which counts the wire's load twice. At its own input load the best
+       spacing is 178 um at SS and 145 um at FF, so 170 um is not nearer the
+       FF optimum as the plan said.
+     - low
+     - None for the tree. The specification corrects the numbers and gives
+       the real reason for 170 um: it keeps one repeater on the feed and none
+       on the root's edges (145 um would cost about 10 ps at SS).
+     - Trial with a 140 um spacing in R20 (243.6 ps at the tile pins at SS
+       against 230.6).
+   * - S15
+     - The on-chip variation at hop 7 was put at 9 ps at SS and 5 ps at FF
+       from 90 ps of unshared clock path; the trial has 105 and 78 ps, since
+       the wire is as slow at FF, and the hop's FF hold is 8.7 ps under hop
+       5's. The baselines were release 1.0's, not this tree's.
+     - low
+     - The specification gives 9 to 11 ps at SS and 7 to 9 ps at FF and the
+       trial's hop figures. No rule fails.
+     - hops.txt of R20.
+   * - S16
+     - The estimate for a tree that clocks the middle tiles first was too
+       kind: the outward chains add stages, and modelled trees lowered the
+       mean by 16 to 21 ps at SS but spread the pins over 116 to 137 ps with
+       steps of 41 to 62 ps.
+     - low
+     - None for the tree; the reasons to keep it balanced hold more strongly.
+       The specification gives the modelled figures.
+     - Model runs of the review (not kept in the project).
 
 Noted without a shown failure
 -----------------------------

@@ -644,21 +644,67 @@ corridor and drops to a tap at each tile's north edge, and each tile has its own
 The registers on the sample and LLR ports must also stay within 30 ps of the mean arrival at
 every corner, since their port budgets count from it.
 
-The top's tree is a spine tree of our own. A BUFx24 repeater at the ``clk`` port drives a feed
-of wide M6 (0.16 um, double-spaced) to the middle of the corridor. The tiles form four groups of
-four. The drivers of groups 1 to 3 stand at the middle of the corridor,
-and the west group's driver taps the feed on its way, 240 um from the port. Each driver
-(BUFx16f) drives one wide spine along its tiles' north edges, which taps every ``clk`` pin as it
-passes. Every tile pin is therefore two buffers from the port, where a balanced tree needed
-three or four. The middle groups are clocked first, and the east group, whose spine starts about
-170 um from its first tile, last.
+The top's tree is a balanced tree of repeaters, drawn at the width that the kit's extraction
+rules tabulate, so that the flow's extraction and the sign-off's price it alike. The tiles form
+four groups of four. A group driver (SLVT BUFx16f) stands in the corridor at the middle of its
+group and drives the group's four ``clk`` pins. Two hubs pair the groups up, a root hub at the
+middle of the row drives the two hubs, and a repeater at the ``clk`` port feeds the root through
+one more repeater halfway. Hubs and repeaters are SLVT BUFx12f. Every tile pin is five stages
+from the port, and every path from the port to a tile pin has the same cells and about the same
+wire, so the tile pins are clocked within a few ps of each other.
+
+Every wire of the trunk is M6 (M7 for the short north-south jogs) at 0.032 um, with a rule that
+widens its spacing to 0.24 um, the spacing beyond which the rules give no coupling. The tree
+builder's own nets keep its double-spaced rule at the minimum widths, so no clock wire of either
+level is wider than its layer's table. The project's clock-wire check holds every clock net of
+both levels to that.
 
 The top's own registers hang on an end tap at each end of the row, fed from the end group's
-spine: the input stage in the west strip, and the unwrapper, the LLR unit, the configuration unit
-and the east reset register in the east block. The builder builds each end tap's subtree in a
-session where the tap is the source of a clock of its own, because it balances the branches
+driver: the input stage in the west strip, and the unwrapper, the LLR unit, the configuration
+unit and the east reset register in the east block. The builder builds each end tap's subtree in
+a session where the tap is the source of a clock of its own, because it balances the branches
 behind clock gates only in a tree that starts at a clock source. Run R09 built these subtrees from
 a list of nets and left the east block's registers spread over 100 ps.
+
+Repeater spacing
+~~~~~~~~~~~~~~~~
+
+At 0.032 um the trunk's M6 extracts at 13.1 ohm and 0.109 fF per um, vias included (run R19, the
+flow's extraction with the kit's rules, which the sign-off reads too). Without a repeater, the
+333 um from the port to the middle of the row would take 0.38 rcL\ :sup:`2` = 60 ps of wire alone
+and reach the root with a slow edge. A wire of length L between two repeaters costs
+about 0.38 rcL\ :sup:`2` + 0.69 rLC\ :sub:`in`, and the repeater its own delay t. Per um this is
+least at L = sqrt(t / 0.38 rc), with t the repeater's delay into a load as small as its own
+input, since the wire's share of its load is counted in the wire term. The SLVT BUFx12f has
+2.3 fF of input and takes t = 17.1 ps at SS and 11.5 ps at FF there (from the kit's tables), so
+the best spacing is 178 um at SS and 145 um at FF. The curve is flat near its optimum, so the
+spacing is set by the floorplan instead. We take 170 um, which keeps one repeater on the 333 um
+feed and none on the 164 um edges from the root to the hubs. A spacing of 145 um would add a
+repeater on the feed and on each of those edges, for about 10 ps more on the mean at SS and 1 ps
+at FF (a model of the trunk fitted to run R19). The rule in the tree builder is that no edge may
+run longer than the spacing, and every edge of a level gets the same number of repeaters. On this floorplan that gives one repeater on the 333 um feed, none on the 164 um
+edges from the root to the hubs or the 82 um edges from the hubs to the group drivers, and the
+group drivers reach their outer pins over 61 um.
+
+The expected arrivals (late, on extracted wires, trial C2 of run R19) follow stage by stage:
+
+==================================  ==========  ==========
+Point                               SS          FF
+==================================  ==========  ==========
+port repeater input                 10 ps       5 ps
+feed repeater input (167 um)        51 ps       37 ps
+root input (334 um)                 96 ps       72 ps
+hub inputs (170 and 498 um)         148-150 ps  111-112 ps
+group driver inputs                 186-188 ps  136-138 ps
+tile pins                           226-241 ps  163-177 ps
+west and east end tap inputs        247, 239    183, 175
+==================================  ==========  ==========
+
+A stage takes 25 to 30 ps of cell and 20 to 24 ps of wire at SS, and 15 to 17 ps of cell and
+the same wire at FF, so the wire is more than half of the delay at FF. Tiles 0 and 15 are the
+latest pins because their group drivers also carry the end taps' branches. So the tile pins
+spread by 15 ps at SS and 14 ps at FF, the largest neighbour step is about 9 ps (tiles 0 and 1),
+and the end taps reach their registers at about the tiles' own depth (see the split below).
 
 Each tile's own tree is the builder's tree from the tile's ``clk`` pin, with a BUFx6f root, the
 six clock gates and LVT leaf buffers. Half the tile's registers sit behind the window store's
@@ -689,6 +735,10 @@ on every west-edge and north-edge input and an output delay of 613 ps (65 %) on 
 output, counted from the mean clock arrival at the tile's registers. Each side is also checked
 with its own 30 ps of setup uncertainty, which keeps another 30 ps in hand across the hop.
 
+The ``clk`` pin takes the same BUFx2 driver as the data pins. Alone it gives the root an edge of
+58 ps at SS, while the top's trunk delivers up to 78 ps (run R19), so the tile's constraints put
+2.8 fF on the ``clk`` port, which slows the driver's edge to the trunk's slowest.
+
 Hold is checked at FF with an input and output delay of 0 ps (-min), so each tile holds on its
 own, and the sender's clock-to-output delay is the hop's hold margin against the difference of
 the neighbours' clock arrivals. The flat timing across both levels checks every hop once the
@@ -715,93 +765,91 @@ clocks. It is checked after clock tree synthesis at both corners. A measured mea
 budget is a change of the interface and goes back to the chip team. The registers on port
 paths are held within 30 ps of the mean at every corner.
 
-The budget was set before the first tree, so we check it against the floor that the outline puts
-under any balanced tree. A balanced tree clocks every tile no earlier than its edge can reach the
-farthest tile pin, and each tile's registers then sit behind the tile's own tree. The farthest
-``clk`` pin (tile 15) lies 640.5 um east and 3.1 um south of the ``clk`` port. On the top's
-clock wiring, wide (0.16 um), double-spaced M6 with LVT BUFx16f repeaters, a steady chain at a
-166 um spacing runs at 0.294 ps/um at SS and 0.184 ps/um at FF (a model fitted to the routed feed
-of run R09, within 0.3 ps of its measured stage). The best straight line of one to four such
-repeaters from the port, the port's own drive included, reaches a tile pin in 170 ps at SS and
-114 ps at FF. The tile's own tree, from its ``clk`` pin to the mean of its registers, was
-134.8 ps at SS and 83.1 ps at FF alone with the edge that the top delivers (run R10), and 143 to
-145 ps and 83 to 84 ps in flat timing. So the floor is:
+The budget was set before the first tree, against a trunk of wide (0.16 um) M6. The kit's
+extraction rules tabulate M6 at 0.032 um only, and the sign-off's extraction prices a wider
+wire at that width, so the trunk now stays at 0.032 um, and the budget no longer holds at FF.
+We check it against the floor that the outline puts under any balanced tree. A balanced tree
+clocks every tile no earlier than its edge can reach the farthest tile pin, and each tile's
+registers then sit behind the tile's own tree. The farthest ``clk`` pin (tile 15) lies 640 um
+east of the port. At the spacing above, a straight line of repeaters from the port covers that
+in four stages of 40 to 50 ps at SS and 32 to 37 ps at FF, plus the port's edge, so about 186 ps
+at SS and 145 ps at FF (late). Late arrivals on the trunk lie 6.2 to 6.5 % above the midway ones
+(trial C2 of run R19). The tile's own tree, from its ``clk`` pin to the mean of its registers,
+took 142 ps at SS and 78 ps at FF in flat timing (run R18, midway). Midway, the floor is then:
 
 =======  ==========================  =========  ===========  ========
 Corner   Port to farthest tile pin   Tile tree  Floor        Budget
 =======  ==========================  =========  ===========  ========
-SS       170 ps                      135 ps     about 305    350 ps
-FF       114 ps                      83 ps      about 197    200 ps
+SS       175 ps                      142 ps     about 317    350 ps
+FF       136 ps                      78 ps      about 214    200 ps
 =======  ==========================  =========  ===========  ========
 
-Both floors lie under the budget, so the budget stands. At FF, though, a balanced tree is left at
-most 3 ps for its branching (196 to 206 ps with the wire resistance taken per um instead of
-lumped), and the builder's balanced tree measured 222 ps (run R15, midway arrivals). The floor
-bounds balanced trees only. The skew limit of 100 ps allows a tree that clocks the middle tiles
-earlier, which the spine tree does.
+At FF the floor lies above the budget, because half of each stage is wire, and the wire is as
+slow at FF as at SS. At SS the floor lies 33 ps under the budget, but a balanced tree pays for
+its branching: the short stages from the root down (164, 82 and 61 um) put the tile pins about
+40 ps after the straight line's arrival at the farthest pin. So no balanced tree on wires that
+the sign-off prices as drawn meets the budget at either corner. The built tree misses it by
+6.4 ps at SS and 37.7 ps at FF (run R20), and both misses are listed as open (see the
+integration notes). Larger or smaller trunk cells, two groups of eight, a wider spacing and a
+repeater spacing of 140 um were all slower at SS, and none was more than 1 ps faster at FF (runs
+R19 and R20).
+
+The skew limit would allow a tree that clocks the middle tiles first, but the outward chains
+then add stages and make the outer tiles later than in the balanced tree. Three such trees,
+modelled with the same cells and wire, lowered the mean by 16 to 21 ps at SS and 6 to 14 ps at
+FF, and spread the tile pins over 116 to 137 ps at SS, beyond the skew limit of 100 ps on their
+own, with neighbour steps of 41 to 62 ps, beyond the 40 ps rule. We keep the balanced tree, which
+leaves the skew and neighbour rules far from their limits and the hops' clocks nearly equal.
 
 A register's arrival is taken midway between its early and its late arrival, as for the port
 budgets' reference register and for the sign-off's clock latency. The late arrival carries the
 late derate of 5 % on every cell and wire of the clock path, so the late mean lies 7 to 8 % above
-the midway one in flat timing. The floor above is in late terms. Both means are reported, and
-release 1.0 reads 370.7 / 217.0 ps midway against 399.5 / 232.8 ps late. The change of measure
-is part of why FF now passes, and the integration notes give both means.
+the midway one in flat timing. Both means are reported.
 
 Split of the budget
 ~~~~~~~~~~~~~~~~~~~
 
-The spine tree spends part of the skew limit on purpose. Its budget is split as follows. The
-expected figures come from routed trial trees and the flat timing of one of them (run R16);
-the flat timing of the built tree is in run R17. Means are midway:
+The expected figures come from routed trial trees (run R19), with the tiles' part from the flat
+timing of run R18. The built tree's figures are in run R20. Means are midway:
 
 =====================================================  ===================  ===================
 Part                                                   SS, budget (expect)  FF, budget (expect)
 =====================================================  ===================  ===================
-Top's tree, port to tile pins, mean                    200 ps (160)         115 ps (110)
-Spread of the tile pins' arrivals                      50 ps (42)           40 ps (39)
+Top's tree, port to tile pins, mean                    200 ps (216)         115 ps (157)
+Spread of the tile pins' arrivals                      50 ps (15)           40 ps (14)
 Tile's tree, ``clk`` pin to its registers, mean        150 ps (142)         85 ps (78)
 Tile's tree, spread of its registers                   25 ps (12)           25 ps (13)
 Top's own registers, from the block's mean             30 ps                30 ps
-Mean over every register                               350 ps (303)         200 ps (189)
+Mean over every register                               350 ps (358)         200 ps (235)
 =====================================================  ===================  ===================
 
-The top's part follows from the delays of its stages, as the layout tool times them on extracted
-wires (late arrivals). The port's BUFx2 drive brings the edge to the feed repeater in 10 ps at SS
-and 5 ps at FF. The repeater and its 342 um feed take 73 and 55 ps, about as fast as the
-repeated line of run R09 over the same length, since one wide wire needs no repeater in between.
-A group driver and its spine take 60 to 69 ps at SS and 35 to 43 ps at FF to the middle groups'
-pins, 77 to 88 and 49 to 60 ps to the west group's, and 92 to 103 and 64 to 74 ps to the east
-group's, whose spine starts 172 um from the middle. The wires of the feed and the spines take
-about the same time at both corners, so the FF figures lie closer to the SS ones than the cells
-alone would. The tile's part is the flat timing's tile means less the pin arrivals.
+The top's part is the trial's midway tile pin arrivals (226 to 241 ps at SS and 163 to 177 ps
+at FF, late). It exceeds its share at both corners, by 16 ps at SS and 42 ps at FF, and that is
+the whole of the expected miss of the mean. The built tree measured 356.4 ps at SS and 237.7 ps
+at FF (run R20).
 
 The split keeps the rules:
 
-- Skew, latest late arrival less earliest late arrival: the tile pins spread by at most 50 ps,
+- Skew, latest late arrival less earliest late arrival: the tile pins spread by about 15 ps and
   each tile's registers by about 12 ps more, and the top's own registers lie inside the tiles'
-  span. So the skew stays near 65 ps, under the limit of 100 ps.
-- Neighbours: within a group the step between pins is 2 to 5 ps. Between groups 0 and 1 (tiles 3
-  and 4) the west driver's tap on the feed keeps it near 10 ps. Between groups 2 and 3 (tiles 11
-  and 12) it is about 25 ps at the pins and 33 to 36 ps at the registers at SS, since the east
-  group's slower edge (up to 180 ps at SS) also slows the tile's root. That is the closest to the
-  40 ps limit.
-- Port registers: the input stage hangs on the west group and the LLR unit on the east group,
-  each behind a subtree that the builder balances at about the tiles' own depth. By the pins'
-  arrivals the LLR unit could lie up to 30 ps after the mean; the flat timing measures it, and
-  the trials read 14 to 20 ps.
+  span. So the skew should stay under 40 ps, against the limit of 100 ps.
+- Neighbours: the steps between tile pins are under 10 ps, so the step between neighbours' mean
+  register arrivals stays far under 40 ps.
+- Port registers: the input stage hangs on the west group's driver and the LLR unit on the east
+  group's, each behind a tap and a subtree that the builder balances at about the tiles' own
+  depth. The flat timing measures their offset from the mean against 30 ps.
 
 Hops lose what the clock gives the other side, with the on-chip variation of the part of the
-clock path that the two tiles do not share. At the group boundaries (hops 3, 7 and 11) that part
-starts at the feed repeater's output. Hold at FF loses where the receiving tile is clocked later,
-most at hop 11 (tile 12 about 24 ps after tile 11): the worst hop hold of 61 ps at FF in run R15
-(a scan hop, with neighbours within 10 ps) leaves about 37 ps there. Setup at SS loses where the
-receiving tile is clocked earlier, in the west half (2 to 11 ps a hop): the worst hop setup of
-252 ps in run R15 leaves more than 200 ps. The two end hops, from the input stage into tile 0
-and from tile 15 into the east block, have their own rows. The flat timing checks every hop,
-the neighbour steps and the port registers at both corners, in the functional mode.
+clock path that the two tiles do not share, and with the tiles' own trees, which they never
+share. Within a group the top's unshared part is only the group driver's net. At hops 3 and 11
+it starts at a hub's output, and at hop 7 at the root's, 105 ps at SS and 78 ps at FF of clock
+path (the wire is as slow at FF), which costs hop 7 about 9 to 11 ps at SS and 7 to 9 ps at FF
+against a hop inside a group (trial C2: hop 7's feed hold 60.4 ps at FF against 69.1 at hop 5,
+its chain setup 209.1 ps at SS against 220.5). With the neighbours' pins within 10 ps, the worst
+hop hold stays near 60 ps at FF and the worst hop setup near 209 ps at SS (C2). The two end hops,
+from the input stage into tile 0 and from tile 15 into the east block, have their own rows. The flat timing checks every hop, the neighbour steps and the port registers at both
+corners, in the functional and the shift mode.
 
-The trunk's edges are slow where a spine is long: up to 180 ps at the east group's pins at SS,
-within the 311 ps that the tile's view allows at its ``clk`` pin. The sign-off's extraction
-prices the trunk's 0.16 um wires as 0.032 um wires, since the kit's extraction rules have M6
-tables for that width only, and reads these edges at up to 441 ps. That is listed as an open
-item of the sign-off (see the integration notes).
+The trunk's edges at the tile pins are 48 to 78 ps at SS, well within the 311 ps that the tile's
+view allows at its ``clk`` pin. The tile's constraints model the slowest of them (see *Tile port
+timing*).
