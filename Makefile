@@ -371,17 +371,38 @@ $(foreach level,$(OWN_LEVELS),$(eval $(call content_hash,own_estimate_$(level),f
 $(OWN_DIR)/estimate/%.spef $(OWN_DIR)/estimate/%.v: $(HASH_DIR)/own_estimate_%.sha
 	$(call layout,flow/flat_estimate.tcl,$(OWN_DIR)/logs/estimate_$*.log,FLOW_INPUT=$(OWN_DB_$*).odb FLOW_RESULT=$(OWN_DIR)/estimate/$*)
 
-# Flat timing, one corner a session
-OWN_FLAT_INPUTS := flow/flat_timing.tcl $(SETTINGS) $(TOP_SDC) $(foreach level,$(OWN_LEVELS),$(OWN_NETLIST_$(level)) $(OWN_SPEF_$(level)))
-$(foreach corner,ss ff,$(eval $(call content_hash,own_flat_$(corner),$(OWN_FLAT_INPUTS),$(STA_VERSION) $(FLAT_CLOCKS) $(OWN_NETLIST_$(TILE)) $(OWN_NETLIST_$(TOP)))))
-$(OWN_DIR)/flat_timing/%/passed: $(HASH_DIR)/own_flat_%.sha
-	rm -f $(@D)/summary.txt
-	$(call static_timing,flow/flat_timing.tcl,$(OWN_DIR)/logs/flat_timing_$*.log,FLOW_CORNER=$* FLOW_CLOCKS=$(FLAT_CLOCKS) \
-	  FLOW_TILE_NETLIST=$(OWN_NETLIST_$(TILE)) FLOW_TOP_NETLIST=$(OWN_NETLIST_$(TOP)) FLOW_TILE_SPEF=$(OWN_SPEF_$(TILE)) \
-	  FLOW_TOP_SPEF=$(OWN_SPEF_$(TOP)) FLOW_SDC=$(TOP_SDC) FLOW_REPORTS=$(@D))
-	cp $(@D)/summary.txt $@
+# Flat timing, one corner and one mode a session
+# The functional mode writes to flat_timing/CORNER and the scan shift mode to flat_timing/shift_CORNER.
+# Each reads the top's SDC of its mode, whose clocks and case analysis reach the tiles through the
+# flat netlist; the tiles' own SDC are not read.
+FLAT_CORNERS := ss ff
+TOP_SHIFT_SDC := constraints/$(TOP).shift.sdc
+OWN_FLAT_LEVELS := $(foreach level,$(OWN_LEVELS),$(OWN_NETLIST_$(level)) $(OWN_SPEF_$(level)))
+OWN_FLAT_INPUTS := flow/flat_timing.tcl $(SETTINGS) $(TOP_SDC) $(OWN_FLAT_LEVELS)
+OWN_SHIFT_INPUTS := flow/flat_timing.tcl $(SETTINGS) $(TOP_SHIFT_SDC) $(OWN_FLAT_LEVELS)
+OWN_FLAT_TEXT := $(STA_VERSION) $(FLAT_CLOCKS) $(OWN_NETLIST_$(TILE)) $(OWN_NETLIST_$(TOP))
+$(foreach corner,$(FLAT_CORNERS),$(eval $(call content_hash,own_flat_$(corner),$(OWN_FLAT_INPUTS),$(OWN_FLAT_TEXT))))
+$(foreach corner,$(FLAT_CORNERS),$(eval $(call content_hash,own_flat_shift_$(corner),$(OWN_SHIFT_INPUTS),$(OWN_FLAT_TEXT))))
 
-flat-timing: $(OWN_DIR)/flat_timing/ss/passed $(OWN_DIR)/flat_timing/ff/passed
+# $(call flat_timing,MODE,CORNER,SDC), in the recipe of FOLDER/passed
+# The summary ends in "result PASS" exactly when the session exits 0; both are required.
+define flat_timing
+rm -f $(@D)/summary.txt
+$(call static_timing,flow/flat_timing.tcl,$(OWN_DIR)/logs/flat_timing_$(notdir $(@D)).log,FLOW_MODE=$(1) FLOW_CORNER=$(2) \
+  FLOW_CLOCKS=$(FLAT_CLOCKS) FLOW_TILE_NETLIST=$(OWN_NETLIST_$(TILE)) FLOW_TOP_NETLIST=$(OWN_NETLIST_$(TOP)) \
+  FLOW_TILE_SPEF=$(OWN_SPEF_$(TILE)) FLOW_TOP_SPEF=$(OWN_SPEF_$(TOP)) FLOW_SDC=$(3) FLOW_REPORTS=$(@D))
+test "$$(tail -n 1 $(@D)/summary.txt)" = "result PASS" || { cat $(@D)/summary.txt; exit 1; }
+cp $(@D)/summary.txt $@
+endef
+
+$(FLAT_CORNERS:%=$(OWN_DIR)/flat_timing/%/passed): $(OWN_DIR)/flat_timing/%/passed: $(HASH_DIR)/own_flat_%.sha
+	$(call flat_timing,func,$*,$(TOP_SDC))
+
+$(FLAT_CORNERS:%=$(OWN_DIR)/flat_timing/shift_%/passed): $(OWN_DIR)/flat_timing/shift_%/passed: $(HASH_DIR)/own_flat_shift_%.sha
+	$(call flat_timing,shift,$*,$(TOP_SHIFT_SDC))
+
+flat-timing: $(foreach corner,$(FLAT_CORNERS),$(OWN_DIR)/flat_timing/$(corner)/passed) \
+  $(foreach corner,$(FLAT_CORNERS),$(OWN_DIR)/flat_timing/shift_$(corner)/passed)
 	@cat $^
 
 # Vt mix of each level

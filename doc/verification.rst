@@ -146,6 +146,48 @@ the ring chain and one of main chain 5 left open, those two chains failed in the
 a length one short for the tile's chain 0, the bench reported "the stream comes out after 125
 shifts, inverted". Each time the run exited with an error.
 
+Flat timing
+-----------
+
+``make flat-timing`` times the routed top with all sixteen tiles linked from the tile's final
+netlist and SPEF, in OpenSTA with the propagated clock trees (``flow/flat_timing.tcl``). It runs
+four sessions, one corner and one mode each: the functional mode at SS and FF
+(``build/checks/flat_timing/ss`` and ``ff``) and the scan shift mode at SS and FF (``shift_ss``
+and ``shift_ff``). Each session reads only the top's SDC of its mode, whose clocks and
+``scan_en`` case reach the tiles through the netlist. Every session reports the worst setup and
+hold of the whole design and of each hop: the chain, feed and scan hops between neighbouring
+tiles and the two end hops. In the shift mode the scan hops come from the netlists: a link is a
+path through buffers and inverters only from a register or an input port to a scan input in
+another block. That gives 272 links, 16 into tile 0 from the top's chains, 16 between each pair
+of neighbouring tiles and 16 from tile 15 into the top's chains, each with its own row.
+
+A session fails on setup below 0 ps at SS, on hold below 0 ps at either corner, and on a missing
+file, a Tcl error or a line that it cannot parse. The functional sessions also hold the clock
+tree to the specification's rules (insertion delay, skew, neighbour steps and port registers).
+The shift sessions also fail on a hop without a timed path or with other than 16 links,
+on a link between blocks that are not neighbours, on a flop at a link's end that is not held in
+shift, on a register that gets no rising clock edge, and on a negative slack at any hop. The
+kit's clock gates pass no rising edge while ``scan_en`` holds them open (the condition on a
+falling-only arc disables the arc that carries the rise). So the shift sessions read the kit's
+sequential Liberty with that condition removed, as the sign-off does. Without it, 32,557 of the
+33,297 registers lost their clock, and the whole design still showed positive slack.
+
+The figures below are from run R18's build, on which the shift sessions were first run.
+
+===========  =========  ========  =================  ===================
+Mode         Setup, SS  Hold, FF  Hop setup, SS      Hop hold, FF
+===========  =========  ========  =================  ===================
+functional   +15.1 ps   +8.1 ps   +16.8, east end    +33.9, hop 11 chain
+shift        +571.4 ps  +8.1 ps   +9073.8, east end  +33.9, hop 11 chain
+===========  =========  ========  =================  ===================
+
+The shift mode's worst setup is a crossing from ``clk`` to ``ring_clk``, which its SDC bounds to
+943 ps, and its worst hold is a scan link inside a tile. Its worst scan hop holds by 36.8 ps at FF
+(hop 11) and the top's chains into tile 0 by 37.4 ps. On a copy of the shift SDC that gave tile
+12's ``clk`` pin a clock latency of 100 ps, the shift session at FF failed with -43.7 ps of hold on
+hop 12, and on a copy of the script without the Liberty change it failed on the registers without
+a clock edge and on 31 hops without a timed path.
+
 Hand-off views
 --------------
 

@@ -1,8 +1,15 @@
-# Flat timing of the top with all sixteen tiles linked from their own netlist, at one corner
+# Flat timing of the top with all sixteen tiles linked from their own netlist, at one corner in one mode
 source [file join [file dirname [info script]] settings.tcl]
 set corner [string toupper $::env(FLOW_CORNER)]
 set report_dir $::env(FLOW_REPORTS)
 file mkdir $report_dir
+# The functional mode (func) judges the timing and the clock tree's rules, the scan shift mode
+# (shift) the timing only, with every scan link between blocks as a hop of its own.
+set mode $::env(FLOW_MODE)
+if {$mode ni {func shift}} {
+  error "FLOW_MODE '$mode' is neither func nor shift"
+}
+set functional [expr {$mode eq "func"}]
 # The flat view is timed in OpenSTA: the layout tool's timer read paths inside the tiles up to
 # 56 ps worse here than OpenSTA and than the tile alone, with path delays that match none of the
 # cells' arcs (run R14).
@@ -20,8 +27,30 @@ set port_register_limit 30.0
 array set insertion_budget {SS 350.0 TT 350.0 FF 200.0}
 set failures {}
 
+# In the shift mode scan_en holds every clock gate open, and the kit's gates then pass no rising
+# edge: the condition of their falling-only CLK to GCLK arc, (ENA) + (!ENA * SE), is constant 1, which
+# disables the arc without a condition, the only one that carries the rise. Every register behind a
+# gate would lose its clock and its paths. The shift mode reads copies of the kit's files with that
+# condition removed, and the functional mode reads them as they are.
+set mended_arcs 0
 foreach vt [concat $design_vts $repair_vts] {
   foreach lib $libs($corner,$vt) {
+    if {!$functional && [file extension $lib] eq ".lib"} {
+      set file [open $lib]
+      set text [read $file]
+      close $file
+      set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+      if {$count} {
+        set copy [file join $report_dir [file tail $lib]]
+        set file [open $copy w]
+        puts -nonewline $file $text
+        close $file
+        read_liberty $copy
+        file delete $copy
+        incr mended_arcs $count
+        continue
+      }
+    }
     read_liberty $lib
   }
 }
@@ -51,8 +80,9 @@ foreach tile $tiles {
 # A few drivers (full-adder carry outputs among them) stay without parasitics. A level or tile whose
 # file did not match would leave thousands, so more than a thousand fails the run.
 with_output_to_variable annotation {report_parasitic_annotation}
-regexp {Found (\d+) unannotated} $annotation -> unannotated
-regexp {Found (\d+) partially} $annotation -> partial
+if {![regexp {Found (\d+) unannotated} $annotation -> unannotated] || ![regexp {Found (\d+) partially} $annotation -> partial]} {
+  error "report_parasitic_annotation gave no count: $annotation"
+}
 if {$unannotated + $partial > 1000} {
   lappend failures "parasitics: $unannotated drivers without and $partial in part"
 }
@@ -74,12 +104,41 @@ set hold_wns [sta::worst_slack -min]
 set setup_tns [sta::total_negative_slack -max]
 set hold_tns [sta::total_negative_slack -min]
 
+# Registers without a rising clock edge
+# In the shift mode every register of either clock must see its clock's rising edge, which a clock
+# gate's arcs can withhold (see the Liberty above). Such a register reads an arrival of -INF late and
+# INF early; it is counted here and left out of the arrivals below.
+proc clocked {pin} {
+  foreach property {arrival_max_rise arrival_min_rise} {
+    set value [get_property $pin $property]
+    if {!($value > -1e30 && $value < 1e30)} {
+      return 0
+    }
+  }
+  return 1
+}
+set unclocked 0
+if {!$functional && $propagated} {
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![clocked $pin]} {
+      if {!$unclocked} {
+        set first_unclocked [get_full_name $pin]
+      }
+      incr unclocked
+    }
+  }
+  if {$unclocked} {
+    lappend failures "clock: $unclocked registers get no rising clock edge, $first_unclocked among them"
+  }
+}
+
 # Clock arrival at every register of the main clock
 # The arrival property gives the propagated latency even where the clock is ideal, so skew is
 # measured only with propagated clocks, and a run with ideal clocks can't pass.
 set arrivals {}
 if {$propagated} {
   foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    if {!$functional && ![clocked $pin]} continue
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
     lappend arrivals [list $late $early [get_full_name $pin] [expr {($late + $early) / 2.0}]]
@@ -127,38 +186,40 @@ for {set index 1} {$index < [llength $tile_means]} {incr index} {
     set neighbour_hop [expr {$index - 1}]
   }
 }
-if {$neighbour_step > $neighbour_limit} {
+if {$functional && $neighbour_step > $neighbour_limit} {
   lappend failures [format "neighbours: tiles %s and %d differ by %.1f ps, limit %.0f" $neighbour_hop [expr {$neighbour_hop + 1}] $neighbour_step $neighbour_limit]
 }
 
-# Registers on the sample and LLR ports
-set port_registers {}
-foreach path [find_timing_paths -from [get_ports {in_valid in_data*}] -group_path_count 100000 -endpoint_path_count 1] {
-  lappend port_registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
-}
-foreach path [find_timing_paths -to [get_ports {out_valid out_llr*}] -group_path_count 100000 -endpoint_path_count 1] {
-  lappend port_registers [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
-}
-set port_registers [lsort -unique $port_registers]
-set port_offset 0.0
-set port_worst -
-set port_count 0
-if {$registers} {
-  set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 3}]] / $registers}]
-  foreach item $arrivals {
-    if {[lsearch -exact $port_registers [file dirname [lindex $item 2]]] < 0} continue
-    incr port_count
-    set offset [expr {abs([lindex $item 3] - $mean)}]
-    if {$offset > $port_offset} {
-      set port_offset $offset
-      set port_worst [lindex $item 2]
+# Registers on the sample and LLR ports, whose budgets are the functional mode's
+if {$functional} {
+  set port_registers {}
+  foreach path [find_timing_paths -from [get_ports {in_valid in_data*}] -group_path_count 100000 -endpoint_path_count 1] {
+    lappend port_registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+  }
+  foreach path [find_timing_paths -to [get_ports {out_valid out_llr*}] -group_path_count 100000 -endpoint_path_count 1] {
+    lappend port_registers [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+  }
+  set port_registers [lsort -unique $port_registers]
+  set port_offset 0.0
+  set port_worst -
+  set port_count 0
+  if {$registers} {
+    set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 3}]] / $registers}]
+    foreach item $arrivals {
+      if {[lsearch -exact $port_registers [file dirname [lindex $item 2]]] < 0} continue
+      incr port_count
+      set offset [expr {abs([lindex $item 3] - $mean)}]
+      if {$offset > $port_offset} {
+        set port_offset $offset
+        set port_worst [lindex $item 2]
+      }
     }
   }
-}
-if {$propagated && $port_count == 0} {
-  lappend failures "port registers: none found on the sample and LLR ports"
-} elseif {$port_offset > $port_register_limit} {
-  lappend failures [format "port registers: %s is %.1f ps from the mean arrival, limit %.0f" $port_worst $port_offset $port_register_limit]
+  if {$propagated && $port_count == 0} {
+    lappend failures "port registers: none found on the sample and LLR ports"
+  } elseif {$port_offset > $port_register_limit} {
+    lappend failures [format "port registers: %s is %.1f ps from the mean arrival, limit %.0f" $port_worst $port_offset $port_register_limit]
+  }
 }
 
 # Worst slack through each set of pins in turn, or empty where no path is constrained
@@ -187,13 +248,173 @@ proc tile_pins {tile pattern} {
   return $found
 }
 
+# Worst slack of the paths to a set of pins, or empty where no path is constrained
+proc worst_to {kind pins} {
+  if {![llength $pins]} {
+    return ""
+  }
+  set paths [find_timing_paths -path_delay $kind -to $pins -sort_by_slack -group_path_count 1]
+  if {![llength $paths]} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# Scan links between blocks, for the shift mode
+# A link runs from a register's output or an input port, through buffers and inverters only, to a
+# register's scan input (SI of the kit's scan flops) in another block: a tile, or the top's own
+# logic. Every such link crosses a tile's pins, so it is found from the nets on those pins. Nets of a
+# clock or at a constant in this mode carry no link and are skipped, which also keeps the scan
+# enable's tree out of the search. Links are keyed by their scan input, since the nets between two
+# tiles are seen from both.
+set block_prefixes {}
+for {set index 0} {$index < [llength $tiles]} {incr index} {
+  lappend block_prefixes "[get_full_name [lindex $tiles $index]]/" $index
+}
+proc pin_block {pin} {
+  global block_prefixes
+  set name [get_full_name $pin]
+  foreach {prefix index} $block_prefixes {
+    if {[string first $prefix $name] == 0} {
+      return $index
+    }
+  }
+  return top
+}
+proc is_repeater {cell} {
+  global repeater_refs
+  set ref [get_property $cell ref_name]
+  if {![info exists repeater_refs($ref)]} {
+    set lib_cell [get_property $cell liberty_cell]
+    set repeater_refs($ref) [expr {$lib_cell ne "" && ([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter])}]
+  }
+  return $repeater_refs($ref)
+}
+proc lib_pin {cell name} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq $name} {
+      return $pin
+    }
+  }
+  return ""
+}
+# Leaf pins and ports that a net reaches past buffers and inverters
+proc sinks_past_repeaters {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach load [sta::net_load_pins $net] {
+      set cell [expr {[get_property $load is_port] ? "" : [get_cells -of_objects $load]}]
+      if {$cell ne "" && [is_repeater $cell]} {
+        lappend nets {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } else {
+        lappend found $load
+      }
+    }
+  }
+  return $found
+}
+# The leaf pin or port that drives a net past buffers and inverters, or empty where it has not one driver
+proc source_past_repeaters {net} {
+  while {1} {
+    set drivers [sta::net_driver_pins $net]
+    if {[llength $drivers] != 1} {
+      return ""
+    }
+    set driver [lindex $drivers 0]
+    if {[get_property $driver is_port]} {
+      return $driver
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![is_repeater $cell]} {
+      return $driver
+    }
+    set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    if {$net eq ""} {
+      return ""
+    }
+  }
+}
+
+set scan_links [dict create]
+if {!$functional} {
+  foreach tile $tiles {
+    foreach pin [get_pins -of_objects $tile] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      set drivers [sta::net_driver_pins $net]
+      if {[llength $drivers] == 1 && ([sta::is_clock [lindex $drivers 0]] || [sta::pin_sim_logic_value [lindex $drivers 0]] in {0 1})} continue
+      foreach sink [sinks_past_repeaters $net] {
+        if {[get_property $sink is_port] || [get_property $sink lib_pin_name] ne "SI"} continue
+        set name [get_full_name $sink]
+        if {[dict exists $scan_links $name]} continue
+        set source [source_past_repeaters $net]
+        set from [expr {$source eq "" ? "none" : [pin_block $source]}]
+        set to [pin_block $sink]
+        if {$from ne $to} {
+          dict set scan_links $name [list $from $to $sink]
+        }
+      }
+    }
+  }
+}
+
+# Scan links by hop: tile k to tile k + 1, the top's chains into tile 0 (west) and tile 15 into the
+# top's chains (east). Each hop carries every chain once. A link anywhere else is a fault of the
+# stitching, and so is a flop at a link's end that the mode does not hold in shift.
+set last [expr {[llength $tiles] - 1}]
+array set link_sinks {}
+set unshifted 0
+dict for {name link} $scan_links {
+  lassign $link from to sink
+  if {$from eq "top" && $to == 0} {
+    set hop west
+  } elseif {$from eq $last && $to eq "top"} {
+    set hop east
+  } elseif {[string is integer -strict $from] && [string is integer -strict $to] && $to == $from + 1} {
+    set hop $from
+  } else {
+    lappend failures "scan: a link from block $from into block $to, not between neighbours, ends at $name"
+    continue
+  }
+  lappend link_sinks($hop) $sink
+  set enable [lib_pin [get_cells -of_objects $sink] SE]
+  if {$enable eq "" || [sta::pin_sim_logic_value $enable] ne "1"} {
+    incr unshifted
+  }
+}
+if {$unshifted} {
+  lappend failures "scan: $unshifted flops at the links' ends are not held in shift (SE not at 1)"
+}
+
 # Hops
 # A hop leaves tile k on its east edge and enters tile k + 1 on its west edge: the chain carries
-# the candidates, the feed the samples with the reset wave, and scan the chains.
+# the candidates, the feed the samples with the reset wave, and scan the chains. The shift mode
+# times the chain and the feed by their pins as here, and its scan hops by their links.
 set hop_kinds {
   chain {^(best_metric|second_metric|best_phase|best_symbol)_}
   feed {^(feed_valid|feed_data|rst)_}
   scan {^scan_}
+}
+if {!$functional} {
+  set hop_kinds [dict remove $hop_kinds scan]
+}
+# One row of the shift mode's scan hops, to the scan inputs at their links' ends
+proc scan_hop {index kind hop} {
+  global link_sinks scan_chains failures hop_file hops
+  set sinks [expr {[info exists link_sinks($hop)] ? $link_sinks($hop) : {}}]
+  if {[llength $sinks] != $scan_chains} {
+    lappend failures "hop $index $kind: [llength $sinks] scan links, SCAN_CHAINS = $scan_chains"
+  }
+  set setup [worst_to max $sinks]
+  set hold [worst_to min $sinks]
+  if {$setup eq "" || $hold eq ""} {
+    lappend failures "hop $index $kind: no timed path to [llength $sinks] scan inputs"
+    return
+  }
+  puts $hop_file [format "%-4s %-6s %10.1f %10.1f" $index $kind $setup $hold]
+  lappend hops [list $index $kind $setup $hold]
 }
 set hop_file [open [file join $report_dir hops.txt] w]
 puts $hop_file [format "%-4s %-6s %10s %10s" hop kind setup_ps hold_ps]
@@ -215,6 +436,9 @@ for {set index 0} {$index < [llength $tiles] - 1} {incr index} {
     puts $hop_file [format "%-4s %-6s %10.1f %10.1f" $index $kind $setup $hold]
     lappend hops [list $index $kind $setup $hold]
   }
+  if {!$functional} {
+    scan_hop $index scan $index
+  }
 }
 
 # End hops: from the input stage into tile 0, and from the last tile into the east block
@@ -228,6 +452,10 @@ foreach {index kind tile pattern} [list west end [lindex $tiles 0] {_in(\[|$)} e
   }
   puts $hop_file [format "%-4s %-6s %10.1f %10.1f" $index $kind $setup $hold]
   lappend hops [list $index $kind $setup $hold]
+}
+if {!$functional} {
+  scan_hop west scan west
+  scan_hop east scan east
 }
 close $hop_file
 
@@ -253,25 +481,44 @@ if {$setup_wns > 1e6 || $hold_wns > 1e6} {
     lappend failures [format "hold %.1f ps at %s, worst %s" $hold_wns [worst_endpoint min] [worst_hop $hops 3]]
   }
 }
+# The shift mode holds every hop to the same rule, so that a failing hop is named
+if {!$functional} {
+  foreach hop $hops {
+    lassign $hop index kind setup hold
+    if {$corner eq "SS" && $setup < 0} {
+      lappend failures [format "hop %s %s: setup %.1f ps" $index $kind $setup]
+    }
+    if {$hold < 0} {
+      lappend failures [format "hop %s %s: hold %.1f ps" $index $kind $hold]
+    }
+  }
+}
 set insertion 0.0
 if {$registers} {
   set insertion [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 3}]] / $registers}]
   set insertion_late [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 0}]] / $registers}]
-  if {$insertion > $insertion_budget($corner)} {
+  if {$functional && $insertion > $insertion_budget($corner)} {
     lappend failures [format "insertion %.1f ps mean over %d registers, budget %.0f" $insertion $registers $insertion_budget($corner)]
   }
 }
-if {$skew > $skew_limit} {
+if {$functional && $skew > $skew_limit} {
   lappend failures [format "skew %.1f ps over %d registers, limit %.0f" $skew $registers $skew_limit]
 }
 
 set summary [open [file join $report_dir summary.txt] w]
 puts $summary "corner $corner"
+if {!$functional} {
+  puts $summary "mode $mode"
+  puts $summary "sdc $::env(FLOW_SDC)"
+}
 puts $summary "clocks $::env(FLOW_CLOCKS)"
 puts $summary "top_netlist $::env(FLOW_TOP_NETLIST)"
 puts $summary "tile_netlist $::env(FLOW_TILE_NETLIST)"
 puts $summary "top_spef $::env(FLOW_TOP_SPEF)"
 puts $summary "tile_spef $::env(FLOW_TILE_SPEF)"
+if {!$functional} {
+  puts $summary "liberty_mended_arcs $mended_arcs"
+}
 puts $summary "unannotated_drivers $unannotated"
 puts $summary "partially_annotated_drivers $partial"
 puts $summary [format "setup_wns_ps %.1f" $setup_wns]
@@ -279,6 +526,9 @@ puts $summary [format "setup_tns_ps %.1f" $setup_tns]
 puts $summary [format "hold_wns_ps %.1f" $hold_wns]
 puts $summary [format "hold_tns_ps %.1f" $hold_tns]
 puts $summary "registers $registers"
+if {!$functional} {
+  puts $summary "unclocked_registers $unclocked"
+}
 if {$registers} {
   puts $summary [format "clock_arrival_earliest_ps %.1f %s" [lindex $earliest 0] [lindex $earliest 2]]
   puts $summary [format "clock_arrival_latest_ps %.1f %s" [lindex $latest 0] [lindex $latest 2]]
@@ -289,7 +539,11 @@ if {$registers} {
 }
 puts $summary "tile_mean_arrival_ps $tile_means"
 puts $summary [format "neighbour_step_ps %.1f tiles %s" $neighbour_step $neighbour_hop]
-puts $summary [format "port_registers %d worst_offset_ps %.1f %s" $port_count $port_offset $port_worst]
+if {$functional} {
+  puts $summary [format "port_registers %d worst_offset_ps %.1f %s" $port_count $port_offset $port_worst]
+} else {
+  puts $summary "scan_links [dict size $scan_links]"
+}
 puts $summary "hop_worst_setup [worst_hop $hops 2]"
 puts $summary "hop_worst_hold [worst_hop $hops 3]"
 foreach failure $failures {
