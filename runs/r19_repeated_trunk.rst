@@ -139,12 +139,13 @@ Recovery and leakage at TT, 25 C
 Level                  RVT / LVT / SLVT before   RVT / LVT / SLVT after    Before     After
 =====================  ========================  ========================  =========  =========
 ``bps_tile``           54.5 / 36.8 / 8.8 %       77.4 / 20.8 / 1.8 %       15.66 uW   6.70 uW
-top's own cells        69.9 / 19.1 / 10.9 %      93.5 / 6.4 / 0.1 %        13.65 uW   1.83 uW
+top's own cells        69.9 / 19.1 / 10.9 %      93.5 / 6.4 / 0.1 %        13.65 uW   2.44 uW
 whole block            \-                        \-                        264.2 uW   109.6 uW
 =====================  ========================  ========================  =========  =========
 
-Against R18 (6.93 uW a tile, 112.9 uW for the block) the block leaks 3 % less. The nine trunk
-cells are the top's only SLVT cells left; recovery keeps the clock network's cells. The flat
+Against R18 (6.93 uW a tile, 1.93 uW for the top's own cells, 112.9 uW for the block) the
+block leaks 3 % less and the top's own cells 26 % more; the top carries 275 more hold buffers.
+The nine trunk cells are the top's only SLVT cells left; recovery keeps the clock network's cells. The flat
 paths did not move (setup +15.2 ps at SS, recovery kept its 15 ps margin), so the setup and
 recovery margins stay as derived for R17.
 
