@@ -56,22 +56,24 @@ FF       200 ps
 =======  ==========
 
 The budget is checked by the flat timing of both levels after routing, on the mean of each
-register's arrival midway between early and late, which the port budgets also count from. Run
-R18 (commit 58f66fa) meets it:
+register's arrival midway between early and late, which the port budgets also count from. The
+block misses it at both corners (run R21, release 1.1):
 
 =======  ==========  ===============  ===============  ===================  =====================
 Corner   Budget      Mean, midway     Mean, late       Tile pins (late)     Port registers
 =======  ==========  ===============  ===============  ===================  =====================
-SS       350 ps      304.3 ps         329.6 ps         149.4 to 192.8 ps    within 14.0 ps
-FF       200 ps      191.9 ps         206.6 ps         99.0 to 139.2 ps     within 18.2 ps
+SS       350 ps      356.5 ps         384.8 ps         226.3 to 241.4 ps    within 7.6 ps
+FF       200 ps      237.7 ps         255.1 ps         163.0 to 177.4 ps    within 6.4 ps
 =======  ==========  ===============  ===============  ===================  =====================
 
-The equalizer's and the decoder's clocks are balanced to the budget, or to the midway means
-above where the chip times against the layout. The tiles in the middle of the row are clocked
-first and the east group last, and within the block skew is 62.4 ps at SS and 56.9 ps at FF.
-Release 1.0 (R15) measured 370.7 / 217.0 ps midway and 399.5 / 232.8 ps late. The block's
-sign-off reads the clock trunk with a minimum-width extraction and puts the mean at 454.5 ps at
-SS (see the README's open items).
+This is a change of the interface. The top's clock trunk is drawn at the width that the kit's
+extraction rules tabulate, so that the block's sign-off prices it as drawn, and on such wire no
+balanced tree reaches the budget (see the specification, insertion-delay budget). The chip must
+balance the equalizer's launching and the decoder's capturing clocks to the midway means above,
+6.5 ps later than the budget at SS and 37.7 ps later at FF, or take that difference out of the
+port budgets. Every tile is clocked within 15 ps of the others, and within the block skew is
+33.5 ps at SS and 30.2 ps at FF. Release 1.0 (R15) measured 370.7 / 217.0 ps midway and 399.5 /
+232.8 ps late, on a trunk of wide wires that its sign-off priced at the narrow width.
 
 Resets
 ======

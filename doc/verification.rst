@@ -172,18 +172,19 @@ falling-only arc disables the arc that carries the rise). So the shift sessions 
 sequential Liberty with that condition removed, as the sign-off does. Without it, 32,557 of the
 33,297 registers lost their clock, and the whole design still showed positive slack.
 
-The figures below are from run R18's build, on which the shift sessions were first run.
+The figures below are from run R21 (release 1.1):
 
 ===========  =========  ========  =================  ===================
 Mode         Setup, SS  Hold, FF  Hop setup, SS      Hop hold, FF
 ===========  =========  ========  =================  ===================
-functional   +15.1 ps   +8.1 ps   +16.8, east end    +33.9, hop 11 chain
-shift        +571.4 ps  +8.1 ps   +9073.8, east end  +33.9, hop 11 chain
+functional   +15.2 ps   +8.0 ps   +17.7, east end    +40.4, east end
+shift        +627.1 ps  +8.0 ps   +9074.7, east end  +40.4, east end
 ===========  =========  ========  =================  ===================
 
-The shift mode's worst setup is a crossing from ``clk`` to ``ring_clk``, which its SDC bounds to
-943 ps, and its worst hold is a scan link inside a tile. Its worst scan hop holds by 36.8 ps at FF
-(hop 11) and the top's chains into tile 0 by 37.4 ps. On a copy of the shift SDC that gave tile
+In the shift mode the worst hold is a scan link inside a tile, and the worst scan hop, from tile
+15 into the top's chains, holds by 41.3 ps at FF (run R21). When the shift sessions were first
+run, on run R18's build, the worst shift setup was a crossing from ``clk`` to ``ring_clk``, which
+the shift SDC bounds to 943 ps. On a copy of the shift SDC that gave tile
 12's ``clk`` pin a clock latency of 100 ps, the shift session at FF failed with -43.7 ps of hold on
 hop 12, and on a copy of the script without the Liberty change it failed on the registers without
 a clock edge and on 31 hops without a timed path.
