@@ -30,6 +30,13 @@ set outside [at_mean_arrival clk]
 set port_budget 4000
 set data_inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max $port_budget $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max $port_budget [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Hop hold, as in the functional mode: the chains cross the same channels on the same clock tree
+set hop_guarantee 36
+set hop_hold_budget 15
+set west_inputs [get_ports {feed_valid_in feed_data_in* rst_in best_metric_in* second_metric_in* best_phase_in* best_symbol_in* scan_in*}]
+set north_inputs [get_ports {phase_index* scan_en}]
+set_input_delay {*}$outside -min $hop_hold_budget $west_inputs
+set_input_delay {*}$outside -min 0 $north_inputs
+set_output_delay {*}$outside -min [expr {-$hop_guarantee}] [all_outputs]

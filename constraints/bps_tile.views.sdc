@@ -25,10 +25,17 @@ set outside [at_mean_arrival clk]
 set input_budget 424
 set output_budget 613
 
+# Hop hold: every east output changes at least hop_guarantee plus the hold uncertainty after the
+# reference register's early arrival, and the west inputs rely on it. The held time is that less
+# the channel's lighter load, the receiver's port driver and the hop's clock offset (specification,
+# hop hold budget).
+set hop_guarantee 36
+set hop_hold_budget 15
+
 # West edge: sample feed, reset wave, chain
 set west_inputs [get_ports {feed_valid_in feed_data_in* rst_in best_metric_in* second_metric_in* best_phase_in* best_symbol_in* scan_in*}]
 set_input_delay {*}$outside -max $input_budget $west_inputs
-set_input_delay {*}$outside -min 0 $west_inputs
+set_input_delay {*}$outside -min $hop_hold_budget $west_inputs
 
 # North edge: phase straps and scan enable
 set north_inputs [get_ports {phase_index* scan_en}]
@@ -37,4 +44,4 @@ set_input_delay {*}$outside -min 0 $north_inputs
 
 # East edge
 set_output_delay {*}$outside -max $output_budget [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set_output_delay {*}$outside -min [expr {-$hop_guarantee}] [all_outputs]

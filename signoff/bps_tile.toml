@@ -17,21 +17,23 @@ sdc = ["constraints/bps_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/bps_tile.shift.sdc"]
 
-# Hop budget: the launching tile keeps 35 % of the period, the channel 10 % and the capturing tile 55 %
+# Hop budget: the launching tile keeps 35 % of the period, the channel 10 % and the capturing tile 55 %.
+# For hold, every east output changes at least 36 ps after the mean arrival, and the west inputs are
+# held for 15 ps (specification, hop hold budget).
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.424]
-output_ns = [0.0, 0.613]
+input_ns = [0.015, 0.424]
+output_ns = [-0.036, 0.613]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
-# Scan shift, 40 % of the period on each side
+# Scan shift, 40 % of the period on each side, and the hop hold budget as in the functional mode
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_pct = [0, 40]
-output_pct = [0, 40]
+input_ns = [0.015, 4.0]
+output_ns = [-0.036, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
