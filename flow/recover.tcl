@@ -34,6 +34,18 @@ foreach mode $recovery_modes {
   set_mode $mode
   set_propagated_clock [all_clocks]
 }
+
+# Port budgets' reference registers, as the constraints found them when read
+set reference_pins {}
+foreach mode $recovery_modes {
+  set_mode $mode
+  foreach clock [all_clocks] {
+    set found [at_mean_arrival [get_name $clock]]
+    if {[lsearch -exact $found -reference_pin] >= 0} {
+      lappend reference_pins [get_full_name [lindex $found end]]
+    }
+  }
+}
 source [file join $platform_dir setRC.tcl]
 
 # The database as it came, for the comparison at the end
@@ -148,6 +160,22 @@ foreach mode $recovery_modes {
     }
   }
 }
+
+# Registers beside the port budgets' reference registers
+# Port delays count from a reference register's clock arrival, and a swap among the flops on its
+# leaf net moves that arrival by a fraction of a ps through the pins' load. That shifts every port
+# path, which the take-back below cannot trace to a swap on the path, so these flops keep their
+# flavour.
+puts "port budget reference registers: [lsort -unique $reference_pins]"
+foreach reference [lsort -unique $reference_pins] {
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $reference]]] {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {![dict exists $kept $name]} {
+      dict set kept $name reference
+    }
+  }
+}
+
 set db [ord::get_db]
 foreach cell [get_cells *] {
   set name [get_full_name $cell]
