@@ -17,7 +17,10 @@ set functional [expr {$mode eq "func"}]
 set skew_limit 100.0
 # Clock tree rules of the specification: neighbouring tiles' mean arrivals, and the registers on
 # the sample and LLR ports against the mean arrival that the port budgets count from
-set neighbour_limit 40.0
+set neighbour_limit 16.0
+# Hop hold budget of the specification: late arrival of the receiver's tile clock against the
+# sender's early one, past their shared trunk
+set hop_offset_limit 16.0
 set port_register_limit 30.0
 
 # Insertion-delay budget of the specification, the mean arrival from the clk port at the registers.
@@ -188,6 +191,80 @@ for {set index 1} {$index < [llength $tile_means]} {incr index} {
 }
 if {$functional && $neighbour_step > $neighbour_limit} {
   lappend failures [format "neighbours: tiles %s and %d differ by %.1f ps, limit %.0f" $neighbour_hop [expr {$neighbour_hop + 1}] $neighbour_step $neighbour_limit]
+}
+
+# Clock offset of each hop
+# The hop hold budget lets the receiver's tile clock arrive late by at most hop_offset_limit against
+# the sender's: the receiver's late arrival at its tile's first clock cell, less the sender's early
+# one, less the credit for the trunk that both share (late less early at their last common driver).
+proc leaf_pins {net direction} {
+  lmap pin [get_pins -quiet -of_objects $net -filter "direction == $direction"] {
+    if {[get_property $pin is_hierarchical]} continue
+    set pin
+  }
+}
+proc clock_chain {net} {
+  set chain {}
+  while {1} {
+    set driver [leaf_pins $net output]
+    if {[llength $driver] != 1} break
+    lappend chain [get_full_name $driver]
+    set inputs [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+    if {[llength $inputs] != 1} break
+    set net [get_nets -of_objects $inputs]
+  }
+  return $chain
+}
+proc tile_clock_root {tile} {
+  set root [leaf_pins [get_nets [get_full_name $tile]/clk] input]
+  if {[llength $root] != 1} {
+    return ""
+  }
+  return $root
+}
+proc tile_clock_net {tile} {
+  foreach net [get_nets -of_objects [get_pins [get_full_name $tile]/clk]] {
+    if {[string first "[get_full_name $tile]/" [get_full_name $net]] != 0} {
+      return $net
+    }
+  }
+  return ""
+}
+set hop_offset 0.0
+set hop_offset_hop -
+set hop_offsets {}
+if {$propagated} {
+  set roots [lmap tile $tiles {tile_clock_root $tile}]
+  for {set index 1} {$index < [llength $roots]} {incr index} {
+    set sender [lindex $roots [expr {$index - 1}]]
+    set receiver [lindex $roots $index]
+    if {$sender eq "" || $receiver eq ""} {
+      lappend failures "hop clocks: no single clock cell behind the clk pin of tile [expr {$index - 1}] or $index"
+      break
+    }
+    set common ""
+    set sender_chain [clock_chain [tile_clock_net [lindex $tiles [expr {$index - 1}]]]]
+    foreach name [clock_chain [tile_clock_net [lindex $tiles $index]]] {
+      if {$name in $sender_chain} {
+        set common [get_pins $name]
+        break
+      }
+    }
+    if {$common eq ""} {
+      lappend failures "hop clocks: tiles [expr {$index - 1}] and $index share no clock driver"
+      break
+    }
+    set credit [expr {[get_property $common arrival_max_rise] - [get_property $common arrival_min_rise]}]
+    set offset [expr {[get_property $receiver arrival_max_rise] - [get_property $sender arrival_min_rise] - $credit}]
+    lappend hop_offsets [format %.1f $offset]
+    if {$offset > $hop_offset} {
+      set hop_offset $offset
+      set hop_offset_hop [expr {$index - 1}]
+    }
+  }
+  if {$hop_offset > $hop_offset_limit} {
+    lappend failures [format "hop clocks: the receiver of hop %s is clocked %.1f ps after its sender, limit %.0f" $hop_offset_hop $hop_offset $hop_offset_limit]
+  }
 }
 
 # Registers on the sample and LLR ports, whose budgets are the functional mode's
@@ -539,6 +616,8 @@ if {$registers} {
 }
 puts $summary "tile_mean_arrival_ps $tile_means"
 puts $summary [format "neighbour_step_ps %.1f tiles %s" $neighbour_step $neighbour_hop]
+puts $summary "hop_clock_offset_ps $hop_offsets"
+puts $summary [format "hop_clock_offset_worst_ps %.1f hop %s" $hop_offset $hop_offset_hop]
 if {$functional} {
   puts $summary [format "port_registers %d worst_offset_ps %.1f %s" $port_count $port_offset $port_worst]
 } else {
