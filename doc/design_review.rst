@@ -11,7 +11,11 @@ no part in the clock tree. S6 to S11 came from a review of the spine tree's plan
 release 1.1, by another reviewer who had no part in the tree, and the plan was
 corrected as stated. S12 to S16 came from a review of the repeated trunk's
 derivation, by a reviewer who had no part in that tree, worked against the
-floorplan and the routed trial tree of run R19.
+floorplan and the routed trial tree of run R19. S17 to S21 came from a review
+of the hop hold budget for release 1.2, by a reviewer who had no part in it and
+whose only task was to break it at FF and SS, in both modes, at the end hops and
+at the largest neighbour step. The reviewer timed R21's databases in both the
+layout tool and OpenSTA.
 
 The "covered by" column names the testbench run (``+test=NAME`` of
 ``sagitta_bps_tb`` or ``bps_tile_tb``) or the flow run that shows the case.
@@ -266,6 +270,52 @@ A case whose check is not built yet says so.
      - None for the tree; the reasons to keep it balanced hold more strongly.
        The specification gives the modelled figures.
      - Model runs of the review (not kept in the project).
+   * - S17
+     - The first derivation added 16 ps for the reference register's late
+       less early arrival, on the reading that a ``-min`` output delay starts
+       at its late arrival. OpenSTA starts it at the early arrival, and the
+       layout tool at the late one less a reconvergence credit of 5.4 to 16 ps.
+       With both tiles at zero slack, a 15 ps step and hop 7's variation, a
+       hop would miss flat hold by 8.3 ps. The table also took the hold
+       uncertainty off twice, once in the sender's check and once as a row.
+     - high
+     - The budget counts both ends from the early arrival, drops the 16 ps
+       row, and keeps the hop's uncertainty once, in the receiver's check.
+       The held time stays 15 ps, and the clock offset of a hop is limited to
+       16 ps (S18).
+     - Flat timing, hop rows and the hop clock offsets, at FF and SS in both
+       modes.
+   * - S18
+     - A rule on the neighbour step alone does not bound what the budget
+       needs. A 10 ps step at hop 7, which met the 15 ps rule, plus its 9.3 ps
+       of variation would leave -3.3 ps. Only a later receiver costs hold.
+     - medium
+     - Flat timing now measures each hop's clock offset (the receiver's late
+       tile clock less the sender's early one, past the shared trunk) against
+       16 ps. The neighbour rule is tightened from 40 to 16 ps.
+     - Flat timing, hop_clock_offset in the summary.
+   * - S19
+     - Hop 7's variation was put at 8 ps from 2 x 5 % of 78 ps. R21's top
+       gives 9.3 ps, since the late derate also slows each later stage's edge.
+     - low
+     - The offset is taken from the timer (S18), not from a percentage.
+     - Flat timing.
+   * - S20
+     - The receiver's check counts the BUFx2 driver on its west port (0.9 to
+       1.0 ps after the input delay), which the hop, driven by the sender's
+       port buffer, does not have.
+     - low
+     - The table counts 1 ps for it.
+     - Flat timing.
+   * - S21
+     - In OpenSTA, the tile's shift constraints leave 1967 of 1998 registers
+       without a rising clock, because of the kit's clock-gate arcs, so a
+       plain OpenSTA run checks no ``-min`` path to ``scan_out``. The layout
+       tool clocks all of them and finds ``scan_out`` at +13.4 ps.
+     - low
+     - The flat timing's shift sessions read the mended Liberty and time the
+       272 scan links. The sign-off times the clock gates in shift itself.
+     - Flat timing, shift_ss and shift_ff.
 
 Noted without a shown failure
 -----------------------------
@@ -279,3 +329,13 @@ Noted without a shown failure
   the integration notes.
 - Only the LLR unit's saturations are counted in the status, because no pin
   carries the tiles' saturations east.
+- The second subtraction of the hold uncertainty in the first hop hold table
+  was conservative, by 8 ps. The hop keeps its uncertainty once, as flat timing
+  applies it.
+- At SS a tile that met both checks with nothing to spare could miss a hop,
+  since the load term is 27 ps there. The real delays hold it: the tile of the
+  first rebuild has 54.9 ps of slack on its earliest east output at SS.
+- With the new tile's views in R21's top, the top's hold requirement at tile
+  0's ``feed_data_in`` rises from 36.0 to 49.7 ps, so the top's hold repair
+  must run again. It does in every build.
+

@@ -636,8 +636,8 @@ corridor and drops to a tap at each tile's north edge, and each tile has its own
 ``clk`` pin. The tree must meet three needs:
 
 - skew of at most 100 ps over every register of both levels, as measured by the flat timing,
-- a difference of at most 40 ps between the mean register arrivals of neighbouring tiles, which
-  the hop budget below assumes,
+- a difference of at most 16 ps between the mean register arrivals of neighbouring tiles, which
+  the hop hold budget below allows,
 - a short uncommon clock path between neighbouring tiles, because on-chip variation on that
   path eats the hop's hold margin.
 
@@ -739,10 +739,67 @@ The ``clk`` pin takes the same BUFx2 driver as the data pins. Alone it gives the
 58 ps at SS, while the top's trunk delivers up to 78 ps (run R19), so the tile's constraints put
 2.8 fF on the ``clk`` port, which slows the driver's edge to the trunk's slowest.
 
-Hold is checked at FF with an input and output delay of 0 ps (-min), so each tile holds on its
-own, and the sender's clock-to-output delay is the hop's hold margin against the difference of
-the neighbours' clock arrivals. The flat timing across both levels checks every hop once the
-clock trees are built.
+Hop hold budget
+~~~~~~~~~~~~~~~
+
+Hold across a hop is shared between the two tiles. The sender guarantees a minimum delay on every
+east output, and the receiver relies on it at its west inputs, so the hold delay is built once,
+by the sender's own register and port buffer, instead of again by buffers at the receiver. The
+budget is worked at FF, where hold binds, with the routed tile and the top of run R21.
+
+The tile's port delays count from its reference register, the register nearest the mean arrival.
+In the sign-off's timer, a ``-min`` input or output delay starts at that register's early clock
+arrival, with no reconvergence credit. So the sender's check proves that every east output changes
+no earlier than the guarantee plus the hold uncertainty after its reference register's early
+arrival, and the receiver's check holds if its west inputs change no earlier than the held time
+after its own reference register's early arrival. The two reference points are the same register
+of two identical tiles, so they differ only by the clocks of the two tiles' ``clk`` pins.
+
+=======================================================  ==========  ============================
+Term (FF)                                                Value       From
+=======================================================  ==========  ============================
+guarantee in the tile's constraints (``-min`` -36 ps)    36 ps       chosen, see below
+hold uncertainty, which the sender's check adds          + 8 ps      constraints
+output at the channel's load instead of 10 fF            - 12 ps     R21, 11.9 ps
+receiver's port driver, which its check counts           - 1 ps      R21, 0.9 to 1.0 ps
+guaranteed delay at the receiver's pin                   31 ps
+clock offset of the hop                                  - 16 ps     limit, R21 at most 10.3 ps
+held time at the receiver's west inputs                  15 ps
+=======================================================  ==========  ============================
+
+The sender's check is made with 10 fF on the pin. A hop's pin carries 1.7 to 3.7 fF at the top
+(R21's extraction), and at 1.5 fF the port buffer is 11.9 ps faster, so we count 12 ps less. The
+receiver's check counts its port's BUFx2 driver, which the real hop does not have.
+
+The clock offset of a hop is the receiver's late arrival at its tile's first clock cell, less the
+sender's early arrival there, less the reconvergence credit of the trunk that both share. It holds
+the neighbour step and the on-chip variation on the unshared path in one figure. At hop 7 the
+unshared path starts at the root's output, and R21's offset there is 9.3 ps at a step of -0.1 ps.
+Inside a group only the group driver's net is unshared, and the largest offset is hop 14's, where
+tile 15 is clocked 8.3 ps after tile 14. We allow 16 ps, which flat timing checks at every hop. The
+neighbour rule of the clock tree is tightened from 40 to 16 ps, since no step beyond the offset's
+limit can pass.
+
+The hop's hold uncertainty is kept by the receiver's own check, which adds it at the capturing
+register as the flat timing does. The guarantee of 36 ps is the largest that the flow meets without
+buffers on the east outputs. The layout tool's timer is stricter on ``-min`` output delays than the
+sign-off's, since it starts from the reference register's late arrival less a credit (10 to 11 ps
+later), and its hold repair keeps 8 ps above every check.
+
+The same budget holds in the shift mode. The chains cross the same channels on the same clock
+tree, with every clock gate open, and ``scan_out`` is driven like the other east outputs. So the
+shift constraints take the same guarantee and held time, and flat timing times the 272 scan links
+in that mode. The north inputs (``phase_index`` and ``scan_en``) come from the top, not from a
+neighbour, and keep a ``-min`` of 0 ps.
+
+The end hops need no budget of their own, because the top times both directly through the tile's
+view. Its hold arcs at the west pins include the west paths as built, so the top's hold repair
+buffers the input stage's outputs if they change too early for tile 0, and tile 15's outputs carry
+the guarantee into the east block. Flat timing reports both as the west and east end hops.
+
+At SS the load term grows to 27 ps, and a tile that met both checks with no slack to spare could
+miss a hop. The real delays at SS are far longer than the checks ask (the earliest east output has
+55 ps of slack there), so SS holds by a wide margin, and the flat timing checks it at every hop.
 
 The top's own ports take their budgets from the block's port limits: an input delay of 425 ps on
 ``in_*`` leaves 488 ps from the west pins to the input register, an output delay of 470 ps on
@@ -798,7 +855,7 @@ The skew limit would allow a tree that clocks the middle tiles first, but the ou
 then add stages and make the outer tiles later than in the balanced tree. Three such trees,
 modelled with the same cells and wire, lowered the mean by 16 to 21 ps at SS and 6 to 14 ps at
 FF, and spread the tile pins over 116 to 137 ps at SS, beyond the skew limit of 100 ps on their
-own, with neighbour steps of 41 to 62 ps, beyond the 40 ps rule. We keep the balanced tree, which
+own, with neighbour steps of 41 to 62 ps, far beyond the neighbour rule. We keep the balanced tree, which
 leaves the skew and neighbour rules far from their limits and the hops' clocks nearly equal.
 
 A register's arrival is taken midway between its early and its late arrival, as for the port
@@ -834,7 +891,7 @@ The split keeps the rules:
   each tile's registers by about 12 ps more, and the top's own registers lie inside the tiles'
   span. So the skew should stay under 40 ps, against the limit of 100 ps.
 - Neighbours: the steps between tile pins are under 10 ps, so the step between neighbours' mean
-  register arrivals stays far under 40 ps.
+  register arrivals stays under the 16 ps rule.
 - Port registers: the input stage hangs on the west group's driver and the LLR unit on the east
   group's, each behind a tap and a subtree that the builder balances at about the tiles' own
   depth. The flat timing measures their offset from the mean against 30 ps.
