@@ -12,9 +12,12 @@ proc extract_wires {spef} {
 
 # Setup and hold are repaired on the extracted wires, and the nets whose pins changed are routed
 # again. Rerouting takes back part of the gain, so this goes on for up to repair_rounds rounds,
-# until half of each margin is left. Hold is repaired only in a round that starts under its margin:
-# the repair prices wires a little worse than extraction, and rounds that only chased setup added
-# 130 to 150 hold buffers each to the tile (run R16).
+# until the setup margin and half the hold margin are left. The tile's timing view declares a
+# minimum period without the reconvergence credit, which the top's sign-off holds the tiles' clk
+# pins to, and a tile left at half the setup margin (10.9 ps at SS) gave a view that missed the
+# period by 0.45 ps (run R22). Hold is repaired only in a round that starts under half its margin:
+# the repair prices wires a little worse than extraction, and rounds that chased setup added 130
+# to 167 hold buffers each to the tile when they also repaired hold (runs R16 and R22).
 proc repair_extracted_wires {spef setup_margin hold_margin route_arguments} {
   set block [ord::get_db_block]
   for {set round 1} {$round <= $::repair_rounds} {incr round} {
@@ -22,7 +25,7 @@ proc repair_extracted_wires {spef setup_margin hold_margin route_arguments} {
     set setup_worst [sta::worst_slack -max]
     set hold_worst [sta::worst_slack -min]
     puts [format "repair round %d: setup %.1f ps, hold %.1f ps" $round $setup_worst $hold_worst]
-    if {$setup_worst >= $setup_margin / 2.0 && $hold_worst >= $hold_margin / 2.0} break
+    if {$setup_worst >= $setup_margin && $hold_worst >= $hold_margin / 2.0} break
 
     set before {}
     foreach inst [$block getInsts] {
@@ -30,7 +33,7 @@ proc repair_extracted_wires {spef setup_margin hold_margin route_arguments} {
     }
     global_route -start_incremental
     repair_timing -setup -setup_margin $setup_margin
-    if {$hold_worst < $hold_margin} {
+    if {$hold_worst < $hold_margin / 2.0} {
       repair_timing -hold -hold_margin $hold_margin
     }
     detailed_placement
