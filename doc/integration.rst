@@ -57,23 +57,52 @@ FF       200 ps
 
 The budget is checked by the flat timing of both levels after routing, on the mean of each
 register's arrival midway between early and late, which the port budgets also count from. The
-block misses it at both corners (run R21, release 1.1):
+block misses it at both corners (run R24, release 1.2):
 
 =======  ==========  ===============  ===============  ===================  =====================
 Corner   Budget      Mean, midway     Mean, late       Tile pins (late)     Port registers
 =======  ==========  ===============  ===============  ===================  =====================
-SS       350 ps      356.5 ps         384.8 ps         226.3 to 241.4 ps    within 7.6 ps
-FF       200 ps      237.7 ps         255.1 ps         163.0 to 177.4 ps    within 6.4 ps
+SS       350 ps      357.0 ps         385.4 ps         230.4 to 241.7 ps    within 8.1 ps
+FF       200 ps      238.0 ps         255.5 ps         167.0 to 177.5 ps    within 6.4 ps
 =======  ==========  ===============  ===============  ===================  =====================
 
 This is a change of the interface. The top's clock trunk is drawn at the width that the kit's
 extraction rules tabulate, so that the block's sign-off prices it as drawn, and on such wire no
 balanced tree reaches the budget (see the specification, insertion-delay budget). The chip must
 balance the equalizer's launching and the decoder's capturing clocks to the midway means above,
-6.5 ps later than the budget at SS and 37.7 ps later at FF, or take that difference out of the
-port budgets. Every tile is clocked within 15 ps of the others, and within the block skew is
-33.5 ps at SS and 30.2 ps at FF. Release 1.0 (R15) measured 370.7 / 217.0 ps midway and 399.5 /
+7.0 ps later than the budget at SS and 38.0 ps later at FF, or take that difference out of the
+port budgets. Every tile is clocked within 12 ps of the others, and within the block skew is
+34.5 ps at SS and 30.3 ps at FF. Release 1.0 (R15) measured 370.7 / 217.0 ps midway and 399.5 /
 232.8 ps late, on a trunk of wide wires that its sign-off priced at the narrow width.
+
+Reusing the tile
+================
+
+The block is a row of sixteen copies of the hardened tile ``bps_tile``, and the hand-off includes
+the tile's own views and constraints. A chip that places the tile in a row of its own inherits the
+hop budgets below, with port delays counted from the mean clock arrival at the tile's registers, as
+the tile's constraints set them with the sign-off's reference register.
+
+===============================  ==============  =============  =======================================
+Ports                            Setup (max)     Hold (min)     Meaning of the hold figure
+===============================  ==============  =============  =======================================
+west inputs (hops, ``scan_in``)  424 ps          15 ps          held 15 ps after the reference clock
+``phase_index``, ``scan_en``     424 ps          0 ps           held at the reference clock
+east outputs (``*_out``)         613 ps          -36 ps         change at least 36 ps plus the hold
+                                                                uncertainty of 8 ps after it
+===============================  ==============  =============  =======================================
+
+The hold figures rest on three conditions, which the block meets and a new row must meet too
+(see the specification, hop hold budget):
+
+- the receiving tile's late clock arrives at most 16 ps after the sending tile's early clock at FF,
+  past the trunk that both share (the block has at most 9.8 ps, at hop 7, in run R22),
+- the channel between two tiles loads the sender's east pin with at least 1.5 fF,
+- the east outputs drive the next tile's west pins directly, with no logic between.
+
+A tile placed on its own, with other logic on its west edge, needs that logic to hold its outputs
+15 ps past the tile's mean clock arrival at FF, or a ``-min`` input delay of 0 ps in a new build of
+the tile.
 
 Resets
 ======
@@ -152,15 +181,15 @@ Vt mix and leakage
 
 Each level is closed and then its leakage is recovered, moving cells to a higher threshold
 voltage where every mode and corner keeps its margin. Leakage is the cells' leakage at TT,
-0.7 V, 25 C, from the release run R15. The whole block is 16 tiles and the top's own cells.
+0.7 V, 25 C, from the release run R24. The whole block is 16 tiles and the top's own cells.
 
 ===============  =============================  =============================  ===========  ===========
 Level            RVT / LVT / SLVT before        RVT / LVT / SLVT after         Leakage      Leakage
                                                                                before       after
 ===============  =============================  =============================  ===========  ===========
-``bps_tile``     50.7 / 31.2 / 18.2 %           69.5 / 25.2 / 5.3 %            24.51 uW     12.81 uW
-top's own cells  70.6 / 19.1 / 10.2 %           90.9 / 8.9 / 0.2 %             11.85 uW     2.43 uW
-whole block      51.6 / 30.6 / 17.8 %           70.5 / 24.4 / 5.1 %            404.0 uW     207.3 uW
+``bps_tile``     50.5 / 38.3 / 11.2 %           76.0 / 21.9 / 2.1 %            17.24 uW     6.77 uW
+top's own cells  78.3 / 17.9 / 3.8 %            92.3 / 7.5 / 0.2 %             5.96 uW      2.55 uW
+whole block      51.9 / 37.3 / 10.8 %           76.8 / 21.2 / 2.0 %            281.9 uW     110.8 uW
 ===============  =============================  =============================  ===========  ===========
 
 Both levels meet the customer's limits (at most 28 % SLVT and at least 30 % RVT at each level)

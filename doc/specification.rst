@@ -763,7 +763,7 @@ hold uncertainty, which the sender's check adds          + 8 ps      constraints
 output at the channel's load instead of 10 fF            - 12 ps     R21, 11.9 ps
 receiver's port driver, which its check counts           - 1 ps      R21, 0.9 to 1.0 ps
 guaranteed delay at the receiver's pin                   31 ps
-clock offset of the hop                                  - 16 ps     limit, R21 at most 10.3 ps
+clock offset of the hop                                  - 16 ps     limit, R24 9.8 ps
 held time at the receiver's west inputs                  15 ps
 =======================================================  ==========  ============================
 
@@ -774,17 +774,22 @@ receiver's check counts its port's BUFx2 driver, which the real hop does not hav
 The clock offset of a hop is the receiver's late arrival at its tile's first clock cell, less the
 sender's early arrival there, less the reconvergence credit of the trunk that both share. It holds
 the neighbour step and the on-chip variation on the unshared path in one figure. At hop 7 the
-unshared path starts at the root's output, and R21's offset there is 9.3 ps at a step of -0.1 ps.
-Inside a group only the group driver's net is unshared, and the largest offset is hop 14's, where
-tile 15 is clocked 8.3 ps after tile 14. We allow 16 ps, which flat timing checks at every hop. The
+unshared path starts at the root's output, and its offset is the largest: 9.8 ps at FF and 13.0 ps
+at SS in run R24, at a step of about 0 ps. Inside a group only the group driver's net is
+unshared, and the largest offset is hop 14's (9.6 ps at FF), where tile 15 is clocked about 8 ps
+after tile 14. We allow 16 ps, which flat timing checks at every hop and both corners. The
 neighbour rule of the clock tree is tightened from 40 to 16 ps, since no step beyond the offset's
 limit can pass.
 
 The hop's hold uncertainty is kept by the receiver's own check, which adds it at the capturing
-register as the flat timing does. The guarantee of 36 ps is the largest that the flow meets without
-buffers on the east outputs. The layout tool's timer is stricter on ``-min`` output delays than the
-sign-off's, since it starts from the reference register's late arrival less a credit (10 to 11 ps
-later), and its hold repair keeps 8 ps above every check.
+register as the flat timing does, so it is not taken off the guaranteed delay a second time.
+
+The guarantee of 36 ps was chosen on R21's tile. There the earliest east output changed 47.9 ps
+after the check's point at a ``-min`` of 0 ps, as the layout tool reads it, and the flow's hold
+repair keeps 8 ps above every check. The layout tool's timer is stricter on ``-min`` output delays
+than the sign-off's, since it starts from the reference register's late arrival less a credit,
+10 to 11 ps later. In the rebuild some east outputs came out faster, and the repair put 123
+buffers on them (run R23), against 136 left on the west inputs.
 
 The same budget holds in the shift mode. The chains cross the same channels on the same clock
 tree, with every clock gate open, and ``scan_out`` is driven like the other east outputs. So the
@@ -799,7 +804,7 @@ the guarantee into the east block. Flat timing reports both as the west and east
 
 At SS the load term grows to 27 ps, and a tile that met both checks with no slack to spare could
 miss a hop. The real delays at SS are far longer than the checks ask (the earliest east output has
-55 ps of slack there), so SS holds by a wide margin, and the flat timing checks it at every hop.
+55 ps of slack there, run R22), so SS holds by a wide margin, and the flat timing checks it at every hop.
 
 The top's own ports take their budgets from the block's port limits: an input delay of 425 ps on
 ``in_*`` leaves 488 ps from the west pins to the input register, an output delay of 470 ps on

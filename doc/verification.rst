@@ -164,7 +164,10 @@ of neighbouring tiles and 16 from tile 15 into the top's chains, each with its o
 A session fails on setup below 0 ps at SS, on hold below 0 ps at either corner, and on a missing
 file, a Tcl error or a line that it cannot parse. The functional sessions also hold the clock
 tree to the specification's rules (insertion delay, skew, neighbour steps and port registers).
-The shift sessions also fail on a hop without a timed path or with other than 16 links,
+Both modes also hold each hop between tiles to the hop hold budget's clock offset: the receiving
+tile's late arrival at its first clock cell, less the sending tile's early arrival there, less the
+reconvergence credit at the last trunk driver that both share, must stay within 16 ps. The
+summary lists the offset of every hop. The shift sessions also fail on a hop without a timed path or with other than 16 links,
 on a link between blocks that are not neighbours, on a flop at a link's end that is not held in
 shift, on a register that gets no rising clock edge, and on a negative slack at any hop. The
 kit's clock gates pass no rising edge while ``scan_en`` holds them open (the condition on a
@@ -172,17 +175,18 @@ falling-only arc disables the arc that carries the rise). So the shift sessions 
 sequential Liberty with that condition removed, as the sign-off does. Without it, 32,557 of the
 33,297 registers lost their clock, and the whole design still showed positive slack.
 
-The figures below are from run R21 (release 1.1):
+The figures below are from run R24 (release 1.2):
 
-===========  =========  ========  =================  ===================
-Mode         Setup, SS  Hold, FF  Hop setup, SS      Hop hold, FF
-===========  =========  ========  =================  ===================
-functional   +15.2 ps   +8.0 ps   +17.7, east end    +40.4, east end
-shift        +627.1 ps  +8.0 ps   +9074.7, east end  +40.4, east end
-===========  =========  ========  =================  ===================
+===========  =========  ========  =================  ===================  ================
+Mode         Setup, SS  Hold, FF  Hop setup, SS      Hop hold, FF         Hop clock offset
+===========  =========  ========  =================  ===================  ================
+functional   +20.1 ps   +8.2 ps   +22.3, east end    +28.3, west end      13.0 SS, 9.8 FF
+shift        +563.3 ps  +8.2 ps   +9079.3, east end  +28.3, west end      13.0 SS, 9.8 FF
+===========  =========  ========  =================  ===================  ================
 
-In the shift mode the worst hold is a scan link inside a tile, and the worst scan hop, from tile
-15 into the top's chains, holds by 41.3 ps at FF (run R21). When the shift sessions were first
+In the shift mode the worst hold is a scan link inside a tile, and the worst scan hop, from the
+top's chains into tile 0, holds by 28.3 ps at FF (run R24). The worst hop between two tiles holds
+by 42.4 ps at FF (hop 14, scan). When the shift sessions were first
 run, on run R18's build, the worst shift setup was a crossing from ``clk`` to ``ring_clk``, which
 the shift SDC bounds to 943 ps. On a copy of the shift SDC that gave tile
 12's ``clk`` pin a clock latency of 100 ps, the shift session at FF failed with -43.7 ps of hold on
