@@ -508,3 +508,4 @@ signoff-own:
 
 # Hand-off views of both levels
 include handoff.mk
+include eco.mk

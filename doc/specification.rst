@@ -915,3 +915,74 @@ corners, in the functional and the shift mode.
 The trunk's edges at the tile pins are 48 to 78 ps at SS, well within the 311 ps that the tile's
 view allows at its ``clk`` pin. The tile's constraints model the slowest of them (see *Tile port
 timing*).
+
+ECO 1: symmetric LLR range
+==========================
+
+The FEC decoder reads each LLR as a sign and a 5-bit magnitude, so it has no code for -32.
+Release 1.3 carries this change as a functional ECO on the routed top of release 1.2: every
+LLR on ``out_llr`` lies in [-31, 31]. The tile, its configuration and its database are not
+touched, since the change lies in the LLR unit alone.
+
+Function
+--------
+
+Stage 2 clamps the sign LLRs (b0 and b2) symmetrically:
+
+  llr = clamp((raw · w + 8) >> 4, -31, 31)
+
+The magnitude LLRs (b1 and b3) already lie in [-30, 30] and keep the release 1.2 formula, which
+never clamps them. A block counts as saturated when any of its 32 LLRs was clamped, so a block
+whose only clamp is a rounded -32 now counts too. The count itself is unchanged: 16 bits, one
+step for each saturated valid block, held at 65535.
+
+=======  ====  ===============  ======  ==============  =====================
+raw      w     (raw · w + 8)    >> 4    release 1.2     release 1.3 (ECO 1)
+=======  ====  ===============  ======  ==============  =====================
+-64      8     -504             -32     -32             -31, counted
+-62      8     -488             -31     -31             -31, not counted
+-96      15    -1432            -90     -32, counted    -31, counted
+94       15    1418             88      31, counted     31, counted
+=======  ====  ===============  ======  ==============  =====================
+
+A raw sign LLR of -64 comes from an axis sample of exactly -48 (L0(-48) = 2 · (-48) + 32). In
+release 1.2 such a block was not counted unless another LLR of it clamped. Only the lowest bit of
+a sign LLR can differ between the releases (-32 is ``100000``, -31 is ``100001``), so the
+equivalence of the two netlists fails at those 16 register bits and at the 16 bits of the
+saturation count, and nowhere else.
+
+Everything else is unchanged: the latency of 28 cycles, the throughput of eight symbols a cycle,
+the configuration, the ring and its status registers, the resets and scan. The release 1.2 text
+above stays as the frozen design's description.
+
+Implementation on the released layout
+-------------------------------------
+
+The frozen design's RTL, constraints and scripts stay as they are, so that the build still makes
+the release 1.2 database, which is the ECO's start. The RTL, model and testbench changes are a
+patch in ``eco/`` that the build applies to a copy of the frozen sources, and the layout change
+is a sequence of scripted stages on the released routed top, each saving its database:
+
+1. Synthesis of the patched copy with the frozen synthesis script and settings.
+2. The logic difference. The equivalence checker compares the released top's synthesized
+   netlist with the new one, register by register, and lists the failing registers. A query of
+   the new netlist gives each failing register's fan-in cone back to registers, ports and tile
+   pins; the registers at its leaves exist in both netlists under the same names (stage 1's raw
+   sign and weight registers, the saturation count and the reset).
+3. The patch. In the released database the cells that drive only the failing registers' data
+   inputs (with the repair buffers on those nets) are removed, the new cone's cells are created
+   under new names and connected to the same-named registers, and every other cell keeps its
+   place. The new cells are placed legally near their fan-in and fan-out, with every start cell
+   locked. Fill is taken out only where a new cell lands.
+4. Routing of the touched nets alone: incremental global route, then detailed route. Where the
+   router stops on a net that was not touched, that net's wires are destroyed as well and the
+   round is repeated, as a scripted step.
+5. Repair of the touched paths alone: setup at SS and hold at FF, every other cell and net held
+   as it is, and RVT tried first for new cells so that the Vt mix holds. The repair cells are
+   routed incrementally as in step 4.
+6. Fill, extraction, GDS merge with the released tile, and the hand-off views of the ECO top.
+
+The ECO's own sign-off configuration takes the top's limits unchanged, reads the patched copy as
+design and bench, the ECO database as layout and the released tile views, and holds the ports,
+pins, pin order, outline, clock tree and placement of the released top frozen. Only the removed
+cells are excepted from the placement keep.
