@@ -7,7 +7,7 @@ ECO_PATCHES := $(sort $(wildcard eco/$(ECO)_*.patch))
 ECO_FROZEN := $(wildcard rtl/*.sv model/*.py tb/*.sv tests/cases/* designs/*.json) design.json
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
 
-.PHONY: eco-source
+.PHONY: eco-source eco-synth
 
 # Patched copy
 # The patches apply to a copy of the frozen sources, whose vectors are written again by the
@@ -23,3 +23,12 @@ $(ECO_SRC)/design.json: $(HASH_DIR)/eco_source.sha
 	mv $@.new $@
 
 eco-source: $(ECO_SRC)/design.json
+
+# Synthesis of the patched copy, with the frozen script, settings and constraints
+ECO_TOP_DIR := $(BUILD)/$(TOP)_$(ECO)
+$(ECO_RTL): $(ECO_SRC)/design.json ;
+$(eval $(call content_hash,eco_synth,$(ECO_RTL) $(SYNTH_INPUTS) $(SETTINGS) $(TOP_SDC),$(SYNTH_VERSION) $(TOP_RESETS)))
+$(ECO_TOP_DIR)/synth/$(TOP).v: $(HASH_DIR)/eco_synth.sha
+	$(call synthesize,$(TOP),$(@D),$(TOP_SDC),$(TOP_RESETS),$(ECO_RTL))
+
+eco-synth: $(ECO_TOP_DIR)/synth/$(TOP).v

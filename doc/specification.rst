@@ -936,17 +936,17 @@ never clamps them. A block counts as saturated when any of its 32 LLRs was clamp
 whose only clamp is a rounded -32 now counts too. The count itself is unchanged: 16 bits, one
 step for each saturated valid block, held at 65535.
 
-=======  ====  ===============  ======  ==============  =====================
-raw      w     (raw · w + 8)    >> 4    release 1.2     release 1.3 (ECO 1)
-=======  ====  ===============  ======  ==============  =====================
--64      8     -504             -32     -32             -31, counted
--62      8     -488             -31     -31             -31, not counted
--96      15    -1432            -90     -32, counted    -31, counted
-94       15    1418             88      31, counted     31, counted
-=======  ====  ===============  ======  ==============  =====================
+=======  ====  ===============  ======  ==================  =====================
+raw      w     (raw · w + 8)    >> 4    release 1.2         release 1.3 (ECO 1)
+=======  ====  ===============  ======  ==================  =====================
+-64      8     -504             -32     -32, not counted    -31, counted
+-62      8     -488             -31     -31, not counted    -31, not counted
+-96      15    -1432            -90     -32, counted        -31, counted
+94       15    1418             88      31, counted         31, counted
+=======  ====  ===============  ======  ==================  =====================
 
-A raw sign LLR of -64 comes from an axis sample of exactly -48 (L0(-48) = 2 · (-48) + 32). In
-release 1.2 such a block was not counted unless another LLR of it clamped. Only the lowest bit of
+A raw sign LLR of -64 comes from a derotated axis value (I'' or Q'') of exactly -48
+(L0(-48) = 2 · (-48) + 32). In release 1.2 such a block was not counted unless another LLR of it clamped. Only the lowest bit of
 a sign LLR can differ between the releases (-32 is ``100000``, -31 is ``100001``), so the
 equivalence of the two netlists fails at those 16 register bits and at the 16 bits of the
 saturation count, and nowhere else.
@@ -960,7 +960,7 @@ Implementation on the released layout
 
 The frozen design's RTL, constraints and scripts stay as they are, so that the build still makes
 the release 1.2 database, which is the ECO's start. The RTL, model and testbench changes are a
-patch in ``eco/`` that the build applies to a copy of the frozen sources, and the layout change
+patches in ``eco/`` that the build applies to a copy of the frozen sources, and the layout change
 is a sequence of scripted stages on the released routed top, each saving its database:
 
 1. Synthesis of the patched copy with the frozen synthesis script and settings.
