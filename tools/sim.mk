@@ -9,7 +9,9 @@ XCHECK_SEED ?= 7
 KIT_SEQ_MODEL ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-XCHECK_FILES = $(RTL_FILES) $(KIT_SEQ_MODEL) tb/bps_ref_pkg.sv tb/sagitta_bps_xcheck_tb.sv
+# XCHECK_ROOT may name a patched copy of the sources, with its RTL_FILES
+XCHECK_ROOT ?=
+XCHECK_FILES = $(RTL_FILES) $(KIT_SEQ_MODEL) $(XCHECK_ROOT)tb/bps_ref_pkg.sv $(XCHECK_ROOT)tb/sagitta_bps_xcheck_tb.sv
 POPPY_FLAGS = --top sagitta_bps_xcheck_tb --threads $(POPPY_THREADS) --build-threads $(POPPY_THREADS) -nospecify +period_ns=0.943
 
 .PHONY: xcheck xcheck-x xcheck-random

@@ -67,3 +67,23 @@ sed -e 's|@TOP@|$(1)|' -e "s|@LIBS@|$(foreach lib,$(5),'$(lib)',)|" -e 's|,]|]|'
 cd $$(realpath $(2)) && $(call timed,$(EQCHECK) --config job.yaml > run.log 2>&1,run.log) \
   || { tail -n 30 run.log; exit 1; }
 endef
+
+# $(call eco_difference,RELEASED_SYNTH,NEW_SYNTH,ROUTED_NETLIST,BLOCK_LIBS,OUT_DIR)
+# The logic difference and its patch, each proved by the checker; see tools/eco_difference.py.
+define eco_difference
+mkdir -p $(5)
+$(call timed,python3 tools/eco_difference.py --released $(1) --new $(2) --routed $(3) --liberty $(SLOW_LIBS) \
+  --blocks $(4) --out $(5) --threads $(THREADS) > $(5).log 2>&1,$(5).log) || { tail -n 30 $(5).log; exit 1; }
+cat $(5).log
+endef
+
+# $(call eco_proof,NETLIST,RTL_FILES,BLOCK_LIBS,OUT_DIR,FROZEN_RTL_FILES,EXPECTED_POINTS)
+# The ECO top against RTL; with FROZEN_RTL_FILES, the run that must differ exactly at
+# EXPECTED_POINTS (tools/eco_proof.py).
+define eco_proof
+mkdir -p $(dir $(4))
+$(call timed,python3 tools/eco_proof.py --netlist $(1) --rtl $(2) --liberty $(SLOW_LIBS) --blocks $(3) --box $(TILE) \
+  --out $(4) --threads $(THREADS) --budget $(PROOF_BUDGET) $(if $(5),--frozen-rtl $(5) --expect $(6)) > $(4).log 2>&1,$(4).log) \
+  || { tail -n 30 $(4).log; exit 1; }
+cat $(4).log
+endef
