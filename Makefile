@@ -38,7 +38,7 @@ include tools/sim.mk
 .PHONY: top-cts top-route top-gds top-signoff recover top-recover recover-timing top-recover-timing
 .DELETE_ON_ERROR:
 
-all: timing checks proof top-synth counts gds views recover-timing top-timing top-gds top-recover-timing pictures handoff
+all: timing checks proof top-synth counts gds views recover-timing top-timing top-gds top-recover-timing pictures handoff eco
 
 # Content hashes
 # $(call content_hash,NAME,FILES,TEXT) rewrites $(HASH_DIR)/NAME.sha only when the files or the text
@@ -331,11 +331,12 @@ signoff:
 	$(MAKE) --no-print-directory all
 	$(MAKE) --no-print-directory tile-signoff
 	$(MAKE) --no-print-directory top-signoff
-	$(MAKE) --no-print-directory -k signoff-own scan-sim handoff-check
+	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory -k signoff-own scan-sim handoff-check eco-checks
 
 # Landing checks
 # The model's self-test and the four-state reset run come first, since they take seconds.
-ci: model-check xcheck gate-check ci-flow early floorplan-check scan-sim
+ci: model-check xcheck gate-check ci-flow early floorplan-check scan-sim eco-ci
 	signoff run signoff/$(TILE).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(TILE).quick
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(TOP).quick
 
@@ -357,7 +358,8 @@ CHECKED_TOP ?= $(TOP_DIR)
 FINAL_$(TILE) ?= $(CHECKED_TILE)/views/$(TILE)
 FINAL_$(TOP) ?= $(CHECKED_TOP)/6_final
 FLAT_CLOCKS ?= propagated
-OWN_DIR := $(BUILD)/checks
+OWN_DIR ?= $(BUILD)/checks
+OWN_TAG ?= own
 OWN_LEVELS := $(TILE) $(TOP)
 OWN_FOLDER_$(TILE) := $(CHECKED_TILE)
 OWN_FOLDER_$(TOP) := $(CHECKED_TOP)
@@ -367,8 +369,8 @@ $(foreach level,$(OWN_LEVELS),$(eval OWN_DB_$(level) := $(if $(OWN_ROUTED_$(leve
 $(foreach level,$(OWN_LEVELS),$(eval OWN_NETLIST_$(level) := $(or $(OWN_ROUTED_$(level)),$(OWN_DIR)/estimate/$(level).v)))
 $(foreach level,$(OWN_LEVELS),$(eval OWN_SPEF_$(level) := $(or $(and $(OWN_ROUTED_$(level)),$(wildcard $(FINAL_$(level)).spef)),$(OWN_DIR)/estimate/$(level).spef)))
 
-$(foreach level,$(OWN_LEVELS),$(eval $(call content_hash,own_estimate_$(level),flow/flat_estimate.tcl $(SETTINGS) $(OWN_DB_$(level)).odb,$(LAYOUT_VERSION))))
-$(OWN_DIR)/estimate/%.spef $(OWN_DIR)/estimate/%.v: $(HASH_DIR)/own_estimate_%.sha
+$(foreach level,$(OWN_LEVELS),$(eval $(call content_hash,$(OWN_TAG)_estimate_$(level),flow/flat_estimate.tcl $(SETTINGS) $(OWN_DB_$(level)).odb,$(LAYOUT_VERSION))))
+$(OWN_DIR)/estimate/%.spef $(OWN_DIR)/estimate/%.v: $(HASH_DIR)/$(OWN_TAG)_estimate_%.sha
 	$(call layout,flow/flat_estimate.tcl,$(OWN_DIR)/logs/estimate_$*.log,FLOW_INPUT=$(OWN_DB_$*).odb FLOW_RESULT=$(OWN_DIR)/estimate/$*)
 
 # Flat timing, one corner and one mode a session
@@ -381,8 +383,8 @@ OWN_FLAT_LEVELS := $(foreach level,$(OWN_LEVELS),$(OWN_NETLIST_$(level)) $(OWN_S
 OWN_FLAT_INPUTS := flow/flat_timing.tcl $(SETTINGS) $(TOP_SDC) $(OWN_FLAT_LEVELS)
 OWN_SHIFT_INPUTS := flow/flat_timing.tcl $(SETTINGS) $(TOP_SHIFT_SDC) $(OWN_FLAT_LEVELS)
 OWN_FLAT_TEXT := $(STA_VERSION) $(FLAT_CLOCKS) $(OWN_NETLIST_$(TILE)) $(OWN_NETLIST_$(TOP))
-$(foreach corner,$(FLAT_CORNERS),$(eval $(call content_hash,own_flat_$(corner),$(OWN_FLAT_INPUTS),$(OWN_FLAT_TEXT))))
-$(foreach corner,$(FLAT_CORNERS),$(eval $(call content_hash,own_flat_shift_$(corner),$(OWN_SHIFT_INPUTS),$(OWN_FLAT_TEXT))))
+$(foreach corner,$(FLAT_CORNERS),$(eval $(call content_hash,$(OWN_TAG)_flat_$(corner),$(OWN_FLAT_INPUTS),$(OWN_FLAT_TEXT))))
+$(foreach corner,$(FLAT_CORNERS),$(eval $(call content_hash,$(OWN_TAG)_flat_shift_$(corner),$(OWN_SHIFT_INPUTS),$(OWN_FLAT_TEXT))))
 
 # $(call flat_timing,MODE,CORNER,SDC), in the recipe of FOLDER/passed
 # The summary ends in "result PASS" exactly when the session exits 0; both are required.
@@ -395,10 +397,10 @@ test "$$(tail -n 1 $(@D)/summary.txt)" = "result PASS" || { cat $(@D)/summary.tx
 cp $(@D)/summary.txt $@
 endef
 
-$(FLAT_CORNERS:%=$(OWN_DIR)/flat_timing/%/passed): $(OWN_DIR)/flat_timing/%/passed: $(HASH_DIR)/own_flat_%.sha
+$(FLAT_CORNERS:%=$(OWN_DIR)/flat_timing/%/passed): $(OWN_DIR)/flat_timing/%/passed: $(HASH_DIR)/$(OWN_TAG)_flat_%.sha
 	$(call flat_timing,func,$*,$(TOP_SDC))
 
-$(FLAT_CORNERS:%=$(OWN_DIR)/flat_timing/shift_%/passed): $(OWN_DIR)/flat_timing/shift_%/passed: $(HASH_DIR)/own_flat_shift_%.sha
+$(FLAT_CORNERS:%=$(OWN_DIR)/flat_timing/shift_%/passed): $(OWN_DIR)/flat_timing/shift_%/passed: $(HASH_DIR)/$(OWN_TAG)_flat_shift_%.sha
 	$(call flat_timing,shift,$*,$(TOP_SHIFT_SDC))
 
 flat-timing: $(foreach corner,$(FLAT_CORNERS),$(OWN_DIR)/flat_timing/$(corner)/passed) \
@@ -406,8 +408,8 @@ flat-timing: $(foreach corner,$(FLAT_CORNERS),$(OWN_DIR)/flat_timing/$(corner)/p
 	@cat $^
 
 # Vt mix of each level
-$(foreach level,$(OWN_LEVELS),$(eval $(call content_hash,own_vt_$(level),scripts/vt_mix.py $(OWN_NETLIST_$(level)),)))
-$(OWN_DIR)/vt_mix/%.passed: $(HASH_DIR)/own_vt_%.sha
+$(foreach level,$(OWN_LEVELS),$(eval $(call content_hash,$(OWN_TAG)_vt_$(level),scripts/vt_mix.py $(OWN_NETLIST_$(level)),)))
+$(OWN_DIR)/vt_mix/%.passed: $(HASH_DIR)/$(OWN_TAG)_vt_%.sha
 	mkdir -p $(@D)
 	python3 scripts/vt_mix.py --level $* --netlist $(OWN_NETLIST_$*) --block $(TILE) > $(@D)/$*.txt; \
 	  status=$$?; cat $(@D)/$*.txt; exit $$status
@@ -416,31 +418,32 @@ $(OWN_DIR)/vt_mix/%.passed: $(HASH_DIR)/own_vt_%.sha
 vt-mix: $(foreach level,$(OWN_LEVELS),$(OWN_DIR)/vt_mix/$(level).passed)
 
 # Leakage of each level at the typical corner, after Vt recovery
-$(eval $(call content_hash,own_leakage_$(TILE),flow/leakage.tcl $(SETTINGS) $(OWN_NETLIST_$(TILE)),$(LAYOUT_VERSION)))
-$(OWN_DIR)/leakage/$(TILE)/passed: $(HASH_DIR)/own_leakage_$(TILE).sha
+$(eval $(call content_hash,$(OWN_TAG)_leakage_$(TILE),flow/leakage.tcl $(SETTINGS) $(OWN_NETLIST_$(TILE)),$(LAYOUT_VERSION)))
+$(OWN_DIR)/leakage/$(TILE)/passed: $(HASH_DIR)/$(OWN_TAG)_leakage_$(TILE).sha
 	rm -f $(@D)/leakage.txt
 	$(call layout,flow/leakage.tcl,$(OWN_DIR)/logs/leakage_$(TILE).log,FLOW_DESIGN=$(TILE) FLOW_NETLIST=$(OWN_NETLIST_$(TILE)) FLOW_REPORTS=$(@D))
 	cp $(@D)/leakage.txt $@
 
-$(eval $(call content_hash,own_leakage_$(TOP),flow/leakage.tcl $(SETTINGS) $(OWN_NETLIST_$(TOP)) $(OWN_DIR)/leakage/$(TILE)/passed,$(LAYOUT_VERSION)))
-$(OWN_DIR)/leakage/$(TOP)/passed: $(HASH_DIR)/own_leakage_$(TOP).sha
+$(eval $(call content_hash,$(OWN_TAG)_leakage_$(TOP),flow/leakage.tcl $(SETTINGS) $(OWN_NETLIST_$(TOP)) $(OWN_DIR)/leakage/$(TILE)/passed,$(LAYOUT_VERSION)))
+$(OWN_DIR)/leakage/$(TOP)/passed: $(HASH_DIR)/$(OWN_TAG)_leakage_$(TOP).sha
 	rm -f $(@D)/leakage.txt
 	$(call layout,flow/leakage.tcl,$(OWN_DIR)/logs/leakage_$(TOP).log,FLOW_DESIGN=$(TOP) FLOW_BLOCKS=$(TILE) \
 	  FLOW_TILE_LEAKAGE=$(OWN_DIR)/leakage/$(TILE)/leakage.txt FLOW_NETLIST=$(OWN_NETLIST_$(TOP)) FLOW_REPORTS=$(@D))
 	cp $(@D)/leakage.txt $@
 
-# The same before Vt recovery, on the routed netlists
-$(eval $(call content_hash,own_leakage_routed_$(TILE),flow/leakage.tcl $(SETTINGS) $(CHECKED_TILE)/6_route.v,$(LAYOUT_VERSION)))
-$(OWN_DIR)/leakage_routed/$(TILE)/passed: $(HASH_DIR)/own_leakage_routed_$(TILE).sha
+# The same before Vt recovery, on the routed netlists; OWN_BEFORE_TOP may name another netlist
+OWN_BEFORE_TOP ?= $(CHECKED_TOP)/6_route.v
+$(eval $(call content_hash,$(OWN_TAG)_leakage_routed_$(TILE),flow/leakage.tcl $(SETTINGS) $(CHECKED_TILE)/6_route.v,$(LAYOUT_VERSION)))
+$(OWN_DIR)/leakage_routed/$(TILE)/passed: $(HASH_DIR)/$(OWN_TAG)_leakage_routed_$(TILE).sha
 	rm -f $(@D)/leakage.txt
 	$(call layout,flow/leakage.tcl,$(OWN_DIR)/logs/leakage_routed_$(TILE).log,FLOW_DESIGN=$(TILE) FLOW_NETLIST=$(CHECKED_TILE)/6_route.v FLOW_REPORTS=$(@D))
 	cp $(@D)/leakage.txt $@
 
-$(eval $(call content_hash,own_leakage_routed_$(TOP),flow/leakage.tcl $(SETTINGS) $(CHECKED_TOP)/6_route.v $(OWN_DIR)/leakage_routed/$(TILE)/passed,$(LAYOUT_VERSION)))
-$(OWN_DIR)/leakage_routed/$(TOP)/passed: $(HASH_DIR)/own_leakage_routed_$(TOP).sha
+$(eval $(call content_hash,$(OWN_TAG)_leakage_routed_$(TOP),flow/leakage.tcl $(SETTINGS) $(OWN_BEFORE_TOP) $(OWN_DIR)/leakage_routed/$(TILE)/passed,$(LAYOUT_VERSION)))
+$(OWN_DIR)/leakage_routed/$(TOP)/passed: $(HASH_DIR)/$(OWN_TAG)_leakage_routed_$(TOP).sha
 	rm -f $(@D)/leakage.txt
 	$(call layout,flow/leakage.tcl,$(OWN_DIR)/logs/leakage_routed_$(TOP).log,FLOW_DESIGN=$(TOP) FLOW_BLOCKS=$(TILE) \
-	  FLOW_TILE_LEAKAGE=$(OWN_DIR)/leakage_routed/$(TILE)/leakage.txt FLOW_NETLIST=$(CHECKED_TOP)/6_route.v FLOW_REPORTS=$(@D))
+	  FLOW_TILE_LEAKAGE=$(OWN_DIR)/leakage_routed/$(TILE)/leakage.txt FLOW_NETLIST=$(OWN_BEFORE_TOP) FLOW_REPORTS=$(@D))
 	cp $(@D)/leakage.txt $@
 
 leakage: $(OWN_DIR)/leakage_routed/$(TILE)/passed $(OWN_DIR)/leakage_routed/$(TOP)/passed \
@@ -454,8 +457,8 @@ OWN_LEFS_$(TILE) := $(LEFS)
 OWN_LEFS_$(TOP) := $(LEFS) $(CHECKED_TILE)/views/$(TILE).lef
 OWN_LEVEL_$(TILE) := tile
 OWN_LEVEL_$(TOP) := top
-$(foreach level,$(OWN_LEVELS),$(eval $(call content_hash,own_targets_$(level),scripts/check_floorplan.py scripts/defread.py $(SETTINGS) $(OWN_DB_$(level)).odb $(OWN_LEFS_$(level)),$(OWN_DB_$(level)))))
-$(OWN_DIR)/targets/%.passed: $(HASH_DIR)/own_targets_%.sha
+$(foreach level,$(OWN_LEVELS),$(eval $(call content_hash,$(OWN_TAG)_targets_$(level),scripts/check_floorplan.py scripts/defread.py $(SETTINGS) $(OWN_DB_$(level)).odb $(OWN_LEFS_$(level)),$(OWN_DB_$(level)))))
+$(OWN_DIR)/targets/%.passed: $(HASH_DIR)/$(OWN_TAG)_targets_%.sha
 	mkdir -p $(@D)
 	python3 scripts/check_floorplan.py --level $(OWN_LEVEL_$*) --stage $(if $(filter %/4_place,$(OWN_DB_$*)),placed,routed) \
 	  --def $(OWN_DB_$*).def --lef $(OWN_LEFS_$*) --settings $(SETTINGS) --phases $(PHASES) > $(@D)/$*.txt; \
@@ -468,8 +471,8 @@ targets: $(foreach level,$(OWN_LEVELS),$(OWN_DIR)/targets/$(level).passed)
 OWN_SDC_$(TILE) := $(TILE_SDC)
 OWN_SDC_$(TOP) := $(TOP_SDC)
 OWN_MACRO_LIBS_$(TOP) := $(CHECKED_TILE)/views/$(TILE)_ss.lib
-$(foreach level,$(OWN_LEVELS),$(eval $(call content_hash,own_clock_wires_$(level),flow/clock_wires.tcl $(SETTINGS) $(OWN_SDC_$(level)) $(OWN_DB_$(level)).odb $(OWN_MACRO_LIBS_$(level)),$(LAYOUT_VERSION))))
-$(OWN_DIR)/clock_wires/%.passed: $(HASH_DIR)/own_clock_wires_%.sha
+$(foreach level,$(OWN_LEVELS),$(eval $(call content_hash,$(OWN_TAG)_clock_wires_$(level),flow/clock_wires.tcl $(SETTINGS) $(OWN_SDC_$(level)) $(OWN_DB_$(level)).odb $(OWN_MACRO_LIBS_$(level)),$(LAYOUT_VERSION))))
+$(OWN_DIR)/clock_wires/%.passed: $(HASH_DIR)/$(OWN_TAG)_clock_wires_%.sha
 	rm -f $(@D)/$*.txt
 	$(call layout,flow/clock_wires.tcl,$(OWN_DIR)/logs/clock_wires_$*.log,FLOW_INPUT=$(OWN_DB_$*).odb FLOW_SDC=$(OWN_SDC_$*) \
 	  FLOW_MACRO_LIBS='$(OWN_MACRO_LIBS_$*)' FLOW_RESULT=$(@D)/$*.txt)
@@ -479,8 +482,8 @@ clock-wires: $(foreach level,$(OWN_LEVELS),$(OWN_DIR)/clock_wires/$(level).passe
 	@cat $^
 
 # Arrivals along the top's trunk and at the tile pins, on the final extracted wires
-$(foreach corner,ss ff,$(eval $(call content_hash,own_trunk_$(corner),flow/trunk_report.tcl $(SETTINGS) $(TOP_SDC) $(CHECKED_TOP)/6_final.odb $(CHECKED_TOP)/6_final.spef $(CHECKED_TILE)/views/$(TILE)_$(corner).lib,$(LAYOUT_VERSION))))
-$(OWN_DIR)/trunk/%.txt: $(HASH_DIR)/own_trunk_%.sha
+$(foreach corner,ss ff,$(eval $(call content_hash,$(OWN_TAG)_trunk_$(corner),flow/trunk_report.tcl $(SETTINGS) $(TOP_SDC) $(CHECKED_TOP)/6_final.odb $(CHECKED_TOP)/6_final.spef $(CHECKED_TILE)/views/$(TILE)_$(corner).lib,$(LAYOUT_VERSION))))
+$(OWN_DIR)/trunk/%.txt: $(HASH_DIR)/$(OWN_TAG)_trunk_%.sha
 	$(call layout,flow/trunk_report.tcl,$(OWN_DIR)/logs/trunk_$*.log,FLOW_CORNER=$* FLOW_INPUT=$(CHECKED_TOP)/6_final.odb \
 	  FLOW_SPEF=$(CHECKED_TOP)/6_final.spef FLOW_SDC=$(TOP_SDC) FLOW_MACRO_LIBS=$(CHECKED_TILE)/views/$(TILE)_$*.lib FLOW_RESULT=$@)
 
@@ -490,8 +493,8 @@ trunk-report: $(OWN_DIR)/trunk/ss.txt $(OWN_DIR)/trunk/ff.txt
 # The same on the sign-off's extraction of the top, and the correlation of the two
 TRUNK_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
 CLOCK_GROUPS := $(shell echo 'source flow/settings.tcl; puts $$clock_groups' | tclsh)
-$(foreach corner,ss ff,$(eval $(call content_hash,own_trunk_signoff_$(corner),flow/trunk_report.tcl $(SETTINGS) $(TOP_SDC) $(CHECKED_TOP)/6_final.odb $(TRUNK_SIGNOFF)/parasitics/$(shell echo $(corner) | tr a-z A-Z).spef $(CHECKED_TILE)/views/$(TILE)_$(corner).lib,$(LAYOUT_VERSION))))
-$(OWN_DIR)/trunk/signoff_%.txt: $(HASH_DIR)/own_trunk_signoff_%.sha
+$(foreach corner,ss ff,$(eval $(call content_hash,$(OWN_TAG)_trunk_signoff_$(corner),flow/trunk_report.tcl $(SETTINGS) $(TOP_SDC) $(CHECKED_TOP)/6_final.odb $(TRUNK_SIGNOFF)/parasitics/$(shell echo $(corner) | tr a-z A-Z).spef $(CHECKED_TILE)/views/$(TILE)_$(corner).lib,$(LAYOUT_VERSION))))
+$(OWN_DIR)/trunk/signoff_%.txt: $(HASH_DIR)/$(OWN_TAG)_trunk_signoff_%.sha
 	$(call layout,flow/trunk_report.tcl,$(OWN_DIR)/logs/trunk_signoff_$*.log,FLOW_CORNER=$* FLOW_INPUT=$(CHECKED_TOP)/6_final.odb \
 	  FLOW_SPEF=$(TRUNK_SIGNOFF)/parasitics/$(shell echo $* | tr a-z A-Z).spef FLOW_SDC=$(TOP_SDC) \
 	  FLOW_MACRO_LIBS=$(CHECKED_TILE)/views/$(TILE)_$*.lib FLOW_RESULT=$@)

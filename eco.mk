@@ -7,7 +7,7 @@ ECO_PATCHES := $(sort $(wildcard eco/$(ECO)_*.patch))
 ECO_FROZEN := $(wildcard rtl/*.sv model/*.py tb/*.sv tests/cases/* designs/*.json) design.json
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
 
-.PHONY: eco-source eco-synth
+.PHONY: eco-source eco-synth eco-difference eco-patch eco-route eco-repair eco-final eco eco-ci
 
 # Patched copy
 # The patches apply to a copy of the frozen sources, whose vectors are written again by the
@@ -32,3 +32,119 @@ $(ECO_TOP_DIR)/synth/$(TOP).v: $(HASH_DIR)/eco_synth.sha
 	$(call synthesize,$(TOP),$(@D),$(TOP_SDC),$(TOP_RESETS),$(ECO_RTL))
 
 eco-synth: $(ECO_TOP_DIR)/synth/$(TOP).v
+
+# Logic difference and patch
+# The released synthesized netlist against the new one gives the registers that differ, and the
+# patch of the routed netlist is proved against the new one before the database is touched.
+ECO_START := $(TOP_DIR)/6_final
+ECO_DIFF := $(ECO_TOP_DIR)/difference
+$(eval $(call content_hash,eco_difference,tools/eco_difference.py scripts/eco_patch.py $(TOP_DIR)/synth/$(TOP).v $(ECO_TOP_DIR)/synth/$(TOP).v $(ECO_START).odb $(TILE_SLOW_LIB),$(PROOF_VERSION)))
+$(ECO_DIFF)/patch_proved.tcl: $(HASH_DIR)/eco_difference.sha
+	$(call eco_difference,$(TOP_DIR)/synth/$(TOP).v,$(ECO_TOP_DIR)/synth/$(TOP).v,$(ECO_START).v,$(TILE_SLOW_LIB),$(ECO_DIFF))
+
+eco-difference: $(ECO_DIFF)/patch_proved.tcl
+
+# Patch, routing and repair on the released routed top
+# Each stage saves its database. The tile's released views time the top.
+ECO_TILE_LIBS := FLOW_MACRO_LIBS_SS=$(TILE_VIEWS)/$(TILE)_ss.lib FLOW_MACRO_LIBS_FF=$(TILE_VIEWS)/$(TILE)_ff.lib
+ECO_SETTINGS := $(SETTINGS) flow/eco_settings.tcl
+
+$(eval $(call content_hash,eco_patch,flow/eco_patch.tcl $(ECO_SETTINGS) $(ECO_START).odb $(ECO_DIFF)/patch_proved.tcl,$(LAYOUT_VERSION)))
+$(ECO_TOP_DIR)/1_patch.odb: $(HASH_DIR)/eco_patch.sha
+	$(call layout,flow/eco_patch.tcl,$(ECO_TOP_DIR)/logs/1_patch.log,FLOW_INPUT=$(ECO_START).odb \
+	  FLOW_PATCH=$(ECO_DIFF)/patch_proved.tcl FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(ECO_TOP_DIR)/reports)
+
+$(eval $(call content_hash,eco_route,flow/eco_route.tcl $(ECO_SETTINGS) $(ECO_TOP_DIR)/1_patch.odb,$(LAYOUT_VERSION)))
+$(ECO_TOP_DIR)/2_route.odb: $(HASH_DIR)/eco_route.sha
+	$(call layout,flow/eco_route.tcl,$(ECO_TOP_DIR)/logs/2_route.log,FLOW_INPUT=$(ECO_TOP_DIR)/1_patch.odb \
+	  FLOW_TOUCHED=$(ECO_TOP_DIR)/1_patch.touched.txt FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(ECO_TOP_DIR)/reports)
+
+$(eval $(call content_hash,eco_repair,flow/eco_repair.tcl flow/extracted_repair.tcl $(ECO_SETTINGS) $(TOP_SDC) $(TOP_CORNER_LIBS) $(ECO_TOP_DIR)/2_route.odb,$(LAYOUT_VERSION)))
+$(ECO_TOP_DIR)/3_repair.odb: $(HASH_DIR)/eco_repair.sha
+	$(call layout,flow/eco_repair.tcl,$(ECO_TOP_DIR)/logs/3_repair.log,$(ECO_TILE_LIBS) FLOW_INPUT=$(ECO_TOP_DIR)/2_route.odb \
+	  FLOW_TOUCHED=$(ECO_TOP_DIR)/1_patch.touched.txt FLOW_PATCH=$(ECO_DIFF)/patch_proved.tcl FLOW_SDC=$(TOP_SDC) \
+	  FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(ECO_TOP_DIR)/reports)
+
+eco-patch: $(ECO_TOP_DIR)/1_patch.odb
+eco-route: $(ECO_TOP_DIR)/2_route.odb
+eco-repair: $(ECO_TOP_DIR)/3_repair.odb
+# Wall time from the start database to GDS: logic difference and patch proof, then the layout stages
+ECO_STAGE_LOGS := $(ECO_DIFF).log $(addprefix $(ECO_TOP_DIR)/logs/,1_patch.log 2_route.log 3_repair.log 6_final.log 6_gds.log)
+eco: eco-final eco-proof
+	@cat $(ECO_TOP_DIR)/reports/eco_timing.txt
+	@awk '/^wall_s/ { seconds += $$2; stages++ } END { if (stages != $(words $(ECO_STAGE_LOGS))) exit 1; \
+	  printf "minutes from the start database to GDS: %.1f over %d stages\n", seconds / 60, stages }' $(ECO_STAGE_LOGS) \
+	  | tee $(ECO_TOP_DIR)/reports/minutes.txt
+
+# Landing checks of the ECO: the patched copy's lock, design and bench
+eco-ci: $(ECO_SRC)/design.json
+	signoff run signoff/$(TOP)_$(ECO).toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/$(TOP)_$(ECO).quick
+
+# Final stage, GDS and the separate timing sessions of the ECO top
+$(eval $(call content_hash,eco_final,flow/eco_final.tcl $(ECO_SETTINGS) $(ECO_TOP_DIR)/3_repair.odb,$(LAYOUT_VERSION)))
+$(ECO_TOP_DIR)/6_final.odb: $(HASH_DIR)/eco_final.sha
+	$(call layout,flow/eco_final.tcl,$(ECO_TOP_DIR)/logs/6_final.log,FLOW_INPUT=$(ECO_TOP_DIR)/3_repair.odb \
+	  FLOW_FILL=$(ECO_TOP_DIR)/1_patch.fill.txt FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(ECO_TOP_DIR)/reports)
+
+$(ECO_TOP_DIR)/6_final.gds: scripts/top_gds.py $(ECO_TOP_DIR)/6_final.odb $(TILE_DIR)/6_final.gds $(TILE_LEF)
+	$(call timed,QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/top_gds.py -rd def=$(ECO_TOP_DIR)/6_final.def \
+	  -rd lefs='$(LEFS) $(TILE_LEF)' -rd cells='$(GDS_CELLS)' -rd blocks=$(TILE_DIR)/6_final.gds -rd tech=$(KLAYOUT_TECH) \
+	  -rd gds=$@ > $(ECO_TOP_DIR)/logs/6_gds.log 2>&1,$(ECO_TOP_DIR)/logs/6_gds.log) \
+	  || { tail -n 30 $(ECO_TOP_DIR)/logs/6_gds.log; exit 1; }
+
+$(foreach mode,$(RECOVER_MODES),$(foreach corner,$(RECOVER_CORNERS),$(eval $(call recover_timing,$(ECO_TOP_DIR),$(TOP),$(mode),$(corner),$(TILE_VIEWS)/$(TILE)_$(corner).lib))))
+$(ECO_TOP_DIR)/reports/recover/report.txt: $(call recover_sessions,$(ECO_TOP_DIR))
+	cat $^ > $@
+	cat $@
+
+eco-final: $(ECO_TOP_DIR)/6_final.gds $(ECO_TOP_DIR)/reports/recover/report.txt
+
+# Sign-off of the ECO top and its own checks
+# The own checks, the scan shift, the four-state reset run and the hand-off views run as for the
+# released top, on the ECO top and with folders of their own. The leakage before is the start's.
+ECO_SIGNOFF := $(BUILD)/signoff/$(TOP)_$(ECO)
+ECO_OWN := CHECKED_TOP=$(ECO_TOP_DIR) OWN_DIR=$(BUILD)/checks_$(ECO) OWN_TAG=own_$(ECO) \
+  TRUNK_SIGNOFF=$(ECO_SIGNOFF) OWN_BEFORE_TOP=$(ECO_START).v
+ECO_HANDOFF := HANDOFF_DB_TOP=$(ECO_TOP_DIR)/6_final.odb HANDOFF_OUT=$(BUILD)/handoff_$(ECO) HANDOFF_TAG=handoff_$(ECO)
+
+.PHONY: eco-signoff eco-signoff-own eco-scan-sim eco-xcheck eco-handoff eco-handoff-check eco-checks eco-proof
+
+eco-signoff: eco-final views
+	signoff run signoff/$(TOP)_$(ECO).toml -D build=$(BUILD) -D tile_report=$(BUILD)/signoff/$(TILE)/report.json \
+	  -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF)
+
+eco-signoff-own: eco-final
+	$(MAKE) --no-print-directory -k signoff-own $(ECO_OWN)
+
+eco-scan-sim: eco-final
+	$(MAKE) --no-print-directory scan-sim-top SCAN_TOP_NETLIST=$(ECO_TOP_DIR)/6_final.v SCAN_DIR=$(BUILD)/sim/scan_$(ECO)
+
+eco-xcheck: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory xcheck RTL_FILES='$(ECO_RTL)' XCHECK_ROOT=$(ECO_SRC)/ SIM_DIR=$(BUILD)/sim/xcheck_$(ECO)
+
+eco-handoff: eco-final
+	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF)
+
+eco-handoff-check: eco-handoff
+	$(MAKE) --no-print-directory handoff-check $(ECO_HANDOFF)
+
+eco-checks:
+	$(MAKE) --no-print-directory -k eco-signoff-own eco-scan-sim eco-xcheck eco-handoff-check
+
+# Equivalence of the ECO top: a proof against the patched RTL, and a run against the frozen RTL
+# that must fail exactly at the registers of the logic difference
+$(eval $(call content_hash,eco_proof_netlist,flow/eco_proof_netlist.tcl $(SETTINGS) $(ECO_TOP_DIR)/6_final.odb,$(LAYOUT_VERSION)))
+$(ECO_TOP_DIR)/proof/netlist.v: $(HASH_DIR)/eco_proof_netlist.sha
+	$(call layout,flow/eco_proof_netlist.tcl,$(ECO_TOP_DIR)/logs/proof_netlist.log,FLOW_INPUT=$(ECO_TOP_DIR)/6_final.odb FLOW_RESULT=$@)
+
+$(eval $(call content_hash,eco_proof,tools/eco_proof.py $(ECO_RTL) $(ECO_TOP_DIR)/proof/netlist.v $(TILE_SLOW_LIB),$(PROOF_VERSION) $(SYNTH_VERSION)))
+$(ECO_TOP_DIR)/proof/patched.passed: $(HASH_DIR)/eco_proof.sha
+	$(call eco_proof,$(ECO_TOP_DIR)/proof/netlist.v,$(ECO_RTL),$(TILE_SLOW_LIB),$(ECO_TOP_DIR)/proof/patched,)
+	touch $@
+
+$(eval $(call content_hash,eco_proof_frozen,tools/eco_proof.py $(TOP_RTL) $(ECO_RTL) $(ECO_TOP_DIR)/proof/netlist.v $(TILE_SLOW_LIB) $(ECO_DIFF)/patch_proved.tcl,$(PROOF_VERSION) $(SYNTH_VERSION)))
+$(ECO_TOP_DIR)/proof/frozen.passed: $(HASH_DIR)/eco_proof_frozen.sha
+	$(call eco_proof,$(ECO_TOP_DIR)/proof/netlist.v,$(ECO_RTL),$(TILE_SLOW_LIB),$(ECO_TOP_DIR)/proof/frozen,$(TOP_RTL),$(ECO_DIFF)/points.txt)
+	touch $@
+
+eco-proof: $(ECO_TOP_DIR)/proof/patched.passed $(ECO_TOP_DIR)/proof/frozen.passed

@@ -10,6 +10,7 @@ HANDOFF_DB_TOP ?= $(TOP_DIR)/6_final.odb
 HANDOFF_GDS_TILE ?= $(HANDOFF_DB_TILE:.odb=.gds)
 HANDOFF_GDS_TOP ?= $(HANDOFF_DB_TOP:.odb=.gds)
 HANDOFF_OUT ?= $(BUILD)/handoff
+HANDOFF_TAG ?= handoff
 HANDOFF_TILE := $(HANDOFF_OUT)/$(TILE)
 HANDOFF_TOP := $(HANDOFF_OUT)/$(TOP)
 HANDOFF_LOGS := $(HANDOFF_OUT)/logs
@@ -44,24 +45,24 @@ $(HANDOFF_TILE)/$(TILE).gds: $(HANDOFF_GDS_TILE)
 	mkdir -p $(@D)
 	cp $< $@
 
-$(eval $(call content_hash,handoff_tile_abstract,flow/handoff_abstract.tcl $(SETTINGS) $(HANDOFF_DB_TILE),$(LAYOUT_VERSION) $(HANDOFF_DB_TILE)))
-$(HANDOFF_TILE)/$(TILE).lef: $(HASH_DIR)/handoff_tile_abstract.sha
+$(eval $(call content_hash,$(HANDOFF_TAG)_tile_abstract,flow/handoff_abstract.tcl $(SETTINGS) $(HANDOFF_DB_TILE),$(LAYOUT_VERSION) $(HANDOFF_DB_TILE)))
+$(HANDOFF_TILE)/$(TILE).lef: $(HASH_DIR)/$(HANDOFF_TAG)_tile_abstract.sha
 	$(call layout,flow/handoff_abstract.tcl,$(HANDOFF_LOGS)/$(TILE)_abstract.log,FLOW_LEVEL=tile FLOW_INPUT=$(HANDOFF_DB_TILE) FLOW_RESULT=$@)
 
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call content_hash,handoff_tile_lib_$(corner),flow/handoff_timing.tcl $(SETTINGS) $(VIEW_SDC) $(HANDOFF_DB_TILE),$(LAYOUT_VERSION) $(HANDOFF_DB_TILE))))
-$(HANDOFF_TILE)/$(TILE)_%.lib: $(HASH_DIR)/handoff_tile_lib_%.sha
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call content_hash,$(HANDOFF_TAG)_tile_lib_$(corner),flow/handoff_timing.tcl $(SETTINGS) $(VIEW_SDC) $(HANDOFF_DB_TILE),$(LAYOUT_VERSION) $(HANDOFF_DB_TILE))))
+$(HANDOFF_TILE)/$(TILE)_%.lib: $(HASH_DIR)/$(HANDOFF_TAG)_tile_lib_%.sha
 	$(call layout,flow/handoff_timing.tcl,$(HANDOFF_LOGS)/$(TILE)_lib_$*.log,FLOW_CORNER=$* FLOW_INPUT=$(HANDOFF_DB_TILE) FLOW_SDC=$(VIEW_SDC) FLOW_RESULT=$@)
 
-$(eval $(call content_hash,handoff_tile_netlist,flow/handoff_netlist.tcl $(SETTINGS) $(HANDOFF_DB_TILE),$(LAYOUT_VERSION) $(HANDOFF_DB_TILE)))
-$(HANDOFF_TILE)/$(TILE).v $(HANDOFF_TILE)/$(TILE).pg.v &: $(HASH_DIR)/handoff_tile_netlist.sha
+$(eval $(call content_hash,$(HANDOFF_TAG)_tile_netlist,flow/handoff_netlist.tcl $(SETTINGS) $(HANDOFF_DB_TILE),$(LAYOUT_VERSION) $(HANDOFF_DB_TILE)))
+$(HANDOFF_TILE)/$(TILE).v $(HANDOFF_TILE)/$(TILE).pg.v &: $(HASH_DIR)/$(HANDOFF_TAG)_tile_netlist.sha
 	$(call layout,flow/handoff_netlist.tcl,$(HANDOFF_LOGS)/$(TILE)_netlist.log,FLOW_INPUT=$(HANDOFF_DB_TILE) FLOW_RESULT=$(HANDOFF_TILE)/$(TILE))
 
-$(eval $(call content_hash,handoff_tile_spef,flow/handoff_parasitics.tcl $(SETTINGS) $(HANDOFF_DB_TILE),$(LAYOUT_VERSION) $(HANDOFF_DB_TILE)))
-$(HANDOFF_TILE)/$(TILE).spef: $(HASH_DIR)/handoff_tile_spef.sha
+$(eval $(call content_hash,$(HANDOFF_TAG)_tile_spef,flow/handoff_parasitics.tcl $(SETTINGS) $(HANDOFF_DB_TILE),$(LAYOUT_VERSION) $(HANDOFF_DB_TILE)))
+$(HANDOFF_TILE)/$(TILE).spef: $(HASH_DIR)/$(HANDOFF_TAG)_tile_spef.sha
 	$(call layout,flow/handoff_parasitics.tcl,$(HANDOFF_LOGS)/$(TILE)_spef.log,FLOW_INPUT=$(HANDOFF_DB_TILE) FLOW_RESULT=$@)
 
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call content_hash,handoff_tile_sdc_$(mode),flow/handoff_constraints.tcl $(SETTINGS) constraints/$(TILE).$(mode).sdc $(HANDOFF_DB_TILE),$(LAYOUT_VERSION) $(HANDOFF_DB_TILE))))
-$(HANDOFF_TILE)/$(TILE).%.sdc: $(HASH_DIR)/handoff_tile_sdc_%.sha
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call content_hash,$(HANDOFF_TAG)_tile_sdc_$(mode),flow/handoff_constraints.tcl $(SETTINGS) constraints/$(TILE).$(mode).sdc $(HANDOFF_DB_TILE),$(LAYOUT_VERSION) $(HANDOFF_DB_TILE))))
+$(HANDOFF_TILE)/$(TILE).%.sdc: $(HASH_DIR)/$(HANDOFF_TAG)_tile_sdc_%.sha
 	$(call layout,flow/handoff_constraints.tcl,$(HANDOFF_LOGS)/$(TILE)_sdc_$*.log,FLOW_INPUT=$(HANDOFF_DB_TILE) FLOW_SDC=constraints/$(TILE).$*.sdc FLOW_RESULT=$@)
 
 $(HANDOFF_TILE)/views.txt: $(addprefix $(HANDOFF_TILE)/,$(call handoff_views,$(TILE)))
@@ -72,26 +73,26 @@ $(HANDOFF_TOP)/$(TOP).gds: $(HANDOFF_GDS_TOP)
 	mkdir -p $(@D)
 	cp $< $@
 
-$(eval $(call content_hash,handoff_top_abstract,flow/handoff_abstract.tcl $(SETTINGS) $(HANDOFF_DB_TOP),$(LAYOUT_VERSION) $(HANDOFF_DB_TOP)))
-$(HANDOFF_TOP)/$(TOP).lef: $(HASH_DIR)/handoff_top_abstract.sha
+$(eval $(call content_hash,$(HANDOFF_TAG)_top_abstract,flow/handoff_abstract.tcl $(SETTINGS) $(HANDOFF_DB_TOP),$(LAYOUT_VERSION) $(HANDOFF_DB_TOP)))
+$(HANDOFF_TOP)/$(TOP).lef: $(HASH_DIR)/$(HANDOFF_TAG)_top_abstract.sha
 	$(call layout,flow/handoff_abstract.tcl,$(HANDOFF_LOGS)/$(TOP)_abstract.log,FLOW_LEVEL=top FLOW_INPUT=$(HANDOFF_DB_TOP) FLOW_RESULT=$@)
 
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call content_hash,handoff_top_lib_$(corner),flow/handoff_timing.tcl $(SETTINGS) $(TOP_VIEW_SDC) $(HANDOFF_DB_TOP) $(HANDOFF_TILE)/$(TILE)_$(corner).lib,$(LAYOUT_VERSION) $(HANDOFF_DB_TOP))))
-$(HANDOFF_TOP)/$(TOP)_%.lib: $(HASH_DIR)/handoff_top_lib_%.sha
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call content_hash,$(HANDOFF_TAG)_top_lib_$(corner),flow/handoff_timing.tcl $(SETTINGS) $(TOP_VIEW_SDC) $(HANDOFF_DB_TOP) $(HANDOFF_TILE)/$(TILE)_$(corner).lib,$(LAYOUT_VERSION) $(HANDOFF_DB_TOP))))
+$(HANDOFF_TOP)/$(TOP)_%.lib: $(HASH_DIR)/$(HANDOFF_TAG)_top_lib_%.sha
 	$(call layout,flow/handoff_timing.tcl,$(HANDOFF_LOGS)/$(TOP)_lib_$*.log,FLOW_CORNER=$* FLOW_MACRO_LIBS=$(HANDOFF_TILE)/$(TILE)_$*.lib \
 	  FLOW_INPUT=$(HANDOFF_DB_TOP) FLOW_SDC=$(TOP_VIEW_SDC) FLOW_RESULT=$@)
 
-$(eval $(call content_hash,handoff_top_netlist,flow/handoff_netlist.tcl $(SETTINGS) $(HANDOFF_DB_TOP),$(LAYOUT_VERSION) $(HANDOFF_DB_TOP)))
-$(HANDOFF_TOP)/$(TOP).v $(HANDOFF_TOP)/$(TOP).pg.v &: $(HASH_DIR)/handoff_top_netlist.sha
+$(eval $(call content_hash,$(HANDOFF_TAG)_top_netlist,flow/handoff_netlist.tcl $(SETTINGS) $(HANDOFF_DB_TOP),$(LAYOUT_VERSION) $(HANDOFF_DB_TOP)))
+$(HANDOFF_TOP)/$(TOP).v $(HANDOFF_TOP)/$(TOP).pg.v &: $(HASH_DIR)/$(HANDOFF_TAG)_top_netlist.sha
 	$(call layout,flow/handoff_netlist.tcl,$(HANDOFF_LOGS)/$(TOP)_netlist.log,FLOW_INPUT=$(HANDOFF_DB_TOP) FLOW_RESULT=$(HANDOFF_TOP)/$(TOP))
 
-$(eval $(call content_hash,handoff_top_spef,flow/handoff_parasitics.tcl $(SETTINGS) $(HANDOFF_DB_TOP),$(LAYOUT_VERSION) $(HANDOFF_DB_TOP)))
-$(HANDOFF_TOP)/$(TOP).spef: $(HASH_DIR)/handoff_top_spef.sha
+$(eval $(call content_hash,$(HANDOFF_TAG)_top_spef,flow/handoff_parasitics.tcl $(SETTINGS) $(HANDOFF_DB_TOP),$(LAYOUT_VERSION) $(HANDOFF_DB_TOP)))
+$(HANDOFF_TOP)/$(TOP).spef: $(HASH_DIR)/$(HANDOFF_TAG)_top_spef.sha
 	$(call layout,flow/handoff_parasitics.tcl,$(HANDOFF_LOGS)/$(TOP)_spef.log,FLOW_INPUT=$(HANDOFF_DB_TOP) FLOW_RESULT=$@)
 
 HANDOFF_TOP_MACROS := FLOW_MACRO_LIBS_SS=$(HANDOFF_TILE)/$(TILE)_ss.lib FLOW_MACRO_LIBS_FF=$(HANDOFF_TILE)/$(TILE)_ff.lib
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call content_hash,handoff_top_sdc_$(mode),flow/handoff_constraints.tcl $(SETTINGS) constraints/$(TOP).$(mode).sdc $(HANDOFF_DB_TOP) $(HANDOFF_TILE)/$(TILE)_ss.lib $(HANDOFF_TILE)/$(TILE)_ff.lib,$(LAYOUT_VERSION) $(HANDOFF_DB_TOP))))
-$(HANDOFF_TOP)/$(TOP).%.sdc: $(HASH_DIR)/handoff_top_sdc_%.sha
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call content_hash,$(HANDOFF_TAG)_top_sdc_$(mode),flow/handoff_constraints.tcl $(SETTINGS) constraints/$(TOP).$(mode).sdc $(HANDOFF_DB_TOP) $(HANDOFF_TILE)/$(TILE)_ss.lib $(HANDOFF_TILE)/$(TILE)_ff.lib,$(LAYOUT_VERSION) $(HANDOFF_DB_TOP))))
+$(HANDOFF_TOP)/$(TOP).%.sdc: $(HASH_DIR)/$(HANDOFF_TAG)_top_sdc_%.sha
 	$(call layout,flow/handoff_constraints.tcl,$(HANDOFF_LOGS)/$(TOP)_sdc_$*.log,$(HANDOFF_TOP_MACROS) FLOW_INPUT=$(HANDOFF_DB_TOP) \
 	  FLOW_SDC=constraints/$(TOP).$*.sdc FLOW_RESULT=$@)
 

@@ -239,7 +239,7 @@ class Netlist:
                 if output_net is None:
                     continue
                 values[output_net] = eval(function, {}, {"value": inputs}) & mask
-                levels[output_net] = level + 1
+                levels[output_net] = level + cell_delay(instance["master"])
             if net not in values:
                 raise SystemExit(f"{self.path}: {instance['master']} {name} has no function for {pin}")
             return values[net]
@@ -253,6 +253,15 @@ class Netlist:
                 if net is not None:
                     evaluate(net)
         return values, levels
+
+
+def cell_delay(master):
+    """A rough slow-corner delay of a cell (ps), the same for both netlists, to compare arrivals."""
+    if re.match(r"(INV|NAND2|NOR2)", master):
+        return 25
+    if re.match(r"(FA|MAJ|XOR|XNOR|A[OI]*3\d\d|OA*I*3\d\d)", master):
+        return 65
+    return 45
 
 
 def leaf_words(keys, seed, counterexamples):
@@ -359,6 +368,25 @@ def write_patched(old_path, patch, drop_outputs, tied_pins, out_path):
         handle.write(text)
 
 
+def write_tcl(patch, path):
+    """The patch as Tcl lists, for the layout tool: one line a removed cell, added cell or moved pin."""
+    def word(text):
+        return "{" + text + "}"
+
+    def reference(ref):
+        return f"new {word(ref['new'])}" if "new" in ref else f"old {word(ref['old'])}"
+
+    with open(path, "w") as handle:
+        for name in patch["removed"]:
+            handle.write(f"removed {word(name)}\n")
+        for cell in patch["added"]:
+            pins = " ".join(f"{word(pin)} {{{reference(ref)}}}" for pin, ref in sorted(cell["pins"].items()))
+            handle.write(f"added {word(cell['name'])} {word(cell['master'])} {{{pins}}}\n")
+        for endpoint in patch["endpoints"]:
+            handle.write(f"endpoint {word(endpoint['register'])} {word(endpoint['pin'])} "
+                         f"{word(endpoint['old_net'])} {{{reference(endpoint['net'])}}}\n")
+
+
 def escape(name):
     return name if re.fullmatch(r"[A-Za-z_]\w*(\[\d+\])?", name) else f"\\{name} "
 
@@ -378,6 +406,7 @@ def main():
     parser.add_argument("--data-pin", default="D")
     parser.add_argument("--prefix", required=True, help="start of the names of new cells and nets")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--arrival-slack", type=int, help="ps by which a taken old net may arrive later; default: any")
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_R", help="cell for a net that is an old one inverted")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -428,13 +457,23 @@ def main():
     new_leaf_values = {net: words[new.leaf_key(net)] for net in new_leaves}
     old_leaf_values = {net: words[old.leaf_key(net)] for net in old_leaves}
 
-    new_values, _ = new.simulate(new_cells, new_leaf_values, mask)
+    new_values, new_levels = new.simulate(new_cells, new_leaf_values, mask)
     old_values, old_levels = old.simulate(old_cells, old_leaf_values, mask)
 
-    # The old net for each value, from the one nearest the leaves
+    # The old net for each value, from the one nearest the leaves. With --arrival-slack, a new net
+    # takes an old one only if that arrives no later, by a rough delay of each cell on the way, than
+    # the new net itself plus the slack, so that the patch keeps the new netlist's arrivals.
     old_by_value = {}
     for net in sorted(old_values, key=lambda net: (old_levels[net], net)):
         old_by_value.setdefault(old_values[net], net)
+
+    def old_match(net, value):
+        old_net = old_by_value.get(value)
+        if old_net is None:
+            return None
+        if args.arrival_slack is not None and old_levels[old_net] > new_levels[net] + args.arrival_slack:
+            return None
+        return old_net
 
     # New cells that the differing registers need, back to nets that the old netlist has
     matched = {}
@@ -450,11 +489,11 @@ def main():
         if net in leaf_map:
             matched[net] = leaf_map[net]
             continue
-        if new_values[net] in old_by_value:
-            matched[net] = old_by_value[new_values[net]]
+        if old_match(net, new_values[net]):
+            matched[net] = old_match(net, new_values[net])
             continue
-        if new_values[net] ^ mask in old_by_value:
-            inverted[net] = old_by_value[new_values[net] ^ mask]
+        if old_match(net, new_values[net] ^ mask):
+            inverted[net] = old_match(net, new_values[net] ^ mask)
             continue
         _, name, _ = new.driver[net]
         needed.add(name)
@@ -531,6 +570,7 @@ def main():
                    "removed_masters": {name: old.instances[name]["master"] for name in sorted(removed)}},
                   handle, indent=1, sort_keys=True)
 
+    write_tcl(json.load(open(args.out)), args.out.rsplit(".", 1)[0] + ".tcl")
     if args.patched:
         write_patched(args.old, json.load(open(args.out)), args.drop_outputs, args.tie_pins, args.patched)
     if args.golden:
