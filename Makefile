@@ -267,11 +267,11 @@ QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_picture.py -rd def=$(1) 
   || { tail -n 30 $(BUILD)/logs/$(notdir $(3:.png=.log)); exit 1; }
 endef
 
-# $(call gds_picture,GDS,PNG,LONGEST_SIDE_PX,LAYERS,NETS)
+# $(call gds_picture,GDS,PNG,LONGEST_SIDE_PX,LAYERS,NETS[,MORE_ARGUMENTS])
 define gds_picture
 mkdir -p $(BUILD)/logs
 QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_picture.py -rd gds=$(1) -rd png=$(2) \
-  -rd pixels=$(3) -rd layers='$(4)' -rd nets='$(5)' > $(BUILD)/logs/$(notdir $(2:.png=.log)) 2>&1 \
+  -rd pixels=$(3) -rd layers='$(4)' -rd nets='$(5)' $(6) > $(BUILD)/logs/$(notdir $(2:.png=.log)) 2>&1 \
   || { tail -n 30 $(BUILD)/logs/$(notdir $(2:.png=.log)); exit 1; }
 endef
 PICTURES := doc/images/$(TILE)_placed.png doc/images/$(TILE)_routed.png doc/images/$(TOP)_placed.png \

@@ -70,7 +70,7 @@ eco-route: $(ECO_TOP_DIR)/2_route.odb
 eco-repair: $(ECO_TOP_DIR)/3_repair.odb
 # Wall time from the start database to GDS: logic difference and patch proof, then the layout stages
 ECO_STAGE_LOGS := $(ECO_DIFF).log $(addprefix $(ECO_TOP_DIR)/logs/,1_patch.log 2_route.log 3_repair.log 6_final.log 6_gds.log)
-eco: eco-final eco-proof
+eco: eco-final eco-proof eco-pictures
 	@cat $(ECO_TOP_DIR)/reports/eco_timing.txt
 	@awk '/^wall_s/ { seconds += $$2; stages++ } END { if (stages != $(words $(ECO_STAGE_LOGS))) exit 1; \
 	  printf "minutes from the start database to GDS: %.1f over %d stages\n", seconds / 60, stages }' $(ECO_STAGE_LOGS) \
@@ -148,3 +148,15 @@ $(ECO_TOP_DIR)/proof/frozen.passed: $(HASH_DIR)/eco_proof_frozen.sha
 	touch $@
 
 eco-proof: $(ECO_TOP_DIR)/proof/patched.passed $(ECO_TOP_DIR)/proof/frozen.passed
+
+# Pictures of the ECO top: the whole die and the patched region, changed cells marked
+ECO_PICTURES := doc/images/$(TOP)_$(ECO)_routed.png doc/images/$(TOP)_$(ECO)_patch.png
+doc/images/$(TOP)_$(ECO)_routed.png: scripts/layout_picture.py $(ECO_TOP_DIR)/6_final.gds
+	$(call gds_picture,$(ECO_TOP_DIR)/6_final.gds,$@,2000,DIEAREA ACTIVE,,-rd marks=$(ECO_TOP_DIR)/3_repair.changed.txt)
+
+doc/images/$(TOP)_$(ECO)_patch.png: scripts/layout_picture.py $(ECO_TOP_DIR)/6_final.gds
+	$(call gds_picture,$(ECO_TOP_DIR)/6_final.gds,$@,1600,DIEAREA ACTIVE M5 M6 M7,,-rd marks=$(ECO_TOP_DIR)/3_repair.changed.txt \
+	  -rd window="$$(awk 'NR == 1 { x1 = $$2; y1 = $$3; x2 = $$4; y2 = $$5 } { if ($$2 < x1) x1 = $$2; if ($$3 < y1) y1 = $$3; \
+	    if ($$4 > x2) x2 = $$4; if ($$5 > y2) y2 = $$5 } END { print x1 - 5, y1 - 5, x2 + 5, y2 + 5 }' $(ECO_TOP_DIR)/3_repair.changed.txt)")
+
+eco-pictures: $(ECO_PICTURES)

@@ -959,28 +959,36 @@ Implementation on the released layout
 -------------------------------------
 
 The frozen design's RTL, constraints and scripts stay as they are, so that the build still makes
-the release 1.2 database, which is the ECO's start. The RTL, model and testbench changes are a
+the release 1.2 database, which is the ECO's start. The RTL, model and testbench changes are
 patches in ``eco/`` that the build applies to a copy of the frozen sources, and the layout change
 is a sequence of scripted stages on the released routed top, each saving its database:
 
 1. Synthesis of the patched copy with the frozen synthesis script and settings.
 2. The logic difference. The equivalence checker compares the released top's synthesized
-   netlist with the new one, register by register, and lists the failing registers. A query of
-   the new netlist gives each failing register's fan-in cone back to registers, ports and tile
-   pins; the registers at its leaves exist in both netlists under the same names (stage 1's raw
-   sign and weight registers, the saturation count and the reset).
-3. The patch. In the released database the cells that drive only the failing registers' data
-   inputs (with the repair buffers on those nets) are removed, the new cone's cells are created
-   under new names and connected to the same-named registers, and every other cell keeps its
-   place. The new cells are placed legally near their fan-in and fan-out, with every start cell
-   locked. Fill is taken out only where a new cell lands.
-4. Routing of the touched nets alone: incremental global route, then detailed route. Where the
-   router stops on a net that was not touched, that net's wires are destroyed as well and the
-   round is repeated, as a scripted step.
-5. Repair of the touched paths alone: setup at SS and hold at FF, every other cell and net held
-   as it is, and RVT tried first for new cells so that the Vt mix holds. The repair cells are
-   routed incrementally as in step 4.
-6. Fill, extraction, GDS merge with the released tile, and the hand-off views of the ECO top.
+   netlist with the new one, register by register, and lists the failing registers. The fan-in
+   cones of those registers are taken from the new netlist and from the routed one, back to
+   registers, clock gates, ports and tile pins, which both netlists share by name.
+3. The patch. Both cones are simulated on the same values of their leaves. A new net whose
+   values an old net (or its complement) already gives is taken from the routed netlist, and
+   only the new cells behind the rest are added; old cells that then drive only the failing
+   registers' data pins are removed. The patched netlist is proved equal to the new one before
+   the database is touched, and the checker's counterexamples go back into the simulation until
+   it is.
+4. The patch in the database. The removed cells go, the new cells are created under new names
+   and connected to the same-named nets and registers, and every other cell keeps its place. The
+   new cells are placed legally near their fan-in and fan-out with every start cell locked. Fill
+   is taken out only under the new cells' start places and goes back under its own name in the
+   final stage wherever no new cell stands.
+5. Routing of the touched nets alone: incremental global route, then detailed route. Where the
+   router stops, or leaves a fault on a net that was not touched, that net's wires are destroyed
+   as well and the round is repeated, as a scripted step.
+6. Repair of the touched paths alone: setup at SS and hold at FF, every other cell and net held
+   as it is. New cells start as RVT. Cells on the touched paths take a faster twin of the same
+   outline (RVT to LVT, LVT to SLVT) where the setup margin needs it, and then go back a step at a
+   time while the margin holds, so the Vt mix moves as little as the timing allows. The repair
+   cells are routed incrementally as in step 5.
+7. Fill, extraction, GDS merge with the released tile, the equivalence proof of the ECO top
+   against the patched RTL, and the hand-off views of the ECO top.
 
 The ECO's own sign-off configuration takes the top's limits unchanged, reads the patched copy as
 design and bench, the ECO database as layout and the released tile views, and holds the ports,

@@ -341,6 +341,24 @@ foreach net [$block getNets] {
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > [file join $report_dir eco_setup.txt]
 report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > [file join $report_dir eco_hold.txt]
 
+# Changed cells, for the layout picture: added, or a start cell with another master
+set changed_file [open $result.changed.txt w]
+set unit [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $new_cells $name]} {
+    set kind added
+  } elseif {[[$inst getMaster] getName] ne [dict get $start_master $name]} {
+    set kind resized
+  } else {
+    continue
+  }
+  set box [$inst getBBox]
+  puts $changed_file [format "%s %.3f %.3f %.3f %.3f" $kind [expr {[$box xMin] / double($unit)}] \
+    [expr {[$box yMin] / double($unit)}] [expr {[$box xMax] / double($unit)}] [expr {[$box yMax] / double($unit)}]]
+}
+close $changed_file
+
 set touched_file [open $result.touched.txt w]
 foreach name [lsort [dict keys $touched]] {
   puts $touched_file $name

@@ -35,8 +35,50 @@ foreach net $touched {
 }
 global_route -end_incremental -congestion_report_file [file join $report_dir eco_congestion.rpt]
 
-set route_arguments [list -output_drc [file join $report_dir eco_route_drc.rpt] -verbose 1]
-detailed_route {*}$route_arguments
+# Detailed route, widened where it stops
+# A stop or a violation on a net that was not touched (a pin without an access point, say) takes
+# that net's wires out too, and the round is repeated, up to eco_route_rounds rounds.
+set drc_report [file join $report_dir eco_route_drc.rpt]
+proc report_nets {file_name} {
+  set nets {}
+  if {[file exists $file_name]} {
+    set channel [open $file_name]
+    foreach {- name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+      dict set nets $name 1
+    }
+    close $channel
+  }
+  return [dict keys $nets]
+}
+for {set round 1} {1} {incr round} {
+  set stopped [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+  set widened [report_nets $drc_report]
+  if {$stopped} {
+    foreach {- name} [regexp -all -inline {net (\S+)} $message] {
+      lappend widened $name
+    }
+  }
+  set widened [lsort -unique $widened]
+  puts "eco route round $round: [expr {$stopped ? "stopped: $message" : "done"}], [llength $widened] nets in faults"
+  if {!$stopped && [llength $widened] == 0} break
+  if {$round >= $eco_route_rounds} {
+    error "detailed route left faults after $round rounds on [llength $widened] nets"
+  }
+  global_route -start_incremental
+  foreach name $widened {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      $inst setLocation {*}[$inst getLocation]
+    }
+    lappend touched $net
+  }
+  global_route -end_incremental
+}
 
 # Every touched net is routed
 set open 0

@@ -13,3 +13,6 @@ set eco_hold_margin $top_hold_margin
 
 # Names of the patch's cells, as the patch builder gives them
 set eco_cell_pattern eco1_*
+
+# Detailed route rounds, each widening the destroyed wires to the nets that the last one left in faults
+set eco_route_rounds 3
