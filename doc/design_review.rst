@@ -15,7 +15,9 @@ floorplan and the routed trial tree of run R19. S17 to S21 came from a review
 of the hop hold budget for release 1.2, by a reviewer who had no part in it and
 whose only task was to break it at FF and SS, in both modes, at the end hops and
 at the largest neighbour step. The reviewer timed R21's databases in both the
-layout tool and OpenSTA.
+layout tool and OpenSTA. E1 to E9 came from a review of ECO 1 (the specification's ECO
+section and its stage plan), by a reviewer who had no part in the ECO, before the stages were
+judged on the release database; E1 to E4 were mended while the review ran, and the others after.
 
 The "covered by" column names the testbench run (``+test=NAME`` of
 ``sagitta_bps_tb`` or ``bps_tile_tb``) or the flow run that shows the case.
@@ -317,6 +319,70 @@ A case whose check is not built yet says so.
        272 scan links. The sign-off times the clock gates in shift itself.
      - Flat timing, shift_ss and shift_ff.
 
+   * - E1
+     - The patched copy failed its own bench: the RTL patch changed the clamp, but the copy's
+       reference and vectors were still release 1.2's (``+test=vectors``, random_gaps word 43,
+       0x21 from the design against 0x20).
+     - high
+     - The model and bench patches give the reference the new clamp, and the patched model
+       writes the copy's vectors again.
+     - ECO sign-off bench (every run); CI's ECO bench.
+   * - E2
+     - The bench read its vectors from ``tests/cases/`` whatever the copy held, so the copy's
+       vectors were never used.
+     - high
+     - The vectors run takes its folder from ``+cases=``, which the copy's design description
+       sets.
+     - ``+test=vectors`` on the copy.
+   * - E3
+     - The ECO's synthesis was not redone when the RTL patch changed, since its content hash
+       read only the copy's design description.
+     - medium
+     - The hash reads the copy's RTL.
+     - Build of the copy after a patch edit.
+   * - E4
+     - The patch builder read the checker's counterexamples as register states, but they are
+       the QN pin values. Read inverted, a witness of ``out_llr[0]`` gave weight 0, where the
+       releases cannot differ, and all 16 saturation count pins kept release 1.2's logic.
+     - medium
+     - The values are taken as pin values. The patch is proved against the new netlist before
+       the database is touched.
+     - The patch proof (passes in the third round).
+   * - E5
+     - Every site of the east block is taken by logic, taps or fill, so no new cell could be
+       placed with every start cell locked, and the fill taken out would count as removed
+       start cells.
+     - medium
+     - Fill goes only under the new cells' start places and comes back under its own name
+       where no new cell stands (3,043 of 4,559). The frozen check does not count fill, as the
+       trial run showed, so only the 80 removed logic cells are excepted.
+     - ECO sign-off frozen and placement.
+   * - E6
+     - The ECO's start is whatever the build makes for release 1.2; after a tool update it
+       could differ from the shipped database.
+     - low
+     - None beyond the patch stage, which stops on any removed cell, register or data-pin net
+       that it does not find by name. The run record gives the start DEF's digest.
+     - Patch stage; run record R25.
+   * - E7
+     - The own checks, the scan shift, the reset run and the hand-off views were pointed at
+       the released top and would have overwritten its results.
+     - low
+     - ``eco-checks`` runs them on the ECO top in folders of their own, with the start's
+       netlist as the leakage before.
+     - ``make signoff`` (eco-checks).
+   * - E8
+     - The interface still gave every LLR as -32..31.
+     - low
+     - The interface gives the range by release.
+     - None (document).
+   * - E9
+     - The stage plan said that the whole new cone is created, but the builder reuses old nets
+       (399 cells added against 1,449), and the patch proof was not a stage.
+     - low
+     - The plan describes the patch as built.
+     - None (document).
+
 Noted without a shown failure
 -----------------------------
 
@@ -335,6 +401,8 @@ Noted without a shown failure
 - At SS a tile that met both checks with nothing to spare could miss a hop,
   since the load term is 27 ps there. The real delays hold it: the tile of the
   first rebuild has 54.9 ps of slack on its earliest east output at SS.
+- The new cones put 25 loads on one inverter of the reset path, so the ECO's repair runs the
+  design repair (slew and capacitance) on the touched nets too.
 - With the new tile's views in R21's top, the top's hold requirement at tile
   0's ``feed_data_in`` rises from 36.0 to 49.7 ps, so the top's hold repair
   must run again. It does in every build.

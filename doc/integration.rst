@@ -217,3 +217,29 @@ The written SDC takes its port delays from a register's clock pin at the mean ar
 resolves only with the netlist loaded. A chip that times the block by its Liberty model alone
 should set its port delays from the numbers in *Port timing* above and the measured insertion
 delay.
+
+Release 1.3 (ECO 1)
+===================
+
+Release 1.3 is release 1.2 with ECO 1 (specification, *ECO 1: symmetric LLR range*). Every
+sign LLR on ``out_llr`` lies in -31..31 instead of -32..31, and the saturation count also counts
+a block whose only clamp was a rounded -32. Ports, pins, the outline, the clock tree, the
+latency and the tile are those of release 1.2, so a chip that placed release 1.2 takes release
+1.3 without floorplan or clock changes.
+
+The ECO was made on the routed database of release 1.2, which ``make`` still builds, and its
+views come from ``make eco-handoff`` under ``build/handoff_eco1/``:
+
+=========================================  ==================================================
+Take                                       From
+=========================================  ==================================================
+``sagitta_bps.gds``, ``.lef``, ``.v``,     ``build/handoff_eco1/sagitta_bps/``, the ECO top
+``.pg.v``, ``.spef``, ``_ss/tt/ff.lib``,
+``.func/shift.sdc``
+tile views                                 ``build/handoff_eco1/bps_tile/``, the same as
+                                           release 1.2's (the tile is not touched)
+=========================================  ==================================================
+
+The ECO top's LEF has the same pins and blockages as release 1.2's, so a chip's routing to the
+block does not change. Its timing models and parasitics do, in the LLR unit, and must replace
+release 1.2's.

@@ -153,7 +153,20 @@ Formats
      - two's complement, -64..63
    * - LLR b of symbol s (b = 0..3)
      - ``out_llr[24s+6b+5:24s+6b]``
-     - two's complement, -32..31
+     - two's complement, range by release below
+
+The range of each LLR on ``out_llr`` depends on the release:
+
+=======================  =====================  =====================
+Release                  Sign LLRs (b0, b2)     Magnitude LLRs (b1, b3)
+=======================  =====================  =====================
+1.2 (frozen design)      -32..31                -30..30
+1.3 (ECO 1)              -31..31                -30..30
+=======================  =====================  =====================
+
+Release 1.3 never drives ``100000`` on an LLR, so a decoder that reads sign and magnitude can
+take every code. The saturation count of release 1.3 also counts a block whose only clamp was a
+rounded -32 (specification, *ECO 1: symmetric LLR range*).
 
 Symbol 0 is the earliest in time. The four LLRs of a symbol are, in order, the I sign bit
 (b0), the I magnitude bit (b1), the Q sign bit (b2) and the Q magnitude bit (b3), with the

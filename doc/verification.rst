@@ -240,6 +240,44 @@ mutant runs don't include that check, since it reaches inside the design. The ba
 over all modules and 14 of 20 in control logic) pass with that survivor. The figures of the
 released run are in the runs table.
 
+ECO 1
+-----
+
+ECO 1 is verified on a patched copy of the sources under ``build/eco1/src``, which the build
+makes from the frozen files and the patches in ``eco/``. The copy's bench is the frozen bench
+with the new clamp in its reference, the vectors written again by the patched model, and
+directed blocks at the start of the extremes run. These steer each worked example of the
+specification's ECO section through a flat weight table and compare the 32 LLRs and the
+saturation count's step with stated values:
+
+=====================  =============================================  ======================
+Case                   Stimulus                                       Expected
+=====================  =============================================  ======================
+raw -64 at weight 8    every lane (-48, -48), table all 8             sign LLRs -31, count +1
+raw -62 at weight 8    every lane (-47, -47), table all 8             sign LLRs -31, count +0
+raw -96 at weight 15   lanes 0 and 7 at -64, others (16, -16)         -31 there, count +1
+raw 94 at weight 15    lanes 0 and 7 at 63, others (16, -16)          31 there, count +1
+=====================  =============================================  ======================
+
+The sign-off's fault for the ECO undoes the clamp in the copy, and the copy's bench then fails
+on the -64 and -96 cases. The -62 and 94 cases pass on both releases and guard against clamping
+or counting too much.
+
+The layout change has three proofs. The patch of the routed netlist is proved equal to the
+resynthesized netlist before the database is touched. The ECO top's netlist is proved equal to
+the patched RTL (registers free), and compared register by register with both RTLs: against
+the frozen RTL it fails at 106 points, against the patched RTL at 74, and the 32 points that
+fail against the frozen RTL alone are exactly the 16 sign LLRs' lowest bits and the 16 bits of
+the saturation count. The 74 are the status copies in the configuration and the ring, which have
+no name partner in the reference and fail against both RTLs alike. The sign-off's own equiv and
+rtl checks pass on the ECO top against the patched copy.
+
+The ECO top then goes through every own check of the released top, in folders of its own:
+flat timing in both modes at SS and FF with every hop, the Vt mix, leakage before (the start's
+netlist) and after, the layout targets, clock wires, trunk correlation, the scan shift through
+every chain of the ECO top's routed netlist, the four-state reset run on the patched RTL, and the
+hand-off views.
+
 Known gaps
 ----------
 
@@ -254,6 +292,10 @@ Known gaps
   not measured.
 - The benches depend on the two-flop depth of the synchronizers, so a change of depth needs the
   models changed with it.
+- ECO 1's directed cases run in the copy's bench only. The frozen bench and vectors stay those of
+  release 1.2, so a run of the frozen bench says nothing about release 1.3.
+- The patch builder matches new nets to old ones by simulation on 32,768 drawn vectors, and a
+  rare difference can pass it. The proofs above are what decide; the builder only proposes.
 - The input register takes a block in the cycle before tile 0 leaves reset (edge 3 after
   ``rst_n`` rises), and tile 0 then drops it. The specification counts the first accepted block
   from edge 4, and the benches check exactly that.
