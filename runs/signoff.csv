@@ -27,3 +27,18 @@ sagitta_bps,setup_slack_ns,0.025599
 sagitta_bps,synth_cells,8395
 sagitta_bps,timed_endpoints,21446
 sagitta_bps,wire_length_um,103605
+sagitta_bps_eco1,bench_latency_cycles,28
+sagitta_bps_eco1,bench_symbols_per_cycle,8
+sagitta_bps_eco1,cell_area_um2,1450.67
+sagitta_bps_eco1,core_area_um2,76822.8
+sagitta_bps_eco1,die_area_um2,78594.6
+sagitta_bps_eco1,excepted_endpoints,440
+sagitta_bps_eco1,exceptions,18
+sagitta_bps_eco1,hold_slack_ns,0.018341
+sagitta_bps_eco1,max_delays_ns,0.943
+sagitta_bps_eco1,period_ns,0.943
+sagitta_bps_eco1,power_mw,172.933
+sagitta_bps_eco1,setup_slack_ns,0.027151
+sagitta_bps_eco1,synth_cells,8417
+sagitta_bps_eco1,timed_endpoints,21446
+sagitta_bps_eco1,wire_length_um,107069
