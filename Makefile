@@ -431,12 +431,14 @@ $(OWN_DIR)/leakage/$(TOP)/passed: $(HASH_DIR)/$(OWN_TAG)_leakage_$(TOP).sha
 	  FLOW_TILE_LEAKAGE=$(OWN_DIR)/leakage/$(TILE)/leakage.txt FLOW_NETLIST=$(OWN_NETLIST_$(TOP)) FLOW_REPORTS=$(@D))
 	cp $(@D)/leakage.txt $@
 
-# The same before Vt recovery, on the routed netlists; OWN_BEFORE_TOP may name another netlist
+# The same before Vt recovery, on the routed netlists; OWN_BEFORE_TILE and OWN_BEFORE_TOP may
+# name others (an ECO's start)
+OWN_BEFORE_TILE ?= $(CHECKED_TILE)/6_route.v
 OWN_BEFORE_TOP ?= $(CHECKED_TOP)/6_route.v
-$(eval $(call content_hash,$(OWN_TAG)_leakage_routed_$(TILE),flow/leakage.tcl $(SETTINGS) $(CHECKED_TILE)/6_route.v,$(LAYOUT_VERSION)))
+$(eval $(call content_hash,$(OWN_TAG)_leakage_routed_$(TILE),flow/leakage.tcl $(SETTINGS) $(OWN_BEFORE_TILE),$(LAYOUT_VERSION)))
 $(OWN_DIR)/leakage_routed/$(TILE)/passed: $(HASH_DIR)/$(OWN_TAG)_leakage_routed_$(TILE).sha
 	rm -f $(@D)/leakage.txt
-	$(call layout,flow/leakage.tcl,$(OWN_DIR)/logs/leakage_routed_$(TILE).log,FLOW_DESIGN=$(TILE) FLOW_NETLIST=$(CHECKED_TILE)/6_route.v FLOW_REPORTS=$(@D))
+	$(call layout,flow/leakage.tcl,$(OWN_DIR)/logs/leakage_routed_$(TILE).log,FLOW_DESIGN=$(TILE) FLOW_NETLIST=$(OWN_BEFORE_TILE) FLOW_REPORTS=$(@D))
 	cp $(@D)/leakage.txt $@
 
 $(eval $(call content_hash,$(OWN_TAG)_leakage_routed_$(TOP),flow/leakage.tcl $(SETTINGS) $(OWN_BEFORE_TOP) $(OWN_DIR)/leakage_routed/$(TILE)/passed,$(LAYOUT_VERSION)))

@@ -101,10 +101,11 @@ eco-final: $(ECO_TOP_DIR)/6_final.gds $(ECO_TOP_DIR)/reports/recover/report.txt
 
 # Sign-off of the ECO top and its own checks
 # The own checks, the scan shift, the four-state reset run and the hand-off views run as for the
-# released top, on the ECO top and with folders of their own. The leakage before is the start's.
+# released top, on the ECO top and with folders of their own. The leakage before is the start's,
+# release 1.2 after its recovery.
 ECO_SIGNOFF := $(BUILD)/signoff/$(TOP)_$(ECO)
 ECO_OWN := CHECKED_TOP=$(ECO_TOP_DIR) OWN_DIR=$(BUILD)/checks_$(ECO) OWN_TAG=own_$(ECO) \
-  TRUNK_SIGNOFF=$(ECO_SIGNOFF) OWN_BEFORE_TOP=$(ECO_START).v
+  TRUNK_SIGNOFF=$(ECO_SIGNOFF) OWN_BEFORE_TILE=$(TILE_DIR)/6_final.v OWN_BEFORE_TOP=$(ECO_START).v
 ECO_HANDOFF := HANDOFF_DB_TOP=$(ECO_TOP_DIR)/6_final.odb HANDOFF_OUT=$(BUILD)/handoff_$(ECO) HANDOFF_TAG=handoff_$(ECO)
 
 .PHONY: eco-signoff eco-signoff-own eco-scan-sim eco-xcheck eco-handoff eco-handoff-check eco-checks eco-proof
