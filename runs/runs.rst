@@ -44,4 +44,4 @@ Records: ``r01_first_synthesis.rst``, ``r02_tile_placement.rst``, ``r03_top_plac
 ``r11_margins.rst`` (R11, R12 and R14's flat timer), ``r13_release_candidates.rst`` (R13 and R14), ``r15_release.rst``, ``r16_clock_trials.rst``,
 ``r17_spine_tree.rst`` (R17 and R18),
 ``r19_repeated_trunk.rst`` (R19 and R20), ``r21_release.rst``, ``r22_hold_budget.rst`` (R22 to R24),
-``r25_eco1.rst`` (R25 and the ECO trials before it).
+``r25_eco1.rst`` (R25 and the ECO trials before it), with ``r25_signoff.txt``.
