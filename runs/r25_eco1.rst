@@ -92,6 +92,12 @@ nets rerouted, against bounds of 480, 80, 1,349, 0 and 1,700 set from the logic 
 final build counts 1,402 start cells on the touched paths; the resized bound stayed at the
 trial's 1,349.
 
+In R25, ``make signoff`` of commit 14cdb8a from a clean checkout, the ECO top came out identical to
+the trial's (the same DEF, and the same start DEF), and the ECO configuration gave SIGNOFF PASS
+with 32 checks, the record among them. ``signoff run --release`` then passed on the tile and on
+the ECO configuration of that build. The own checks of both tops passed but the mean insertion
+delay, which stays open as in R24.
+
 Before and after
 ----------------
 
