@@ -1,7 +1,11 @@
-# ECO 1 on the released top: the patched copy of the sources, its synthesis and the layout stages
-# on the released routed database; included after the Makefile
+# Functional ECOs on the routed top: the patched copy of the sources, its synthesis and the layout
+# stages on a routed database; included after the Makefile.
+# Only with ECO=NAME on make's command line, for the patches eco/NAME_*.patch and the configuration
+# signoff/sagitta_bps_NAME.toml. Release 1.3 (ECO 1) is built by 'make eco' at its own commit; its
+# change is in the RTL since base 2, and no ECO is pending, so main's make builds none.
 
-ECO := eco1
+ECO ?=
+ifneq ($(ECO),)
 ECO_SRC := $(BUILD)/$(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO)_*.patch))
 ECO_FROZEN := $(wildcard rtl/*.sv model/*.py tb/*.sv tests/cases/* designs/*.json) design.json
@@ -161,3 +165,5 @@ doc/images/$(TOP)_$(ECO)_patch.png: scripts/layout_picture.py $(ECO_TOP_DIR)/6_f
 	    if ($$4 > x2) x2 = $$4; if ($$5 > y2) y2 = $$5 } END { print x1 - 5, y1 - 5, x2 + 5, y2 + 5 }' $(ECO_TOP_DIR)/3_repair.changed.txt)")
 
 eco-pictures: $(ECO_PICTURES)
+
+endif

@@ -157,8 +157,8 @@ package bps_ref_pkg;
   function automatic int scale_llr(input int raw, input int weight, output bit clamped);
     int value;
     value = (raw * weight + 8) >>> 4;
-    clamped = (value < -32) || (value > 31);
-    return saturate(value, -32, 31);
+    clamped = (value < -31) || (value > 31);
+    return saturate(value, -31, 31);
   endfunction
 
   // Stimulus helpers
