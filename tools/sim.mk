@@ -65,9 +65,10 @@ $(SCAN_DIR)/vt_cells.v: $(KIT_CELL_MODELS)
 	  $(KIT_CELL_MODELS) > $@
 
 # Every scan flop of a netlist must stand in its stitching report, whose lines give the lengths.
+# Spare flops stay out of the chains and are not counted.
 # A top chain runs through the same chain of every tile.
 scan-sim-tile: $(TILE_DIR)/4_place.odb $(SCAN_DIR)/vt_cells.v
-	@test $$(grep -c '^ *SDF' $(SCAN_TILE_NETLIST)) -eq $$(wc -l < $(SCAN_TILE_CHAINS)) \
+	@test $$(grep '^ *SDF' $(SCAN_TILE_NETLIST) | grep -vc ' spare_') -eq $$(wc -l < $(SCAN_TILE_CHAINS)) \
 	  || { echo "$(SCAN_TILE_CHAINS) does not list every scan flop of $(SCAN_TILE_NETLIST)"; exit 1; }
 	@awk '{ count[$$1]++ } END { for (chain in count) print "+length" chain "=" count[chain] }' \
 	  $(SCAN_TILE_CHAINS) > $(SCAN_DIR)/tile_lengths.f
@@ -79,7 +80,7 @@ scan-sim-tile: $(TILE_DIR)/4_place.odb $(SCAN_DIR)/vt_cells.v
 	@grep "chains shift" $(SCAN_DIR)/tile.log
 
 scan-sim-top: $(TILE_DIR)/4_place.odb $(TOP_DIR)/4_place.odb $(SCAN_DIR)/vt_cells.v
-	@test $$(grep -c '^ *SDF' $(SCAN_TOP_NETLIST)) -eq $$(wc -l < $(SCAN_TOP_CHAINS)) \
+	@test $$(grep '^ *SDF' $(SCAN_TOP_NETLIST) | grep -vc ' spare_') -eq $$(wc -l < $(SCAN_TOP_CHAINS)) \
 	  || { echo "$(SCAN_TOP_CHAINS) does not list every scan flop of $(SCAN_TOP_NETLIST)"; exit 1; }
 	@awk 'FNR == NR { tile[$$1]++; next } $$1 == "ring" { ring++; next } { own[$$1]++ } \
 	  END { for (chain in tile) print "+length" chain "=" own[chain] + $(PHASES) * tile[chain]; \
