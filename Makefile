@@ -32,7 +32,7 @@ include tools/tools.mk
 SIM_DIR := $(BUILD)/sim
 include tools/sim.mk
 
-.PHONY: model-check all synth top-synth floorplan grid scan place timing checks proof ci-flow floorplan-check early ci counts FORCE
+.PHONY: model-check all synth top-synth floorplan grid scan spares top-spares place timing checks proof ci-flow floorplan-check early ci counts FORCE
 .PHONY: cts global-route route gds tile-signoff
 .PHONY: views top-floorplan top-grid top-scan top-place top-timing pictures top-floorplan-check top-early
 .PHONY: top-cts top-route top-gds top-signoff recover top-recover recover-timing top-recover-timing
@@ -76,14 +76,19 @@ $(eval $(call content_hash,tile_scan,flow/scan_swap.tcl $(SETTINGS) $(TILE_DIR)/
 $(TILE_DIR)/3_scan.odb: $(HASH_DIR)/tile_scan.sha
 	$(call layout,flow/scan_swap.tcl,$(TILE_DIR)/logs/3_scan.log,FLOW_INPUT=$(TILE_DIR)/2_grid.odb FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(TILE_DIR)/reports)
 
+$(eval $(call content_hash,tile_spares,flow/spares.tcl $(SETTINGS) $(TILE_DIR)/3_scan.odb,$(LAYOUT_VERSION)))
+$(TILE_DIR)/3_spares.odb: $(HASH_DIR)/tile_spares.sha
+	$(call layout,flow/spares.tcl,$(TILE_DIR)/logs/3_spares.log,FLOW_INPUT=$(TILE_DIR)/3_scan.odb FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(TILE_DIR)/reports)
+
 floorplan: $(TILE_DIR)/1_floorplan.odb
 grid: $(TILE_DIR)/2_grid.odb
 scan: $(TILE_DIR)/3_scan.odb
+spares: $(TILE_DIR)/3_spares.odb
 
 # Tile placement, with scan stitching
-$(eval $(call content_hash,tile_place,flow/place.tcl flow/scan_stitch.tcl $(SETTINGS) $(TILE_SDC) $(TILE_DIR)/3_scan.odb,$(LAYOUT_VERSION)))
+$(eval $(call content_hash,tile_place,flow/place.tcl flow/scan_stitch.tcl $(SETTINGS) $(TILE_SDC) $(TILE_DIR)/3_spares.odb,$(LAYOUT_VERSION)))
 $(TILE_DIR)/4_place.odb: $(HASH_DIR)/tile_place.sha
-	$(call layout,flow/place.tcl,$(TILE_DIR)/logs/4_place.log,FLOW_INPUT=$(TILE_DIR)/3_scan.odb FLOW_SDC=$(TILE_SDC) FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(TILE_DIR)/reports)
+	$(call layout,flow/place.tcl,$(TILE_DIR)/logs/4_place.log,FLOW_INPUT=$(TILE_DIR)/3_spares.odb FLOW_SDC=$(TILE_SDC) FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(TILE_DIR)/reports)
 
 $(eval $(call content_hash,tile_timing,flow/timing.tcl $(SETTINGS) $(TILE_SDC) $(TILE_DIR)/4_place.odb,$(LAYOUT_VERSION)))
 $(TILE_DIR)/reports/place_timing/timing.txt: $(HASH_DIR)/tile_timing.sha
@@ -206,14 +211,19 @@ $(eval $(call content_hash,top_scan,flow/scan_swap.tcl $(SETTINGS) $(TOP_DIR)/2_
 $(TOP_DIR)/3_scan.odb: $(HASH_DIR)/top_scan.sha
 	$(call layout,flow/scan_swap.tcl,$(TOP_DIR)/logs/3_scan.log,FLOW_INPUT=$(TOP_DIR)/2_grid.odb FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(TOP_DIR)/reports)
 
+$(eval $(call content_hash,top_spares,flow/spares.tcl $(SETTINGS) $(TOP_DIR)/3_scan.odb,$(LAYOUT_VERSION)))
+$(TOP_DIR)/3_spares.odb: $(HASH_DIR)/top_spares.sha
+	$(call layout,flow/spares.tcl,$(TOP_DIR)/logs/3_spares.log,FLOW_INPUT=$(TOP_DIR)/3_scan.odb FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(TOP_DIR)/reports)
+
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
 top-grid: $(TOP_DIR)/2_grid.odb
 top-scan: $(TOP_DIR)/3_scan.odb
+top-spares: $(TOP_DIR)/3_spares.odb
 
 # Top placement, with scan stitching, and its timing at the slow corner
-$(eval $(call content_hash,top_place,flow/top_place.tcl flow/top_scan_stitch.tcl $(SETTINGS) $(TOP_SDC) $(TILE_SLOW_LIB) $(TOP_DIR)/3_scan.odb,$(LAYOUT_VERSION)))
+$(eval $(call content_hash,top_place,flow/top_place.tcl flow/top_scan_stitch.tcl $(SETTINGS) $(TOP_SDC) $(TILE_SLOW_LIB) $(TOP_DIR)/3_spares.odb,$(LAYOUT_VERSION)))
 $(TOP_DIR)/4_place.odb: $(HASH_DIR)/top_place.sha
-	$(call layout,flow/top_place.tcl,$(TOP_DIR)/logs/4_place.log,$(TOP_MACROS) FLOW_INPUT=$(TOP_DIR)/3_scan.odb FLOW_SDC=$(TOP_SDC) FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(TOP_DIR)/reports)
+	$(call layout,flow/top_place.tcl,$(TOP_DIR)/logs/4_place.log,$(TOP_MACROS) FLOW_INPUT=$(TOP_DIR)/3_spares.odb FLOW_SDC=$(TOP_SDC) FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(TOP_DIR)/reports)
 
 $(eval $(call content_hash,top_timing,flow/top_timing.tcl $(SETTINGS) $(TOP_SDC) $(TILE_SLOW_LIB) $(TOP_DIR)/4_place.odb,$(LAYOUT_VERSION)))
 $(TOP_DIR)/reports/place_timing/timing.txt: $(HASH_DIR)/top_timing.sha
@@ -275,7 +285,7 @@ QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_picture.py -rd gds=$(1) 
   || { tail -n 30 $(BUILD)/logs/$(notdir $(2:.png=.log)); exit 1; }
 endef
 PICTURES := doc/images/$(TILE)_placed.png doc/images/$(TILE)_routed.png doc/images/$(TOP)_placed.png \
-  doc/images/$(TOP)_routed.png
+  doc/images/$(TOP)_routed.png doc/images/$(TILE)_spares.png doc/images/$(TOP)_spares.png
 
 doc/images/$(TILE)_placed.png: scripts/layout_picture.py $(TILE_DIR)/4_place.odb
 	$(call picture,$(TILE_DIR)/4_place.def,$(LEFS),$@,900,)
@@ -290,12 +300,19 @@ doc/images/$(TOP)_placed.png: scripts/layout_picture.py $(TOP_DIR)/4_place.odb $
 doc/images/$(TOP)_routed.png: scripts/layout_picture.py $(TOP_DIR)/6_final.gds
 	$(call gds_picture,$(TOP_DIR)/6_final.gds,$@,2000,,*clk*)
 
+# Spares marked on the final layouts
+doc/images/$(TILE)_spares.png: scripts/layout_picture.py $(TILE_DIR)/6_final.gds $(TILE_DIR)/3_spares.odb
+	$(call gds_picture,$(TILE_DIR)/6_final.gds,$@,900,DIEAREA ACTIVE,,-rd marks=$(TILE_DIR)/reports/spares_marks.txt)
+
+doc/images/$(TOP)_spares.png: scripts/layout_picture.py $(TOP_DIR)/6_final.gds $(TOP_DIR)/3_spares.odb
+	$(call gds_picture,$(TOP_DIR)/6_final.gds,$@,2000,DIEAREA ACTIVE,,-rd marks=$(TOP_DIR)/reports/spares_marks.txt)
+
 pictures: $(PICTURES)
 
 # Floorplan and scan targets of the placed top
 top-floorplan-check: $(TOP_DIR)/4_place.odb $(TILE_LEF)
 	python3 scripts/check_floorplan.py --level top --def $(TOP_DIR)/4_place.def --lef $(LEFS) $(TILE_LEF) \
-	  --settings $(SETTINGS) --phases $(PHASES) | tee $(TOP_DIR)/reports/floorplan_check.txt; \
+	  --settings $(SETTINGS) --phases $(PHASES) --spares $(TOP_DIR)/reports/spares.txt | tee $(TOP_DIR)/reports/floorplan_check.txt; \
 	  exit $${PIPESTATUS[0]}
 
 # Early sign-off of the placed top, with the tile's views
@@ -312,7 +329,7 @@ early: $(TILE_DIR)/4_place.odb $(TOP_DIR)/synth/$(TOP).v
 # Floorplan and scan targets of the placed tile
 floorplan-check: $(TILE_DIR)/4_place.odb
 	python3 scripts/check_floorplan.py --level tile --def $(TILE_DIR)/4_place.def --lef $(LEFS) \
-	  --settings $(SETTINGS) --phases $(PHASES) | tee $(TILE_DIR)/reports/floorplan_check.txt; \
+	  --settings $(SETTINGS) --phases $(PHASES) --spares $(TILE_DIR)/reports/spares.txt | tee $(TILE_DIR)/reports/floorplan_check.txt; \
 	  exit $${PIPESTATUS[0]}
 
 # Whole sign-off of the routed tile
@@ -458,11 +475,12 @@ OWN_LEFS_$(TILE) := $(LEFS)
 OWN_LEFS_$(TOP) := $(LEFS) $(CHECKED_TILE)/views/$(TILE).lef
 OWN_LEVEL_$(TILE) := tile
 OWN_LEVEL_$(TOP) := top
-$(foreach level,$(OWN_LEVELS),$(eval $(call content_hash,$(OWN_TAG)_targets_$(level),scripts/check_floorplan.py scripts/defread.py $(SETTINGS) $(OWN_DB_$(level)).odb $(OWN_LEFS_$(level)),$(OWN_DB_$(level)))))
+$(foreach level,$(OWN_LEVELS),$(eval $(call content_hash,$(OWN_TAG)_targets_$(level),scripts/check_floorplan.py scripts/defread.py $(SETTINGS) $(OWN_DB_$(level)).odb $(OWN_LEFS_$(level)) $(OWN_FOLDER_$(level))/reports/spares.txt,$(OWN_DB_$(level)))))
 $(OWN_DIR)/targets/%.passed: $(HASH_DIR)/$(OWN_TAG)_targets_%.sha
 	mkdir -p $(@D)
 	python3 scripts/check_floorplan.py --level $(OWN_LEVEL_$*) --stage $(if $(filter %/4_place,$(OWN_DB_$*)),placed,routed) \
-	  --def $(OWN_DB_$*).def --lef $(OWN_LEFS_$*) --settings $(SETTINGS) --phases $(PHASES) > $(@D)/$*.txt; \
+	  --def $(OWN_DB_$*).def --lef $(OWN_LEFS_$*) --settings $(SETTINGS) --phases $(PHASES) \
+	  --spares $(OWN_FOLDER_$*)/reports/spares.txt > $(@D)/$*.txt; \
 	  status=$$?; cat $(@D)/$*.txt; exit $$status
 	cp $(@D)/$*.txt $@
 

@@ -297,13 +297,29 @@ The same stage forms the gap between the second-best and the best metric, gap = 
 (never negative), its bucket = min(15, gap >> shift) and the weight w = weight[bucket], 4 bits.
 It registers the four raw LLRs and w of each lane, and the valid.
 
-Stage 2 scales and rounds half up once, then clamps:
+Stage 2 scales and rounds half up once, then clamps the sign LLRs (b0 and b2) symmetrically:
 
-  llr = clamp((raw · w + 8) >> 4, -32, 31)
+  llr = clamp((raw · w + 8) >> 4, -31, 31)
 
-So weight 16 would be unity, and the largest weight, 15, scales by 15/16. For example, a raw
-LLR of 94 with weight 15 gives (1410 + 8) >> 4 = 88 and is clamped to 31. The saturation count
-is a 16-bit saturating count of the valid blocks in which any of the 32 LLRs was clamped.
+The FEC decoder reads each LLR as a sign and a 5-bit magnitude, so it has no code for -32. The
+magnitude LLRs (b1 and b3) lie in [-30, 30] after scaling and never clamp. So weight 16 would be
+unity, and the largest weight, 15, scales by 15/16. The saturation count is a 16-bit saturating
+count of the valid blocks in which any of the 32 LLRs was clamped, held at 65535. A block whose
+only clamp is a rounded -32 counts. For example:
+
+=======  ====  ===============  ======  ===============  ========================
+raw      w     (raw · w + 8)    >> 4    llr, counted     up to release 1.2
+=======  ====  ===============  ======  ===============  ========================
+-64      8     -504             -32     -31, yes         -32, not counted
+-62      8     -488             -31     -31, no          -31, not counted
+-96      15    -1432            -90     -31, yes         -32, counted
+94       15    1418             88      31, yes          31, counted
+=======  ====  ===============  ======  ===============  ========================
+
+A raw sign LLR of -64 comes from a derotated axis value (I'' or Q'') of exactly -48
+(L0(-48) = 2 · (-48) + 32). Releases 1.0 to 1.2 clamped the sign LLRs to [-32, 31] and did not
+count a rounded -32. Release 1.3 made the change as ECO 1 (see engineering changes), and base 2
+has it in the RTL.
 
 The default weight table rises with the gap, because a clear winner is more likely the right
 phase:
@@ -504,7 +520,7 @@ top links tile k's chain outputs to tile k+1's inputs, puts its own west-strip f
 ``scan_in`` and tile 0 and its east-block flops of the main domain between the last tile and
 ``scan_out``, so every main chain runs west to east. The ring domain has one chain of its own,
 from ``scan_ring_in`` to ``scan_ring_out``, shifted by ``ring_clk``. No chain ends on the first
-stage of a synchronizer.
+stage of a synchronizer. Spare flops (see spare cells) are in no chain.
 
 ``scan_en`` is the shift enable and drives the test enable of every clock gate, so the gates
 are open during shift. It is held at 0 in functional mode. The modes are ``func`` and
@@ -916,50 +932,110 @@ The trunk's edges at the tile pins are 48 to 78 ps at SS, well within the 311 ps
 view allows at its ``clk`` pin. The tile's constraints model the slowest of them (see *Tile port
 timing*).
 
-ECO 1: symmetric LLR range
-==========================
+Spare cells
+===========
 
-The FEC decoder reads each LLR as a sign and a 5-bit magnitude, so it has no code for -32.
-Release 1.3 carries this change as a functional ECO on the routed top of release 1.2: every
-LLR on ``out_llr`` lies in [-31, 31]. The tile, its configuration and its database are not
-touched, since the change lies in the LLR unit alone.
+Every level carries clusters of unused cells, so that a fix found after tape-out can be made in
+the metal and via layers alone. A metal-only change can't add a cell or swap a flavour, so the
+clusters hold what such a fix of this design would need, and some of it fast.
 
-Function
---------
+Content of a cluster
+--------------------
 
-Stage 2 clamps the sign LLRs (b0 and b2) symmetrically:
+The likely fixes are small changes to the control and compare logic: a clamp bound or a count
+rule in the LLR unit (as ECO 1 was), a step condition or the carry of the unwrapper, a tie rule
+in the select chain, or a window's enable. They take a gate or two of compare and count logic
+each, a mux, sometimes a new state bit, and a buffer where a net becomes long. The kit has no mux
+cell, so a mux is an AO22 with an inverter on its select.
 
-  llr = clamp((raw · w + 8) >> 4, -31, 31)
+=========  =======  ========  ===============================================================
+Cell       Count    Flavour   Used for
+=========  =======  ========  ===============================================================
+TIELOx1    1        RVT       ties every input of the cluster; a constant 1 is its inverse
+NAND2x1    2        RVT, LVT  enables, carries of a count, compares
+NOR2x1     2        RVT, LVT  clamp and zero detects, enables
+INVx1/x2   2        RVT, LVT  polarity, mux selects
+AOI21x1    1        RVT       compare terms, saturation
+OAI21x1    1        RVT       compare terms, saturation
+AOI22x1    1        RVT       inverting mux, rotation and select terms
+AO22x1     1        LVT       mux, with an inverter on the select
+XOR2x1     1        RVT       sum bits of a count, sign compares, unwrap steps
+XNOR2x1    1        RVT       equality compares
+BUFx2/x4   2        RVT, LVT  a long new net, or hold delay on a short one
+SDFHx1     1        RVT       a new state bit (not in the corridor)
+=========  =======  ========  ===============================================================
 
-The magnitude LLRs (b1 and b3) already lie in [-30, 30] and keep the release 1.2 formula, which
-never clamps them. A block counts as saturated when any of its 32 LLRs was clamped, so a block
-whose only clamp is a rounded -32 now counts too. The count itself is unchanged: 16 bits, one
-step for each saturated valid block, held at 65535.
+So a cluster has 16 cells, or 15 where no register is placed. Five of them are LVT, the gates
+that most often land on a late path, since the flavour of a spare can't change after tape-out.
+No spare is SLVT, because the Vt rules allow SLVT only in timing repair.
 
-=======  ====  ===============  ======  ==================  =====================
-raw      w     (raw · w + 8)    >> 4    release 1.2         release 1.3 (ECO 1)
-=======  ====  ===============  ======  ==================  =====================
--64      8     -504             -32     -32, not counted    -31, counted
--62      8     -488             -31     -31, not counted    -31, not counted
--96      15    -1432            -90     -32, counted        -31, counted
-94       15    1418             88      31, counted         31, counted
-=======  ====  ===============  ======  ==================  =====================
+Share and placement
+-------------------
 
-A raw sign LLR of -64 comes from a derotated axis value (I'' or Q'') of exactly -48
-(L0(-48) = 2 · (-48) + 32). In release 1.2 such a block was not counted unless another LLR of it clamped. Only the lowest bit of
-a sign LLR can differ between the releases (-32 is ``100000``, -31 is ``100001``), so the
-equivalence of the two netlists fails at those 16 register bits and at the 16 bits of the
-saturation count, and nowhere else.
+The clusters stand on a grid in every placement region:
 
-Everything else is unchanged: the latency of 28 cycles, the throughput of eight symbols a cycle,
-the configuration, the ring and its status registers, the resets and scan. The release 1.2 text
-above stays as the frozen design's description.
+==============  ======  ===============  ========  ======  ==============================
+Level, region   Size    Grid (x by y)    Clusters  Cells   Farthest point from a cluster
+==============  ======  ===============  ========  ======  ==============================
+tile core       31 um   2 by 5           10        160     8 + 11 = 19 um
+                by 106
+top west strip  9 by    1 by 3           3         48      5 + 18 = 23 um
+                108 um
+top east block  29 by   2 by 4           8         128     7 + 14 = 21 um
+                108 um
+top corridor    684 by  2 by 1           2         30      no register there
+                6 um
+==============  ======  ===============  ========  ======  ==============================
 
-Implementation on the released layout
--------------------------------------
+That is 1.2 % of a tile's cells and about 1.8 % of the top's own. A share of 1 to 2 % covers a
+few separate fixes of the size above at every place in a level, while the tile keeps its
+utilization inside the floorplan's band (58 ± 3 %) in the outline fixed at RTL freeze. A change of
+the size of ECO 1 (399 new cells) can't be made from spares at any reasonable share, so such a
+change stays a full-layer ECO. The east block holds most of the top's logic (the LLR unit and the
+unwrapper), so it gets the densest grid.
 
-The frozen design's RTL, constraints and scripts stay as they are, so that the build still makes
-the release 1.2 database, which is the ECO's start. The RTL, model and testbench changes are
+The spacing comes from the longest net that a spare can drive without a repeater. At SS an RVT
+NAND2x1 into 25 um of M2 or M3 wire (about 4.3 fF) and one gate pin switches in about 45 ps with
+a transition of about 80 ps (the kit's Liberty tables), which is like the design's own data nets.
+So every register of a level must lie within 25 um of a cluster's middle, measured along x plus
+along y. The corridor holds no register, so its clusters have no flop, and they serve fixes on
+the clock and strap buffers there.
+
+Connection
+----------
+
+Every input of a cluster, the flop's D, SI and SE included, is tied low by the cluster's tie
+cell, and every output is left open. The spare flop hangs on the level's clock from the port, so
+the clock tree gives it a leaf, and it is in no scan chain. Spares are named
+``spare_REGION_CLUSTER_CELL`` (for example ``spare_east_3_nand2_fast``) and the tie net
+``spare_REGION_CLUSTER_tie``.
+
+The clusters are placed as fixed cells before global placement. The gates and the tie nets are
+don't-touch. The flop is not, since the tree builder stops at a don't-touch register, so Vt
+recovery passes over spares by name. Repair, recovery, resizing and fill leave them as placed,
+and the floorplan and scan check holds the final layout to the spares stage's report. A chip's
+ECO uses a spare by cutting the tie net at the pins that it takes and routing the new nets to
+them.
+
+Engineering changes
+===================
+
+ECO 1 (release 1.3)
+-------------------
+
+ECO 1 changed the sign LLRs' clamp and the saturation count rule (see LLR unit). Release 1.3
+made it as a functional ECO on the routed top of release 1.2, with the tile untouched. Only the
+lowest bit of a sign LLR can differ between the two rules (-32 is ``100000``, -31 is
+``100001``), so the equivalence of the two netlists failed at those 16 register bits and at the
+16 bits of the saturation count, and nowhere else. Base 2 has the change in the RTL, and
+release 1.3 is built at its own commit.
+
+Functional ECO on a released layout
+-----------------------------------
+
+The stages below made ECO 1, and they stay for a later change. The frozen design's RTL,
+constraints and scripts stay as they are, so that the build still makes the released database,
+which is the ECO's start. The RTL, model and testbench changes are
 patches in ``eco/`` that the build applies to a copy of the frozen sources, and the layout change
 is a sequence of scripted stages on the released routed top, each saving its database:
 

@@ -198,6 +198,9 @@ foreach cell [get_cells *] {
   if {![dict exists $kept $name] && [[sta::sta_to_db_inst $cell] isDoNotTouch]} {
     dict set kept $name dont_touch
   }
+  if {![dict exists $kept $name] && [string match ${spare_prefix}* $name]} {
+    dict set kept $name spare
+  }
 }
 
 # Twins

@@ -1,5 +1,5 @@
 # Scan chains by location, from a first global placement
-# Sourced by place.tcl with the design loaded.
+# Sourced by place.tcl with the design loaded. Spare flops stay out of the chains.
 
 # Chains as bands
 # The flops are cut into equal bands from south to north, one chain each, so chain c lies in the
@@ -12,6 +12,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set flops {}
 foreach inst [$block getInsts] {
+  if {[string match ${spare_prefix}* [$inst getName]]} continue
   if {[string match SDF* [[$inst getMaster] getName]]} {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]

@@ -125,6 +125,35 @@ set m8_m9_cut_pitch 0.114
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_column 2.0
 
+# Spare cells
+# One cluster holds what a metal-only change of the LLR unit, the unwrapper and the window and
+# select logic would need, with a fast twin of the gates that most often sit on a late path. The
+# tie cell drives every input of its cluster. Clusters stand on a grid in each placement region, so
+# that every register is within spare_reach_um of one (see the specification, spare cells).
+set spare_prefix spare_
+set spare_cluster {
+  TIELOx1_ASAP7_75t_R tie
+  NAND2x1_ASAP7_75t_R nand2
+  NAND2x1_ASAP7_75t_L nand2_fast
+  NOR2x1_ASAP7_75t_R nor2
+  NOR2x1_ASAP7_75t_L nor2_fast
+  INVx1_ASAP7_75t_R inv
+  INVx2_ASAP7_75t_L inv_fast
+  AOI21x1_ASAP7_75t_R aoi21
+  OAI21x1_ASAP7_75t_R oai21
+  AOI22x1_ASAP7_75t_R aoi22
+  AO22x1_ASAP7_75t_L ao22_fast
+  XOR2x1_ASAP7_75t_R xor2
+  XNOR2x1_ASAP7_75t_R xnor2
+  BUFx2_ASAP7_75t_R buf
+  BUFx4_ASAP7_75t_L buf_fast
+}
+set spare_flop {SDFHx1_ASAP7_75t_R flop}
+# Columns and rows of clusters in each region; the corridor holds no register, so no spare flop
+set spare_grid {core {2 5} west {1 3} east {2 4} corridor {2 1}}
+set spare_flop_regions {core west east}
+set spare_reach_um 25.0
+
 # Routing layers, M8 and M9 being kept for the top's power
 set min_routing_layer M2
 set max_routing_layer(tile) M6

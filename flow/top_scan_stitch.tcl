@@ -50,6 +50,7 @@ array set second_stage {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
   set name [$inst getName]
+  if {[string match ${spare_prefix}* $name]} continue
   if {[string match *second_stage* $name]} {
     set first [$block findInst [string map {second_stage first_stage} $name]]
     if {$first ne "NULL"} {

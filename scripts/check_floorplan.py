@@ -18,6 +18,10 @@ MAX_LAYER = {"tile": "M6", "top": "M7"}
 MAX_SUPPLY_LAYER = {"tile": "M6", "top": "M9"}
 SUPPLY_USES = {"POWER", "GROUND"}
 HOP_LAYER = "M4"
+# Spare cells (the specification, spare cells)
+SPARE_PREFIX = "spare_"
+SPARE_REGIONS = {"tile": {"core"}, "top": {"west", "east", "corridor"}}
+PHYSICAL_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 EDGE_TOLERANCE_UM = 0.5
 
@@ -258,19 +262,26 @@ def check_chains(report, design, sizes, level, tiles):
         starts += [name for name in design.pins if name == "scan_ring_in"]
         ends |= {name for name in design.pins if name == "scan_ring_out"}
     chains = trace_chains(design, sizes, starts, ends, set(tiles))
-    scan_flops = {name for name, component in design.components.items() if is_scan_flop(component.cell)}
+    scan_flops = {name for name, component in design.components.items()
+                  if is_scan_flop(component.cell) and not name.startswith(SPARE_PREFIX)}
+    spare_flops = {name for name, component in design.components.items()
+                   if is_scan_flop(component.cell) and name.startswith(SPARE_PREFIX)}
     plain_flops = {name for name, component in design.components.items()
                    if re.match(r"DFF", component.cell)}
     in_chains = [member for _, _, members, _ in chains for member in members]
     broken = [start for start, end, _, _ in chains if end is None]
     twice = len(in_chains) - len(set(in_chains))
     left_out = scan_flops - set(in_chains)
+    spares_in_chains = spare_flops & set(in_chains)
     report.item(len(starts) == TILE_CHAINS + (1 if level == "top" else 0) and not broken,
                 "chains_complete",
                 f"{len(starts)} chains, {len(broken)} do not reach a scan output {broken[:4]}")
     report.item(not left_out and twice == 0 and not plain_flops, "chains_cover_flops",
                 f"{len(scan_flops)} scan flops, {len(left_out)} in no chain, {twice} in two, "
                 f"{len(plain_flops)} flops without scan")
+    # Spare flops stay out of the chains, with D, SI and SE tied low, until an ECO wires them in.
+    report.item(not spares_in_chains, "chains_leave_spares",
+                f"{len(spare_flops)} spare flops outside the chains by design; in a chain {sorted(spares_in_chains)[:4]}")
     if level == "top" and tiles:
         short = [start for start, _, _, macros in chains if start.startswith("scan_in[") and len(macros) != len(tiles)]
         report.item(not short, "chains_through_tiles",
@@ -285,6 +296,87 @@ def check_chains(report, design, sizes, level, tiles):
         lengths = [len(members) for _, _, members, _ in chains if members]
         if lengths:
             print(f"note: chain lengths {min(lengths)} to {max(lengths)} flops")
+
+
+def read_spare_report(path):
+    """The spares stage's report: name, cell, flavour, x and y (um), region."""
+    spares = {}
+    with open(path) as report_file:
+        lines = report_file.read().splitlines()
+    if not lines or not lines[0].startswith("name"):
+        raise ValueError(f"{path}: no header line")
+    for line in lines[1:]:
+        fields = line.split()
+        if len(fields) != 6:
+            raise ValueError(f"{path}: unreadable line '{line}'")
+        name, cell, flavour, x, y, region = fields
+        spares[name] = (cell, float(x), float(y), region)
+    return spares
+
+
+def check_spares(report, design, spares, level, reach_um):
+    in_design = {name: component for name, component in design.components.items()
+                 if name.startswith(SPARE_PREFIX)}
+    moved = []
+    for name, (cell, x, y, _) in spares.items():
+        component = in_design.get(name)
+        if component is None or component.cell != cell or component.status != "FIXED" \
+                or abs(component.x - x) > 0.001 or abs(component.y - y) > 0.001:
+            moved.append(name)
+    unlisted = sorted(set(in_design) - set(spares))
+    report.item(bool(spares) and not moved and not unlisted, "spares_as_placed",
+                f"{len(spares)} spares in the report, {len(in_design)} in the layout; changed, moved or "
+                f"missing {moved[:4]}; not in the report {unlisted[:4]}")
+
+    clusters = {}
+    regions = {}
+    for name, (_, x, y, region) in spares.items():
+        stem = re.match(r"(%s[a-z]+_\d+)_" % SPARE_PREFIX, name)
+        if not stem:
+            raise ValueError(f"spare {name} has no cluster in its name")
+        clusters.setdefault(stem.group(1), []).append((x, y))
+        regions.setdefault(region, set()).add(stem.group(1))
+    missing = sorted(SPARE_REGIONS[level] - set(regions))
+    counts = {region: len(stems) for region, stems in regions.items()}
+    report.item(not missing, "spares_in_every_region",
+                f"clusters by region {dict(sorted(counts.items()))}; regions without spares {missing}")
+
+    # Every register within reach of a cluster's middle, along x plus along y
+    centers = [(sum(x for x, _ in places) / len(places), sum(y for _, y in places) / len(places))
+               for places in clusters.values()]
+    worst = (0.0, "")
+    for name, component in design.components.items():
+        if name.startswith(SPARE_PREFIX) or not re.match(r"(SDF|DFF)", component.cell):
+            continue
+        distance = min((abs(component.x - x) + abs(component.y - y) for x, y in centers), default=float("inf"))
+        if distance > worst[0]:
+            worst = (distance, name)
+    report.item(bool(centers) and worst[0] <= reach_um, "spares_within_reach",
+                f"farthest register {worst[1]} at {worst[0]:.1f} um from a cluster (at most {reach_um:.1f})")
+
+    # Inputs tied to the cluster's tie, outputs open, the flop's clock on a clock net
+    faults = []
+    for net, connections in design.nets.items():
+        for instance, pin in connections:
+            if not instance.startswith(SPARE_PREFIX):
+                continue
+            stem = re.match(r"(%s[a-z]+_\d+)_" % SPARE_PREFIX, instance).group(1)
+            others = [connection for connection in connections if connection[0] != instance]
+            if pin == "CLK":
+                if net == f"{stem}_tie":
+                    faults.append(f"{instance}/{pin}")
+            elif instance.endswith("_tie") or pin in ("A", "A1", "A2", "B", "B1", "B2", "C", "D", "SI", "SE"):
+                if net != f"{stem}_tie":
+                    faults.append(f"{instance}/{pin}")
+            else:
+                faults.append(f"{instance}/{pin} on {len(others)} loads")
+    report.item(not faults, "spares_tied",
+                f"spare pins not tied to their cluster's tie, or outputs with loads {faults[:4]}")
+
+    logic = [name for name, component in design.components.items() if not PHYSICAL_CELLS.match(component.cell)
+             and component.cell != "bps_tile"]
+    print(f"note: {len(spares)} spares, {100.0 * len(spares) / max(len(logic), 1):.2f} % of the level's "
+          f"{len(logic)} cells (taps and fill aside)")
 
 
 def check_top_outline(report, design, sizes, phases):
@@ -350,6 +442,7 @@ def main():
     parser.add_argument("--phases", type=int, default=16)
     parser.add_argument("--row-height", type=float, default=0.27)
     parser.add_argument("--stage", choices=["placed", "routed"], default="placed")
+    parser.add_argument("--spares", required=True, help="the spares stage's report")
     arguments = parser.parse_args()
 
     report = Report()
@@ -358,6 +451,10 @@ def main():
         sizes = read_lef_sizes(arguments.lef)
         wires = read_wire_layers(arguments.def_path, arguments.lef) if arguments.stage == "placed" else None
         settings_text = open(arguments.settings).read()
+        spares = read_spare_report(arguments.spares)
+        reach = re.search(r"^set spare_reach_um ([\d.]+)", settings_text, re.M)
+        if not reach:
+            raise ValueError(f"{arguments.settings}: no spare_reach_um")
     except (OSError, ValueError) as error:
         print(f"FAIL read: {error}")
         print("0 passed, 1 failed")
@@ -379,6 +476,7 @@ def main():
     if wires is not None:
         check_wire_layers(report, wires, arguments.level)
     check_chains(report, design, sizes, arguments.level, tiles)
+    check_spares(report, design, spares, arguments.level, float(reach.group(1)))
 
     print(f"{report.passed} passed, {report.failed} failed")
     return 0 if report.failed == 0 else 1

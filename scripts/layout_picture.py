@@ -65,7 +65,8 @@ SUPPLY_NETS = ["VDD", "VSS"]
 
 # Marked cells by kind, on a layer of their own in the top cell
 MARK_LAYER = 1002
-MARK_STYLES = {"added": (1, 0x0050c8, 0x0050c8), "resized": (2, 0xe07b00, 0xe07b00)}
+MARK_STYLES = {"added": (1, 0x0050c8, 0x0050c8), "resized": (2, 0xe07b00, 0xe07b00),
+               "spare": (3, 0xd01010, 0xd01010)}
 
 view = pya.LayoutView()
 if gds_path:
