@@ -18,6 +18,11 @@ at the largest neighbour step. The reviewer timed R21's databases in both the
 layout tool and OpenSTA. E1 to E9 came from a review of ECO 1 (the specification's ECO
 section and its stage plan), by a reviewer who had no part in the ECO, before the stages were
 judged on the release database; E1 to E4 were mended while the review ran, and the others after.
+P1 to P6 came from a review of base 2 (ECO 1 in the RTL, and the spare-cell plan with its first
+placed tile), by a reviewer who had no part in either; the plan was corrected as stated before
+the layouts were judged. The reviewer found the roll-in sound: the worked examples recompute,
+and the extremes run fails both on the release 1.2 clamp and on a clamp to -31 that does not
+count a rounded -32.
 
 The "covered by" column names the testbench run (``+test=NAME`` of
 ``sagitta_bps_tb`` or ``bps_tile_tb``) or the flow run that shows the case.
@@ -382,6 +387,46 @@ A case whose check is not built yet says so.
      - low
      - The plan describes the patch as built.
      - None (document).
+   * - P1
+     - The east block had the sparsest grid, not the densest: 8 clusters in 2,983 um² of rows
+       (one a 373 um²) against 3 in the west strip's 836 um² (one a 279 um²), so a quarter of
+       the east's spares sat where there is little logic.
+     - medium
+     - The east block takes a 3 by 4 grid (one cluster a 249 um², farthest point 18.1 um).
+     - Floorplan and scan check, ``spares_in_every_region`` and the reach items.
+   * - P2
+     - A clamp bound, named as a spare fix, exists sixteen times; moving the upper bound takes
+       six gates a copy, 96 in all, more than the east block's spares.
+     - medium
+     - The specification says that per-lane datapath changes stay full-layer ECOs, and names
+       the shared-logic fixes that fit a cluster.
+     - None (document).
+   * - P3
+     - The two corridor clusters stood up to 172.7 um from the corridor's cells, and their
+       buffers can't replace a trunk stage.
+     - low
+     - The corridor takes 16 small clusters (tie, inverter, buffer), one above each tile, for
+       the strap ties, which must lie within the reach; a trunk fix is not metal-only.
+     - Floorplan and scan check, ``spares_within_reach_strap_tie``.
+   * - P4
+     - The spare-pin check walked only the nets of the DEF, so a floating spare input, a spare
+       flop's SE and a spare flop's CLK, each cut from a copy of the placed tile, passed.
+     - medium
+     - Every pin of a spare comes from the LEF and must be connected: inputs to the cluster's
+       tie net, whose load count must match, and the flop's clock off it.
+     - Floorplan and scan check, ``spares_tied``, seen to fail on a cut copy.
+   * - P5
+     - The spacing did not follow from the numbers given: at 25 um the rising arc is 57 to
+       72 ps, not 45, and the 320 ps transition limit is not reached even at 50 um.
+     - low
+     - The reach is stated as a chosen figure, with the delay that a spare adds at it.
+     - None (document).
+   * - P6
+     - Every east spare flop was on ``clk``, but the ring's 225 registers are on
+       ``ring_clk``, so a new configuration or status bit would have made a crossing.
+     - low
+     - The top row of east clusters hangs its flops on ``ring_clk``.
+     - Floorplan and scan check, ``spares_tied`` (clock pin on a clock net); the crossings check.
 
 Noted without a shown failure
 -----------------------------

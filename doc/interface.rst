@@ -160,13 +160,14 @@ The range of each LLR on ``out_llr`` depends on the release:
 =======================  =====================  =====================
 Release                  Sign LLRs (b0, b2)     Magnitude LLRs (b1, b3)
 =======================  =====================  =====================
-1.2 (frozen design)      -32..31                -30..30
+1.0 to 1.2               -32..31                -30..30
 1.3 (ECO 1)              -31..31                -30..30
+1.4 (base 2)             -31..31                -30..30
 =======================  =====================  =====================
 
-Release 1.3 never drives ``100000`` on an LLR, so a decoder that reads sign and magnitude can
-take every code. The saturation count of release 1.3 also counts a block whose only clamp was a
-rounded -32 (specification, *ECO 1: symmetric LLR range*).
+From release 1.3 on, no LLR is ever ``100000``, so a decoder that reads sign and magnitude can
+take every code. The saturation count from release 1.3 on also counts a block whose only clamp
+was a rounded -32 (specification, *LLR unit*).
 
 Symbol 0 is the earliest in time. The four LLRs of a symbol are, in order, the I sign bit
 (b0), the I magnitude bit (b1), the Q sign bit (b2) and the Q magnitude bit (b3), with the

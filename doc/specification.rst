@@ -942,18 +942,22 @@ clusters hold what such a fix of this design would need, and some of it fast.
 Content of a cluster
 --------------------
 
-The likely fixes are small changes to the control and compare logic: a clamp bound or a count
-rule in the LLR unit (as ECO 1 was), a step condition or the carry of the unwrapper, a tie rule
-in the select chain, or a window's enable. They take a gate or two of compare and count logic
-each, a mux, sometimes a new state bit, and a buffer where a net becomes long. The kit has no mux
-cell, so a mux is an AO22 with an inverter on its select.
+The likely fixes are small changes to shared control and compare logic: the saturation count's
+enable, a step condition or the carry of the unwrapper, a tie rule in the select chain, or a
+window's enable. Each takes a gate or two of compare and count logic, a mux, sometimes a new
+state bit, and a buffer where a net becomes long. For example, a changed count enable is an
+inverter and a NAND2 on the count's one shared enable net, and a new state bit with an enable
+and a reset is the flop and four gates. The kit has no mux cell, so a mux is an AO22 with an
+inverter on its select. A change to the per-lane datapath can't be made from spares: a clamp
+bound exists sixteen times (eight lanes, two sign LLRs), and moving the upper bound alone takes
+six gates for each copy. Such a change, like ECO 1, stays a full-layer ECO.
 
 =========  =======  ========  ===============================================================
 Cell       Count    Flavour   Used for
 =========  =======  ========  ===============================================================
 TIELOx1    1        RVT       ties every input of the cluster; a constant 1 is its inverse
 NAND2x1    2        RVT, LVT  enables, carries of a count, compares
-NOR2x1     2        RVT, LVT  clamp and zero detects, enables
+NOR2x1     2        RVT, LVT  zero detects, enables, resets
 INVx1/x2   2        RVT, LVT  polarity, mux selects
 AOI21x1    1        RVT       compare terms, saturation
 OAI21x1    1        RVT       compare terms, saturation
@@ -962,44 +966,52 @@ AO22x1     1        LVT       mux, with an inverter on the select
 XOR2x1     1        RVT       sum bits of a count, sign compares, unwrap steps
 XNOR2x1    1        RVT       equality compares
 BUFx2/x4   2        RVT, LVT  a long new net, or hold delay on a short one
-SDFHx1     1        RVT       a new state bit (not in the corridor)
+SDFHx1     1        RVT       a new state bit
 =========  =======  ========  ===============================================================
 
-So a cluster has 16 cells, or 15 where no register is placed. Five of them are LVT, the gates
-that most often land on a late path, since the flavour of a spare can't change after tape-out.
-No spare is SLVT, because the Vt rules allow SLVT only in timing repair.
+So a cluster has 16 cells. Five of them are LVT, the gates that most often land on a late path,
+since the flavour of a spare can't change after tape-out. No spare is SLVT, because the Vt rules
+allow SLVT only in timing repair. The corridor holds no register, only the tiles' strap ties and
+the clock trunk, so its clusters are a tie cell, an inverter and a buffer, enough to turn a
+strap tie high or low. A trunk stage is a BUFx12f or larger, which no spare can replace, so a
+trunk fix is not a metal-only change.
 
 Share and placement
 -------------------
 
-The clusters stand on a grid in every placement region:
+The clusters stand on a grid in every placement region, and the grid follows the rows that the
+floorplan gives each region:
 
-==============  ======  ===============  ========  ======  ==============================
-Level, region   Size    Grid (x by y)    Clusters  Cells   Farthest point from a cluster
-==============  ======  ===============  ========  ======  ==============================
-tile core       31 um   2 by 5           10        160     8 + 11 = 19 um
-                by 106
-top west strip  9 by    1 by 3           3         48      5 + 18 = 23 um
-                108 um
-top east block  29 by   2 by 4           8         128     7 + 14 = 21 um
-                108 um
-top corridor    684 by  2 by 1           2         30      no register there
-                6 um
-==============  ======  ===============  ========  ======  ==============================
+==============  =============  =============  ========  ======  ===============================
+Level, region   Rows (um)      Grid (x by y)  Clusters  Cells   Farthest point from a cluster
+==============  =============  =============  ========  ======  ===============================
+tile core       30.7 by 106.4  2 by 5         10        160     7.7 + 10.6 = 18.3 um
+top west strip  7.8 by 107.5   1 by 3         3         48      3.9 + 17.9 = 21.8 um
+top east block  27.8 by 107.5  3 by 4         12        192     4.6 + 13.4 = 18.1 um
+top corridor    684.0 by 4.6   16 by 1        16        48      21.4 + 2.3 = 23.7 um
+==============  =============  =============  ========  ======  ===============================
 
-That is 1.2 % of a tile's cells and about 1.8 % of the top's own. A share of 1 to 2 % covers a
+The east block holds most of the top's logic (the LLR unit, the unwrapper and the ring), so it
+has the densest grid, one cluster for each 249 um² of rows against 279 um² in the west strip and
+327 um² in the tile. The top row of its clusters lies among the ring's registers, so their flops
+hang on ``ring_clk`` and a fix of the configuration or the status can add a state bit without a
+new crossing. The other spare flops are on ``clk``.
+
+That is 1.2 % of a tile's cells and about 2.5 % of the top's own. A share of 1 to 2 % covers a
 few separate fixes of the size above at every place in a level, while the tile keeps its
-utilization inside the floorplan's band (58 ± 3 %) in the outline fixed at RTL freeze. A change of
-the size of ECO 1 (399 new cells) can't be made from spares at any reasonable share, so such a
-change stays a full-layer ECO. The east block holds most of the top's logic (the LLR unit and the
-unwrapper), so it gets the densest grid.
+utilization inside the floorplan's band (58 ± 3 %) in the outline fixed at RTL freeze. The top
+goes above 2 % because its regions are long and narrow for the little logic that they hold, and
+the reach below, not the cell count, sets how many clusters they need.
 
-The spacing comes from the longest net that a spare can drive without a repeater. At SS an RVT
-NAND2x1 into 25 um of M2 or M3 wire (about 4.3 fF) and one gate pin switches in about 45 ps with
-a transition of about 80 ps (the kit's Liberty tables), which is like the design's own data nets.
-So every register of a level must lie within 25 um of a cluster's middle, measured along x plus
-along y. The corridor holds no register, so its clusters have no flop, and they serve fixes on
-the clock and strap buffers there.
+The reach is a chosen figure of 25 um, measured along x plus along y from a cluster's middle to
+every register of the level, and in the corridor to every strap tie. At SS an RVT NAND2x1 into
+25 um of M2 or M3 wire (about 4.3 fF) and one gate pin (0.9 fF) takes 57 to 72 ps on its rising
+arc (input transitions of 40 to 80 ps) and 40 to 50 ps falling, with an output transition near
+90 ps. The kit's limit is 320 ps, which even 50 um of wire doesn't reach, so a spare never needs
+a repeater within the reach, and what binds is delay. With the wire from the cut driver out to
+the cluster, a spare gate at the reach adds about 80 to 100 ps to its path. That fits the paths
+that a late fix usually touches (enables and compares with a cycle to spare). A fix on a path
+with less slack takes the LVT spares or stays a full-layer change.
 
 Connection
 ----------
@@ -1008,7 +1020,7 @@ Every input of a cluster, the flop's D, SI and SE included, is tied low by the c
 cell, and every output is left open. The spare flop hangs on the level's clock from the port, so
 the clock tree gives it a leaf, and it is in no scan chain. Spares are named
 ``spare_REGION_CLUSTER_CELL`` (for example ``spare_east_3_nand2_fast``) and the tie net
-``spare_REGION_CLUSTER_tie``.
+``spare_REGION_CLUSTER_low``.
 
 The clusters are placed as fixed cells before global placement. The gates and the tie nets are
 don't-touch. The flop is not, since the tree builder stops at a don't-touch register, so Vt

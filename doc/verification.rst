@@ -240,14 +240,11 @@ mutant runs don't include that check, since it reaches inside the design. The ba
 over all modules and 14 of 20 in control logic) pass with that survivor. The figures of the
 released run are in the runs table.
 
-ECO 1
------
+LLR clamp and count rule
+------------------------
 
-ECO 1 is verified on a patched copy of the sources under ``build/eco1/src``, which the build
-makes from the frozen files and the patches in ``eco/``. The copy's bench is the frozen bench
-with the new clamp in its reference, the vectors written again by the patched model, and
-directed blocks at the start of the extremes run. These steer each worked example of the
-specification's ECO section through a flat weight table and compare the 32 LLRs and the
+The extremes run starts with directed blocks that steer each worked example of the
+specification's LLR unit section through a flat weight table, and compare the 32 LLRs and the
 saturation count's step with stated values:
 
 =====================  =============================================  ======================
@@ -259,24 +256,21 @@ raw -96 at weight 15   lanes 0 and 7 at -64, others (16, -16)         -31 there,
 raw 94 at weight 15    lanes 0 and 7 at 63, others (16, -16)          31 there, count +1
 =====================  =============================================  ======================
 
-The sign-off's fault for the ECO undoes the clamp in the copy, and the copy's bench then fails
-on the -64 and -96 cases. The -62 and 94 cases pass on both releases and guard against clamping
-or counting too much.
+The top's sign-off has a fault that puts the release 1.2 clamp back, and the bench then fails
+on the -64 and -96 cases. The -62 and 94 cases pass under both rules and guard against clamping
+or counting too much. These cases came with ECO 1 (release 1.3), which verified the same change
+on a patched copy of the sources, with three proofs of its layout patch (runs table, R25).
 
-The layout change has three proofs. The patch of the routed netlist is proved equal to the
-resynthesized netlist before the database is touched. The ECO top's netlist is proved equal to
-the patched RTL (registers free), and compared register by register with both RTLs: against
-the frozen RTL it fails at 106 points, against the patched RTL at 74, and the 32 points that
-fail against the frozen RTL alone are exactly the 16 sign LLRs' lowest bits and the 16 bits of
-the saturation count. The 74 are the status copies in the configuration and the ring, which have
-no name partner in the reference and fail against both RTLs alike. The sign-off's own equiv and
-rtl checks pass on the ECO top against the patched copy.
+Spare cells
+-----------
 
-The ECO top then goes through every own check of the released top, in folders of its own:
-flat timing in both modes at SS and FF with every hop, the Vt mix, leakage before (the start's
-netlist) and after, the layout targets, clock wires, trunk correlation, the scan shift through
-every chain of the ECO top's routed netlist, the four-state reset run on the patched RTL, and the
-hand-off views.
+Spares have no function until an ECO wires them in, so no bench reads them. The floorplan and
+scan check holds them on the placed and the final layout of each level: every spare of the spares
+stage's report stands in the layout with its cell, place and fixed status, every region has a
+cluster, every register lies within 25 um of a cluster's middle, every input (the flop's D, SI and
+SE too) is on its cluster's tie net, no output has a load, and no spare flop is in a scan chain.
+The equivalence proofs and the sign-off's gate-level runs take the final netlists with the spares
+in them.
 
 Known gaps
 ----------

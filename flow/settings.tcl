@@ -149,9 +149,20 @@ set spare_cluster {
   BUFx4_ASAP7_75t_L buf_fast
 }
 set spare_flop {SDFHx1_ASAP7_75t_R flop}
-# Columns and rows of clusters in each region; the corridor holds no register, so no spare flop
-set spare_grid {core {2 5} west {1 3} east {2 4} corridor {2 1}}
+# The corridor holds no register, only the strap ties of the tiles and the clock trunk, so its
+# clusters can make a strap high or low and buffer a net, one above each tile.
+set spare_strap_cluster {
+  TIELOx1_ASAP7_75t_R tie
+  INVx1_ASAP7_75t_R inv
+  BUFx2_ASAP7_75t_R buf
+}
+set spare_strap_regions {corridor}
+# Columns and rows of clusters in each region, densest in the east block
+set spare_grid {core {2 5} west {1 3} east {3 4} corridor {16 1}}
 set spare_flop_regions {core west east}
+# The ring's registers sit at the north end of the east block, so the flops of the top row of
+# clusters there hang on ring_clk
+set spare_ring_rows {east 1}
 set spare_reach_um 25.0
 
 # Routing layers, M8 and M9 being kept for the top's power

@@ -109,10 +109,15 @@ proc nearest_place {rows master x y} {
 # Clusters
 # Every input is tied low by the cluster's tie cell, and the outputs are left open. The spare flop
 # also takes SE and SI from the tie, so it stays out of the chains, and hangs on the level's clock
-# from the port so that the tree builder gives it a leaf. Placement, repair, recovery and fill
-# leave the spares where they stand: the gates are fixed and don't-touch, and the flop is fixed.
-# The tree builder stops at a don't-touch register (ODB-0370), so the flop is not marked.
+# from the port, or on ring_clk among the ring's registers, so that the tree builder gives it a
+# leaf. Placement, repair, recovery and fill leave the spares where they stand: the gates are
+# fixed and don't-touch, and the flop is fixed. The tree builder stops at a don't-touch register
+# (ODB-0370), so the flop is not marked.
 set clock_net [[$block findBTerm clk] getNet]
+set ring_clock_net ""
+if {[$block findBTerm ring_clk] ne "NULL"} {
+  set ring_clock_net [[$block findBTerm ring_clk] getNet]
+}
 set report [open [file join $report_dir spares.txt] w]
 set marks [open [file join $report_dir spares_marks.txt] w]
 puts $report [format "%-30s %-22s %-7s %9s %9s  %s" name cell flavour x_um y_um region]
@@ -136,8 +141,15 @@ foreach region [lsort [dict keys $regions]] {
   set bottom [tcl::mathfunc::min {*}$bottoms]
   set top [tcl::mathfunc::max {*}$tops]
   set cells $spare_cluster
+  if {$region in $spare_strap_regions} {
+    set cells $spare_strap_cluster
+  }
   if {$region in $spare_flop_regions} {
     lappend cells {*}$spare_flop
+  }
+  set ring_rows 0
+  if {[dict exists $spare_ring_rows $region]} {
+    set ring_rows [dict get $spare_ring_rows $region]
   }
 
   set cluster 0
@@ -146,7 +158,7 @@ foreach region [lsort [dict keys $regions]] {
       set x [expr {$left + ($column + 0.5) * ($right - $left) / double($columns)}]
       set y [expr {$bottom + ($row_index + 0.5) * ($top - $bottom) / double($grid_rows)}]
       set stem "${spare_prefix}${region}_${cluster}"
-      set tie_net [odb::dbNet_create $block "${stem}_tie"]
+      set tie_net [odb::dbNet_create $block "${stem}_low"]
       foreach {cell_name kind} $cells {
         set master [$db findMaster $cell_name]
         if {$master eq "NULL"} {
@@ -167,6 +179,8 @@ foreach region [lsort [dict keys $regions]] {
             if {$kind eq "tie"} {
               [$inst findITerm $pin] connect $tie_net
             }
+          } elseif {$pin eq "CLK" && $row_index >= $grid_rows - $ring_rows} {
+            [$inst findITerm $pin] connect $ring_clock_net
           } elseif {$pin eq "CLK"} {
             [$inst findITerm $pin] connect $clock_net
           } else {

@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-from defread import read_def, read_lef_sizes, read_wire_layers
+from defread import read_def, read_lef_pins, read_lef_sizes, read_wire_layers
 
 # Targets of the specification (Floorplan and clocking, Test)
 TILE_UTILIZATION_PCT = 58.0
@@ -314,7 +314,7 @@ def read_spare_report(path):
     return spares
 
 
-def check_spares(report, design, spares, level, reach_um):
+def check_spares(report, design, spares, level, reach_um, lef_pins):
     in_design = {name: component for name, component in design.components.items()
                  if name.startswith(SPARE_PREFIX)}
     moved = []
@@ -341,37 +341,62 @@ def check_spares(report, design, spares, level, reach_um):
     report.item(not missing, "spares_in_every_region",
                 f"clusters by region {dict(sorted(counts.items()))}; regions without spares {missing}")
 
-    # Every register within reach of a cluster's middle, along x plus along y
+    # Every register, and every strap tie of the floorplan, within reach of a cluster's middle,
+    # along x plus along y
     centers = [(sum(x for x, _ in places) / len(places), sum(y for _, y in places) / len(places))
                for places in clusters.values()]
-    worst = (0.0, "")
-    for name, component in design.components.items():
-        if name.startswith(SPARE_PREFIX) or not re.match(r"(SDF|DFF)", component.cell):
-            continue
-        distance = min((abs(component.x - x) + abs(component.y - y) for x, y in centers), default=float("inf"))
-        if distance > worst[0]:
-            worst = (distance, name)
-    report.item(bool(centers) and worst[0] <= reach_um, "spares_within_reach",
-                f"farthest register {worst[1]} at {worst[0]:.1f} um from a cluster (at most {reach_um:.1f})")
-
-    # Inputs tied to the cluster's tie, outputs open, the flop's clock on a clock net
-    faults = []
-    for net, connections in design.nets.items():
-        for instance, pin in connections:
-            if not instance.startswith(SPARE_PREFIX):
+    for kind, pattern in (("register", r"(SDF|DFF)"), ("strap tie", r"TIE")):
+        worst = (0.0, "")
+        counted = 0
+        for name, component in design.components.items():
+            if name.startswith(SPARE_PREFIX) or not re.match(pattern, component.cell):
                 continue
-            stem = re.match(r"(%s[a-z]+_\d+)_" % SPARE_PREFIX, instance).group(1)
-            others = [connection for connection in connections if connection[0] != instance]
+            if kind == "strap tie" and not re.match(r"tie_\d+_phase_index", name):
+                continue
+            counted += 1
+            distance = min((abs(component.x - x) + abs(component.y - y) for x, y in centers), default=float("inf"))
+            if distance > worst[0]:
+                worst = (distance, name)
+        if kind == "strap tie" and level == "tile":
+            continue
+        report.item(bool(centers) and counted > 0 and worst[0] <= reach_um, f"spares_within_reach_{kind.replace(' ', '_')}",
+                    f"farthest of {counted} {kind}s {worst[1]} at {worst[0]:.1f} um from a cluster (at most {reach_um:.1f})")
+
+    # Every input pin on the cluster's tie net, the tie net loaded by exactly those pins, no other
+    # output with a load, and the flop's clock on a net of its own
+    net_of = {}
+    for net, connections in design.nets.items():
+        for connection in connections:
+            net_of[connection] = net
+    faults = []
+    inputs = {}
+    for name, component in in_design.items():
+        stem = re.match(r"(%s[a-z]+_\d+)_" % SPARE_PREFIX, name)
+        directions = lef_pins.get(component.cell)
+        if stem is None or directions is None:
+            faults.append(f"{name} (no cluster or no LEF pins)")
+            continue
+        low = f"{stem.group(1)}_low"
+        for pin, direction in directions.items():
+            net = net_of.get((name, pin))
             if pin == "CLK":
-                if net == f"{stem}_tie":
-                    faults.append(f"{instance}/{pin}")
-            elif instance.endswith("_tie") or pin in ("A", "A1", "A2", "B", "B1", "B2", "C", "D", "SI", "SE"):
-                if net != f"{stem}_tie":
-                    faults.append(f"{instance}/{pin}")
-            else:
-                faults.append(f"{instance}/{pin} on {len(others)} loads")
+                if net is None or net == low:
+                    faults.append(f"{name}/{pin} on {net}")
+            elif direction == "INPUT":
+                inputs[low] = inputs.get(low, 0) + 1
+                if net != low:
+                    faults.append(f"{name}/{pin} on {net}")
+            elif name.endswith("_tie"):
+                if net != low:
+                    faults.append(f"{name}/{pin} on {net}")
+            elif net is not None and len(design.nets.get(net, [])) > 1:
+                faults.append(f"{name}/{pin} drives {net}")
+    for low, count in inputs.items():
+        loads = [connection for connection in design.nets.get(low, []) if not connection[0].endswith("_tie")]
+        if len(loads) != count:
+            faults.append(f"{low} has {len(loads)} loads for {count} spare inputs")
     report.item(not faults, "spares_tied",
-                f"spare pins not tied to their cluster's tie, or outputs with loads {faults[:4]}")
+                f"spare pins floating, off their cluster's tie net or driving a load {faults[:4]}")
 
     logic = [name for name, component in design.components.items() if not PHYSICAL_CELLS.match(component.cell)
              and component.cell != "bps_tile"]
@@ -476,7 +501,7 @@ def main():
     if wires is not None:
         check_wire_layers(report, wires, arguments.level)
     check_chains(report, design, sizes, arguments.level, tiles)
-    check_spares(report, design, spares, arguments.level, float(reach.group(1)))
+    check_spares(report, design, spares, arguments.level, float(reach.group(1)), read_lef_pins(arguments.lef))
 
     print(f"{report.passed} passed, {report.failed} failed")
     return 0 if report.failed == 0 else 1

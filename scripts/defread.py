@@ -119,6 +119,23 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_lef_pins(paths):
+    """Signal pins of each cell by direction, from the LEF files."""
+    pins = {}
+    for path in paths:
+        text = open(path).read()
+        for macro in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+            directions = {}
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1", macro.group(2), re.S | re.M):
+                use = re.search(r"USE\s+(\w+)", pin.group(2))
+                direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+                if use and use.group(1) in ("POWER", "GROUND"):
+                    continue
+                directions[pin.group(1)] = direction.group(1) if direction else ""
+            pins[macro.group(1)] = directions
+    return pins
+
+
 @dataclass
 class WireLayers:
     routing_layers: list = field(default_factory=list)
