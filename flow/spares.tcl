@@ -111,8 +111,8 @@ proc nearest_place {rows master x y} {
 # also takes SE and SI from the tie, so it stays out of the chains, and hangs on the level's clock
 # from the port, or on ring_clk among the ring's registers, so that the tree builder gives it a
 # leaf. Placement, repair, recovery and fill leave the spares where they stand: the gates are
-# fixed and don't-touch, and the flop is fixed. The tree builder stops at a don't-touch register
-# (ODB-0370), so the flop is not marked.
+# fixed and don't-touch, and the flop is fixed. The tree builder stops at a don't-touch register,
+# so the flop is not marked.
 set clock_net [[$block findBTerm clk] getNet]
 set ring_clock_net ""
 if {[$block findBTerm ring_clk] ne "NULL"} {
