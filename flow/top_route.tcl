@@ -61,8 +61,24 @@ detailed_route {*}$route_arguments
 # Setup and hold repair on extracted wires
 # Hold is first repaired here, since the estimates before routing read the clock tree's arrivals
 # several ps away from the extracted wires.
+# The kit's RVT delay cells give 13 to 35 ps each at FF (HB1xp67 to HB4xp67), against 11 ps for a
+# BUFx2, so an input that misses hold takes about half as many cells. They are 4 to 7 sites wide
+# with a pin at each end, as a BUFx2 has, so they do not crowd M1 as the thin xp gates do.
+unset_dont_use HB*xp67_ASAP7_75t_R
+# Against a positive hold margin the repair also pads the ends that already meet it, by about
+# 24 ps on average, and it put six buffers (74 ps) on in_data[93], which needed 41 ps.
+# So the top's margin is added to the clocks' hold uncertainty for the repair, which then aims
+# just under zero slack, where it pads nothing. The constraints give every clock the same hold
+# uncertainty, which is read back here as the gain in hold slack without it.
+set hold_worst [sta::worst_slack -min]
+set_clock_uncertainty -hold 0 [all_clocks]
+set hold_uncertainty [expr {[sta::worst_slack -min] - $hold_worst}]
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $top_hold_margin}] [all_clocks]
+puts [format "hold uncertainty %.1f ps, %.1f ps in the repair, whose hold figures are read against it" \
+  $hold_uncertainty [expr {$hold_uncertainty + $top_hold_margin}]]
 source [file join [file dirname [info script]] extracted_repair.tcl]
-repair_extracted_wires $result.spef $setup_margin $top_hold_margin $route_arguments
+repair_extracted_wires $result.spef $setup_margin -0.01 $route_arguments
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 
 # Fill
 filler_placement $filler_cells
