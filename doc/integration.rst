@@ -218,28 +218,50 @@ resolves only with the netlist loaded. A chip that times the block by its Libert
 should set its port delays from the numbers in *Port timing* above and the measured insertion
 delay.
 
-Release 1.3 (ECO 1)
-===================
+Releases
+========
 
-Release 1.3 is release 1.2 with ECO 1 (specification, *ECO 1: symmetric LLR range*). Every
-sign LLR on ``out_llr`` lies in -31..31 instead of -32..31, and the saturation count also counts
-a block whose only clamp was a rounded -32. Ports, pins, the outline, the clock tree, the
-latency and the tile are those of release 1.2, so a chip that placed release 1.2 takes release
-1.3 without floorplan or clock changes.
+=======  ========  ===============================================================
+Release  Commit    What it is
+=======  ========  ===============================================================
+1.2      4cf62ef   the frozen design of base 1
+1.3      14cdb8a   release 1.2 with ECO 1 made on its routed top (``make eco``)
+1.4      (run R26) base 2: ECO 1 in the RTL, spare cells, both levels rebuilt
+=======  ========  ===============================================================
 
-The ECO was made on the routed database of release 1.2, which ``make`` still builds, and its
-views come from ``make eco-handoff`` under ``build/handoff_eco1/``:
+Release 1.3 changed the sign LLRs to -31..31 and the saturation count rule (specification, *LLR
+unit*) on the routed top of release 1.2, with the same pins, outline, clock tree and tile.
+Release 1.4 has the same function, pins and latency, but both levels are new layouts, so a chip
+must take every view of release 1.4 together: the tile's and the top's GDS, LEF, Liberty,
+netlists and parasitics, from ``make handoff`` under ``build/handoff/``. The outline, the pin
+edges and the pin order are those of release 1.2.
 
-=========================================  ==================================================
-Take                                       From
-=========================================  ==================================================
-``sagitta_bps.gds``, ``.lef``, ``.v``,     ``build/handoff_eco1/sagitta_bps/``, the ECO top
-``.pg.v``, ``.spef``, ``_ss/tt/ff.lib``,
-``.func/shift.sdc``
-tile views                                 ``build/handoff_eco1/bps_tile/``, the same as
-                                           release 1.2's (the tile is not touched)
-=========================================  ==================================================
+Spare cells
+===========
 
-The ECO top's LEF has the same pins and blockages as release 1.2's, so a chip's routing to the
-block does not change. Its timing models and parasitics do, in the LLR unit, and must replace
-release 1.2's.
+Release 1.4 carries spare cells for metal-only ECOs at both levels (specification, *Spare
+cells*). A chip's ECO can use them by cutting a cluster's tie net at the pins that it takes and
+routing new nets to them, with no change below the first metal layer.
+
+==============  ========  =========================================================
+Level, region   Clusters  Where
+==============  ========  =========================================================
+each tile       10        a 2 by 5 grid over the core, among the window and select logic
+west strip      3         a 1 by 3 grid, by the input stage
+east block      12        a 3 by 4 grid, by the unwrapper, the LLR unit and the ring
+corridor        16        one above each tile, by its phase strap ties
+==============  ========  =========================================================
+
+A cluster in a tile or the end regions holds a tie cell, NAND2, NOR2 and INV in RVT and LVT,
+AOI21, OAI21, AOI22, AO22 (LVT), XOR2, XNOR2, BUFx2 (RVT), BUFx4 (LVT) and one scan flop.
+A corridor cluster holds a tie cell, an inverter and a buffer. The spare flops are on ``clk``,
+except in the top row of the east block's clusters, which are on ``ring_clk``. They are in no
+scan chain, and their D, SI and SE are tied low, so a flop that an ECO takes into use must be
+stitched into a chain by that ECO or left out of the test. Every register lies within 25 um of a
+cluster. Each level's spare report (``reports/spares.txt`` in its build folder) gives every
+spare's name, cell, flavour, place and region, and the README shows them on the layouts.
+
+The spares are fixed and, but for the flops, don't-touch, so a chip's own placement, repair or
+leakage recovery must leave cells named ``spare_*`` alone. They are in the hand-off netlists and
+in the block's power and cell counts.
+
