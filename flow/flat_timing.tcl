@@ -81,11 +81,19 @@ foreach tile $tiles {
 }
 
 # A few drivers (full-adder carry outputs among them) stay without parasitics. A level or tile whose
-# file did not match would leave thousands, so more than a thousand fails the run.
-with_output_to_variable annotation {report_parasitic_annotation}
+# file did not match would leave thousands, so more than a thousand fails the run. The spares'
+# outputs are open and have no parasitics, so they are counted apart.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated} $annotation -> unannotated] || ![regexp {Found (\d+) partially} $annotation -> partial]} {
   error "report_parasitic_annotation gave no count: $annotation"
 }
+set spare_outputs 0
+foreach line [split $annotation \n] {
+  if {[regexp {^\s+(\S+)$} $line -> pin] && [regexp "(^|/)${spare_prefix}\[^/\]*/\[^/\]+\$" $pin]} {
+    incr spare_outputs
+  }
+}
+set unannotated [expr {$unannotated - $spare_outputs}]
 if {$unannotated + $partial > 1000} {
   lappend failures "parasitics: $unannotated drivers without and $partial in part"
 }
@@ -597,6 +605,7 @@ if {!$functional} {
   puts $summary "liberty_mended_arcs $mended_arcs"
 }
 puts $summary "unannotated_drivers $unannotated"
+puts $summary "spare_open_outputs $spare_outputs"
 puts $summary "partially_annotated_drivers $partial"
 puts $summary [format "setup_wns_ps %.1f" $setup_wns]
 puts $summary [format "setup_tns_ps %.1f" $setup_tns]
