@@ -997,7 +997,7 @@ has the densest grid, one cluster for each 249 um² of rows against 279 um² in 
 hang on ``ring_clk`` and a fix of the configuration or the status can add a state bit without a
 new crossing. The other spare flops are on ``clk``.
 
-That is 1.2 % of a tile's cells and about 2.5 % of the top's own. A share of 1 to 2 % covers a
+That is 1.2 % of a tile's cells and 2.6 % of the top's own (run R26). A share of 1 to 2 % covers a
 few separate fixes of the size above at every place in a level, while the tile keeps its
 utilization inside the floorplan's band (58 ± 3 %) in the outline fixed at RTL freeze. The top
 goes above 2 % because its regions are long and narrow for the little logic that they hold, and
