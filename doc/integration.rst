@@ -57,22 +57,23 @@ FF       200 ps
 
 The budget is checked by the flat timing of both levels after routing, on the mean of each
 register's arrival midway between early and late, which the port budgets also count from. The
-block misses it at both corners (run R24, release 1.2):
+block misses it at both corners (run R26, release 1.4):
 
 =======  ==========  ===============  ===============  ===================  =====================
 Corner   Budget      Mean, midway     Mean, late       Tile pins (late)     Port registers
 =======  ==========  ===============  ===============  ===================  =====================
-SS       350 ps      357.0 ps         385.4 ps         230.4 to 241.7 ps    within 8.1 ps
-FF       200 ps      238.0 ps         255.5 ps         167.0 to 177.5 ps    within 6.4 ps
+SS       350 ps      362.6 ps         391.6 ps         225.9 to 240.9 ps    within 15.9 ps
+FF       200 ps      241.0 ps         258.7 ps         162.7 to 176.9 ps    within 4.0 ps
 =======  ==========  ===============  ===============  ===================  =====================
 
 This is a change of the interface. The top's clock trunk is drawn at the width that the kit's
 extraction rules tabulate, so that the block's sign-off prices it as drawn, and on such wire no
 balanced tree reaches the budget (see the specification, insertion-delay budget). The chip must
 balance the equalizer's launching and the decoder's capturing clocks to the midway means above,
-7.0 ps later than the budget at SS and 38.0 ps later at FF, or take that difference out of the
-port budgets. Every tile is clocked within 12 ps of the others, and within the block skew is
-34.5 ps at SS and 30.3 ps at FF. Release 1.0 (R15) measured 370.7 / 217.0 ps midway and 399.5 /
+12.6 ps later than the budget at SS and 41.0 ps later at FF, or take that difference out of the
+port budgets. Every tile is clocked within 19 ps of the others, and within the block skew is
+40.8 ps at SS and 27.6 ps at FF. Release 1.2 (R24) measured 357.0 / 238.0 ps midway.
+Release 1.0 (R15) measured 370.7 / 217.0 ps midway and 399.5 /
 232.8 ps late, on a trunk of wide wires that its sign-off priced at the narrow width.
 
 Reusing the tile
@@ -181,15 +182,16 @@ Vt mix and leakage
 
 Each level is closed and then its leakage is recovered, moving cells to a higher threshold
 voltage where every mode and corner keeps its margin. Leakage is the cells' leakage at TT,
-0.7 V, 25 C, from the release run R24. The whole block is 16 tiles and the top's own cells.
+0.7 V, 25 C, from the release run R26. The whole block is 16 tiles and the top's own cells,
+spares included.
 
 ===============  =============================  =============================  ===========  ===========
 Level            RVT / LVT / SLVT before        RVT / LVT / SLVT after         Leakage      Leakage
                                                                                before       after
 ===============  =============================  =============================  ===========  ===========
-``bps_tile``     50.5 / 38.3 / 11.2 %           76.0 / 21.9 / 2.1 %            17.24 uW     6.77 uW
-top's own cells  78.3 / 17.9 / 3.8 %            92.3 / 7.5 / 0.2 %             5.96 uW      2.55 uW
-whole block      51.9 / 37.3 / 10.8 %           76.8 / 21.2 / 2.0 %            281.9 uW     110.8 uW
+``bps_tile``     51.1 / 38.5 / 10.4 %           75.0 / 22.9 / 2.1 %            16.23 uW     6.53 uW
+top's own cells  70.4 / 21.0 / 8.6 %            90.9 / 9.0 / 0.1 %             10.96 uW     2.60 uW
+whole block      52.0 / 37.7 / 10.3 %           75.8 / 22.3 / 2.0 %            270.6 uW     107.1 uW
 ===============  =============================  =============================  ===========  ===========
 
 Both levels meet the customer's limits (at most 28 % SLVT and at least 30 % RVT at each level)

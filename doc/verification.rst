@@ -175,18 +175,20 @@ falling-only arc disables the arc that carries the rise). So the shift sessions 
 sequential Liberty with that condition removed, as the sign-off does. Without it, 32,557 of the
 33,297 registers lost their clock, and the whole design still showed positive slack.
 
-The figures below are from run R24 (release 1.2):
+The figures below are from run R26 (release 1.4):
 
 ===========  =========  ========  =================  ===================  ================
 Mode         Setup, SS  Hold, FF  Hop setup, SS      Hop hold, FF         Hop clock offset
 ===========  =========  ========  =================  ===================  ================
-functional   +20.1 ps   +8.2 ps   +22.3, east end    +28.3, west end      13.0 SS, 9.8 FF
-shift        +563.3 ps  +8.2 ps   +9079.3, east end  +28.3, west end      13.0 SS, 9.8 FF
+functional   +20.0 ps   +10.8 ps  +22.0, east end    +22.6, west end      12.8 SS, 9.9 FF
+shift        +677.2 ps  +10.8 ps  +9079.0, east end  +22.6, west end      12.8 SS, 9.9 FF
 ===========  =========  ========  =================  ===================  ================
 
 In the shift mode the worst hold is a scan link inside a tile, and the worst scan hop, from the
-top's chains into tile 0, holds by 28.3 ps at FF (run R24). The worst hop between two tiles holds
-by 42.4 ps at FF (hop 14, scan). When the shift sessions were first
+top's chains into tile 0, holds by 22.6 ps at FF. The worst hop between two tiles holds by
+49.0 ps at FF (hop 14, scan). Release 1.2 (run R24) read +28.3 ps at the west end, where the
+top's hold repair then padded the inputs of the west strip (runs table, R26).
+When the shift sessions were first
 run, on run R18's build, the worst shift setup was a crossing from ``clk`` to ``ring_clk``, which
 the shift SDC bounds to 943 ps. On a copy of the shift SDC that gave tile
 12's ``clk`` pin a clock latency of 100 ps, the shift session at FF failed with -43.7 ps of hold on
@@ -286,10 +288,8 @@ Known gaps
   not measured.
 - The benches depend on the two-flop depth of the synchronizers, so a change of depth needs the
   models changed with it.
-- ECO 1's directed cases run in the copy's bench only. The frozen bench and vectors stay those of
-  release 1.2, so a run of the frozen bench says nothing about release 1.3.
-- The patch builder matches new nets to old ones by simulation on 32,768 drawn vectors, and a
-  rare difference can pass it. The proofs above are what decide; the builder only proposes.
+- The spare cells are checked for place and connection only. A cluster's cells are not
+  simulated, since nothing reads them until an ECO wires them in.
 - The input register takes a block in the cycle before tile 0 leaves reset (edge 3 after
   ``rst_n`` rises), and tile 0 then drops it. The specification counts the first accepted block
   from edge 4, and the benches check exactly that.
