@@ -1027,7 +1027,9 @@ don't-touch. The flop is not, since the tree builder stops at a don't-touch regi
 recovery passes over spares by name. Repair, recovery, resizing and fill leave them as placed,
 and the floorplan and scan check holds the final layout to the spares stage's report. A chip's
 ECO uses a spare by cutting the tie net at the pins that it takes and routing the new nets to
-them.
+them. The sign-off's structure, equivalence and gate-level checks take the spares with no entry of
+their own, and the floorplan and scan check and the scan shift run leave the spare flops out of the
+chains by name.
 
 Engineering changes
 ===================
