@@ -228,7 +228,7 @@ Release  Commit    What it is
 =======  ========  ===============================================================
 1.2      4cf62ef   the frozen design of base 1
 1.3      14cdb8a   release 1.2 with ECO 1 made on its routed top (``make eco``)
-1.4      (run R26) base 2: ECO 1 in the RTL, spare cells, both levels rebuilt
+1.4      52a8837   base 2: ECO 1 in the RTL, spare cells, both levels rebuilt (run R26)
 =======  ========  ===============================================================
 
 Release 1.3 changed the sign LLRs to -31..31 and the saturation count rule (specification, *LLR
