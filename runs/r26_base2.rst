@@ -97,7 +97,9 @@ R26 is ``make signoff THREADS=8`` of commit 52a8837 from a clean checkout, with 
 sign-off. Its final DEF files and netlists are identical to the integration build's. Both levels
 gave SIGNOFF PASS (``bps_tile`` 28 checks, ``sagitta_bps`` 31 with ``record``, ``levels`` and the
 fault that puts the release 1.2 clamp back), and ``signoff run --release`` then passed on both
-levels of the same build. Every own check passed but the mean insertion delay. Lines from the
+levels of the same build. Every own check passed but the mean insertion delay. The four-state
+reset run, which ``make ci`` runs and ``make signoff`` does not, passed in the same build (``make
+xcheck``: 1,290 cycles, 0 errors, from all-X and from a random start). Lines from the
 reports are in ``r26_signoff.txt``::
 
    SIGNOFF PASS bps_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
