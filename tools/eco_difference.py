@@ -2,7 +2,8 @@
 """Logic difference of an ECO and its patch, with eqcheck as the judge.
 
 eqcheck first compares the released synthesized netlist with the resynthesized one, register by
-register, and its failing points are the registers that the patch must change. scripts/eco_patch.py
+register, and its failing points are the registers that the patch must change. The patch builder
+(scripts/eco_patch.py for new cells, scripts/eco_spare_patch.py for a metal-only patch on spares)
 then builds the patch of the routed netlist, and eqcheck compares the patched netlist with the
 resynthesized one. Where that fails, the register values of eqcheck's counterexamples go back into
 the patch's simulation, and the patch is built again, for at most ROUNDS rounds.
@@ -12,6 +13,7 @@ import argparse
 import json
 import os
 import pathlib
+import shlex
 import shutil
 import subprocess
 import sys
@@ -66,6 +68,9 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=900)
+    parser.add_argument("--builder", default="scripts/eco_patch.py", help="the patch builder")
+    parser.add_argument("--builder-args", default="", help="more words for the builder")
+    parser.add_argument("--prefix", default="eco1_", help="start of the names of new cells and nets")
     args = parser.parse_args()
     out = pathlib.Path(args.out)
     if out.exists():
@@ -91,11 +96,11 @@ def main():
     patch_options = ["--drop-outputs", "scan_out", "scan_ring_out", "--tie-pins", "g_tile[0].u_tile/scan_in"]
     for round_number in range(1, ROUNDS + 1):
         (out / "counterexamples.json").write_text(json.dumps(counterexamples, indent=1))
-        command = [sys.executable, "scripts/eco_patch.py", "--new", args.new, "--old", args.routed,
+        command = [sys.executable, args.builder, "--new", args.new, "--old", args.routed,
                    "--top", "sagitta_bps", "--liberty", *args.liberty, "--points", str(out / "points.txt"),
-                   "--counterexamples", str(out / "counterexamples.json"), "--prefix", "eco1_",
+                   "--counterexamples", str(out / "counterexamples.json"), "--prefix", args.prefix,
                    "--out", str(out / "patch.json"), "--patched", str(out / "patched.v"),
-                   "--golden", str(out / "golden.v"), *patch_options]
+                   "--golden", str(out / "golden.v"), *patch_options, *shlex.split(args.builder_args)]
         with open(out / f"patch_{round_number}.log", "w") as log:
             if subprocess.call(command, stdout=log, stderr=subprocess.STDOUT):
                 sys.exit(f"the patch of round {round_number} failed: see {out}/patch_{round_number}.log")

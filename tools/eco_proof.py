@@ -3,7 +3,10 @@
 
 Without --frozen-rtl, only a proof (exit 0) passes. With it, the netlist is compared register by
 register with both the frozen and the patched RTL, and the points that fail against the frozen RTL
-alone must be exactly the registers that --expect lists.
+alone must be exactly the registers that --expect lists. Registers that no name pairs (the status
+copies) fail in both runs, except that eqcheck leaves out a point whose data reads a register that
+already fails; such a point may fail against the patched RTL alone only if its data reads an
+expected register in the netlist.
 """
 
 import argparse
@@ -14,6 +17,9 @@ import re
 import shutil
 import subprocess
 import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "scripts"))
+from eco_patch import Netlist, read_liberty  # noqa: E402
 
 
 def reference(rtl, libraries, boxes, folder):
@@ -130,11 +136,30 @@ def main():
             sys.exit(f"{folder}: expected failing points, got exit {status}")
         runs[label] = failing_points(report, names, folder, allow_undecided=label == "patched")
         (folder / "failing_points.txt").write_text("".join(f"{point}\n" for point in sorted(runs[label])))
-    if not runs["patched"] <= runs["frozen"]:
-        sys.exit(f"points fail against the patched RTL alone: {sorted(runs['patched'] - runs['frozen'])[:8]}")
     difference = runs["frozen"] - runs["patched"]
     expected = {re.sub(r"\$.*", "", line.split()[0]) for line in open(args.expect)
                 if line.strip() and not line.startswith("#")}
+
+    # Points that fail against the patched RTL alone: each must read an expected register
+    masked = sorted(runs["patched"] - runs["frozen"])
+    if masked:
+        netlist = Netlist(args.netlist, "sagitta_bps", read_liberty(args.liberty))
+        registers = {re.sub(r"\$.*", "", name): name for name in netlist.instances}
+        unexplained = []
+        for point in masked:
+            instance = registers.get(point)
+            if instance is None or "D" not in netlist.instances[instance]["pins"]:
+                unexplained.append(point)
+                continue
+            _, leaves = netlist.cone([netlist.instances[instance]["pins"]["D"]])
+            read = {re.sub(r"\$.*", "", netlist.driver[leaf][1]) for leaf in leaves if netlist.driver[leaf][0] == "cell"}
+            if not read & expected:
+                unexplained.append(point)
+        (out / "masked.txt").write_text("".join(f"{point}\n" for point in masked))
+        print(f"failing against the patched RTL alone {len(masked)}, each reading an expected register: "
+              f"{len(masked) - len(unexplained)}")
+        if unexplained:
+            sys.exit(f"points fail against the patched RTL alone without reading an expected register: {unexplained[:8]}")
     (out / "difference.txt").write_text("".join(f"{point}\n" for point in sorted(difference)))
     print(f"failing against the frozen RTL {len(runs['frozen'])}, against the patched RTL {len(runs['patched'])}, "
           f"only against the frozen {len(difference)}, expected {len(expected)}")

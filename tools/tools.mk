@@ -68,12 +68,13 @@ cd $$(realpath $(2)) && $(call timed,$(EQCHECK) --config job.yaml > run.log 2>&1
   || { tail -n 30 run.log; exit 1; }
 endef
 
-# $(call eco_difference,RELEASED_SYNTH,NEW_SYNTH,ROUTED_NETLIST,BLOCK_LIBS,OUT_DIR)
+# $(call eco_difference,RELEASED_SYNTH,NEW_SYNTH,ROUTED_NETLIST,BLOCK_LIBS,OUT_DIR[,BUILDER,BUILDER_ARGS,PREFIX])
 # The logic difference and its patch, each proved by the checker; see tools/eco_difference.py.
 define eco_difference
 mkdir -p $(5)
 $(call timed,python3 tools/eco_difference.py --released $(1) --new $(2) --routed $(3) --liberty $(SLOW_LIBS) \
-  --blocks $(4) --out $(5) --threads $(THREADS) > $(5).log 2>&1,$(5).log) || { tail -n 30 $(5).log; exit 1; }
+  --blocks $(4) --out $(5) --threads $(THREADS) $(if $(6),--builder $(6) --builder-args '$(7)' --prefix $(8)) \
+  > $(5).log 2>&1,$(5).log) || { tail -n 30 $(5).log; exit 1; }
 cat $(5).log
 endef
 
