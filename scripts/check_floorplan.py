@@ -314,7 +314,26 @@ def read_spare_report(path):
     return spares
 
 
-def check_spares(report, design, spares, level, reach_um, lef_pins):
+def read_spare_use(path):
+    """Spares that an ECO took, from its use report: name and the pins that it now reaches."""
+    taken = {}
+    in_table = False
+    for line in open(path):
+        if line.startswith("spares taken"):
+            in_table = True
+            continue
+        if in_table and not line.strip():
+            break
+        if in_table and not line.startswith("name"):
+            name = line.split()[0]
+            loads = line.split(";", 1)[1] if ";" in line else ""
+            taken[name] = {load.strip() for load in loads.split(",") if load.strip()}
+    if not in_table:
+        raise ValueError(f"{path}: no table of spares taken")
+    return taken
+
+
+def check_spares(report, design, spares, level, reach_um, lef_pins, taken):
     in_design = {name: component for name, component in design.components.items()
                  if name.startswith(SPARE_PREFIX)}
     moved = []
@@ -370,8 +389,13 @@ def check_spares(report, design, spares, level, reach_um, lef_pins):
             net_of[connection] = net
     faults = []
     inputs = {}
+    extra = {}
     for name, component in in_design.items():
         stem = re.match(r"(%s[a-z]+_\d+)_" % SPARE_PREFIX, name)
+        if name in taken and name.endswith("_tie") and stem:
+            extra[f"{stem.group(1)}_low"] = taken[name]
+        elif name in taken:
+            continue
         directions = lef_pins.get(component.cell)
         if stem is None or directions is None:
             faults.append(f"{name} (no cluster or no LEF pins)")
@@ -393,10 +417,12 @@ def check_spares(report, design, spares, level, reach_um, lef_pins):
                 faults.append(f"{name}/{pin} drives {net}")
     for low, count in inputs.items():
         loads = [connection for connection in design.nets.get(low, []) if not connection[0].endswith("_tie")]
-        if len(loads) != count:
-            faults.append(f"{low} has {len(loads)} loads for {count} spare inputs")
+        others = {f"{instance}/{pin}" for instance, pin in loads if not instance.startswith(SPARE_PREFIX)}
+        if len(loads) != count + len(extra.get(low, ())) or others != extra.get(low, set()):
+            faults.append(f"{low} has {len(loads)} loads for {count} spare inputs and the ECO's {sorted(extra.get(low, ()))}")
     report.item(not faults, "spares_tied",
-                f"spare pins floating, off their cluster's tie net or driving a load {faults[:4]}")
+                f"spare pins floating, off their cluster's tie net or driving a load {faults[:4]}; "
+                f"taken by an ECO {sorted(taken)}")
 
     logic = [name for name, component in design.components.items() if not PHYSICAL_CELLS.match(component.cell)
              and component.cell != "bps_tile"]
@@ -468,6 +494,7 @@ def main():
     parser.add_argument("--row-height", type=float, default=0.27)
     parser.add_argument("--stage", choices=["placed", "routed"], default="placed")
     parser.add_argument("--spares", required=True, help="the spares stage's report")
+    parser.add_argument("--spare-use", help="an ECO's report of the spares that it took")
     arguments = parser.parse_args()
 
     report = Report()
@@ -477,6 +504,7 @@ def main():
         wires = read_wire_layers(arguments.def_path, arguments.lef) if arguments.stage == "placed" else None
         settings_text = open(arguments.settings).read()
         spares = read_spare_report(arguments.spares)
+        taken = read_spare_use(arguments.spare_use) if arguments.spare_use else {}
         reach = re.search(r"^set spare_reach_um ([\d.]+)", settings_text, re.M)
         if not reach:
             raise ValueError(f"{arguments.settings}: no spare_reach_um")
@@ -501,7 +529,7 @@ def main():
     if wires is not None:
         check_wire_layers(report, wires, arguments.level)
     check_chains(report, design, sizes, arguments.level, tiles)
-    check_spares(report, design, spares, arguments.level, float(reach.group(1)), read_lef_pins(arguments.lef))
+    check_spares(report, design, spares, arguments.level, float(reach.group(1)), read_lef_pins(arguments.lef), taken)
 
     print(f"{report.passed} passed, {report.failed} failed")
     return 0 if report.failed == 0 else 1

@@ -132,7 +132,13 @@ def read_netlist(path, top):
                 while words[position] != ")":
                     net_words.append(words[position])
                     position += 1
-                connections[pin] = plain("".join(net_words)) if net_words else None
+                if net_words and net_words[0] == "{":
+                    # A bus of a hardened block's pin, most significant bit first
+                    bits = [plain(word) for word in net_words[1:-1] if word != ","]
+                    for index, bit in enumerate(bits):
+                        connections[f"{pin}[{len(bits) - 1 - index}]"] = bit
+                else:
+                    connections[pin] = plain("".join(net_words)) if net_words else None
             position += 1
         if words[position + 1] != ";":
             raise SystemExit(f"{path}: no end of the instance {name}")

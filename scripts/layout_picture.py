@@ -50,6 +50,9 @@ BLOCK_NETS = 1000
 TOP_NETS = 1001
 GDS_STYLES = [
     ("DIEAREA", 235, 0, 0x505050, 0xffffff, 1, 1),
+    ("M2", 20, 0, 0xdde6f3, 0xdde6f3, 0, 0),
+    ("M3", 30, 0, 0xf3ecd8, 0xf3ecd8, 0, 0),
+    ("M4", 40, 0, 0xdcefe0, 0xdcefe0, 0, 0),
     ("M5", 50, 0, 0xe6dcef, 0xe6dcef, 0, 0),
     ("M6", 60, 0, 0xf3dedd, 0xf3dedd, 0, 0),
     ("M7", 70, 0, 0xd5ebe8, 0xd5ebe8, 0, 0),
@@ -63,10 +66,14 @@ GDS_STYLES = [
 ]
 SUPPLY_NETS = ["VDD", "VSS"]
 
+# The low metals crowd a whole die, so they are drawn only where "layers" names them
+LOW_METALS = {"M2", "M3", "M4"}
+
 # Marked cells by kind, on a layer of their own in the top cell
 MARK_LAYER = 1002
 MARK_STYLES = {"added": (1, 0x0050c8, 0x0050c8), "resized": (2, 0xe07b00, 0xe07b00),
-               "spare": (3, 0xd01010, 0xd01010)}
+               "spare": (3, 0xd01010, 0xd01010), "rewired": (4, 0x0050c8, 0x0050c8),
+               "wire": (5, 0xe07b00, 0xe07b00)}
 
 view = pya.LayoutView()
 if gds_path:
@@ -148,7 +155,7 @@ if marks_path:
 styles = []
 if gds_path:
     for name, layer, datatype, *style in GDS_STYLES:
-        if not shown or name in shown:
+        if name in shown or (not shown and name not in LOW_METALS):
             styles.append((layer, datatype, style))
 else:
     for name, *style in STYLES:
