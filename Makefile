@@ -38,7 +38,7 @@ include tools/sim.mk
 .PHONY: top-cts top-route top-gds top-signoff recover top-recover recover-timing top-recover-timing
 .DELETE_ON_ERROR:
 
-all: timing checks proof top-synth counts gds views recover-timing top-timing top-gds top-recover-timing pictures handoff
+all: timing checks proof top-synth counts gds views recover-timing top-timing top-gds top-recover-timing pictures handoff eco
 
 # Content hashes
 # $(call content_hash,NAME,FILES,TEXT) rewrites $(HASH_DIR)/NAME.sha only when the files or the text
@@ -348,11 +348,12 @@ signoff:
 	$(MAKE) --no-print-directory all
 	$(MAKE) --no-print-directory tile-signoff
 	$(MAKE) --no-print-directory top-signoff
-	$(MAKE) --no-print-directory -k signoff-own scan-sim handoff-check
+	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory -k signoff-own scan-sim handoff-check eco-checks
 
 # Landing checks
 # The model's self-test and the four-state reset run come first, since they take seconds.
-ci: model-check xcheck gate-check ci-flow early floorplan-check scan-sim
+ci: model-check xcheck gate-check ci-flow early floorplan-check scan-sim eco-ci
 	signoff run signoff/$(TILE).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(TILE).quick
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(TOP).quick
 
@@ -475,12 +476,14 @@ OWN_LEFS_$(TILE) := $(LEFS)
 OWN_LEFS_$(TOP) := $(LEFS) $(CHECKED_TILE)/views/$(TILE).lef
 OWN_LEVEL_$(TILE) := tile
 OWN_LEVEL_$(TOP) := top
-$(foreach level,$(OWN_LEVELS),$(eval $(call content_hash,$(OWN_TAG)_targets_$(level),scripts/check_floorplan.py scripts/defread.py $(SETTINGS) $(OWN_DB_$(level)).odb $(OWN_LEFS_$(level)) $(OWN_FOLDER_$(level))/reports/spares.txt,$(OWN_DB_$(level)))))
+# An ECO top's check takes the spares that the ECO used from its use report (OWN_SPARE_USE).
+OWN_SPARE_USE ?=
+$(foreach level,$(OWN_LEVELS),$(eval $(call content_hash,$(OWN_TAG)_targets_$(level),scripts/check_floorplan.py scripts/defread.py $(SETTINGS) $(OWN_DB_$(level)).odb $(OWN_LEFS_$(level)) $(OWN_FOLDER_$(level))/reports/spares.txt $(if $(filter $(TOP),$(level)),$(OWN_SPARE_USE)),$(OWN_DB_$(level)))))
 $(OWN_DIR)/targets/%.passed: $(HASH_DIR)/$(OWN_TAG)_targets_%.sha
 	mkdir -p $(@D)
 	python3 scripts/check_floorplan.py --level $(OWN_LEVEL_$*) --stage $(if $(filter %/4_place,$(OWN_DB_$*)),placed,routed) \
 	  --def $(OWN_DB_$*).def --lef $(OWN_LEFS_$*) --settings $(SETTINGS) --phases $(PHASES) \
-	  --spares $(OWN_FOLDER_$*)/reports/spares.txt > $(@D)/$*.txt; \
+	  --spares $(OWN_FOLDER_$*)/reports/spares.txt $(if $(and $(OWN_SPARE_USE),$(filter $(TOP),$*)),--spare-use $(OWN_SPARE_USE)) > $(@D)/$*.txt; \
 	  status=$$?; cat $(@D)/$*.txt; exit $$status
 	cp $(@D)/$*.txt $@
 

@@ -1,10 +1,11 @@
 # Functional ECOs on the routed top: the patched copy of the sources, its synthesis and the layout
 # stages on a routed database; included after the Makefile.
-# Only with ECO=NAME on make's command line, for the patches eco/NAME_*.patch and the configuration
-# signoff/sagitta_bps_NAME.toml. Release 1.3 (ECO 1) is built by 'make eco' at its own commit; its
-# change is in the RTL since base 2, and no ECO is pending, so main's make builds none.
+# ECO names the patches eco/NAME_*.patch and the configuration signoff/sagitta_bps_NAME.toml. ECO 2
+# (release 1.5) is metal only, on spares; release 1.3's ECO 1, which added cells, is built by
+# 'make eco' at its own commit, and its stages stay here for ECO_KIND=all.
 
-ECO ?=
+ECO ?= eco2
+ECO_KIND ?= metal
 ifneq ($(ECO),)
 ECO_SRC := $(BUILD)/$(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO)_*.patch))
@@ -42,16 +43,75 @@ eco-synth: $(ECO_TOP_DIR)/synth/$(TOP).v
 # patch of the routed netlist is proved against the new one before the database is touched.
 ECO_START := $(TOP_DIR)/6_final
 ECO_DIFF := $(ECO_TOP_DIR)/difference
-$(eval $(call content_hash,eco_difference,tools/eco_difference.py scripts/eco_patch.py $(TOP_DIR)/synth/$(TOP).v $(ECO_TOP_DIR)/synth/$(TOP).v $(ECO_START).odb $(TILE_SLOW_LIB),$(PROOF_VERSION)))
+# A metal-only patch takes the spares of the settings' regions, within their reach.
+ECO_SETTINGS := $(SETTINGS) flow/eco_settings.tcl
+ifeq ($(ECO_KIND),metal)
+ECO_BUILDER := scripts/eco_spare_patch.py
+ECO_SPARE_REGIONS := $(shell echo 'source flow/settings.tcl; source flow/eco_settings.tcl; puts $$eco_spare_regions' | tclsh)
+ECO_SPARE_REACH := $(shell echo 'source flow/settings.tcl; source flow/eco_settings.tcl; puts $$eco_spare_reach_um' | tclsh)
+ECO_BUILDER_ARGS := --def $(ECO_START).def --spares $(TOP_DIR)/reports/spares.txt --regions $(ECO_SPARE_REGIONS) --reach $(ECO_SPARE_REACH)
+else
+ECO_BUILDER := scripts/eco_patch.py
+ECO_BUILDER_ARGS :=
+endif
+$(eval $(call content_hash,eco_difference,tools/eco_difference.py scripts/eco_patch.py $(ECO_BUILDER) scripts/defread.py $(ECO_SETTINGS) $(TOP_DIR)/synth/$(TOP).v $(ECO_TOP_DIR)/synth/$(TOP).v $(ECO_START).odb $(TOP_DIR)/reports/spares.txt $(TILE_SLOW_LIB),$(PROOF_VERSION) $(ECO_BUILDER_ARGS)))
 $(ECO_DIFF)/patch_proved.tcl: $(HASH_DIR)/eco_difference.sha
-	$(call eco_difference,$(TOP_DIR)/synth/$(TOP).v,$(ECO_TOP_DIR)/synth/$(TOP).v,$(ECO_START).v,$(TILE_SLOW_LIB),$(ECO_DIFF))
+	$(call eco_difference,$(TOP_DIR)/synth/$(TOP).v,$(ECO_TOP_DIR)/synth/$(TOP).v,$(ECO_START).v,$(TILE_SLOW_LIB),$(ECO_DIFF),$(ECO_BUILDER),$(ECO_BUILDER_ARGS),$(ECO)_)
 
 eco-difference: $(ECO_DIFF)/patch_proved.tcl
 
+ifeq ($(ECO_KIND),metal)
+# Metal-only stages on the released routed top
+# The patch moves pins onto spare nets, with every cell, the fill and every other wire as they
+# stand; the touched nets alone are routed again on the lowest layers.
+$(eval $(call content_hash,eco_rewire,flow/eco_rewire.tcl $(ECO_SETTINGS) $(ECO_START).odb $(ECO_DIFF)/patch_proved.tcl,$(LAYOUT_VERSION)))
+$(ECO_TOP_DIR)/1_rewire.odb: $(HASH_DIR)/eco_rewire.sha
+	$(call layout,flow/eco_rewire.tcl,$(ECO_TOP_DIR)/logs/1_rewire.log,FLOW_INPUT=$(ECO_START).odb \
+	  FLOW_PATCH=$(ECO_DIFF)/patch_proved.tcl FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(ECO_TOP_DIR)/reports)
+
+$(eval $(call content_hash,eco_metal_route,flow/eco_metal_route.tcl $(ECO_SETTINGS) $(ECO_TOP_DIR)/1_rewire.odb,$(LAYOUT_VERSION)))
+$(ECO_TOP_DIR)/2_route.odb: $(HASH_DIR)/eco_metal_route.sha
+	$(call layout,flow/eco_metal_route.tcl,$(ECO_TOP_DIR)/logs/2_route.log,FLOW_INPUT=$(ECO_TOP_DIR)/1_rewire.odb \
+	  FLOW_TOUCHED=$(ECO_TOP_DIR)/1_rewire.touched.txt FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(ECO_TOP_DIR)/reports)
+
+$(eval $(call content_hash,eco_metal_final,flow/eco_metal_final.tcl $(ECO_SETTINGS) $(ECO_TOP_DIR)/2_route.odb,$(LAYOUT_VERSION)))
+$(ECO_TOP_DIR)/6_final.odb: $(HASH_DIR)/eco_metal_final.sha
+	$(call layout,flow/eco_metal_final.tcl,$(ECO_TOP_DIR)/logs/6_final.log,FLOW_INPUT=$(ECO_TOP_DIR)/2_route.odb \
+	  FLOW_RESULT=$(basename $@))
+
+# The spares stay where the start placed them, and the use report lists those that the patch took
+$(ECO_TOP_DIR)/reports/spares.txt: $(TOP_DIR)/reports/spares.txt
+	mkdir -p $(@D) && cp $< $@
+
+$(ECO_TOP_DIR)/reports/spare_use.txt: scripts/spare_use.py scripts/defread.py $(ECO_TOP_DIR)/6_final.odb $(ECO_TOP_DIR)/reports/spares.txt $(ECO_DIFF)/patch_proved.tcl
+	python3 scripts/spare_use.py --spares $(ECO_TOP_DIR)/reports/spares.txt --start $(ECO_START).def \
+	  --def $(ECO_TOP_DIR)/6_final.def --lef $(LEFS) $(TILE_LEF) --patch $(ECO_DIFF)/patch_proved.tcl \
+	  --marks $(ECO_TOP_DIR)/reports/eco_marks.txt > $@.new
+	mv $@.new $@
+	cat $@
+
+# Mask list: the layers on which the ECO top's GDS differs from the start's
+ECO_MASK_LAYERS := $(shell echo 'source flow/settings.tcl; source flow/eco_settings.tcl; puts $$eco_mask_layers' | tclsh)
+$(ECO_TOP_DIR)/reports/mask_list.txt: scripts/mask_list.py $(TOP_DIR)/6_final.gds $(ECO_TOP_DIR)/6_final.gds
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/mask_list.py -rd base=$(TOP_DIR)/6_final.gds -rd eco=$(ECO_TOP_DIR)/6_final.gds \
+	  -rd allowed='$(ECO_MASK_LAYERS)' -rd tech=$(KLAYOUT_TECH) -rd threads=$(THREADS) -rd report=$@.new > $(ECO_TOP_DIR)/logs/mask_list.log 2>&1; \
+	  status=$$?; cat $@.new 2>/dev/null || tail -n 30 $(ECO_TOP_DIR)/logs/mask_list.log; [ $$status -eq 0 ] && mv $@.new $@
+
+ECO_STAGE_LOGS := $(ECO_DIFF).log $(addprefix $(ECO_TOP_DIR)/logs/,1_rewire.log 2_route.log 6_final.log 6_gds.log)
+ECO_REPORTS := $(ECO_TOP_DIR)/reports/spare_use.txt $(ECO_TOP_DIR)/reports/mask_list.txt
+eco: eco-final eco-proof eco-pictures $(ECO_REPORTS)
+	@cat $(ECO_TOP_DIR)/reports/recover/report.txt
+	@awk '/^wall_s/ { seconds += $$2; stages++ } END { if (stages != $(words $(ECO_STAGE_LOGS))) exit 1; \
+	  printf "minutes from the start database to GDS: %.1f over %d stages\n", seconds / 60, stages }' $(ECO_STAGE_LOGS) \
+	  | tee $(ECO_TOP_DIR)/reports/minutes.txt
+
+ECO_MARKS := $(ECO_TOP_DIR)/reports/eco_marks.txt
+ECO_PATCH_LAYERS := DIEAREA ACTIVE M2 M3 M4
+$(ECO_MARKS): $(ECO_TOP_DIR)/reports/spare_use.txt
+else
 # Patch, routing and repair on the released routed top
 # Each stage saves its database. The tile's released views time the top.
 ECO_TILE_LIBS := FLOW_MACRO_LIBS_SS=$(TILE_VIEWS)/$(TILE)_ss.lib FLOW_MACRO_LIBS_FF=$(TILE_VIEWS)/$(TILE)_ff.lib
-ECO_SETTINGS := $(SETTINGS) flow/eco_settings.tcl
 
 $(eval $(call content_hash,eco_patch,flow/eco_patch.tcl $(ECO_SETTINGS) $(ECO_START).odb $(ECO_DIFF)/patch_proved.tcl,$(LAYOUT_VERSION)))
 $(ECO_TOP_DIR)/1_patch.odb: $(HASH_DIR)/eco_patch.sha
@@ -80,16 +140,20 @@ eco: eco-final eco-proof eco-pictures
 	  printf "minutes from the start database to GDS: %.1f over %d stages\n", seconds / 60, stages }' $(ECO_STAGE_LOGS) \
 	  | tee $(ECO_TOP_DIR)/reports/minutes.txt
 
-# Landing checks of the ECO: the patched copy's lock, design and bench
-eco-ci: $(ECO_SRC)/design.json
-	signoff run signoff/$(TOP)_$(ECO).toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/$(TOP)_$(ECO).quick
-
-# Final stage, GDS and the separate timing sessions of the ECO top
 $(eval $(call content_hash,eco_final,flow/eco_final.tcl $(ECO_SETTINGS) $(ECO_TOP_DIR)/3_repair.odb,$(LAYOUT_VERSION)))
 $(ECO_TOP_DIR)/6_final.odb: $(HASH_DIR)/eco_final.sha
 	$(call layout,flow/eco_final.tcl,$(ECO_TOP_DIR)/logs/6_final.log,FLOW_INPUT=$(ECO_TOP_DIR)/3_repair.odb \
 	  FLOW_FILL=$(ECO_TOP_DIR)/1_patch.fill.txt FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(ECO_TOP_DIR)/reports)
 
+ECO_MARKS := $(ECO_TOP_DIR)/3_repair.changed.txt
+ECO_PATCH_LAYERS := DIEAREA ACTIVE M5 M6 M7
+endif
+
+# Landing checks of the ECO: the patched copy's lock, design and bench
+eco-ci: $(ECO_SRC)/design.json
+	signoff run signoff/$(TOP)_$(ECO).toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/$(TOP)_$(ECO).quick
+
+# GDS and the separate timing sessions of the ECO top
 $(ECO_TOP_DIR)/6_final.gds: scripts/top_gds.py $(ECO_TOP_DIR)/6_final.odb $(TILE_DIR)/6_final.gds $(TILE_LEF)
 	$(call timed,QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/top_gds.py -rd def=$(ECO_TOP_DIR)/6_final.def \
 	  -rd lefs='$(LEFS) $(TILE_LEF)' -rd cells='$(GDS_CELLS)' -rd blocks=$(TILE_DIR)/6_final.gds -rd tech=$(KLAYOUT_TECH) \
@@ -109,7 +173,8 @@ eco-final: $(ECO_TOP_DIR)/6_final.gds $(ECO_TOP_DIR)/reports/recover/report.txt
 # release 1.2 after its recovery.
 ECO_SIGNOFF := $(BUILD)/signoff/$(TOP)_$(ECO)
 ECO_OWN := CHECKED_TOP=$(ECO_TOP_DIR) OWN_DIR=$(BUILD)/checks_$(ECO) OWN_TAG=own_$(ECO) \
-  TRUNK_SIGNOFF=$(ECO_SIGNOFF) OWN_BEFORE_TILE=$(TILE_DIR)/6_final.v OWN_BEFORE_TOP=$(ECO_START).v
+  TRUNK_SIGNOFF=$(ECO_SIGNOFF) OWN_BEFORE_TILE=$(TILE_DIR)/6_final.v OWN_BEFORE_TOP=$(ECO_START).v \
+  $(if $(filter metal,$(ECO_KIND)),OWN_SPARE_USE=$(ECO_TOP_DIR)/reports/spare_use.txt)
 ECO_HANDOFF := HANDOFF_DB_TOP=$(ECO_TOP_DIR)/6_final.odb HANDOFF_OUT=$(BUILD)/handoff_$(ECO) HANDOFF_TAG=handoff_$(ECO)
 
 .PHONY: eco-signoff eco-signoff-own eco-scan-sim eco-xcheck eco-handoff eco-handoff-check eco-checks eco-proof
@@ -118,7 +183,7 @@ eco-signoff: eco-final views
 	signoff run signoff/$(TOP)_$(ECO).toml -D build=$(BUILD) -D tile_report=$(BUILD)/signoff/$(TILE)/report.json \
 	  -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF)
 
-eco-signoff-own: eco-final
+eco-signoff-own: eco-final $(ECO_REPORTS)
 	$(MAKE) --no-print-directory -k signoff-own $(ECO_OWN)
 
 eco-scan-sim: eco-final
@@ -154,15 +219,15 @@ $(ECO_TOP_DIR)/proof/frozen.passed: $(HASH_DIR)/eco_proof_frozen.sha
 
 eco-proof: $(ECO_TOP_DIR)/proof/patched.passed $(ECO_TOP_DIR)/proof/frozen.passed
 
-# Pictures of the ECO top: the whole die and the patched region, changed cells marked
+# Pictures of the ECO top: the whole die and the patched region, changes marked
 ECO_PICTURES := doc/images/$(TOP)_$(ECO)_routed.png doc/images/$(TOP)_$(ECO)_patch.png
-doc/images/$(TOP)_$(ECO)_routed.png: scripts/layout_picture.py $(ECO_TOP_DIR)/6_final.gds
-	$(call gds_picture,$(ECO_TOP_DIR)/6_final.gds,$@,2000,DIEAREA ACTIVE,,-rd marks=$(ECO_TOP_DIR)/3_repair.changed.txt)
+doc/images/$(TOP)_$(ECO)_routed.png: scripts/layout_picture.py $(ECO_TOP_DIR)/6_final.gds $(ECO_MARKS)
+	$(call gds_picture,$(ECO_TOP_DIR)/6_final.gds,$@,2000,DIEAREA ACTIVE,,-rd marks=$(ECO_MARKS))
 
-doc/images/$(TOP)_$(ECO)_patch.png: scripts/layout_picture.py $(ECO_TOP_DIR)/6_final.gds
-	$(call gds_picture,$(ECO_TOP_DIR)/6_final.gds,$@,1600,DIEAREA ACTIVE M5 M6 M7,,-rd marks=$(ECO_TOP_DIR)/3_repair.changed.txt \
+doc/images/$(TOP)_$(ECO)_patch.png: scripts/layout_picture.py $(ECO_TOP_DIR)/6_final.gds $(ECO_MARKS)
+	$(call gds_picture,$(ECO_TOP_DIR)/6_final.gds,$@,1600,$(ECO_PATCH_LAYERS),,-rd marks=$(ECO_MARKS) \
 	  -rd window="$$(awk 'NR == 1 { x1 = $$2; y1 = $$3; x2 = $$4; y2 = $$5 } { if ($$2 < x1) x1 = $$2; if ($$3 < y1) y1 = $$3; \
-	    if ($$4 > x2) x2 = $$4; if ($$5 > y2) y2 = $$5 } END { print x1 - 5, y1 - 5, x2 + 5, y2 + 5 }' $(ECO_TOP_DIR)/3_repair.changed.txt)")
+	    if ($$4 > x2) x2 = $$4; if ($$5 > y2) y2 = $$5 } END { print x1 - 5, y1 - 5, x2 + 5, y2 + 5 }' $(ECO_MARKS))")
 
 eco-pictures: $(ECO_PICTURES)
 

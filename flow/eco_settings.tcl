@@ -16,3 +16,16 @@ set eco_cell_pattern eco1_*
 
 # Detailed route rounds, each widening the destroyed wires to the nets that the last one left in faults
 set eco_route_rounds 3
+
+# Metal-only ECO
+# Routing of the touched nets keeps to the lowest three routing layers, so only the masks of M1 to
+# M4 and V1 to V3 can change (pins are on M1, reached by V1).
+set eco_metal_layers M2-M4
+
+# Clusters that the patch may take, and how far from the changed pin (um)
+set eco_spare_regions {east}
+set eco_spare_reach_um $spare_reach_um
+
+# Masks that a metal-only ECO may change: the mask list fails on any other layer that differs.
+# ECO 2's vias land on the cells' M1 pins, which they don't change.
+set eco_mask_layers {V1 M2 V2 M3 V3 M4}
