@@ -7,12 +7,12 @@ cheapest: one input pin of an old cone cell moved to a constant 0, the tie net o
 A constant 1 would need a spare inverter on that net, which the stages do not make, so such a
 candidate is only reported. A candidate is kept when the simulated next
 states of every differing register equal the new netlist's, and when no register or port outside
-them is reached from the changed cell. Among those, the pin whose cluster lies nearest wins.
+them is reached from the changed cell. Among those, the pin whose cluster lies nearest wins, by
+distance along x plus along y from the cluster's middle, as the reach is defined.
 """
 
 import argparse
 import json
-import math
 import re
 from collections import defaultdict
 
@@ -34,7 +34,7 @@ def read_spares(path):
 
 
 def clusters_of(spares, regions, net_of):
-    """Clusters with a tie, by name stem, with their tie net."""
+    """Clusters with a tie, by name stem, with their tie net and the middle of their cells."""
     clusters = {}
     for name, spare in spares.items():
         if spare["region"] not in regions or not name.endswith("_tie"):
@@ -43,7 +43,10 @@ def clusters_of(spares, regions, net_of):
         low = net_of.get((name, "L"))
         if low is None:
             raise SystemExit(f"spare tie {name} drives no net")
-        clusters[stem] = {"tie": name, "low": low, "x": spare["x"], "y": spare["y"], "region": spare["region"]}
+        members = [entry for other, entry in spares.items() if other.startswith(stem + "_")]
+        clusters[stem] = {"tie": name, "low": low, "region": spare["region"],
+                          "x": sum(entry["x"] for entry in members) / len(members),
+                          "y": sum(entry["y"] for entry in members) / len(members)}
     return clusters
 
 
@@ -77,7 +80,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="the routed database's DEF, for places and nets")
     parser.add_argument("--spares", required=True, help="the spares stage's report")
     parser.add_argument("--regions", nargs="+", required=True, help="regions whose clusters the patch may use")
-    parser.add_argument("--reach", type=float, required=True, help="farthest cluster from the changed pin (um)")
+    parser.add_argument("--reach", type=float, required=True, help="farthest cluster middle from the changed cell, x plus y (um)")
     parser.add_argument("--top", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--points", required=True, help="the registers whose next state differs, one a line")
@@ -159,7 +162,7 @@ def main():
     choices = []
     for name, pin, net, constant, component in candidates:
         for stem, cluster in clusters.items():
-            distance = math.hypot(cluster["x"] - component.x, cluster["y"] - component.y)
+            distance = abs(cluster["x"] - component.x) + abs(cluster["y"] - component.y)
             choices.append((constant, distance, name, pin, net, stem))
     choices.sort(key=lambda choice: (choice[0], choice[1], choice[2], choice[3]))
     constant, distance, name, pin, net, stem = choices[0]
