@@ -3,7 +3,8 @@
 
 Without --frozen-rtl, only a proof (exit 0) passes. With it, the netlist is compared register by
 register with both the frozen and the patched RTL, and the points that fail against the frozen RTL
-alone must be exactly the registers that --expect lists. Registers that no name pairs (the status
+alone must be exactly the registers that --expect lists, and with --routed the routed
+netlists of the start and of the ECO must differ at exactly those. Registers that no name pairs (the status
 copies) fail in both runs, except that eqcheck leaves out a point whose data reads a register that
 already fails; such a point may fail against the patched RTL alone only if its data reads an
 expected register in the netlist.
@@ -105,6 +106,8 @@ def main():
     parser.add_argument("--blocks", nargs="+", default=[], help="timing views of the hardened blocks")
     parser.add_argument("--box", nargs="*", default=[], help="modules that are hardened blocks")
     parser.add_argument("--expect", help="registers whose points must fail against the frozen RTL, one a line")
+    parser.add_argument("--routed", nargs=2, metavar=("START", "ECO"),
+                        help="the routed netlists of the start and of the ECO, which must differ at the expected registers alone")
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=1800)
@@ -167,6 +170,50 @@ def main():
         sys.exit(f"the difference is not the expected one: extra {sorted(difference - expected)[:8]}, "
                  f"missing {sorted(expected - difference)[:8]}")
     print("the frozen RTL differs exactly at the expected registers")
+
+    # The start's netlist against the ECO's, registers paired by their shared instance names: no
+    # point can go unpaired, so the run must end NOT-EQUIVALENT at exactly the expected registers.
+    if args.routed:
+        folder = out / "start"
+        (folder / "in").mkdir(parents=True)
+        shutil.copy(args.routed[0], folder / "in" / "start.v")
+        shutil.copy(args.routed[1], folder / "in" / "eco.v")
+        names = ", ".join(f"'{os.path.realpath(library)}'" for library in libraries)
+        (folder / "job.yaml").write_text(
+            "input_paths: [in/start.v, in/eco.v]\n"
+            "verilog_design1_top: sagitta_bps\n"
+            "verilog_design2_top: sagitta_bps\n"
+            f"liberty_files: [{names}]\n"
+            "registers: paired\n"
+            "clock: [clk, ring_clk]\n"
+            "control_rule: off\n"
+            "constants: {scan_en: 0}\n"
+            "ignored_cells: ['TAPCELL*']\n"
+            "report_json: report.json\n"
+            "log_file: eqcheck.log\n"
+            f"threads: {args.threads}\n"
+            f"budget_wall_s: {args.budget}\n"
+            "max_reported_differences: 1000\n")
+        with open(folder / "run.log", "w") as log:
+            status = subprocess.call(["eqcheck", "--config", "job.yaml"], cwd=os.path.realpath(folder),
+                                     stdout=log, stderr=subprocess.STDOUT)
+        report = json.loads((folder / "report.json").read_text()) if (folder / "report.json").exists() else {}
+        print(f"start: eqcheck exit {status}, verdict {report.get('verdict')}")
+        if status != 1 or report.get("verdict") != "NOT-EQUIVALENT":
+            sys.exit(f"{folder}: the start's netlist against the ECO's ended with {status}, not a difference")
+        comparison = report["comparison"]
+        if comparison.get("differences_truncated"):
+            sys.exit(f"{folder}: eqcheck cut its list of differences short")
+        points = {difference["golden"] for difference in comparison["differences"]}
+        if any(not point.endswith(":data") for point in points):
+            sys.exit(f"{folder}: a point other than a register's data differs: {sorted(points)[:4]}")
+        registers = {re.sub(r"\$.*", "", point.rsplit(":", 1)[0]) for point in points}
+        (folder / "difference.txt").write_text("".join(f"{register}\n" for register in sorted(registers)))
+        print(f"the start's netlist against the ECO's: {len(registers)} registers differ, expected {len(expected)}")
+        if registers != expected:
+            sys.exit(f"the netlists differ elsewhere: extra {sorted(registers - expected)[:8]}, "
+                     f"missing {sorted(expected - registers)[:8]}")
+        print("the start's netlist differs from the ECO's exactly at the expected registers")
 
 
 if __name__ == "__main__":

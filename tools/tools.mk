@@ -78,13 +78,13 @@ $(call timed,python3 tools/eco_difference.py --released $(1) --new $(2) --routed
 cat $(5).log
 endef
 
-# $(call eco_proof,NETLIST,RTL_FILES,BLOCK_LIBS,OUT_DIR,FROZEN_RTL_FILES,EXPECTED_POINTS)
+# $(call eco_proof,NETLIST,RTL_FILES,BLOCK_LIBS,OUT_DIR,FROZEN_RTL_FILES,EXPECTED_POINTS[,START_AND_ECO_ROUTED_NETLISTS])
 # The ECO top against RTL; with FROZEN_RTL_FILES, the run that must differ exactly at
 # EXPECTED_POINTS (tools/eco_proof.py).
 define eco_proof
 mkdir -p $(dir $(4))
 $(call timed,python3 tools/eco_proof.py --netlist $(1) --rtl $(2) --liberty $(SLOW_LIBS) --blocks $(3) --box $(TILE) \
-  --out $(4) --threads $(THREADS) --budget $(PROOF_BUDGET) $(if $(5),--frozen-rtl $(5) --expect $(6)) > $(4).log 2>&1,$(4).log) \
+  --out $(4) --threads $(THREADS) --budget $(PROOF_BUDGET) $(if $(5),--frozen-rtl $(5) --expect $(6)) $(if $(7),--routed $(7)) > $(4).log 2>&1,$(4).log) \
   || { tail -n 30 $(4).log; exit 1; }
 cat $(4).log
 endef
