@@ -63,16 +63,20 @@ eco-difference: $(ECO_DIFF)/patch_proved.tcl
 ifeq ($(ECO_KIND),metal)
 # Metal-only stages on the released routed top
 # The patch moves pins onto spare nets, with every cell, the fill and every other wire as they
-# stand; the touched nets alone are routed again on the lowest layers.
-$(eval $(call content_hash,eco_rewire,flow/eco_rewire.tcl $(ECO_SETTINGS) $(ECO_START).odb $(ECO_DIFF)/patch_proved.tcl,$(LAYOUT_VERSION)))
-$(ECO_TOP_DIR)/1_rewire.odb: $(HASH_DIR)/eco_rewire.sha
-	$(call layout,flow/eco_rewire.tcl,$(ECO_TOP_DIR)/logs/1_rewire.log,FLOW_INPUT=$(ECO_START).odb \
-	  FLOW_PATCH=$(ECO_DIFF)/patch_proved.tcl FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(ECO_TOP_DIR)/reports)
+# stand. A net that loses a pin is cut back to the pins it keeps, the touched nets are routed on
+# the lowest layers, and the result is held to the start as DEF text.
+$(ECO_TOP_DIR)/1_trim.tcl: scripts/eco_trim.py scripts/defread.py $(ECO_START).odb $(ECO_DIFF)/patch_proved.tcl
+	mkdir -p $(@D)
+	python3 scripts/eco_trim.py --def $(ECO_START).def --lef $(LEFS) $(TILE_LEF) --patch $(ECO_DIFF)/patch_proved.tcl --out $@.new
+	mv $@.new $@
 
-$(eval $(call content_hash,eco_metal_route,flow/eco_metal_route.tcl $(ECO_SETTINGS) $(ECO_TOP_DIR)/1_rewire.odb,$(LAYOUT_VERSION)))
+$(eval $(call content_hash,eco_metal_route,flow/eco_metal_route.tcl scripts/eco_held.py $(ECO_SETTINGS) $(ECO_START).odb $(ECO_DIFF)/patch_proved.tcl $(ECO_TOP_DIR)/1_trim.tcl,$(LAYOUT_VERSION)))
 $(ECO_TOP_DIR)/2_route.odb: $(HASH_DIR)/eco_metal_route.sha
-	$(call layout,flow/eco_metal_route.tcl,$(ECO_TOP_DIR)/logs/2_route.log,FLOW_INPUT=$(ECO_TOP_DIR)/1_rewire.odb \
-	  FLOW_TOUCHED=$(ECO_TOP_DIR)/1_rewire.touched.txt FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(ECO_TOP_DIR)/reports)
+	$(call layout,flow/eco_metal_route.tcl,$(ECO_TOP_DIR)/logs/2_route.log,FLOW_INPUT=$(ECO_START).odb \
+	  FLOW_PATCH=$(ECO_DIFF)/patch_proved.tcl FLOW_TRIM=$(ECO_TOP_DIR)/1_trim.tcl FLOW_RESULT=$(basename $@) \
+	  FLOW_REPORTS=$(ECO_TOP_DIR)/reports)
+	python3 scripts/eco_held.py --start $(ECO_START).def --eco $(ECO_TOP_DIR)/2_route.def --touched $(ECO_TOP_DIR)/2_route.touched.txt \
+	  | tee $(ECO_TOP_DIR)/reports/held.txt; [ $${PIPESTATUS[0]} -eq 0 ] || { rm -f $@; exit 1; }
 
 $(eval $(call content_hash,eco_metal_final,flow/eco_metal_final.tcl $(ECO_SETTINGS) $(ECO_TOP_DIR)/2_route.odb,$(LAYOUT_VERSION)))
 $(ECO_TOP_DIR)/6_final.odb: $(HASH_DIR)/eco_metal_final.sha
@@ -97,7 +101,7 @@ $(ECO_TOP_DIR)/reports/mask_list.txt: scripts/mask_list.py $(TOP_DIR)/6_final.gd
 	  -rd allowed='$(ECO_MASK_LAYERS)' -rd tech=$(KLAYOUT_TECH) -rd threads=$(THREADS) -rd report=$@.new > $(ECO_TOP_DIR)/logs/mask_list.log 2>&1; \
 	  status=$$?; cat $@.new 2>/dev/null || tail -n 30 $(ECO_TOP_DIR)/logs/mask_list.log; [ $$status -eq 0 ] && mv $@.new $@
 
-ECO_STAGE_LOGS := $(ECO_DIFF).log $(addprefix $(ECO_TOP_DIR)/logs/,1_rewire.log 2_route.log 6_final.log 6_gds.log)
+ECO_STAGE_LOGS := $(ECO_DIFF).log $(addprefix $(ECO_TOP_DIR)/logs/,2_route.log 6_final.log 6_gds.log)
 ECO_REPORTS := $(ECO_TOP_DIR)/reports/spare_use.txt $(ECO_TOP_DIR)/reports/mask_list.txt
 eco: eco-final eco-proof eco-pictures $(ECO_REPORTS)
 	@cat $(ECO_TOP_DIR)/reports/recover/report.txt
@@ -212,9 +216,9 @@ $(ECO_TOP_DIR)/proof/patched.passed: $(HASH_DIR)/eco_proof.sha
 	$(call eco_proof,$(ECO_TOP_DIR)/proof/netlist.v,$(ECO_RTL),$(TILE_SLOW_LIB),$(ECO_TOP_DIR)/proof/patched,)
 	touch $@
 
-$(eval $(call content_hash,eco_proof_frozen,tools/eco_proof.py $(TOP_RTL) $(ECO_RTL) $(ECO_TOP_DIR)/proof/netlist.v $(TILE_SLOW_LIB) $(ECO_DIFF)/patch_proved.tcl,$(PROOF_VERSION) $(SYNTH_VERSION)))
+$(eval $(call content_hash,eco_proof_frozen,tools/eco_proof.py $(TOP_RTL) $(ECO_RTL) $(ECO_TOP_DIR)/proof/netlist.v $(ECO_START).v $(ECO_TOP_DIR)/6_final.v $(TILE_SLOW_LIB) $(ECO_DIFF)/patch_proved.tcl,$(PROOF_VERSION) $(SYNTH_VERSION)))
 $(ECO_TOP_DIR)/proof/frozen.passed: $(HASH_DIR)/eco_proof_frozen.sha
-	$(call eco_proof,$(ECO_TOP_DIR)/proof/netlist.v,$(ECO_RTL),$(TILE_SLOW_LIB),$(ECO_TOP_DIR)/proof/frozen,$(TOP_RTL),$(ECO_DIFF)/points.txt)
+	$(call eco_proof,$(ECO_TOP_DIR)/proof/netlist.v,$(ECO_RTL),$(TILE_SLOW_LIB),$(ECO_TOP_DIR)/proof/frozen,$(TOP_RTL),$(ECO_DIFF)/points.txt,$(if $(filter metal,$(ECO_KIND)),$(ECO_START).v $(ECO_TOP_DIR)/6_final.v))
 	touch $@
 
 eco-proof: $(ECO_TOP_DIR)/proof/patched.passed $(ECO_TOP_DIR)/proof/frozen.passed

@@ -1,4 +1,5 @@
-# Metal-only ECO routing: the touched nets alone, on the lowest layers, every other wire held
+# Metal-only ECO: the proved patch's pins moved onto spare nets and routed, every cell and every
+# other wire as they stand
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] eco_settings.tcl]
 set result $::env(FLOW_RESULT)
@@ -8,49 +9,79 @@ set_thread_count $threads
 
 read_db $::env(FLOW_INPUT)
 set block [ord::get_db_block]
-set touched {}
-set touched_file [open $::env(FLOW_TOUCHED)]
-while {[gets $touched_file name] >= 0} {
-  set net [$block findNet $name]
+set tech [[ord::get_db] getTech]
+
+proc find_net {name} {
+  set net [$::block findNet $name]
   if {$net eq "NULL"} {
-    error "touched net $name is not in the database"
+    error "no net $name in the database"
   }
-  lappend touched $net
-}
-close $touched_file
-
-# Wires of every other net, to prove them held
-proc wire_print {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return {}
-  }
-  set box [$wire getBBox]
-  return [list [$wire getLength] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set touched_names {}
-foreach net $touched {
-  dict set touched_names [$net getName] 1
-}
-set held {}
-foreach net [$block getNets] {
-  if {![dict exists $touched_names [$net getName]]} {
-    dict set held [$net getName] [wire_print $net]
-  }
+  return $net
 }
 
-# Touched nets lose their wires inside the incremental session, and only they get guides
+# Start state, for the check at the end
+set start {}
+foreach inst [$block getInsts] {
+  dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+}
+
+# The touched nets keep to the lowest layers
+set touched {}
+set moved_cells {}
+set patch {}
+set patch_file [open $::env(FLOW_PATCH)]
+while {[gets $patch_file line] >= 0} {
+  lappend patch $line
+  if {[lindex $line 0] eq "rewire"} {
+    dict set touched [lindex $line 3] 1
+    dict set touched [lindex $line 4] 1
+  }
+}
+close $patch_file
 set_routing_layers -signal $eco_metal_layers -clock $top_clock_layers
-set_net_routing -layers $eco_metal_layers [lmap net $touched {$net getName}]
+set_net_routing -layers $eco_metal_layers [dict keys $touched]
+
+# Edits inside one incremental session, so that the router learns each of them. A spare tie net is
+# don't-touch, so the mark is lifted for the move only. The net that loses a pin keeps its wires
+# but for the branch to that pin (FLOW_TRIM), so its other vias and wires stay on the masks.
+set log [open [file join $report_dir rewire.txt] w]
 global_route -start_incremental
-foreach net $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+foreach line $patch {
+  switch [lindex $line 0] {
+    rewire {
+      lassign $line - name pin old_name new_name
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "no cell $name in the database"
+      }
+      set iterm [$inst findITerm $pin]
+      set old_net [$iterm getNet]
+      if {$old_net eq "NULL" || [$old_net getName] ne $old_name} {
+        error "$name/$pin is not on $old_name"
+      }
+      set net [find_net $new_name]
+      set held [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $net
+      $net setDoNotTouch $held
+      lappend moved_cells $inst
+      puts $log "moved $name/$pin ([[$inst getMaster] getName]) from $old_name to $new_name"
+    }
+    spare {
+      lassign $line - name cluster function
+      if {[$block findInst $name] eq "NULL"} {
+        error "no spare $name in the database"
+      }
+      puts $log "spare $name of $cluster: $function"
+    }
+    default { error "unknown line in the patch: $line" }
   }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    $inst setLocation {*}[$inst getLocation]
-  }
+}
+set encoder [odb::dbWireEncoder]
+source $::env(FLOW_TRIM)
+foreach inst $moved_cells {
+  $inst setLocation {*}[$inst getLocation]
 }
 global_route -end_incremental -congestion_report_file [file join $report_dir eco_congestion.rpt]
 
@@ -76,33 +107,36 @@ proc report_faults {file_name} {
 }
 set faults [report_faults $check_report]
 
-# Results: every touched net routed, on the ECO's layers, nothing else moved
-set log [open [file join $report_dir eco_route.txt] w]
+# Every touched net routed, every cell as it was
 set open 0
-set layers {}
-foreach net $touched {
-  set wire [$net getWire]
+foreach name [dict keys $touched] {
+  set wire [[find_net $name] getWire]
   if {$wire eq "NULL"} {
-    puts $log "unrouted [$net getName]"
+    puts $log "unrouted $name"
     incr open
-    continue
+  } else {
+    puts $log "routed $name [$wire getLength]"
   }
-  puts $log "routed [$net getName] [$wire getLength]"
 }
-set moved {}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[dict exists $held $name] && [dict get $held $name] ne [wire_print $net]} {
-    lappend moved $name
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start $name] || [dict get $start $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]} {
+    incr changed
   }
 }
 puts $log "router faults $faults"
 puts $log "wiring faults $wiring"
-puts $log "other nets moved [llength $moved] [lrange $moved 0 9]"
+puts $log "cells changed $changed"
 close $log
-if {$open > 0 || [llength $moved] > 0 || $faults != 0 || $wiring != 0} {
-  error "ECO route: $open touched nets unrouted, [llength $moved] other nets moved, $faults router faults, $wiring wiring faults"
+if {$open > 0 || $faults != 0 || $wiring != 0 || $changed > 0 || [dict size $start] != [llength [$block getInsts]]} {
+  error "ECO route: $open touched nets unrouted, $faults router faults, $wiring wiring faults, $changed cells changed"
 }
 
+set touched_file [open $result.touched.txt w]
+foreach name [lsort [dict keys $touched]] {
+  puts $touched_file $name
+}
+close $touched_file
 write_db $result.odb
 write_def $result.def

@@ -27,5 +27,5 @@ set eco_spare_regions {east}
 set eco_spare_reach_um $spare_reach_um
 
 # Masks that a metal-only ECO may change: the mask list fails on any other layer that differs.
-# ECO 2's vias land on the cells' M1 pins, which they don't change.
-set eco_mask_layers {V1 M2 V2 M3 V3 M4}
+# ECO 2's new branch starts from the lost pin's own via, which passes to the new net unchanged.
+set eco_mask_layers {M2 V2 M3 V3 M4}

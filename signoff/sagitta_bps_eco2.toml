@@ -88,10 +88,9 @@ reason = "Scan flops and chains are inserted after synthesis. The RTL reads no s
 [frozen]
 start = "$build/sagitta_bps/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-# The check holds the layers that it names, so it names every metal and via layer above the ECO's.
-# M1 to M4 and V1 to V3 may change: the check takes a V1 via's M1 cover as an M1 change, though
-# the mask list finds M1 unchanged, every cover lying inside a cell's M1 pin.
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+# The check holds the layers that it names, so it names every metal and via layer that the ECO
+# leaves alone: all but M2, V2, M3, V3 and M4.
+layers = ["M1", "V1", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 
 [[goal]]
 figure = "cells_added"
@@ -109,9 +108,10 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# The logic difference moves one pin, which touches two nets: the enable's and the tie's
 [[goal]]
 figure = "nets_rerouted"
-max = 16
+max = 2
 
 # The bench must catch either change undone in the copy: ECO 1's clamp and ECO 2's count
 [[fault]]
