@@ -109,9 +109,10 @@ eco: eco-final eco-proof eco-pictures $(ECO_REPORTS)
 	  printf "minutes from the start database to GDS: %.1f over %d stages\n", seconds / 60, stages }' $(ECO_STAGE_LOGS) \
 	  | tee $(ECO_TOP_DIR)/reports/minutes.txt
 
+# The use report writes the marks
 ECO_MARKS := $(ECO_TOP_DIR)/reports/eco_marks.txt
+ECO_MARKS_MADE_BY := $(ECO_TOP_DIR)/reports/spare_use.txt
 ECO_PATCH_LAYERS := DIEAREA ACTIVE M2 M3 M4
-$(ECO_MARKS): $(ECO_TOP_DIR)/reports/spare_use.txt
 else
 # Patch, routing and repair on the released routed top
 # Each stage saves its database. The tile's released views time the top.
@@ -150,6 +151,7 @@ $(ECO_TOP_DIR)/6_final.odb: $(HASH_DIR)/eco_final.sha
 	  FLOW_FILL=$(ECO_TOP_DIR)/1_patch.fill.txt FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(ECO_TOP_DIR)/reports)
 
 ECO_MARKS := $(ECO_TOP_DIR)/3_repair.changed.txt
+ECO_MARKS_MADE_BY := $(ECO_TOP_DIR)/3_repair.odb
 ECO_PATCH_LAYERS := DIEAREA ACTIVE M5 M6 M7
 endif
 
@@ -225,10 +227,10 @@ eco-proof: $(ECO_TOP_DIR)/proof/patched.passed $(ECO_TOP_DIR)/proof/frozen.passe
 
 # Pictures of the ECO top: the whole die and the patched region, changes marked
 ECO_PICTURES := doc/images/$(TOP)_$(ECO)_routed.png doc/images/$(TOP)_$(ECO)_patch.png
-doc/images/$(TOP)_$(ECO)_routed.png: scripts/layout_picture.py $(ECO_TOP_DIR)/6_final.gds $(ECO_MARKS)
+doc/images/$(TOP)_$(ECO)_routed.png: scripts/layout_picture.py $(ECO_TOP_DIR)/6_final.gds $(ECO_MARKS_MADE_BY)
 	$(call gds_picture,$(ECO_TOP_DIR)/6_final.gds,$@,2000,DIEAREA ACTIVE,,-rd marks=$(ECO_MARKS))
 
-doc/images/$(TOP)_$(ECO)_patch.png: scripts/layout_picture.py $(ECO_TOP_DIR)/6_final.gds $(ECO_MARKS)
+doc/images/$(TOP)_$(ECO)_patch.png: scripts/layout_picture.py $(ECO_TOP_DIR)/6_final.gds $(ECO_MARKS_MADE_BY)
 	$(call gds_picture,$(ECO_TOP_DIR)/6_final.gds,$@,1600,$(ECO_PATCH_LAYERS),,-rd marks=$(ECO_MARKS) \
 	  -rd window="$$(awk 'NR == 1 { x1 = $$2; y1 = $$3; x2 = $$4; y2 = $$5 } { if ($$2 < x1) x1 = $$2; if ($$3 < y1) y1 = $$3; \
 	    if ($$4 > x2) x2 = $$4; if ($$5 > y2) y2 = $$5 } END { print x1 - 5, y1 - 5, x2 + 5, y2 + 5 }' $(ECO_MARKS))")

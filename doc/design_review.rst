@@ -24,6 +24,12 @@ the layouts were judged. The reviewer found the roll-in sound: the worked exampl
 and the extremes run fails both on the release 1.2 clamp and on a clamp to -31 that does not
 count a rounded -32.
 
+Q1 to Q7 came from a review of ECO 2 (the change, the patch map and the routing plan), by a
+reviewer who had no part in it, while the first ECO layout stood but before it was judged. The
+reviewer found the patch itself sound: tying the one gate input low gives the patched RTL in
+reset, at saturation, across invalid blocks, in scan shift and when a commit changes the enable
+mid-stream, and the gate's output reaches only the slip count.
+
 The "covered by" column names the testbench run (``+test=NAME`` of
 ``sagitta_bps_tb`` or ``bps_tile_tb``) or the flow run that shows the case.
 A case whose check is not built yet says so.
@@ -427,6 +433,59 @@ A case whose check is not built yet says so.
      - low
      - The top row of east clusters hangs its flops on ``ring_clk``.
      - Floorplan and scan check, ``spares_tied`` (clock pin on a clock net); the crossings check.
+   * - Q1
+     - The register-paired runs against base 2's and the patched RTL drop 58 points that fail in
+       both (status copies), so a wrong rewire of a status copy or of the ring's read mux would
+       leave the difference at 16 and pass.
+     - medium
+     - The proof also compares base 2's routed netlist with the ECO's, registers paired by their
+       shared names, which must end NOT-EQUIVALENT at exactly the 16 slip count registers. The
+       full proof against the patched RTL stands as before.
+     - ``eco-proof`` (``tools/eco_proof.py``, the ``start`` run).
+   * - Q2
+     - With the unwrapper disabled, a mutant that ignores a step of lane 0 against the reference,
+       and one that wraps the count at 0xFFFF, pass the bench: its crossings fall inside blocks,
+       and nothing saturates the count.
+     - medium
+     - A directed case steps lane 0 against the reference with the unwrapper disabled. The
+       count's saturation takes 65,535 crossings, so it stays in the model's self-test only.
+     - ``ramp``; saturation: the model's self-test (listed in the verification notes).
+   * - Q3
+     - Destroying both touched nets' wires moved all eleven of their V1 vias, so V1 became a
+       changed mask where only the branch to one pin had to change.
+     - medium
+     - The net that loses the pin is cut back to its other pins and keeps every other shape, and
+       the pin's own via passes to the tie net unchanged. Only M2, V2, M3, V3 and M4 change.
+     - The mask list; the sign-off's frozen check holds M1 and V1.
+   * - Q4
+     - The route stage compared other nets by length and bounding box only, which misses a route
+       flipped to the other corner, and left supplies and cells unchecked; the goal allowed 16
+       rerouted nets where the patch touches two.
+     - medium
+     - Cells, pins, supplies and every untouched net are compared with the start as DEF text
+       (``scripts/eco_held.py``), and ``nets_rerouted`` is bounded at 2.
+     - ``eco_held.py`` (seen to fail on a trial route that touched a clock net); the goal.
+   * - Q5
+     - The mask list compares the ECO GDS with base 2's GDS as rebuilt in the same build, so a
+       change of the tile GDS or of the GDS writer would move both sides alike.
+     - low
+     - None in the flow: both sides come from one build of committed files. The release's GDS
+       checksums are not pinned, since the writer stamps dates.
+     - Listed in the README.
+   * - Q6
+     - The patch builder measured the reach as a straight line from the tie cell, the
+       specification as x plus y from the cluster's middle; a cluster 17 um off in x and in y
+       would have passed.
+     - low
+     - The builder measures x plus y from the cluster's middle (10.6 um for ``spare_east_7``).
+     - ``scripts/eco_spare_patch.py``.
+   * - Q7
+     - Scan capture of the slip count now differs from base 2's with the unwrapper disabled and a
+       step present, so base 2's scan patterns can fail on ECO 2 silicon, and the moved pin's
+       stuck-at faults change.
+     - low
+     - The integration notes tell the chip to generate the patterns again for release 1.5.
+     - None (document).
 
 Noted without a shown failure
 -----------------------------

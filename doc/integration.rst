@@ -229,6 +229,7 @@ Release  Commit    What it is
 1.2      4cf62ef   the frozen design of base 1
 1.3      14cdb8a   release 1.2 with ECO 1 made on its routed top (``make eco``)
 1.4      52a8837   base 2: ECO 1 in the RTL, spare cells, both levels rebuilt (run R26)
+1.5      RELEASE15 release 1.4 with ECO 2 made on its routed top, metal only (run R27)
 =======  ========  ===============================================================
 
 Release 1.3 changed the sign LLRs to -31..31 and the saturation count rule (specification, *LLR
@@ -237,6 +238,29 @@ Release 1.4 has the same function, pins and latency, but both levels are new lay
 must take every view of release 1.4 together: the tile's and the top's GDS, LEF, Liberty,
 netlists and parasitics, from ``make handoff`` under ``build/handoff/``. The outline, the pin
 edges and the pin order are those of release 1.2.
+
+Release 1.5 changes one thing for software: the slip count now counts quarter-turn steps while
+the unwrapper is disabled too, so the raw step rate can be read before correction is enabled
+(interface, configuration registers). Every pin, the timing views' arcs, the latency and the
+LLRs are those of release 1.4. It is a metal-only change of base 2's top: every cell, the fill,
+the clock tree, the tile and every other wire stand as in release 1.4, and of the top's GDS
+layers only these differ (run R27's mask list, KLayout XOR of the two tops' GDS):
+
+=====  ==========  =============  ==========
+Layer  GDS number  Area changed   Polygons
+=====  ==========  =============  ==========
+M2     20/0        MASKM2         MASKPM2
+V2     25/0        MASKV2         MASKPV2
+M3     30/0        MASKM3         MASKPM3
+V3     35/0        MASKV3         MASKPV3
+M4     40/0        MASKM4         MASKPM4
+=====  ==========  =============  ==========
+
+These five masks are what a mask order for release 1.5 names; the tile's masks do not change. A
+chip that took release 1.4's views takes the top's GDS, netlist, parasitics and LEF again from
+``make handoff`` (``build/handoff_eco2/``); the tile's views are unchanged. The scan chains are
+unchanged, but the slip count captures a different value in a test with the unwrapper disabled,
+so scan patterns must be generated again for release 1.5.
 
 Spare cells
 ===========
@@ -262,6 +286,11 @@ scan chain, and their D, SI and SE are tied low, so a flop that an ECO takes int
 stitched into a chain by that ECO or left out of the test. Every register lies within 25 um of a
 cluster. Each level's spare report (``reports/spares.txt`` in its build folder) gives every
 spare's name, cell, flavour, place and region, and the README shows them on the layouts.
+
+ECO 2 took one spare: the tie cell of the east cluster ``spare_east_7``, whose net now also
+holds the moved input at 0. That cluster's gates stay free on the same tie net. After ECO 2 the
+top has 191 free spares of 192 in the east block, all 48 in the west strip and all 48 in the
+corridor, and the tiles keep all of theirs (``reports/spare_use.txt`` in the ECO's build folder).
 
 The spares are fixed and, but for the flops, don't-touch, so a chip's own placement, repair or
 leakage recovery must leave cells named ``spare_*`` alone. They are in the hand-off netlists and

@@ -243,6 +243,9 @@ carry becomes 0 with the next valid block. The reference is still tracked, so en
 again counts no false step.
 
 The slip count is a 16-bit saturating count of the valid blocks in which any u[s] is not 0.
+Up to release 1.4 the disabled unwrapper's zero steps counted nothing. From release 1.5 (ECO 2)
+the steps are formed and counted whether the unwrapper is enabled or not, and only q and the
+carry follow the enable (see ECO 2 below).
 
 Direction of the count
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1044,10 +1047,69 @@ lowest bit of a sign LLR can differ between the two rules (-32 is ``100000``, -3
 16 bits of the saturation count, and nowhere else. Base 2 has the change in the RTL, and
 release 1.3 is built at its own commit.
 
+ECO 2 (release 1.5)
+-------------------
+
+ECO 2 lets software measure the raw step rate with correction off. Each lane still forms u[s]
+from the phase indices when the unwrapper is disabled, and the slip count counts every valid
+block in which any u[s] is not 0. The count is the same whether the unwrapper is enabled or not.
+q[s] and the carry are 0 while it is disabled, as before, the reference is still tracked, and the
+count still stops at 0xFFFF.
+
+For example, take the unwrapper disabled, ref_valid = 1 and ref_idx = 14, and a valid block whose
+best indices are 15, 0, 0, 0, 0, 0, 0, 0. Lane 0 has delta = 1 and u[0] = 0. Lane 1 has
+delta = 0 - 15 = -15, below -8, so u[1] = +1. The other lanes have delta = 0. Every q[s] is 0,
+the carry stays 0, ref_idx becomes 0, and the slip count goes up by one. Release 1.4 left the
+count unchanged for the same block.
+
+ECO 2 is a metal-only change on base 2's routed top. In base 2's netlist the enable reaches the
+slip count's logic at one gate only: the AO221 cell ``_18050_`` forms the count's hold term, and
+its input C is the enable register's inverted output. With C at 0 the cell gives exactly the
+new rule, so the patch moves that one pin onto the tie net of the nearest spare cluster,
+``spare_east_7`` (its TIELO cell, 9.5 um away, within the 25 um reach). The pin now sits on a
+constant, so the change adds no delay to any path. No cell is added, removed, resized or moved,
+and of the two nets that change, the enable's loses its branch to the pin and the tie's gains
+one on M2 to M4. The pin's own via and its first M2 wire pass from one net to the other
+unchanged, so the masks of M2, V2, M3, V3 and M4 change and no other. The logic difference names two nets,
+well within the 16 nets that the ECO's sign-off allows to be rerouted.
+
+The equivalence of the synthesized netlists fails at the 16 bits of ``u_unwrap.slip_count`` and
+nowhere else. The ECO top is proved equal to the patched RTL. Compared register by register
+with base 2's routed netlist, it differs at those 16 registers alone, and base 2's netlist is
+itself proved equal to base 2's RTL. Compared with base 2's RTL directly, the only points that fail
+beyond those that fail for any netlist (status copies, which no name pairs) are the same 16.
+
+Metal-only ECO on spare cells
+-----------------------------
+
+A change that spares can carry is made on the released routed top without touching the base
+layers. The stages below made ECO 2.
+
+1. Synthesis of the patched copy and the logic difference, as for a functional ECO (below).
+2. The patch. Both cones are simulated on the same 32,768 random values of their leaves. Every
+   input pin of an old cone cell whose output reaches only the differing registers is tried at 0
+   and at 1; a pin that gives the new next states of every differing register is a candidate.
+   The nearest spare cluster of the allowed regions gives the 0 from its tie net. A 1 would take
+   a spare inverter on that net and a wider patch would take spare gates; neither is built by
+   these stages yet, and the patch builder stops with a message when only such a patch serves.
+   The patched netlist is proved equal to the new one before the database is touched.
+3. The net that loses a pin is cut back to the pins it keeps: the branch to the lost pin goes,
+   and every other wire and via of the net keeps its exact shape.
+4. The pins are moved inside one incremental routing session, and the detailed route adds the
+   new branches on M2 to M4 alone, with every other wire loaded as it stands. The stage fails if
+   a touched net is left open, if the router's check or the wiring check finds a fault, or if a
+   cell moved. The result is then compared with the start as DEF text, and any change to a cell,
+   a pin, the supplies or a net other than the touched ones fails it.
+5. Netlist and parasitics, the GDS merged with the released tile, and the mask list: a
+   layer-by-layer XOR of the released and the ECO GDS, which fails on a change outside the
+   ECO's layers (beneath M1 too) or on a moved cell.
+6. The spare use report: the spares taken, with their cluster and function, and the spares left
+   in each region.
+
 Functional ECO on a released layout
 -----------------------------------
 
-The stages below made ECO 1, and they stay for a later change. The frozen design's RTL,
+The stages below made ECO 1, and they stay for a later change that needs new cells. The frozen design's RTL,
 constraints and scripts stay as they are, so that the build still makes the released database,
 which is the ECO's start. The RTL, model and testbench changes are
 patches in ``eco/`` that the build applies to a copy of the frozen sources, and the layout change

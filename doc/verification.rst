@@ -263,6 +263,40 @@ on the -64 and -96 cases. The -62 and 94 cases pass under both rules and guard a
 or counting too much. These cases came with ECO 1 (release 1.3), which verified the same change
 on a patched copy of the sources, with three proofs of its layout patch (runs table, R25).
 
+Slip count with the unwrapper disabled (ECO 2)
+---------------------------------------------
+
+ECO 2 is verified on a patched copy of the sources, as ECO 1 was. The copy's bench ends the ramp
+run with two directed cases, each read back through a snapshot over the ring:
+
+- One stream of 120 blocks whose carrier turns from 20 to 200 degrees is sent three times: once
+  to set the reference, once with the unwrapper enabled and once disabled after a commit. The
+  slip count must rise by the same amount, at least 2, both times.
+- Fixed symbols turned by steady angles on either side of the boundary (37.6 or 38.2 degrees
+  against 46.5) make the winning index step from 15 to 0 or back exactly between the last lane
+  of one valid block and lane 0 of the next, four times, the last two across 1 and 20 invalid
+  cycles. With the unwrapper disabled the slip count must rise by exactly 4, and the bench's
+  reference must count 4 steps at lane 0 alone. A mutant that ignores lane 0's step against the
+  reference with the unwrapper disabled fails this case, and passed the bench without it
+  (design review Q2).
+
+The copy's bench reference forms the steps whatever the enable, and only the quadrant count
+follows it, so every ring byte and every LLR is compared as before. The model's self-test adds
+blocks that step against the reference with the unwrapper disabled, a stream counted the same
+with the unwrapper on and off, and the count's saturation at 0xFFFF with it off; the bench does
+not reach saturation, which takes 65,535 crossings. The ECO's sign-off runs two faults on the
+copy: ECO 2 undone (the enable back in the count), which the ramp run catches, and ECO 1 undone.
+
+The layout change is proved three ways (runs table, R27): the ECO top equals the patched RTL, its
+routed netlist differs from base 2's at exactly the 16 slip count registers, register by register,
+and against base 2's RTL the only points that fail beyond those of any netlist are the same 16. A
+check on the proof was seen to fail: with one of the 16 registers left out of the expected list,
+the status copy that reads it is reported and the run fails. The route stage's DEF comparison
+with the start (``scripts/eco_held.py``) failed on a trial route that had touched a clock net,
+and the mask list (``scripts/mask_list.py``) failed on a copy of the GDS with one cell moved by
+0.216 um (17 base layers reported), on a truncated GDS, on a cell added on a new layer and on a
+renamed label; it passed base 2 against itself with no difference.
+
 Spare cells
 -----------
 
@@ -288,6 +322,12 @@ Known gaps
   not measured.
 - The benches depend on the two-flop depth of the synchronizers, so a change of depth needs the
   models changed with it.
+- ``+test=main_reset`` fails with ``+seed=3`` ("commit at the first ring edge after a main
+  reset: design not seen, model seen"), with base 2's bench as well as the ECO's. The sign-off
+  runs the default seed; the cause was not traced.
+- The slip count's saturation with the unwrapper disabled is checked in the model's self-test
+  only; the bench would need 65,535 crossings. A mutant that wraps the count at 0xFFFF with the
+  unwrapper disabled passes the bench (design review Q2).
 - The spare cells are checked for place and connection only. A cluster's cells are not
   simulated, since nothing reads them until an ECO wires them in.
 - The input register takes a block in the cycle before tile 0 leaves reset (edge 3 after

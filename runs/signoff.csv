@@ -42,3 +42,18 @@ sagitta_bps_eco1,setup_slack_ns,0.027151
 sagitta_bps_eco1,synth_cells,8417
 sagitta_bps_eco1,timed_endpoints,21446
 sagitta_bps_eco1,wire_length_um,107069
+sagitta_bps_eco2,bench_latency_cycles,28
+sagitta_bps_eco2,bench_symbols_per_cycle,8
+sagitta_bps_eco2,cell_area_um2,1413.27
+sagitta_bps_eco2,core_area_um2,76822.8
+sagitta_bps_eco2,die_area_um2,78594.6
+sagitta_bps_eco2,excepted_endpoints,440
+sagitta_bps_eco2,exceptions,18
+sagitta_bps_eco2,hold_slack_ns,0.016365
+sagitta_bps_eco2,max_delays_ns,0.943
+sagitta_bps_eco2,period_ns,0.943
+sagitta_bps_eco2,power_mw,173.061
+sagitta_bps_eco2,setup_slack_ns,0.025817
+sagitta_bps_eco2,synth_cells,8441
+sagitta_bps_eco2,timed_endpoints,21446
+sagitta_bps_eco2,wire_length_um,103390

@@ -3,8 +3,8 @@
 
 A spare is taken when one of its pins moved since the start, or when a net that it drives reaches
 a new pin (a tie's net counts for the tie alone). The patch's own list must agree with the layout. The
-marks file has the taken spares, the cells whose pins moved and the wires of the changed nets,
-for the pictures.
+marks file has the taken spares, the cells whose pins moved and the new wires of the changed
+nets, for the pictures.
 """
 
 import argparse
@@ -12,6 +12,7 @@ import re
 import sys
 
 from defread import read_def, read_lef_sizes
+from eco_trim import read_routes
 
 
 def patch_lines(path):
@@ -28,27 +29,17 @@ def patch_lines(path):
     return rewired, spares
 
 
-def net_routes(path, names):
-    """Wire segments and vias of some nets, as boxes in um."""
-    text = open(path).read()
-    units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
-    body = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.S | re.M).group(1)
-    boxes = {}
-    for record in re.split(r" ;\s*\n", body):
-        match = re.match(r"\s*- (\S+)", record)
-        if not match or match.group(1) not in names:
-            continue
-        found = []
-        for path_text in re.split(r"\+ ROUTED|NEW", record)[1:]:
-            points = []
-            for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", path_text.split("RECT")[0]):
-                last = points[-1] if points else (0, 0)
-                points.append((last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)))
-            if points:
-                xs = [point[0] for point in points]
-                ys = [point[1] for point in points]
-                found.append((min(xs) / units - 0.03, min(ys) / units - 0.03, max(xs) / units + 0.03, max(ys) / units + 0.03))
-        boxes[match.group(1)] = found
+def new_wires(start_path, eco_path, names):
+    """Boxes (um) of the path elements that the ECO's DEF has on these nets and the start's lacks."""
+    units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", open(eco_path).read()).group(1))
+    before = read_routes(start_path, names)
+    after = read_routes(eco_path, names)
+    boxes = []
+    for net in sorted(names):
+        for layer, points, via, rect in sorted(set(after.get(net, [])) - set(before.get(net, []))):
+            xs = [x for x, _ in points]
+            ys = [y for _, y in points]
+            boxes.append((min(xs) / units - 0.03, min(ys) / units - 0.03, max(xs) / units + 0.03, max(ys) / units + 0.03))
     return boxes
 
 
@@ -139,9 +130,8 @@ def main():
                     width, height = height, width
                 handle.write(f"{kind} {component.x:.3f} {component.y:.3f} {component.x + width:.3f} {component.y + height:.3f}\n")
         changed = {rewire["net"] for rewire in rewired} | {rewire["old_net"] for rewire in rewired}
-        for net, boxes in sorted(net_routes(args.def_path, changed).items()):
-            for box in boxes:
-                handle.write("wire " + " ".join(f"{value:.3f}" for value in box) + "\n")
+        for box in new_wires(args.start, args.def_path, changed):
+            handle.write("wire " + " ".join(f"{value:.3f}" for value in box) + "\n")
 
     if faults:
         for fault in faults[:20]:
