@@ -229,7 +229,7 @@ Release  Commit    What it is
 1.2      4cf62ef   the frozen design of base 1
 1.3      14cdb8a   release 1.2 with ECO 1 made on its routed top (``make eco``)
 1.4      52a8837   base 2: ECO 1 in the RTL, spare cells, both levels rebuilt (run R26)
-1.5      RELEASE15 release 1.4 with ECO 2 made on its routed top, metal only (run R27)
+1.5      e4bcbe9   release 1.4 with ECO 2 made on its routed top, metal only (run R27)
 =======  ========  ===============================================================
 
 Release 1.3 changed the sign LLRs to -31..31 and the saturation count rule (specification, *LLR
@@ -247,13 +247,13 @@ the clock tree, the tile and every other wire stand as in release 1.4, and of th
 layers only these differ (run R27's mask list, KLayout XOR of the two tops' GDS):
 
 =====  ==========  =============  ==========
-Layer  GDS number  Area changed   Polygons
+Layer  GDS number  Area (um²)     Polygons
 =====  ==========  =============  ==========
-M2     20/0        MASKM2         MASKPM2
-V2     25/0        MASKV2         MASKPV2
-M3     30/0        MASKM3         MASKPM3
-V3     35/0        MASKV3         MASKPV3
-M4     40/0        MASKM4         MASKPM4
+M2     20/0        0.0053         2
+V2     25/0        0.0003         1
+M3     30/0        0.1605         3
+V3     35/0        0.0009         2
+M4     40/0        0.0182         1
 =====  ==========  =============  ==========
 
 These five masks are what a mask order for release 1.5 names; the tile's masks do not change. A
