@@ -155,9 +155,10 @@ ECO_MARKS_MADE_BY := $(ECO_TOP_DIR)/3_repair.odb
 ECO_PATCH_LAYERS := DIEAREA ACTIVE M5 M6 M7
 endif
 
-# Landing checks of the ECO: the patched copy's lock, design and bench
+# Landing checks of the ECO: the patched copy's lock, design and bench, and the faults that undo
+# the ECOs in it
 eco-ci: $(ECO_SRC)/design.json
-	signoff run signoff/$(TOP)_$(ECO).toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/$(TOP)_$(ECO).quick
+	signoff run signoff/$(TOP)_$(ECO).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,faults --out $(BUILD)/signoff/$(TOP)_$(ECO).quick
 
 # GDS and the separate timing sessions of the ECO top
 $(ECO_TOP_DIR)/6_final.gds: scripts/top_gds.py $(ECO_TOP_DIR)/6_final.odb $(TILE_DIR)/6_final.gds $(TILE_LEF)
