@@ -241,7 +241,7 @@ edges and the pin order are those of release 1.2.
 
 Release 1.5 changes one thing for software: the slip count now counts quarter-turn steps while
 the unwrapper is disabled too, so the raw step rate can be read before correction is enabled
-(interface, configuration registers). Every pin, the timing views' arcs, the latency and the
+(interface, *Register map*). Every pin, the timing views' arcs, the latency and the
 LLRs are those of release 1.4. It is a metal-only change of base 2's top: every cell, the fill,
 the clock tree, the tile and every other wire stand as in release 1.4, and of the top's GDS
 layers only these differ (run R27's mask list, KLayout XOR of the two tops' GDS):
