@@ -38,7 +38,7 @@ include tools/sim.mk
 .PHONY: top-cts top-route top-gds top-signoff recover top-recover recover-timing top-recover-timing
 .DELETE_ON_ERROR:
 
-all: timing checks proof top-synth counts gds views recover-timing top-timing top-gds top-recover-timing pictures handoff eco
+all: timing checks proof top-synth counts gds views recover-timing top-timing top-gds top-recover-timing pictures handoff $(if $(ECO),eco)
 
 # Content hashes
 # $(call content_hash,NAME,FILES,TEXT) rewrites $(HASH_DIR)/NAME.sha only when the files or the text
@@ -348,14 +348,14 @@ signoff:
 	$(MAKE) --no-print-directory all
 	$(MAKE) --no-print-directory tile-signoff
 	$(MAKE) --no-print-directory top-signoff
-	$(MAKE) --no-print-directory eco-signoff
-	$(MAKE) --no-print-directory -k signoff-own scan-sim handoff-check eco-checks
+	$(if $(ECO),$(MAKE) --no-print-directory eco-signoff)
+	$(MAKE) --no-print-directory -k signoff-own scan-sim handoff-check $(if $(ECO),eco-checks)
 
 # Landing checks
 # The model's self-test and the four-state reset run come first, since they take seconds.
-ci: model-check xcheck gate-check ci-flow early floorplan-check scan-sim eco-ci
+ci: model-check xcheck gate-check ci-flow early floorplan-check scan-sim $(if $(ECO),eco-ci)
 	signoff run signoff/$(TILE).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(TILE).quick
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(TOP).quick
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants,faults --out $(BUILD)/signoff/$(TOP).quick
 
 model-check:
 	python3 model/bps_model.py --selftest

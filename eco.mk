@@ -1,10 +1,11 @@
 # Functional ECOs on the routed top: the patched copy of the sources, its synthesis and the layout
 # stages on a routed database; included after the Makefile.
-# ECO names the patches eco/NAME_*.patch and the configuration signoff/sagitta_bps_NAME.toml. ECO 2
-# (release 1.5) is metal only, on spares; release 1.3's ECO 1, which added cells, is built by
-# 'make eco' at its own commit, and its stages stay here for ECO_KIND=all.
+# ECO=NAME names the patches eco/NAME_*.patch and the configuration signoff/sagitta_bps_NAME.toml;
+# without it no ECO stage exists. ECO_KIND=metal (the default) makes a metal-only change on spares,
+# as release 1.5's ECO 2 did; ECO_KIND=all adds cells, as release 1.3's ECO 1 did. Both ECOs are in
+# the sources since base 3, and each release builds its own ECO with 'make eco' at its commit.
 
-ECO ?= eco2
+ECO ?=
 ECO_KIND ?= metal
 ifneq ($(ECO),)
 ECO_SRC := $(BUILD)/$(ECO)/src

@@ -64,7 +64,7 @@ module bps_unwrap
       end else begin
         step[s] = 2'd0;
       end
-      slipped[s] = enable && (step[s] != 2'd0);
+      slipped[s] = step[s] != 2'd0;
     end
   end
 

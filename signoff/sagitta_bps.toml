@@ -83,8 +83,14 @@ ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
 stage = "layout"
 reason = "Scan flops and chains are inserted after synthesis. The RTL reads no scan input of its own, passes the main chains through the tiles, whose RTL ties them low, and ties the ring chain low. The stitched chains reach tile 0's scan_in from the west flops instead of the ports, and the tile reads scan_in only through scan muxes that scan_en = 0 closes, as the tile's own equiv and rtl checks prove, so those pins are held at 0 too."
 
-# ECO 1 (the specification's symmetric LLR range): the bench must catch its undoing
+# ECO 1 (the specification's symmetric LLR range) and ECO 2 (the slip count with the unwrapper
+# disabled): the bench must catch the undoing of each
 [[fault]]
 name = "eco1_undone"
 patch = "tests/faults/eco1_undone.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco2_undone"
+patch = "tests/faults/eco2_undone.patch"
 fails = "bench"

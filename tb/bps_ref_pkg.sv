@@ -773,6 +773,7 @@ package bps_ref_pkg;
     int commit_loads;
     int snapshot_loads;
     int unwrap_steps;
+    int reference_steps;
 
     function new();
       for (int k = 0; k < PHASES; k++) begin
@@ -801,6 +802,7 @@ package bps_ref_pkg;
       commit_loads = 0;
       snapshot_loads = 0;
       unwrap_steps = 0;
+      reference_steps = 0;
       clear_west();
       clear_east();
     endfunction
@@ -850,7 +852,7 @@ package bps_ref_pkg;
       bit commit_rise;
       bit snapshot_rise;
       bit any_clamped;
-      bit any_step;
+      logic [LANES-1:0] stepped;
       int idx [LANES];
       int previous;
       int delta;
@@ -902,19 +904,15 @@ package bps_ref_pkg;
         // Unwrapper
         unwrap_valid = last.best_valid;
         if (last.best_valid) begin
-          any_step = 0;
+          stepped = '0;
           sum = carry;
           for (int s = 0; s < LANES; s++) idx[s] = last.best_phase[s];
           for (int s = 0; s < LANES; s++) begin
             previous = (s == 0) ? (reference_valid ? reference_index : idx[0]) : idx[s-1];
             delta = idx[s] - previous;
-            if (active_unwrap) begin
-              if (delta > PHASES / 2) begin sum -= 1; any_step = 1; end
-              else if (delta < -(PHASES / 2)) begin sum += 1; any_step = 1; end
-              unwrap_count[s] = sum & 3;
-            end else begin
-              unwrap_count[s] = 0;
-            end
+            if (delta > PHASES / 2) begin sum -= 1; stepped[s] = 1; end
+            else if (delta < -(PHASES / 2)) begin sum += 1; stepped[s] = 1; end
+            unwrap_count[s] = active_unwrap ? (sum & 3) : 0;
             unwrap_symbol[s] = last.best_symbol[s];
             unwrap_best[s] = last.best_metric[s];
             unwrap_second[s] = last.second_metric[s];
@@ -922,10 +920,12 @@ package bps_ref_pkg;
           carry = unwrap_count[LANES-1];
           reference_index = idx[LANES-1];
           reference_valid = 1;
-          if (any_step) begin
+          if (stepped != '0) begin
             unwrap_steps++;
             if (slip_count < 16'hffff) slip_count++;
           end
+          // Lane 0 alone, against the reference
+          if (stepped == LANES'(1)) reference_steps++;
         end
 
         // Handshakes of the main side

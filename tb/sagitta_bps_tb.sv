@@ -956,6 +956,7 @@ module sagitta_bps_tb;
         traffic = 1'b0;
         cycles(LATENCY + 4);
         snapshot_and_read(slip, saturation, cut);
+        slips_on_and_off();
       end
 
       "vectors": begin
@@ -1141,6 +1142,96 @@ module sagitta_bps_tb;
     lone_block("raw 94 at weight 15", {pack_symbol(16, 63), {LANES-2{filler}}, pack_symbol(63, 16)},
                {lane_llrs(15, 15, 31, -29), {LANES-2{lane_llrs(15, 15, -15, 15)}}, lane_llrs(31, -29, 15, 15)}, 1,
                saturation);
+    default_config();
+  endtask
+
+  // One entry a cycle, valid in its top bit, then a drain
+  task automatic send_stream(logic [BLOCK_BITS:0] stream [$]);
+    vector_mode = 1'b1;
+    for (int n = 0; n <= stream.size(); n++) begin
+      @(negedge clk);
+      in_valid = (n < stream.size()) && stream[n][BLOCK_BITS];
+      in_data = (n < stream.size()) ? stream[n][BLOCK_BITS-1:0] : '0;
+    end
+    vector_mode = 1'b0;
+    cycles(LATENCY + 4);
+  endtask
+
+  // Eight fixed symbols turned by one angle, as a valid entry
+  function automatic logic [BLOCK_BITS:0] steady_block(real degrees);
+    int pattern [LANES] = '{5, 10, 15, 0, 6, 9, 12, 3};
+    logic [BLOCK_BITS-1:0] block;
+    real angle;
+    real i;
+    real q;
+    angle = degrees * 3.14159265358979 / 180.0;
+    for (int s = 0; s < LANES; s++) begin
+      i = qam_level(pattern[s] & 3);
+      q = qam_level(pattern[s] >> 2);
+      block[s*SYMBOL_BITS +: SYMBOL_BITS] = pack_symbol(quantize(i * $cos(angle) - q * $sin(angle)),
+                                                        quantize(i * $sin(angle) + q * $cos(angle)));
+    end
+    return {1'b1, block};
+  endfunction
+
+  // Slips with the unwrapper off. A ramp of blocks through two quadrant boundaries is sent three
+  // times, each after an idle run longer than the window, so the tiles pick the same winners each
+  // time. The first pass only sets the reference, the second counts with the unwrapper on and the
+  // third with it off, and both must count the same non-zero number.
+  //
+  // The fourth pass, still with the unwrapper off, must count four steps of lane 0 alone against
+  // the last lane of the block before. Its steady blocks win at index 15 (37.6 or 38.2 degrees) or
+  // at index 0 (46.5 degrees) in every lane. With blocks back to back, the window moves the winner
+  // exactly at the block edge only for angles found with the model, 38.2 going up and 37.6 coming
+  // down. The passes and segments run in loops, so that each call stands once, because the
+  // simulator inlines every call and the bench's build time is bounded.
+  task automatic slips_on_and_off();
+    logic [BLOCK_BITS:0] ramp [$];
+    logic [BLOCK_BITS:0] edges [$];
+    logic [BLOCK_BITS:0] stream [$];
+    logic [BLOCK_BITS:0] block;
+    real angle [5] = '{38.2, 46.5, 37.6, 46.5, 37.6};
+    int idle [5] = '{0, 0, 0, 1, 20};
+    int bits [LANES];
+    int weights [WEIGHTS];
+    int slips [4];
+    int steps [4];
+    int saturation;
+    int cut;
+    real degree;
+    degree = 3.14159265358979 / 180.0;
+    for (int n = 0; n < 120; n++)
+      ramp.push_back({1'b1, qam_block((20.0 + 1.5 * n) * degree, 1.5 / LANES * degree, 1.0, 0.9, bits)});
+
+    // Index 15 to 0 and back, to 0 after one idle cycle, back to 15 after twenty
+    for (int segment = 0; segment < 5; segment++) begin
+      repeat (idle[segment]) edges.push_back('0);
+      block = steady_block(angle[segment]);
+      repeat (4) edges.push_back(block);
+    end
+
+    weights = DEFAULT_WEIGHT;
+    for (int pass = 0; pass < 4; pass++) begin
+      if (pass == 0 || pass == 2) commit_config(weights, DEFAULT_SHIFT, pass == 0);
+      if (pass < 3) stream = ramp;
+      else stream = edges;
+      send_stream(stream);
+      snapshot_and_read(slips[pass], saturation, cut);
+      steps[pass] = model.reference_steps;
+    end
+
+    $display("slips of one ramp: %0d with the unwrapper on, %0d with it off", slips[1] - slips[0], slips[2] - slips[1]);
+    $display("slips at lane 0 alone with the unwrapper off: %0d read, %0d in the model",
+             slips[3] - slips[2], steps[3] - steps[2]);
+    if (slips[1] - slips[0] < 2)
+      mismatch("slips with the unwrapper on", $sformatf("%0d", slips[1] - slips[0]), "at least 2");
+    if (slips[2] - slips[1] != slips[1] - slips[0])
+      mismatch("slips with the unwrapper off", $sformatf("%0d", slips[2] - slips[1]),
+               $sformatf("%0d (as with it on)", slips[1] - slips[0]));
+    if (steps[3] - steps[2] != 4)
+      mismatch("blocks stepping at lane 0 alone", $sformatf("%0d", steps[3] - steps[2]), "4");
+    if (slips[3] - slips[2] != 4)
+      mismatch("slips at lane 0 with the unwrapper off", $sformatf("%0d", slips[3] - slips[2]), "4");
     default_config();
   endtask
 

@@ -1,125 +1,0 @@
-include = "signoff/sagitta_bps.limits.toml"
-name = "sagitta_bps_eco2"
-design = "$build/eco2/src/design.json"
-
-[vars]
-build = "build"
-tile_report = "build/signoff/bps_tile/report.json"
-
-[files]
-synth = "$build/sagitta_bps_eco2/synth/sagitta_bps.v"
-def = "$build/sagitta_bps_eco2/6_final.def"
-gds = "$build/sagitta_bps_eco2/6_final.gds"
-
-# The hardened tile: the routed tile's abstract, one timing view a corner (each written with that
-# corner alone loaded), its GDS and the report of its own whole run
-[[macro]]
-name = "bps_tile"
-lef = "$build/bps_tile/views/bps_tile.lef"
-gds = "$build/bps_tile/6_final.gds"
-lib = { SS = "$build/bps_tile/views/bps_tile_ss.lib", TT = "$build/bps_tile/views/bps_tile_tt.lib", FF = "$build/bps_tile/views/bps_tile_ff.lib" }
-report = "$tile_report"
-
-# Power sources: the bump sites of the integration notes, on the M9 straps of their rail
-[power]
-sources.VDD = [
-  ["M9", 12.5, 17.5], ["M9", 12.5, 67.5], ["M9", 62.5, 17.5], ["M9", 62.5, 67.5],
-  ["M9", 112.5, 17.5], ["M9", 112.5, 67.5], ["M9", 162.5, 17.5], ["M9", 162.5, 67.5],
-  ["M9", 212.5, 17.5], ["M9", 212.5, 67.5], ["M9", 262.5, 17.5], ["M9", 262.5, 67.5],
-  ["M9", 312.5, 17.5], ["M9", 312.5, 67.5], ["M9", 362.5, 17.5], ["M9", 362.5, 67.5],
-  ["M9", 412.5, 17.5], ["M9", 412.5, 67.5], ["M9", 462.5, 17.5], ["M9", 462.5, 67.5],
-  ["M9", 512.5, 17.5], ["M9", 512.5, 67.5], ["M9", 562.5, 17.5], ["M9", 562.5, 67.5],
-  ["M9", 612.5, 17.5], ["M9", 612.5, 67.5], ["M9", 662.5, 17.5], ["M9", 662.5, 67.5],
-]
-sources.VSS = [
-  ["M9", 37.5, 17.5], ["M9", 37.5, 67.5], ["M9", 87.5, 17.5], ["M9", 87.5, 67.5],
-  ["M9", 137.5, 17.5], ["M9", 137.5, 67.5], ["M9", 187.5, 17.5], ["M9", 187.5, 67.5],
-  ["M9", 237.5, 17.5], ["M9", 237.5, 67.5], ["M9", 287.5, 17.5], ["M9", 287.5, 67.5],
-  ["M9", 337.5, 17.5], ["M9", 337.5, 67.5], ["M9", 387.5, 17.5], ["M9", 387.5, 67.5],
-  ["M9", 437.5, 17.5], ["M9", 437.5, 67.5], ["M9", 487.5, 17.5], ["M9", 487.5, 67.5],
-  ["M9", 537.5, 17.5], ["M9", 537.5, 67.5], ["M9", 587.5, 17.5], ["M9", 587.5, 67.5],
-  ["M9", 637.5, 17.5], ["M9", 637.5, 67.5],
-]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/sagitta_bps.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/sagitta_bps.shift.sdc"]
-
-# Resets
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "Outside pins, asynchronous to both clocks; each reaches only the two-flop bps_reset_sync of its own domain."
-
-# Ring to main
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring.commit_request", "u_ring.snapshot_request", "u_ring.u_reset_sync.second_stage"]
-reason = "Four-phase requests and the ring reset state, each through a bps_sync in u_config."
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.transfer_weights", "u_ring.transfer_gap_shift", "u_ring.transfer_unwrap_enable"]
-reason = "The transfer register changes only when a commit is accepted and is loaded once, on the rising edge of the synchronized commit request."
-
-# Main to ring
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_config.commit_ack", "u_config.snapshot_ack", "east_rst"]
-reason = "Four-phase acknowledges and the main reset state, each through a bps_sync in u_ring."
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_config.status_slip_count", "u_config.status_saturation_count", "u_config.status_main_cut"]
-reason = "The status hold register changes only on the rising edge of the synchronized snapshot request and is read on the rise of the synchronized acknowledge."
-
-[[inserted]]
-hold = { scan_en = 0, "g_tile[0].u_tile/scan_in*" = 0 }
-ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
-stage = "layout"
-reason = "Scan flops and chains are inserted after synthesis. The RTL reads no scan input of its own, passes the main chains through the tiles, whose RTL ties them low, and ties the ring chain low. The stitched chains reach tile 0's scan_in from the west flops instead of the ports, and the tile reads scan_in only through scan muxes that scan_en = 0 closes, as the tile's own equiv and rtl checks prove, so those pins are held at 0 too."
-
-# ECO 2, metal only, on base 2's routed top
-[frozen]
-start = "$build/sagitta_bps/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-# The check holds the layers that it names, so it names every metal and via layer that the ECO
-# leaves alone: all but M2, V2, M3, V3 and M4.
-layers = ["M1", "V1", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# The logic difference moves one pin, which touches two nets: the enable's and the tie's
-[[goal]]
-figure = "nets_rerouted"
-max = 2
-
-# The bench must catch either change undone in the copy: ECO 1's clamp and ECO 2's count
-[[fault]]
-name = "eco1_undone"
-build = "sh -c 'patch -p1 -d build/eco2/src < tests/faults/eco1_undone.patch'"
-fails = "bench"
-
-[[fault]]
-name = "eco2_undone"
-build = "sh -c 'patch -p1 -d build/eco2/src < tests/faults/eco2_undone.patch'"
-fails = "bench"
