@@ -38,7 +38,7 @@ include tools/sim.mk
 .PHONY: top-cts top-route top-gds top-signoff recover top-recover recover-timing top-recover-timing
 .DELETE_ON_ERROR:
 
-all: timing checks proof top-synth counts gds views recover-timing top-timing top-gds top-recover-timing pictures handoff $(if $(ECO),eco)
+all: timing checks proof top-synth counts gds views recover-timing top-timing top-gds top-recover-timing pictures handoff hold-trace $(if $(ECO),eco)
 
 # Content hashes
 # $(call content_hash,NAME,FILES,TEXT) rewrites $(HASH_DIR)/NAME.sha only when the files or the text
@@ -98,17 +98,17 @@ place: $(TILE_DIR)/4_place.odb
 timing: $(TILE_DIR)/reports/place_timing/timing.txt
 
 # Tile clock tree and repair, global route, detailed route and fill
-$(eval $(call content_hash,tile_cts,flow/cts.tcl flow/corner_timing.tcl $(CTS_HOOK) $(SETTINGS) $(TILE_SDC) $(TILE_DIR)/4_place.odb,$(LAYOUT_VERSION)))
+$(eval $(call content_hash,tile_cts,flow/cts.tcl flow/corner_timing.tcl flow/hold_repair.tcl $(CTS_HOOK) $(REPAIR_HOOK) $(SETTINGS) $(TILE_SDC) $(TILE_DIR)/4_place.odb,$(LAYOUT_VERSION)))
 $(TILE_DIR)/5_cts.odb: $(HASH_DIR)/tile_cts.sha
-	$(call layout,flow/cts.tcl,$(TILE_DIR)/logs/5_cts.log,FLOW_HOOK=$(CTS_HOOK) FLOW_INPUT=$(TILE_DIR)/4_place.odb FLOW_SDC=$(TILE_SDC) FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(TILE_DIR)/reports/cts)
+	$(call layout,flow/cts.tcl,$(TILE_DIR)/logs/5_cts.log,FLOW_HOOK=$(CTS_HOOK) FLOW_REPAIR_HOOK=$(REPAIR_HOOK) FLOW_INPUT=$(TILE_DIR)/4_place.odb FLOW_SDC=$(TILE_SDC) FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(TILE_DIR)/reports/cts)
 
 $(eval $(call content_hash,tile_global_route,flow/global_route.tcl flow/corner_timing.tcl $(SETTINGS) $(TILE_SDC) $(TILE_DIR)/5_cts.odb,$(LAYOUT_VERSION)))
 $(TILE_DIR)/6_global_route.odb: $(HASH_DIR)/tile_global_route.sha
 	$(call layout,flow/global_route.tcl,$(TILE_DIR)/logs/6_global_route.log,FLOW_INPUT=$(TILE_DIR)/5_cts.odb FLOW_SDC=$(TILE_SDC) FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(TILE_DIR)/reports/route)
 
-$(eval $(call content_hash,tile_route,flow/route.tcl flow/extracted_repair.tcl flow/corner_timing.tcl $(SETTINGS) $(TILE_SDC) $(TILE_DIR)/6_global_route.odb,$(LAYOUT_VERSION)))
+$(eval $(call content_hash,tile_route,flow/route.tcl flow/extracted_repair.tcl flow/hold_repair.tcl flow/corner_timing.tcl $(REPAIR_HOOK) $(SETTINGS) $(TILE_SDC) $(TILE_DIR)/6_global_route.odb,$(LAYOUT_VERSION)))
 $(TILE_DIR)/6_route.odb: $(HASH_DIR)/tile_route.sha
-	$(call layout,flow/route.tcl,$(TILE_DIR)/logs/6_route.log,FLOW_INPUT=$(TILE_DIR)/6_global_route.odb FLOW_SDC=$(TILE_SDC) FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(TILE_DIR)/reports/route)
+	$(call layout,flow/route.tcl,$(TILE_DIR)/logs/6_route.log,FLOW_REPAIR_HOOK=$(REPAIR_HOOK) FLOW_INPUT=$(TILE_DIR)/6_global_route.odb FLOW_SDC=$(TILE_SDC) FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(TILE_DIR)/reports/route)
 
 # Leakage recovery of the routed tile: its final database
 RECOVER_MODES := func shift
@@ -154,6 +154,13 @@ cts: $(TILE_DIR)/5_cts.odb
 global-route: $(TILE_DIR)/6_global_route.odb
 route: $(TILE_DIR)/6_route.odb
 recover: $(TILE_DIR)/6_final.odb
+
+# Hold cells stage by stage, with the repair's trace
+$(TILE_DIR)/reports/hold_trace.txt: scripts/hold_trace.py $(TILE_DIR)/6_final.odb
+	python3 scripts/hold_trace.py --stage place $(TILE_DIR)/4_place.def --stage cts $(TILE_DIR)/5_cts.def \
+	  --stage global_route $(TILE_DIR)/6_global_route.def --stage route $(TILE_DIR)/6_route.def --stage recovery $(TILE_DIR)/6_final.def \
+	  --trace $(TILE_DIR)/reports/cts/hold_repair.txt $(TILE_DIR)/reports/route/hold_repair.txt > $@.new
+	mv $@.new $@
 gds: $(TILE_DIR)/6_final.gds
 
 # CI: the tile through global placement, then the proof of its netlist against the RTL
@@ -241,9 +248,9 @@ $(eval $(call content_hash,top_cts,flow/top_cts.tcl $(SETTINGS) $(TOP_SDC) $(TOP
 $(TOP_DIR)/5_cts.odb: $(HASH_DIR)/top_cts.sha
 	$(call layout,flow/top_cts.tcl,$(TOP_DIR)/logs/5_cts.log,$(TOP_CORNER_MACROS) FLOW_INPUT=$(TOP_DIR)/4_place.odb FLOW_SDC=$(TOP_SDC) FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(TOP_DIR)/reports/cts)
 
-$(eval $(call content_hash,top_route,flow/top_route.tcl flow/extracted_repair.tcl $(SETTINGS) $(TOP_SDC) $(TOP_CORNER_LIBS) $(TOP_DIR)/5_cts.odb,$(LAYOUT_VERSION)))
+$(eval $(call content_hash,top_route,flow/top_route.tcl flow/extracted_repair.tcl flow/hold_repair.tcl $(REPAIR_HOOK) $(SETTINGS) $(TOP_SDC) $(TOP_CORNER_LIBS) $(TOP_DIR)/5_cts.odb,$(LAYOUT_VERSION)))
 $(TOP_DIR)/6_route.odb: $(HASH_DIR)/top_route.sha
-	$(call layout,flow/top_route.tcl,$(TOP_DIR)/logs/6_route.log,$(TOP_CORNER_MACROS) FLOW_INPUT=$(TOP_DIR)/5_cts.odb FLOW_SDC=$(TOP_SDC) FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(TOP_DIR)/reports/route)
+	$(call layout,flow/top_route.tcl,$(TOP_DIR)/logs/6_route.log,FLOW_REPAIR_HOOK=$(REPAIR_HOOK) $(TOP_CORNER_MACROS) FLOW_INPUT=$(TOP_DIR)/5_cts.odb FLOW_SDC=$(TOP_SDC) FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(TOP_DIR)/reports/route)
 
 # Leakage recovery of the routed top, against the recovered tile's views
 TOP_RECOVER_LIBS := $(foreach corner,$(RECOVER_CORNERS),$(TILE_VIEWS)/$(TILE)_$(corner).lib)
@@ -266,6 +273,16 @@ $(TOP_DIR)/6_final.gds: scripts/top_gds.py $(TOP_DIR)/6_final.odb $(TILE_DIR)/6_
 top-cts: $(TOP_DIR)/5_cts.odb
 top-route: $(TOP_DIR)/6_route.odb
 top-recover: $(TOP_DIR)/6_final.odb
+
+$(TOP_DIR)/reports/hold_trace.txt: scripts/hold_trace.py $(TOP_DIR)/6_final.odb
+	python3 scripts/hold_trace.py --stage place $(TOP_DIR)/4_place.def --stage cts $(TOP_DIR)/5_cts.def \
+	  --stage route $(TOP_DIR)/6_route.def --stage recovery $(TOP_DIR)/6_final.def \
+	  --trace $(TOP_DIR)/reports/route/hold_repair.txt > $@.new
+	mv $@.new $@
+
+.PHONY: hold-trace
+hold-trace: $(TILE_DIR)/reports/hold_trace.txt $(TOP_DIR)/reports/hold_trace.txt
+	cat $^
 top-gds: $(TOP_DIR)/6_final.gds
 
 # Pictures of the placed levels for the README

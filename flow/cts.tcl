@@ -4,6 +4,7 @@ set result $::env(FLOW_RESULT)
 set report_dir $::env(FLOW_REPORTS)
 set sdc_file $::env(FLOW_SDC)
 file mkdir $report_dir
+file delete [file join $report_dir hold_repair.txt]
 set_thread_count $threads
 
 # Both corners in one session, the slow one first: the tree is built at SS and hold is repaired at FF
@@ -16,7 +17,8 @@ foreach corner {SS FF} {
   }
 }
 read_db $::env(FLOW_INPUT)
-read_sdc $sdc_file
+source [file join [file dirname [info script]] hold_repair.tcl]
+read_constraints $sdc_file
 source [file join $platform_dir setRC.tcl]
 set_wire_rc -clock -layer $wire_rc_clock_layer
 set_dont_use $dont_use_cells
@@ -45,7 +47,7 @@ unset_dont_use *_ASAP7_75t_SL
 set_dont_use [lsearch -all -inline -not -exact $dont_use_cells *_ASAP7_75t_SL]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin [file join $report_dir hold_repair.txt] cts
 detailed_placement
 check_placement -verbose -report_file_name [file join $report_dir cts_placement_faults.txt]
 estimate_parasitics -placement

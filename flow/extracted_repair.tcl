@@ -1,5 +1,6 @@
 # Repair on extracted wires, for the routed tile and top
-# Sourced by route.tcl and top_route.tcl with the design routed and timed at ss and ff.
+# Sourced by route.tcl and top_route.tcl with the design routed and timed at ss and ff, after
+# hold_repair.tcl.
 
 # Extraction reaches the timer only through a SPEF, read once for each corner
 proc extract_wires {spef} {
@@ -25,6 +26,9 @@ proc repair_extracted_wires {spef setup_margin hold_margin route_arguments} {
     set setup_worst [sta::worst_slack -max]
     set hold_worst [sta::worst_slack -min]
     puts [format "repair round %d: setup %.1f ps, hold %.1f ps" $round $setup_worst $hold_worst]
+    set trace [open $::hold_trace a]
+    puts $trace [format "extracted wires, round %d: setup %.1f ps, hold %.1f ps on entry" $round $setup_worst $hold_worst]
+    close $trace
     if {$setup_worst >= $setup_margin && $hold_worst >= $hold_margin / 2.0} break
 
     set before {}
@@ -34,7 +38,7 @@ proc repair_extracted_wires {spef setup_margin hold_margin route_arguments} {
     global_route -start_incremental
     repair_timing -setup -setup_margin $setup_margin
     if {$hold_worst < $hold_margin / 2.0} {
-      repair_timing -hold -hold_margin $hold_margin
+      repair_hold $hold_margin $::hold_trace "extracted wires, round $round"
     }
     detailed_placement
     set moved 0

@@ -4,6 +4,8 @@ set result $::env(FLOW_RESULT)
 set report_dir $::env(FLOW_REPORTS)
 set sdc_file $::env(FLOW_SDC)
 file mkdir $report_dir
+set hold_trace [file join $report_dir hold_repair.txt]
+file delete $hold_trace
 set_thread_count $threads
 
 define_corners ss ff
@@ -16,7 +18,8 @@ foreach corner {SS FF} {
 }
 read_db $::env(FLOW_INPUT)
 set ::clock_tree_built 1
-read_sdc $sdc_file
+source [file join [file dirname [info script]] hold_repair.tcl]
+read_constraints $sdc_file
 set_propagated_clock [all_clocks]
 source [file join $platform_dir setRC.tcl]
 set_dont_use [lsearch -all -inline -not -exact $dont_use_cells *_ASAP7_75t_SL]

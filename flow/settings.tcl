@@ -198,6 +198,9 @@ set cts_max_skew 30
 # (run R14), and the flow's extracted timing came within 2 to 4 ps of the sign-off's (R15), so the
 # repair now keeps 20 ps, for those differences and the slower clock edge at the outer tiles' pins.
 set setup_margin 20
+# The hold margins of both levels count on top of the constraints' hold uncertainty of every clock
+# (specification, hold budget), and the repair stops where the constraints give another value.
+set clock_hold_uncertainty 8
 set hold_margin 8
 set repair_rounds 3
 

@@ -3,6 +3,8 @@ source [file join [file dirname [info script]] settings.tcl]
 set result $::env(FLOW_RESULT)
 set report_dir $::env(FLOW_REPORTS)
 file mkdir $report_dir
+set hold_trace [file join $report_dir hold_repair.txt]
+file delete $hold_trace
 set_thread_count $threads
 
 # Corners
@@ -19,7 +21,8 @@ foreach {corner macro_libs} [list ss $::env(FLOW_MACRO_LIBS_SS) ff $::env(FLOW_M
 }
 read_db $::env(FLOW_INPUT)
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+source [file join [file dirname [info script]] hold_repair.tcl]
+read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source [file join $platform_dir setRC.tcl]
 # The kit gives M8 and M9 no resistance, which stops a drop analysis of this database, so they get
@@ -65,20 +68,8 @@ detailed_route {*}$route_arguments
 # BUFx2, so an input that misses hold takes about half as many cells. They are 4 to 7 sites wide
 # with a pin at each end, as a BUFx2 has, so they do not crowd M1 as the thin xp gates do.
 unset_dont_use HB*xp67_ASAP7_75t_R
-# Against a positive hold margin the repair also pads the ends that already meet it, by about
-# 24 ps on average, and it put six buffers (74 ps) on in_data[93], which needed 41 ps.
-# So the top's margin is added to the clocks' hold uncertainty for the repair, which then aims
-# just under zero slack, where it pads nothing. The constraints give every clock the same hold
-# uncertainty, which is read back here as the gain in hold slack without it.
-set hold_worst [sta::worst_slack -min]
-set_clock_uncertainty -hold 0 [all_clocks]
-set hold_uncertainty [expr {[sta::worst_slack -min] - $hold_worst}]
-set_clock_uncertainty -hold [expr {$hold_uncertainty + $top_hold_margin}] [all_clocks]
-puts [format "hold uncertainty %.1f ps, %.1f ps in the repair, whose hold figures are read against it" \
-  $hold_uncertainty [expr {$hold_uncertainty + $top_hold_margin}]]
 source [file join [file dirname [info script]] extracted_repair.tcl]
-repair_extracted_wires $result.spef $setup_margin -0.01 $route_arguments
-set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
+repair_extracted_wires $result.spef $setup_margin $top_hold_margin $route_arguments
 
 # Fill
 filler_placement $filler_cells
