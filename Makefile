@@ -544,9 +544,34 @@ trunk-correlation: $(OWN_DIR)/trunk/ss.txt $(OWN_DIR)/trunk/ff.txt $(OWN_DIR)/tr
 	  $(OWN_DIR)/trunk/signoff_ff.txt --groups $(CLOCK_GROUPS) > $(OWN_DIR)/trunk/correlation.txt; \
 	  status=$$?; cat $(OWN_DIR)/trunk/correlation.txt; exit $$status
 
+# Workload power by group at the typical corner, on the final database and its extracted wires
+# The activity is the one that each level's whole sign-off run counted on its final netlist, so
+# tile-signoff and top-signoff must have run. The top adds every tile with its own run's groups,
+# as the sign-off counts it.
+.PHONY: power-groups
+POWER_SIGNOFF ?= $(BUILD)/signoff
+power_inputs = flow/power_groups.tcl $(SETTINGS) constraints/$(1).func.sdc $(2)/6_final.odb $(2)/6_final.spef \
+  $(2)/6_route.odb $(POWER_SIGNOFF)/$(1)/activity/activity.tcl $(POWER_SIGNOFF)/$(1)/report.json
+power_variables = FLOW_DESIGN=$(1) FLOW_INPUT=$(2)/6_final.odb FLOW_SPEF=$(2)/6_final.spef FLOW_SDC=constraints/$(1).func.sdc \
+  FLOW_HOLD_TRACES='$(wildcard $(2)/reports/cts/hold_repair.txt) $(2)/reports/route/hold_repair.txt' FLOW_ACTIVITY=$(POWER_SIGNOFF)/$(1)/activity/activity.tcl \
+  FLOW_SIGNOFF_REPORT=$(POWER_SIGNOFF)/$(1)/report.json
+
+$(eval $(call content_hash,power_groups_$(TILE),$(call power_inputs,$(TILE),$(TILE_DIR)),$(LAYOUT_VERSION)))
+$(TILE_DIR)/reports/power_groups.txt: $(HASH_DIR)/power_groups_$(TILE).sha
+	$(call layout,flow/power_groups.tcl,$(TILE_DIR)/logs/power_groups.log,$(call power_variables,$(TILE),$(TILE_DIR)) FLOW_RESULT=$@)
+	cat $@
+
+$(eval $(call content_hash,power_groups_$(TOP),$(call power_inputs,$(TOP),$(TOP_DIR)) $(TILE_VIEWS)/$(TILE)_tt.lib $(TILE_DIR)/reports/power_groups.txt,$(LAYOUT_VERSION)))
+$(TOP_DIR)/reports/power_groups.txt: $(HASH_DIR)/power_groups_$(TOP).sha
+	$(call layout,flow/power_groups.tcl,$(TOP_DIR)/logs/power_groups.log,$(call power_variables,$(TOP),$(TOP_DIR)) \
+	  FLOW_BLOCKS=$(TILE) FLOW_MACRO_LIBS=$(TILE_VIEWS)/$(TILE)_tt.lib FLOW_TILE_POWER=$(TILE_DIR)/reports/power_groups.txt FLOW_RESULT=$@)
+	cat $@
+
+power-groups: $(TILE_DIR)/reports/power_groups.txt $(TOP_DIR)/reports/power_groups.txt
+
 # Every own check, each run even where another fails
 signoff-own:
-	$(MAKE) --no-print-directory -k flat-timing vt-mix leakage targets clock-wires trunk-report trunk-correlation
+	$(MAKE) --no-print-directory -k flat-timing vt-mix leakage targets clock-wires trunk-report trunk-correlation power-groups
 
 # Hand-off views of both levels
 include handoff.mk
