@@ -223,14 +223,25 @@ delay.
 Releases
 ========
 
-=======  ========  ===============================================================
-Release  Commit    What it is
-=======  ========  ===============================================================
-1.2      4cf62ef   the frozen design of base 1
-1.3      14cdb8a   release 1.2 with ECO 1 made on its routed top (``make eco``)
-1.4      52a8837   base 2: ECO 1 in the RTL, spare cells, both levels rebuilt (run R26)
-1.5      e4bcbe9   release 1.4 with ECO 2 made on its routed top, metal only (run R27)
-=======  ========  ===============================================================
+Each release is built by ``make signoff`` at its own commit. Its figures come from the run named.
+
+=======  ========  =====  ====================================================================
+Release  Commit    Run    What changed
+=======  ========  =====  ====================================================================
+1.0      72a8df1   R15    first release of base 1
+1.1      5e5f953   R21    the top's clock trunk as a balanced tree of repeaters, drawn at the
+                          width that the sign-off's extraction prices
+1.2      4cf62ef   R24    the hop hold budget, bought once by the sending tile, and fewer
+                          hold buffers (the frozen design of base 1)
+1.3      14cdb8a   R25    ECO 1 (sign LLRs -31..31, saturation count rule), a functional ECO
+                          on release 1.2's routed top
+1.4      52a8837   R26    base 2: ECO 1 in the RTL, spare cells, the top's hold repair fixed
+                          at its cause, both levels rebuilt
+1.5      e4bcbe9   R27    ECO 2 (the slip count while the unwrapper is disabled), metal only on
+                          base 2's routed top
+1.6      TBD       R28    base 3: ECO 2 in the RTL, a new hold repair in the tile, power by
+                          group in the reports, both levels rebuilt
+=======  ========  =====  ====================================================================
 
 Release 1.3 changed the sign LLRs to -31..31 and the saturation count rule (specification, *LLR
 unit*) on the routed top of release 1.2, with the same pins, outline, clock tree and tile.
@@ -239,12 +250,12 @@ must take every view of release 1.4 together: the tile's and the top's GDS, LEF,
 netlists and parasitics, from ``make handoff`` under ``build/handoff/``. The outline, the pin
 edges and the pin order are those of release 1.2.
 
-Release 1.5 changes one thing for software: the slip count now counts quarter-turn steps while
-the unwrapper is disabled too, so the raw step rate can be read before correction is enabled
-(interface, *Register map*). Every pin, the timing views' arcs, the latency and the
-LLRs are those of release 1.4. It is a metal-only change of base 2's top: every cell, the fill,
-the clock tree, the tile and every other wire stand as in release 1.4, and of the top's GDS
-layers only these differ (run R27's mask list, KLayout XOR of the two tops' GDS):
+Release 1.5 changes one thing for software: the slip count counts quarter-turn steps while the
+unwrapper is disabled too, so the raw step rate can be read before correction is enabled
+(interface, *Register map*). Every pin, the timing views' arcs, the latency and the LLRs are
+those of release 1.4. It is a metal-only change of base 2's top: every cell, the fill, the clock
+tree, the tile and every other wire stand as in release 1.4, and of the top's GDS layers only
+these differ (run R27's mask list, KLayout XOR of the two tops' GDS):
 
 =====  ==========  =============  ==========
 Layer  GDS number  Area (um²)     Polygons
@@ -257,15 +268,20 @@ M4     40/0        0.0182         1
 =====  ==========  =============  ==========
 
 These five masks are what a mask order for release 1.5 names; the tile's masks do not change. A
-chip that took release 1.4's views takes the top's GDS, netlist, parasitics and LEF again from
-``make handoff`` (``build/handoff_eco2/``); the tile's views are unchanged. The scan chains are
-unchanged, but the slip count captures a different value in a test with the unwrapper disabled,
-so scan patterns must be generated again for release 1.5.
+chip that took release 1.4's views takes the top's GDS, netlist, parasitics and LEF again, which
+``make handoff`` at release 1.5's commit writes under ``build/handoff_eco2/``; the tile's views are
+unchanged. The scan chains are unchanged, but the slip count captures a different value in a test
+with the unwrapper disabled, so scan patterns must be generated again for release 1.5.
+
+Release 1.6 has the function of release 1.5, with the slip count rule in the RTL. Both levels are
+new layouts again, so a chip takes every view of release 1.6 together from ``make handoff`` under
+``build/handoff/``, orders every mask, and generates the scan patterns again. Its figures come
+from run R28 (commit TBD).
 
 Spare cells
 ===========
 
-Release 1.4 carries spare cells for metal-only ECOs at both levels (specification, *Spare
+From release 1.4 on, both levels carry spare cells for metal-only ECOs (specification, *Spare
 cells*). A chip's ECO can use them by cutting a cluster's tie net at the pins that it takes and
 routing new nets to them, with no change below the first metal layer.
 
@@ -285,12 +301,23 @@ except in the top row of the east block's clusters, which are on ``ring_clk``. T
 scan chain, and their D, SI and SE are tied low, so a flop that an ECO takes into use must be
 stitched into a chain by that ECO or left out of the test. Every register lies within 25 um of a
 cluster. Each level's spare report (``reports/spares.txt`` in its build folder) gives every
-spare's name, cell, flavour, place and region, and the README shows them on the layouts.
+spare's name, cell, flavour, place and region. The pictures show the spares of release 1.4 (run
+R26) in red: the tile's ten clusters, and the top's own clusters in the west strip, the east
+block and the corridor (the top's picture marks only the top's own spares, not the tiles').
 
-ECO 2 took one spare: the tie cell of the east cluster ``spare_east_7``, whose net now also
-holds the moved input at 0. That cluster's gates stay free on the same tie net. After ECO 2 the
+.. image:: images/bps_tile_spares.png
+   :alt: The final tile, cells in grey, with its ten spare-cell clusters in red
+   :width: 120
+
+.. image:: images/sagitta_bps_spares.png
+   :alt: The final top, with the spare clusters of the west strip, the east block and the corridor
+         in red
+
+In release 1.5, ECO 2 took one spare: the tie cell of the east cluster ``spare_east_7``, whose net
+also holds the moved input at 0. That cluster's gates stay free on the same tie net. Release 1.5's
 top has 191 free spares of 192 in the east block, all 48 in the west strip and all 48 in the
 corridor, and the tiles keep all of theirs (``reports/spare_use.txt`` in the ECO's build folder).
+Base 3 has the change in the RTL, so release 1.6 takes no spare.
 
 The spares are fixed and, but for the flops, don't-touch, so a chip's own placement, repair or
 leakage recovery must leave cells named ``spare_*`` alone. They are in the hand-off netlists and

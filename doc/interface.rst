@@ -164,6 +164,7 @@ Release                  Sign LLRs (b0, b2)     Magnitude LLRs (b1, b3)
 1.3 (ECO 1)              -31..31                -30..30
 1.4 (base 2)             -31..31                -30..30
 1.5 (ECO 2)              -31..31                -30..30
+1.6 (base 3)             -31..31                -30..30
 =======================  =====================  =====================
 
 From release 1.3 on, no LLR is ever ``100000``, so a decoder that reads sign and magnitude can
@@ -431,18 +432,20 @@ Register map
      - READ returns 0 with BAD, WRITE is ignored with BAD
 
 The slip count counts valid blocks in which the winning phase stepped across a quarter-turn
-boundary in any lane (specification, *Unwrapper*). Which blocks count depends on the release:
+boundary in any lane, whether the unwrapper is enabled or not, and stops at 0xFFFF
+(specification, *Unwrapper*). Software can therefore read the raw step rate with the unwrapper
+disabled before it decides to enable it. Only the quadrant correction follows the enable. The
+rule came in with release 1.5:
 
-=======================  ================================================================
-Release                  Blocks counted
-=======================  ================================================================
-1.0 to 1.4               those with a step, only while the unwrapper is enabled
-1.5 (ECO 2)              those with a step, whether the unwrapper is enabled or not
-=======================  ================================================================
-
-From release 1.5 on, software can read the raw step rate with the unwrapper disabled, before it
-decides to enable it. The quadrant correction still follows the enable, and the count still
-stops at 0xFFFF.
+=======================  ==================================================  ====================================
+Release                  Blocks counted                                      Where the rule is
+=======================  ==================================================  ====================================
+1.0 to 1.4               those with a step, only while the unwrapper is      RTL
+                         enabled
+1.5                      those with a step, whether the unwrapper is         ECO 2, metal only on base 2's
+                         enabled or not                                      routed top
+1.6 on                   the same as 1.5                                     RTL, from base 3
+=======================  ==================================================  ====================================
 
 The shadow resets to the default configuration, which is also what the main domain's active
 configuration resets to. The weight table bytes 0x00 to 0x07 reset to 0x42, 0x76, 0x98, 0xBA,

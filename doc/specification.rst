@@ -238,14 +238,20 @@ The eight counts and the carry must settle within one cycle, so the steps are fo
 parallel and summed by a prefix network, with no serial chain through the lanes. The stage
 registers q[s] with the chain data (best symbol, best and second metric) and the valid.
 
-When the unwrapper is disabled by the active configuration, every u and every q is 0, so
-carry becomes 0 with the next valid block. The reference is still tracked, so enabling it
-again counts no false step.
+When the unwrapper is disabled by the active configuration, every q is 0, so carry becomes 0
+with the next valid block. The steps u are still formed and the reference is still tracked, so
+enabling it again counts no false step.
 
-The slip count is a 16-bit saturating count of the valid blocks in which any u[s] is not 0.
-Up to release 1.4 the disabled unwrapper's zero steps counted nothing. From release 1.5 (ECO 2)
-the steps are formed and counted whether the unwrapper is enabled or not, and only q and the
-carry follow the enable (see ECO 2 below).
+The slip count is a 16-bit count of the valid blocks in which any u[s] is not 0, held at 0xFFFF.
+It counts whether the unwrapper is enabled or not, so software can read the raw step rate before
+it enables correction. Only q and the carry follow the enable. For example, take the unwrapper
+disabled, ref_valid = 1 and ref_idx = 14, and a valid block whose best indices are 15, 0, 0, 0,
+0, 0, 0, 0. Lane 0 has delta = 1 and u[0] = 0. Lane 1 has delta = 0 - 15 = -15, below -8, so
+u[1] = +1. The other lanes have delta = 0. Every q[s] is 0, the carry stays 0, ref_idx becomes 0,
+and the slip count goes up by one.
+
+Releases 1.0 to 1.4 counted steps only while the unwrapper was enabled. Release 1.5 brought the
+rule in as ECO 2, and from base 3 (release 1.6) on it is in the RTL (see *Engineering changes*).
 
 Direction of the count
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1037,6 +1043,18 @@ chains by name.
 Engineering changes
 ===================
 
+Each change below was first made on a released routed top and then taken into the RTL with the
+next base. Every release is built at its own commit.
+
+======  ==========================================  =======  ==============================  ==============
+Change  Rule                                        Release  Made as                         In the RTL
+======  ==========================================  =======  ==============================  ==============
+ECO 1   sign LLRs -31..31, saturation count         1.3      functional ECO on release       base 2
+        (*LLR unit*)                                         1.2's routed top                (release 1.4)
+ECO 2   slip count while the unwrapper is           1.5      metal-only ECO on base 2's      base 3
+        disabled (*Unwrapper*)                               routed top                      (release 1.6)
+======  ==========================================  =======  ==============================  ==============
+
 ECO 1 (release 1.3)
 -------------------
 
@@ -1050,40 +1068,37 @@ release 1.3 is built at its own commit.
 ECO 2 (release 1.5)
 -------------------
 
-ECO 2 lets software measure the raw step rate with correction off. Each lane still forms u[s]
-from the phase indices when the unwrapper is disabled, and the slip count counts every valid
-block in which any u[s] is not 0. The count is the same whether the unwrapper is enabled or not.
-q[s] and the carry are 0 while it is disabled, as before, the reference is still tracked, and the
-count still stops at 0xFFFF.
+ECO 2 brought in the slip count rule of the unwrapper, so that software can measure the raw step
+rate with correction off. Up to release 1.4 the count moved only while the unwrapper was enabled,
+and for the example in *Unwrapper* release 1.4 left it unchanged. Base 3 has the rule in the RTL,
+and release 1.5 is built at its own commit.
 
-For example, take the unwrapper disabled, ref_valid = 1 and ref_idx = 14, and a valid block whose
-best indices are 15, 0, 0, 0, 0, 0, 0, 0. Lane 0 has delta = 1 and u[0] = 0. Lane 1 has
-delta = 0 - 15 = -15, below -8, so u[1] = +1. The other lanes have delta = 0. Every q[s] is 0,
-the carry stays 0, ref_idx becomes 0, and the slip count goes up by one. Release 1.4 left the
-count unchanged for the same block.
+Release 1.5 made ECO 2 as a metal-only change on base 2's routed top. In base 2's netlist the
+enable reached the slip count's logic at one gate only: the AO221 cell ``_18050_`` formed the
+count's hold term, and its input C was the enable register's inverted output. With C at 0 the
+cell gives exactly the new rule, so the patch moved that one pin onto the tie net of the nearest
+spare cluster, ``spare_east_7`` (its TIELO cell, 9.5 um away, within the 25 um reach). The pin
+then sat on a constant, so the change added no delay to any path. No cell was added, removed,
+resized or moved, and of the two nets that changed, the enable's lost its branch to the pin and
+the tie's gained one on M2 to M4. The pin's own via and its first M2 wire passed from one net to
+the other unchanged, so the masks of M2, V2, M3, V3 and M4 changed and no other. The logic
+difference named two nets, well within the 16 nets that the ECO's sign-off allows to be rerouted.
 
-ECO 2 is a metal-only change on base 2's routed top. In base 2's netlist the enable reaches the
-slip count's logic at one gate only: the AO221 cell ``_18050_`` forms the count's hold term, and
-its input C is the enable register's inverted output. With C at 0 the cell gives exactly the
-new rule, so the patch moves that one pin onto the tie net of the nearest spare cluster,
-``spare_east_7`` (its TIELO cell, 9.5 um away, within the 25 um reach). The pin now sits on a
-constant, so the change adds no delay to any path. No cell is added, removed, resized or moved,
-and of the two nets that change, the enable's loses its branch to the pin and the tie's gains
-one on M2 to M4. The pin's own via and its first M2 wire pass from one net to the other
-unchanged, so the masks of M2, V2, M3, V3 and M4 change and no other. The logic difference names two nets,
-well within the 16 nets that the ECO's sign-off allows to be rerouted.
-
-The equivalence of the synthesized netlists fails at the 16 bits of ``u_unwrap.slip_count`` and
-nowhere else. The ECO top is proved equal to the patched RTL. Compared register by register
-with base 2's routed netlist, it differs at those 16 registers alone, and base 2's netlist is
-itself proved equal to base 2's RTL. Compared with base 2's RTL directly, the only points that fail
-beyond those that fail for any netlist (status copies, which no name pairs) are the same 16.
+The equivalence of the synthesized netlists failed at the 16 bits of ``u_unwrap.slip_count`` and
+nowhere else. The ECO top was proved equal to the patched RTL. Compared register by register
+with base 2's routed netlist, it differed at those 16 registers alone, and base 2's netlist is
+itself proved equal to base 2's RTL. Compared with base 2's RTL directly, the only points that
+failed beyond those that fail for any netlist (status copies, which no name pairs) were the same
+16.
 
 Metal-only ECO on spare cells
 -----------------------------
 
 A change that spares can carry is made on the released routed top without touching the base
-layers. The stages below made ECO 2.
+layers. The stages below made ECO 2, and ``make eco ECO=NAME`` runs them for a later change, given
+as the patches ``eco/NAME_*.patch`` and the ECO's own sign-off configuration
+``signoff/sagitta_bps_NAME.toml``. Metal only (``ECO_KIND=metal``) is the default. With no ``ECO``
+set, the build has no ECO stage.
 
 1. Synthesis of the patched copy and the logic difference, as for a functional ECO (below).
 2. The patch. Both cones are simulated on the same 32,768 random values of their leaves. Every
@@ -1109,11 +1124,12 @@ layers. The stages below made ECO 2.
 Functional ECO on a released layout
 -----------------------------------
 
-The stages below made ECO 1, and they stay for a later change that needs new cells. The frozen design's RTL,
-constraints and scripts stay as they are, so that the build still makes the released database,
-which is the ECO's start. The RTL, model and testbench changes are
-patches in ``eco/`` that the build applies to a copy of the frozen sources, and the layout change
-is a sequence of scripted stages on the released routed top, each saving its database:
+The stages below made ECO 1, and ``make eco ECO=NAME ECO_KIND=all`` runs them for a later change
+that needs new cells. The frozen design's RTL, constraints and scripts stay as they are, so that
+the build still makes the released database, which is the ECO's start. The RTL, model and
+testbench changes are patches (``eco/NAME_*.patch``) that the build applies to a copy of the
+frozen sources, and the layout change is a sequence of scripted stages on the released routed
+top, each saving its database:
 
 1. Synthesis of the patched copy with the frozen synthesis script and settings.
 2. The logic difference. The equivalence checker compares the released top's synthesized

@@ -11,8 +11,9 @@ signed off all three.
 Patch
 -----
 
-The synthesized netlists of base 2 and of the patched copy differ at the 16 bits of
-``u_unwrap.slip_count`` and nowhere else. In base 2's routed netlist the unwrapper's enable
+The patched copy's own logic synthesizes to 8,441 cells (base 2's to 8,417). The synthesized
+netlists of base 2 and of the patched copy differ at the 16 bits of ``u_unwrap.slip_count`` and
+nowhere else. In base 2's routed netlist the unwrapper's enable
 (``u_config.unwrap_enable``, through its QN net ``_01302_``) reaches those registers' cone at one
 input only, C of the AO221 ``_18050_``, whose output is the count's hold term and reaches nothing
 but the 16 data pins. The patch builder tried every input pin of the cone at 0 and at 1 over
@@ -67,6 +68,19 @@ with the ports, pins, pin order, outline, clock tree, placement and base layers.
 window 1 among them for every one, as read from the window GDS files in R27's sign-off folder.
 No DRC was run apart from the sign-off's.
 
+The first picture shows ECO 2 in the east block: the taken tie cell of ``spare_east_7`` in red,
+the gate ``_18050_`` whose input moved in blue, and the new wires in orange. The second marks the
+same on the whole die.
+
+.. image:: ../doc/images/sagitta_bps_eco2_patch.png
+   :alt: ECO 2 on the top's east block: the taken spare tie in red, the cell whose input moved in
+         blue, and the tie net's new branch on M2 to M4 in orange
+   :width: 300
+
+.. image:: ../doc/images/sagitta_bps_eco2_routed.png
+   :alt: The ECO top on the whole die, with the taken spare tie, the moved input and the new
+         wires marked
+
 Proofs
 ------
 
@@ -92,6 +106,9 @@ the mean insertion delay, which is base 2's, as listed. Lines from the reports a
 The ECO's stages took 0.4 minutes from base 2's database to GDS (logic difference and
 patch proof, route, final stage, GDS merge).
 
+Base 3 takes the change into the RTL (specification, *Engineering changes*). Release 1.5 is still
+built by ``make signoff`` at e4bcbe9, where ECO 2 is the ECO stages' default.
+
 Before and after
 ----------------
 
@@ -112,6 +129,8 @@ Tile setup / hold, func SS / FF                      +22.2 / +13.8, +168.1 / +6.
 Flat setup SS, hold SS / FF                          +20.0, +31.4 / +10.8 ps         +20.0, +31.4 / +10.8 ps
 Worst hop setup SS / hold FF                         +225.2 / +49.0 ps               +225.2 / +49.0 ps
 End hops, hold FF, west / east                       +22.6 / +35.5 ps                +22.6 / +35.5 ps
+Hop clock offset, SS / FF                            12.8 / 9.9 ps                   12.8 / 9.9 ps
+Clock skew SS / FF; neighbour step                   40.8 / 27.6 ps; 10.3 ps         40.8 / 27.6 ps; 10.3 ps
 Slip count path, setup SS / hold FF (flow)           +20.1 / +40.3 ps                +20.1 / +40.3 ps
 Hold buffers, tile / top / block                     308 / 293 / 5,221               unchanged
 Vt mix after recovery, top (R / L / SL)              90.9 / 9.0 / 0.1 %              90.9 / 9.0 / 0.1 %
@@ -134,3 +153,5 @@ Unchecked
 - The slip count's saturation with the unwrapper disabled is checked by the model's self-test
   only (design review Q2).
 - Base 2's scan patterns were not regenerated; the project has no pattern generation.
+- The mask list compares the ECO's GDS with base 2's GDS as rebuilt in the same build, so a change
+  of the tile GDS or of the GDS writer would move both sides alike (design review Q5).
