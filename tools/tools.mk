@@ -11,6 +11,7 @@ SYNTH_INPUTS := tools/synth.tcl
 CHECK_INPUTS := tools/ci_checks.tcl
 CTS_HOOK := tools/cts_hook.tcl
 REPAIR_HOOK := tools/repair_hook.tcl
+VIEW_HOOK := tools/view_hook.tcl
 PROOF_INPUTS := tools/eqcheck.yaml.in
 
 # Versions go into the content hashes, so a new tool redoes its stages
