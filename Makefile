@@ -193,9 +193,9 @@ $(eval $(call content_hash,tile_abstract,flow/tile_abstract.tcl $(SETTINGS) $(TI
 $(TILE_LEF): $(HASH_DIR)/tile_abstract.sha
 	$(call layout,flow/tile_abstract.tcl,$(TILE_DIR)/logs/7_abstract.log,FLOW_INPUT=$(TILE_DIR)/6_final.odb FLOW_RESULT=$@)
 
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call content_hash,tile_view_$(corner),flow/tile_timing_view.tcl $(SETTINGS) $(VIEW_SDC) $(TILE_DIR)/6_final.odb,$(LAYOUT_VERSION))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call content_hash,tile_view_$(corner),flow/tile_timing_view.tcl $(VIEW_HOOK) $(SETTINGS) $(VIEW_SDC) $(TILE_DIR)/6_final.odb,$(LAYOUT_VERSION))))
 $(TILE_VIEWS)/$(TILE)_%.lib: $(HASH_DIR)/tile_view_%.sha
-	$(call layout,flow/tile_timing_view.tcl,$(TILE_DIR)/logs/7_view_$*.log,FLOW_CORNER=$* FLOW_INPUT=$(TILE_DIR)/6_final.odb FLOW_SDC=$(VIEW_SDC) FLOW_RESULT=$@)
+	$(call layout,flow/tile_timing_view.tcl,$(TILE_DIR)/logs/7_view_$*.log,FLOW_HOOK=$(VIEW_HOOK) FLOW_CORNER=$* FLOW_INPUT=$(TILE_DIR)/6_final.odb FLOW_SDC=$(VIEW_SDC) FLOW_RESULT=$@)
 
 $(eval $(call content_hash,tile_netlist,flow/tile_netlist.tcl $(SETTINGS) $(TILE_DIR)/6_final.odb,$(LAYOUT_VERSION)))
 $(TILE_NETLIST): $(HASH_DIR)/tile_netlist.sha

@@ -545,6 +545,47 @@ and corner keeps its slack, until each level has at most 28 % SLVT and at least 
 cells. It leaves the clock tree's cells alone, so the tile's insertion delay, to which the top
 is balanced, does not move. Cell leakage at TT, 25 C, is reported before and after recovery.
 
+Timing margins
+==============
+
+The constraints give every clock of both levels 30 ps of setup and 8 ps of hold uncertainty. The
+flow's repairs and recovery keep the margins below on top of that, because the flow's timing
+differs a little from what the sign-off and the flat timing read.
+
+=============================  ======  ======  ==============================================
+Margin                         Tile    Top     Covers
+=============================  ======  ======  ==============================================
+setup, repair                  20 ps   20 ps   wire estimates before routing; the repair
+                                               on extracted wires goes on to it
+setup, recovery reserve        10 ps   10 ps   see below
+hold, repair and recovery      8 ps    16 ps   extraction against the sign-off's at FF; at the
+                                               top also flat timing's reading of the west
+                                               inputs (up to 8 ps worse than the top alone)
+=============================  ======  ======  ==============================================
+
+The hold repair aims every end at its level's margin and pads nothing beyond it. Before base 3 the
+tile's repair also padded 140 east outputs that already had 9.5 to 16.8 ps, and the top's padded
+its inputs by about 24 ps on average. The margins count from the 8 ps hold uncertainty, so the
+repair stages take each clock's value from the constraints as they are read and stop if any clock
+has another value.
+
+Setup reserve
+-------------
+
+Leakage recovery brings many paths down to its setup reserve, so the reserve must hold what the
+flow's own timing can't see. We add up three terms:
+
+- up to 4 ps by which the sign-off's extraction and timer read a path worse than the flow's (run
+  R15),
+- 0.2 ps by which the tile's SS timing view declares a longer minimum period than the tile's own
+  worst path (run R28), since the top's sign-off holds every tile's ``clk`` pin to that period,
+- 5.8 ps by which flat timing read release 1.5's worst path below the top's own sign-off (run
+  R27).
+
+That gives 10 ps on both levels. Up to base 2 the view writer added a delay for gate inputs that
+switch together on the window's adders, which put the view's period up to 15 ps above the tile's
+own (run R22), and recovery kept 20 ps for it. The views are now written without that delay.
+
 Floorplan and clocking
 ======================
 

@@ -251,14 +251,12 @@ set m9_resistance 8.9e-3
 # After routing, cells go one threshold flavour up at a time (SLVT to LVT, then LVT to RVT) where
 # every mode and corner keeps these margins on extracted wires (ps). The clock network is found
 # from the timing graph. The patterns keep the clock gates as well, and the physical cells, which
-# have no timing. Recovery brings many paths down to its setup margin. The 55 ps kept before
-# covered a flat loss that was the layout tool's timer's (run R14), so recovery now keeps 15 ps on
-# both levels, for the 2 to 4 ps between the flow's extracted timing and the sign-off's and the
-# few ps by which flat timing reads the top's own port paths worse than the top alone. It keeps
-# 20 ps since the tile's timing view declares a minimum period about 15 ps above the tile's own
-# worst path on the window's gated adder paths, and the top's sign-off holds every tile's clk pin
-# to it. At 15 ps the view asked for 943.45 ps against the 943 ps period (run R22).
-set recovery_setup_margin 20
+# have no timing. Recovery brings many paths down to its setup margin, which keeps what the flow's
+# timing can't see (specification, setup reserve): up to 4 ps between the flow's extracted timing
+# and the sign-off's (run R15), 0.2 ps by which the tile's view declares a longer period than the
+# tile's own paths once its writer leaves out the joint-input delay (R28), and the 5.8 ps by which
+# flat timing read the top's worst path below the top's own sign-off (R27).
+set recovery_setup_margin 10
 set recovery_hold_margin 8
 set recovery_modes {func shift}
 set recovery_corners {SS TT FF}

@@ -1,4 +1,4 @@
-# Tile timing view at one corner: the routed tile with its clock tree and extracted wires, for the top
+# Tile timing view at one corner: the routed tile, its clock tree and extracted wires, for the top
 source [file join [file dirname [info script]] settings.tcl]
 set corner [string toupper $::env(FLOW_CORNER)]
 set result $::env(FLOW_RESULT)
@@ -21,6 +21,22 @@ extract_parasitics -ext_model_file $rcx_rules
 write_spef $result.spef
 read_spef $result.spef
 
+# Tile's own least period and setup slack, as the flow's timing reads them
+report_clock_min_period > $result.clock.txt
+set clock_report [open $result.clock.txt]
+set clock_text [read $clock_report]
+close $clock_report
+file delete $result.clock.txt
+if {![regexp {period_min = ([0-9.]+)} $clock_text -> timer_period]} {
+  error "report_clock_min_period gave no period for clk"
+}
+set setup_slack [worst_slack -max]
+
+# The view writer's own settings, where it has them, come from the flow's hook.
+if {[info exists ::env(FLOW_HOOK)]} {
+  source $::env(FLOW_HOOK)
+}
+
 set library bps_tile_[string tolower $corner]
 write_timing_model -library_name $library $result.raw
 
@@ -34,3 +50,17 @@ puts $view "/* $note */"
 puts -nonewline $view [string map [list {comment : "";} "comment : \"$note\";"] $text]
 close $view
 file delete $result.raw $result.spef
+
+# Least period of the view against the timer's
+# The top holds every tile's clk pin to the view's minimum_period, so any excess over the tile's
+# own paths is taken from the top's setup.
+if {![regexp {timing_type : minimum_period;\s*rise_constraint\(scalar\) \{\s*values\("([^"]+)"\)} $text -> view_period]} {
+  error "$result declares no minimum_period on clk"
+}
+set summary [open [file rootname $result].period.txt w]
+puts $summary "bps_tile at $corner, [file tail $::env(FLOW_INPUT)] (ps)"
+puts $summary [format "%-40s %9.2f" "view minimum_period on clk" $view_period]
+puts $summary [format "%-40s %9.2f" "report_clock_min_period" $timer_period]
+puts $summary [format "%-40s %9.2f" "view over timer" [expr {$view_period - $timer_period}]]
+puts $summary [format "%-40s %9.2f" "worst setup slack, port paths too" $setup_slack]
+close $summary
