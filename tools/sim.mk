@@ -92,6 +92,32 @@ scan-sim-top: $(TILE_DIR)/4_place.odb $(TOP_DIR)/4_place.odb $(SCAN_DIR)/vt_cell
 	@tail -1 $(SCAN_DIR)/top.log | grep -qx "BENCH PASS" || { tail -20 $(SCAN_DIR)/top.log; exit 1; }
 	@grep "chains shift" $(SCAN_DIR)/top.log
 
+# Every run of the top's and the tile's benches and of the top's extra benches at seeds 1 to 20,
+# started from zeros as the sign-off starts them. The sign-off's bench runs are in another
+# simulator, whose random stream differs, so a seed does not fail the same run in both.
+SEED_DIR ?= $(SIM_DIR)/seeds
+SEEDS ?= $(shell seq 1 20)
+SEED_JOBS ?= 4
+# Some runs alone, as BENCH_TOP:TEST (sagitta_bps_extra_tb:slip_saturation)
+SEED_RUNS ?=
+.PHONY: seeds
+
+seeds: design.json designs/bps_tile.json signoff/$(TOP).toml
+	@rm -rf $(SEED_DIR)
+	@mkdir -p $(SEED_DIR)/logs
+	@python3 scripts/seed_runs.py list --out $(SEED_DIR) --model $(KIT_SEQ_MODEL) \
+	  --configuration signoff/$(TOP).toml design.json designs/bps_tile.json $(if $(SEED_RUNS),--only $(SEED_RUNS)) \
+	  > $(SEED_DIR)/runs.txt
+	@while read top design period test; do for seed in $(SEEDS); do \
+	    log=$(SEED_DIR)/logs/$$top.$$test.$$seed; \
+	    echo "$(POPPY) sim -f $(SEED_DIR)/$$top.f --top $$top --two-state=0 --two-state-module $$design \
+	      --seed $$seed --threads 1 --build-threads 1 -nospecify +test=$$test +seed=$$seed +period_ns=$$period \
+	      > $$log.log 2>&1; echo \$$? > $$log.status"; \
+	  done; done < $(SEED_DIR)/runs.txt > $(SEED_DIR)/commands.sh
+	@xargs -P $(SEED_JOBS) -d '\n' -n 1 bash -c < $(SEED_DIR)/commands.sh
+	@python3 scripts/seed_runs.py table --runs $(SEED_DIR)/runs.txt --logs $(SEED_DIR)/logs $(SEEDS) \
+	  | tee $(SEED_DIR)/table.txt; exit $${PIPESTATUS[0]}
+
 # Clock gate rule: the benches with the gate checker bound into every kit clock gate cell
 # The sign-off's own bench runs may not reach inside the design, so this runs here, on the RTL.
 GATE_DIR ?= $(SIM_DIR)/gate_check
