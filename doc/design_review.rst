@@ -30,6 +30,21 @@ reviewer found the patch itself sound: tying the one gate input low gives the pa
 reset, at saturation, across invalid blocks, in scan shift and when a commit changes the enable
 mid-stream, and the gate's output reaches only the slip count.
 
+H1 to H9 came from a review of base 3's hold repair, hold uncertainty source, view trace and
+recovery reserve, by a reviewer who had no part in them. The reviewer timed base 3's first build
+and release 1.5's in OpenSTA at SS and FF on extracted wires, ran base 3's flat timing at SS and
+FF in both modes, wrote base 3's tile views again with and without the view hook, fed the
+constraint reader eleven bad constraint files, and read both levels' sign-off of base 3. Much held.
+The hold cell counts are as claimed (168 in the tile and 180 in the top, against 308 and 293), no
+end misses hold at either corner, and no later stage adds or removes a hold cell. The east outputs
+keep 21.4 ps over the hop guarantee at FF in the tile's sign-off (26.2 ps in release 1.5), and
+every hop between tiles keeps at least 43.5 ps of hold at FF in flat timing, in both modes (49.0 ps
+before), and the end hops at least 23.5 ps (22.6 ps before).
+The reader stops on a clock's own value other than 8 ps, on ``-from`` and ``-to``, on a virtual
+clock without uncertainty, and on a second clock of 6 ps. With the hook, each view's input
+constraints match OpenSTA within 0.1 ps. A 10 ps reserve leaves every setup check of base 3
+positive, the tightest being the top's min_period check on the tiles' ``clk`` pins (9.99 ps).
+
 The "covered by" column names the testbench run (``+test=NAME`` of
 ``sagitta_bps_tb`` or ``bps_tile_tb``) or the flow run that shows the case.
 A case whose check is not built yet says so.
@@ -486,6 +501,108 @@ A case whose check is not built yet says so.
      - low
      - The integration notes tell the chip to generate the patterns again for release 1.5.
      - None (document).
+   * - H1
+     - The view hook is said to leave every table but the minimum period unchanged. Written
+       again from base 3's final tile with and without it, the views differ in about half of
+       the 518 inputs' constraint tables. Hold constraints fall by up to 15.4 ps at SS and 7.8 ps
+       at FF (``best_phase_in[15]``, 80 or 40 ps clock edge, 10 ps data edge), and setup
+       constraints by up to 7.3 ps at SS. The top's sign-off now reads the hops' hold at the
+       tiles' west inputs up to 7.8 ps better at FF.
+     - medium
+     - No path is hidden from the sign-off's timer. With the hook, each input's constraint plus
+       OpenSTA's slack from that input at zero delay gives one figure for all 518 inputs within
+       0.1 ps (-8.0 ps for hold, 913.0 ps for setup, at SS and FF). Without it the view was up to
+       15.4 ps stricter than OpenSTA. The tools page and the hook's comment now say that the input
+       tables change. Open: the view stage does not compare each view's input constraints with
+       OpenSTA.
+     - None in the flow. The review's comparison was made by hand on base 3's views.
+   * - H2
+     - Each view's period summary compares the view with the layout tool's
+       ``report_clock_min_period``, which reads base 3's tile 0.17 ps over OpenSTA at SS (933.22
+       against 933.05 ps). Against OpenSTA the SS view is 0.04 ps short (933.01 ps), while
+       release 1.5's tile, written with the hook, gave views 0.35 ps long at SS and 0.87 ps long
+       at TT. So the 0.14 ps residue of the trials is partly the layout timer's own, the residue
+       changes sign, and nothing stops a view that is shorter than the tile.
+     - low
+     - The Setup reserve subsection gives the view against OpenSTA (up to 1 ps). A short view
+       hides no path of the tile, whose own sign-off times every path against the period. Open:
+       the view stage does not time the tile in OpenSTA.
+     - The tile's sign-off (``setup/func/SS``); the period summary reads the layout timer only.
+   * - H3
+     - The Setup reserve subsection's terms are not what the builds show. The sign-off read the
+       tile's SS setup better than the flow, not worse (12.4 against 10.0 ps in base 3, 22.2
+       against 20.0 ps in release 1.5). The 5.8 ps of run R27 is the top's sign-off reading the
+       top's own paths above the flow (25.8 against 20.0 ps, and 15.6 against 10.0 ps in base 3),
+       which is a gain. Flat timing read base 3's worst paths at the flow's own figure (10.0 ps in
+       a tile, 10.15 ps at the top's ``u_llr.saturation_count[11]``). The check that does spend
+       the reserve, the top's min_period on the tiles' ``clk`` pins (9.99 ps), is not listed.
+     - medium
+     - The figure holds: every setup check of base 3 passes, the tightest being the min_period
+       check (9.99 ps) and flat timing (10.0 ps). The subsection now derives the reserve from the
+       sign-off against the flow (up to 4 ps worse in run R15, 2.2 to 2.4 ps better since), the
+       min_period check through the view (up to 1 ps) and flat timing (0.15 ps).
+     - The top's sign-off (``min_period/func/SS``), the tile's (``setup/func/SS``) and flat
+       timing at SS.
+   * - H4
+     - The constraint reader records nothing for ``set_clock_uncertainty -setup -hold 0``
+       on ``clk``, which the timer applies to hold as well. It records ``-hold 0`` on
+       ``[all_registers -clock_pins]`` under the pin name ``CLK``. Both files were read with
+       ``clk`` at 8 ps, while the tile's worst hold at FF moved by the full 8 ps (from -1.82 to
+       6.18 ps on base 3's routed tile without parasitics).
+     - medium
+     - The reader takes a value as hold unless ``-setup`` stands alone, and stops on any object
+       that is not a clock and on any option it does not know. The reader so changed stopped on
+       both files and on ``-rise`` in the review, and reads the tile's constraints and a two-clock
+       file at 8 ps.
+     - The review's bad constraint files (run by hand, not in the flow).
+   * - H5
+     - The hold uncertainty is taken down only while ``read_constraints`` reads the file. The
+       clock tree stage sources the constraints again after the tree, outside the reader, and a
+       ``set_clock_uncertainty -hold 0 [all_clocks]`` given after the reading passed and moved the
+       worst hold by 8 ps. Both readings give the same value today, so no stage was affected.
+     - low
+     - The clock tree stage reads the constraints through ``read_constraints`` the second time
+       as well. A later ``set_clock_uncertainty`` in a flow script stays unchecked.
+     - The stage's log (one line a clock at each reading).
+   * - H6
+     - The Timing margins table gives the top 16 ps of hold in repair and recovery, but
+       recovery keeps ``recovery_hold_margin`` (8 ps) at both levels, so it may take the top's
+       ends from 16 down to 8 ps. Base 3's top came out of recovery at 16.3 ps at FF, so nothing
+       fell under 16 ps this time. The settings and the repair cite a hold budget section that
+       the specification does not have.
+     - low
+     - Recovery keeps each level's repair margin (8 ps in the tile, 16 ps at the top), and the
+       comments cite Timing margins.
+     - The top's recovery report (``hold_margin_ps``).
+   * - H7
+     - On extracted wires at FF (OpenSTA, functional mode) 72 of the tile's 6509 ends are under
+       the 8 ps margin after routing (worst 5.17 ps) and 8 after recovery (worst 5.90 ps),
+       against 77 and 8 in release 1.5. Three ends fell under it since release 1.5, the largest
+       being ``u_phase_table.phase[1]`` (15.55 to 6.98 ps), which release 1.5 padded with a BUFx4
+       and base 3 with a BUFx2 that met 8 ps on the clock tree stage's estimates. No end is under
+       8 ps at SS, and the tile's sign-off reads 6.48 ps at FF (6.84 ps before).
+     - low
+     - No end misses hold. The rounds on extracted wires repair hold only below half the margin,
+       so the tile keeps 8 ps on the clock tree stage's estimates and 4 ps on extracted wires.
+       The Timing margins section now says so.
+     - The tile's recovery report (``func_ff`` hold 5.3 ps) and its sign-off.
+   * - H8
+     - The hold trace lists the cells that each repair adds but not those it resizes. Base 3's
+       clock tree stage also resized 68 cells, as its log reports, and in the trial on base 2 these
+       were input buffers taken from BUFx2 to BUFx4. The route stage's line, hold 5.1 ps on
+       entry, does not say that the round left ends under the margin without a repair.
+     - low
+     - The trace counts the cells that each repair resized, and the ends under the margin after
+       each repair and on entry to each round. It does not list the resized cells' masters.
+     - ``hold-trace``.
+   * - H9
+     - The ECO stage still repairs hold with ``repair_timing -hold -hold_margin`` 16 ps, without
+       the repair hook and without the constraint reader, so an ECO would again pad the top's
+       ends that already meet 16 ps, which the hook now stops in the other stages.
+     - low
+     - Open: the ECO stage should read its constraints through ``read_constraints`` and repair
+       through ``repair_hold``.
+     - None yet (the ECO stage runs only with ``ECO=NAME``).
 
 Noted without a shown failure
 -----------------------------

@@ -569,22 +569,34 @@ its inputs by about 24 ps on average. The margins count from the 8 ps hold uncer
 repair stages take each clock's value from the constraints as they are read and stop if any clock
 has another value.
 
+The hold margin is met in full on the clock tree stage's estimates. On extracted wires, a round of
+repair after routing repairs hold only where the worst end is under half the margin, because rounds
+that chased a few ps added over a hundred hold buffers to the tile (runs R16 and R22). So the
+tile's ends may sit between 4 and 8 ps after routing (72 ends in base 3's first build, the worst at
+5.2 ps), and the sign-off reads them with 8 ps of uncertainty already in.
+
 Setup reserve
 -------------
 
-Leakage recovery brings many paths down to its setup reserve, so the reserve must hold what the
-flow's own timing can't see. We add up three terms:
+Leakage recovery brings many paths down to its setup reserve, so the reserve must cover every
+way in which the flow's extracted timing can read a path better than the checks that judge it:
 
-- up to 4 ps by which the sign-off's extraction and timer read a path worse than the flow's (run
-  R15),
-- 0.2 ps by which the tile's SS timing view declares a longer minimum period than the tile's own
-  worst path (run R28), since the top's sign-off holds every tile's ``clk`` pin to that period,
-- 5.8 ps by which flat timing read release 1.5's worst path below the top's own sign-off (run
-  R27).
+==================================  ==========  ================================================
+Check against the flow's figure     Read worse  Runs
+==================================  ==========  ================================================
+a level's own sign-off              up to 4 ps  R15; R27 and R28 read 2.2 to 2.4 ps better
+the top's minimum-period check      up to 1 ps  R28, the tile's view against OpenSTA at SS and
+                                                TT, since the check reads each ``clk`` pin
+                                                through the view
+flat timing across both levels      0.15 ps     R28
+==================================  ==========  ================================================
 
-That gives 10 ps on both levels. Up to base 2 the view writer added a delay for gate inputs that
-switch together on the window's adders, which put the view's period up to 15 ps above the tile's
-own (run R22), and recovery kept 20 ps for it. The views are now written without that delay.
+These add up to about 5 ps. We keep 10 ps on both levels, because the sign-off's reading against
+the flow's has moved by 6 ps between runs (4 ps worse in R15, 2.4 ps better in R28), and a path
+that recovery leaves at the reserve is then still clear of it. Up to base 2 the view writer added
+a delay for gate inputs that switch together on the window's adders, which put the view's period
+up to 15 ps above the tile's own (run R22), and recovery kept 20 ps for it. The views are now
+written without that delay.
 
 Floorplan and clocking
 ======================

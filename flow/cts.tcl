@@ -38,7 +38,7 @@ report_cts -out_file [file join $report_dir cts.txt]
 
 # Port budgets now count from the mean register arrival
 set ::clock_tree_built 1
-source $sdc_file
+read_constraints $sdc_file
 estimate_parasitics -placement
 
 # Repair, with SLVT freed

@@ -27,7 +27,8 @@ proc repair_extracted_wires {spef setup_margin hold_margin route_arguments} {
     set hold_worst [sta::worst_slack -min]
     puts [format "repair round %d: setup %.1f ps, hold %.1f ps" $round $setup_worst $hold_worst]
     set trace [open $::hold_trace a]
-    puts $trace [format "extracted wires, round %d: setup %.1f ps, hold %.1f ps on entry" $round $setup_worst $hold_worst]
+    puts $trace [format "extracted wires, round %d: setup %.1f ps, hold %.1f ps on entry, %d ends under the %.1f ps hold margin" \
+      $round $setup_worst $hold_worst [ends_under $hold_margin] $hold_margin]
     close $trace
     if {$setup_worst >= $setup_margin && $hold_worst >= $hold_margin / 2.0} break
 

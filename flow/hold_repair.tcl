@@ -9,27 +9,34 @@ if {[info exists ::env(FLOW_REPAIR_HOOK)]} {
 # Constraints, with each clock's hold uncertainty taken down as they set it
 # The repair aims at the level's margin on slacks that already hold each clock's own uncertainty,
 # so nothing is read back from the timer. The margins are derived on top of clock_hold_uncertainty
-# (specification, hold budget), so the stage stops where a clock's value differs from it.
+# (specification, timing margins), so the stage stops where a clock's value differs from it.
 proc read_constraints {sdc_file} {
   set ::hold_uncertainty {}
   rename ::set_clock_uncertainty ::set_clock_uncertainty_as_read
   proc ::set_clock_uncertainty {args} {
-    set hold 1
-    set setup 1
+    set flags {}
     set rest {}
     foreach arg $args {
-      switch -- $arg {
-        -setup { set hold 0 }
-        -hold { set setup 0 }
-        -from - -to - -rise_from - -fall_from - -rise_to - -fall_to {
-          error "hold repair: set_clock_uncertainty $arg is not taken down here"
+      switch -glob -- $arg {
+        -setup - -hold { lappend flags $arg }
+        -* {
+          if {![string is double -strict $arg]} {
+            error "hold repair: set_clock_uncertainty $arg is not taken down here"
+          }
+          lappend rest $arg
         }
         default { lappend rest $arg }
       }
     }
-    if {$hold && [llength $rest] == 2} {
-      foreach clock [lindex $rest 1] {
-        dict set ::hold_uncertainty [get_name $clock] [lindex $rest 0]
+    if {[llength $rest] != 2} {
+      error "hold repair: set_clock_uncertainty $args is not taken down here"
+    }
+    if {$flags ne "-setup"} {
+      foreach object [lindex $rest 1] {
+        if {[sta::object_type $object] ne "Clock"} {
+          error "hold repair: set_clock_uncertainty on [get_full_name $object], not a clock, is not taken down here"
+        }
+        dict set ::hold_uncertainty [get_name $object] [lindex $rest 0]
       }
     }
     ::set_clock_uncertainty_as_read {*}$args
@@ -68,6 +75,17 @@ proc pin_slacks {} {
   return $slacks
 }
 
+proc ends_under {margin} {
+  set count 0
+  foreach pin [concat [get_pins -of_objects [all_registers] -filter "direction == input"] [all_outputs]] {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && $slack < $margin} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc padded_ends {inst known} {
   set ends {}
   foreach iterm [$inst getITerms] {
@@ -92,16 +110,22 @@ proc repair_hold {margin trace_file stage} {
   set block [ord::get_db_block]
   set known {}
   foreach inst [$block getInsts] {
-    dict set known [$inst getName] 1
+    dict set known [$inst getName] [[$inst getMaster] getName]
   }
   set slacks [pin_slacks]
 
   repair_timing -hold -hold_margin $margin {*}$::hold_repair_arguments
 
   set added 0
+  set resized 0
   set ends {}
   foreach inst [$block getInsts] {
-    if {[dict exists $known [$inst getName]]} continue
+    if {[dict exists $known [$inst getName]]} {
+      if {[dict get $known [$inst getName]] ne [[$inst getMaster] getName]} {
+        incr resized
+      }
+      continue
+    }
     incr added
     foreach end [padded_ends $inst $known] {
       dict set ends [string map {\\ {}} $end] 1
@@ -123,10 +147,11 @@ proc repair_hold {margin trace_file stage} {
   }
   set trace [open $trace_file a]
   if {$added == 0} {
-    puts $trace [format "%s: 0 cells added" $stage]
+    puts $trace [format "%s: 0 cells added, %d resized" $stage $resized]
   } else {
-    puts $trace [format "%s: %d cells added, %d pins padded, slack before %.1f to %.1f ps, %d pins at or above the %.1f ps margin" \
-      $stage $added [llength $before] [lindex $before 0] [lindex $before end] $met $margin]
+    puts $trace [format "%s: %d cells added, %d resized, %d pins padded, slack before %.1f to %.1f ps, %d pins at or above the %.1f ps margin" \
+      $stage $added $resized [llength $before] [lindex $before 0] [lindex $before end] $met $margin]
   }
+  puts $trace [format "%s: %d ends under the %.1f ps margin after the repair" $stage [ends_under $margin] $margin]
   close $trace
 }

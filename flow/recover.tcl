@@ -21,6 +21,7 @@ foreach corner $recovery_corners {
 }
 read_db $::env(FLOW_INPUT)
 set ::clock_tree_built 1
+set recovery_hold_margin [dict get $recovery_hold_margins [[ord::get_db_block] getName]]
 
 # One scene for each mode and corner
 foreach mode $recovery_modes {

@@ -199,7 +199,7 @@ set cts_max_skew 30
 # repair now keeps 20 ps, for those differences and the slower clock edge at the outer tiles' pins.
 set setup_margin 20
 # The hold margins of both levels count on top of the constraints' hold uncertainty of every clock
-# (specification, hold budget), and the repair stops where the constraints give another value.
+# (specification, timing margins), and the repair stops where the constraints give another value.
 set clock_hold_uncertainty 8
 set hold_margin 8
 set repair_rounds 3
@@ -252,12 +252,13 @@ set m9_resistance 8.9e-3
 # every mode and corner keeps these margins on extracted wires (ps). The clock network is found
 # from the timing graph. The patterns keep the clock gates as well, and the physical cells, which
 # have no timing. Recovery brings many paths down to its setup margin, which keeps what the flow's
-# timing can't see (specification, setup reserve): up to 4 ps between the flow's extracted timing
+# timing can't see (specification, timing margins): up to 4 ps between the flow's extracted timing
 # and the sign-off's (run R15), 0.2 ps by which the tile's view declares a longer period than the
 # tile's own paths once its writer leaves out the joint-input delay (R28), and the 5.8 ps by which
 # flat timing read the top's worst path below the top's own sign-off (R27).
 set recovery_setup_margin 10
-set recovery_hold_margin 8
+# Hold is kept at each level's repair margin.
+set recovery_hold_margins [dict create bps_tile $hold_margin sagitta_bps $top_hold_margin]
 set recovery_modes {func shift}
 set recovery_corners {SS TT FF}
 set recovery_steps {SLVT LVT LVT RVT}
