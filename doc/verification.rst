@@ -23,8 +23,9 @@ Run                 What it covers
                     maximum
 ``gaps``            single invalid blocks, short and long idles, symbol by symbol
 ``main_reset``      a main reset in mid-traffic with a non-zero quadrant count, ten
-                    times; the last block before it and the first after it; a commit at
-                    the first ring edge after it ends
+                    times; the last block before it and the first after it; commits
+                    sent a fixed time after it starts, one of which must land at the
+                    first ring edge after it ends (see Known gaps)
 ``ring_reset``      a ring reset in mid-traffic and in mid-frame; frames from the first
                     cycle after it ends; shadow back to defaults, active copy kept
 ``reset_commit``    each reset alone and both together at their minimum lengths, started
@@ -53,6 +54,134 @@ Its ``workload`` run measures a latency of 9 cycles, from the cycle a block is o
 to the cycle its result is on ``best_*_out``. The other runs are ``gaps``, ``reset`` (the wave
 in mid-traffic), ``straps`` (all 16 values), ``extremes``, ``ties`` (equal metrics against
 arbitrary incoming best and second metrics) and ``mixed`` with two seeds.
+
+Extra top-level bench
+---------------------
+
+A second bench of the top (``tb/sagitta_bps_extra_tb.sv``) covers two cases that the first one
+reaches only by chance or not at all. It is written from the specification and the interface in
+the same way, steps the same model and compares every output in every cycle. The sign-off runs it
+as an extra bench of the top:
+
+=====================  ===================================================================
+Run                    What it covers
+=====================  ===================================================================
+``aimed_commit``       sixteen main resets in traffic with gaps, each followed by a COMMIT
+                       that reaches the node at the first ring edge that sees the main
+                       domain out of reset (seeds 1, 2 and 3)
+``slip_saturation``    70,236 valid blocks with the unwrapper disabled, each with a quadrant
+                       step; the slip count through four snapshots, before and after it
+                       reaches 0xFFFF
+=====================  ===================================================================
+
+The four runs took 2.4 s together, and the twelve runs of the top's own bench 6.5 s, well inside
+the sign-off's 40 s for all runs together.
+
+Aimed commit
+~~~~~~~~~~~~
+
+The release of a main reset passes PHASES + 4 registers on clk: two synchronizer flops, the input
+stage's register, one register per tile and the east reset itself. So the east reset ends at clk
+edge 20 at PHASES = 16, counting the first edge that samples ``rst_n`` high as edge 1. The ring side samples the east reset at the first ring edge
+after that clk edge and passes it through its second flop at the next one, so the third ring edge
+is the first at which a COMMIT is not refused. A frame takes its byte 4 at the fifth rising ring
+edge after the falling edge on which it starts.
+
+The bench aims from the reset state of its model. On each falling ring edge it finds how far the
+released level has come along those registers, turns the clk edges that remain into a time from
+the clock periods it drives, and counts the ring edges up to the target. The frame starts on the
+falling edge five rising edges ahead of it. After a release in the first 1.6 ns of a ring cycle
+that falling edge comes before ``rst_n`` rises, so the bench then counts from the planned release,
+while the whole main domain is still in reset. Each reset is released at a random clk edge within
+a ring cycle, and every fourth trial takes the clk edge that ends the east reset closest ahead of
+a ring edge. Over seeds 1 to 40 the east reset ended between 2.8 ps and 8.0 ns before the ring
+edge that sampled it.
+
+Each trial checks that byte 4 was taken at the first ring edge at which the model's ring side sees
+the main domain out of reset, that the design returned status 0x01, that the shadow was loaded
+once, and that the outputs then match the model with the new configuration. All 16 trials hit at
+seeds 1 to 40 in the sign-off's simulator and at seeds 1 to 20 in the seed sweep below. Copies of
+the bench that aimed one ring cycle late or early failed. The late one failed every trial, the
+first with::
+
+  ERROR cycle 1027 ring cycle 121 aimed commit, trial 0: byte 4 at ring edge 119, first edge out of main reset 118
+
+The early one failed with ``byte 4 at ring edge 210, first edge out of main reset 211`` and
+``status 03, 01 expected``, because the design refused the commit while it still saw the reset.
+
+Slip count saturation
+~~~~~~~~~~~~~~~~~~~~~
+
+The count can only be seen to hold at 0xFFFF after 65,535 stepping blocks, so the run needs a
+stream in which every valid block steps. Three blocks repeat with no gap between them, made of
+three symbols: X = (7, 63), which is (48, 48) turned by about 38.7 degrees and is won by tile 15,
+Y = (0, 63), which tile 0 wins, and N = (0, 0), which lies at distance 512 in every tile.
+
+=====  =================
+Block  Lanes 0 to 7
+=====  =================
+1      Y X N X Y N X Y
+2      X Y N Y Y N X X
+3      X Y N Y X N X Y
+=====  =================
+
+A window of 32 symbols holds one whole period of 24 and eight more, so the winner follows the
+balance of X and Y among those eight. In this order it moves between index 15 and index 0 at least
+once in every block, between two of its lanes or against the last lane of the block before, and
+the best metric leads the second by at least 42 everywhere. We found the order with the Python
+model, which counts a slip for every block of a stream of 3,000, and the bench's model confirms
+that every block of the run stepped. The stream stops only after a whole period, because a first
+block with nothing after it does not step.
+
+The run disables the unwrapper through a commit and takes one snapshot before the stream and three
+while it runs. It fails unless the count matches the blocks sent up to the second snapshot (within
+the pipeline's 28 cycles) and reads 0xFFFF at the last two:
+
+=======================  ==========  ================
+Blocks before snapshot   Sources     Count that wraps
+=======================  ==========  ================
+0                        0x0000      0x0000
+60,233                   0xEA73      0xEA73
+65,832                   0xFFFF      0x0052
+70,235                   0xFFFF      0x1185
+=======================  ==========  ================
+
+The wrapping count of design review Q2 is the patch ``tests/faults/slip_count_wraps.patch``. On it
+the top's own bench passes all twelve runs, ``aimed_commit`` passes, and ``slip_saturation`` fails
+at the third snapshot, first at the ring byte and then at its own check::
+
+  ERROR cycle 66800 ring cycle 7874 ring_out_data: design 52, model 000000ff
+  ERROR cycle 71330 ring cycle 8408 slip count 0052 after 65832 stepping blocks, ffff expected
+
+A fault's ``fails`` names a sign-off check, and the sign-off's bench check runs the top's own bench
+alone, so ``fails = "bench"`` does not catch this patch. Its coverage check runs the extra bench
+too, but it counts the failing run as an error and not as a catch. The top's configuration
+therefore runs the patch as a fault with a command of its own, ``make seeds SEEDS=1
+SEED_RUNS=sagitta_bps_extra_tb:slip_saturation``, which passes on the sources and fails on the
+patch, printing ``slip_saturation seed 1: ERROR``.
+
+Seed sweep
+----------
+
+``make seeds`` runs every run of the top's and the tile's benches and of the extra bench at seeds
+1 to 20 in the simulator, four at a time, each from a start of zeros as in the sign-off's runs. A
+run that has a seed of its own in the sign-off's list is run at each of the 20 seeds instead. The
+target writes a table of pass and fail for each run and seed, with the first error line of each
+failure, to ``build/sim/seeds/table.txt``, and fails if any run failed. The simulator draws other
+random numbers than the sign-off's for the same seed, so the two fail at different seeds.
+
+From the sources, 409 of the 420 runs passed, in under 10 minutes. Every failure is the top's
+``main_reset``, each with the single line of the known gap below (at seed 1: ``ERROR cycle 4393
+ring cycle 518 commit at the first ring edge after a main reset: design not seen, model seen``):
+
+=================================  ======  ==================================
+Runs                               Failed  Seeds
+=================================  ======  ==================================
+``main_reset`` of the top's bench  11      1, 2, 4, 5, 6, 9, 10, 13, 14, 17, 18
+the other 20 runs                  0
+=================================  ======  ==================================
+
+``aimed_commit`` hit the first ring edge in all 16 trials at every seed.
 
 Clock gate check
 ----------------
@@ -264,10 +393,12 @@ or counting too much. These cases came with ECO 1 (release 1.3), which verified 
 on a patched copy of the sources, with three proofs of its layout patch (runs table, R25).
 
 Slip count with the unwrapper disabled (ECO 2)
----------------------------------------------
+----------------------------------------------
 
-ECO 2 is verified on a patched copy of the sources, as ECO 1 was. The copy's bench ends the ramp
-run with two directed cases, each read back through a snapshot over the ring:
+The slip count counts steps whether the unwrapper is enabled or not. Release 1.5 brought the rule
+in as ECO 2, verified on a patched copy of the sources, and base 3 holds it in the sources, with
+the bench and its reference equal to the copy's. The bench ends the ramp run with two directed
+cases, each read back through a snapshot over the ring:
 
 - One stream of 120 blocks whose carrier turns from 20 to 200 degrees is sent three times: once
   to set the reference, once with the unwrapper enabled and once disabled after a commit. The
@@ -280,12 +411,13 @@ run with two directed cases, each read back through a snapshot over the ring:
   reference with the unwrapper disabled fails this case, and passed the bench without it
   (design review Q2).
 
-The copy's bench reference forms the steps whatever the enable, and only the quadrant count
+The bench reference forms the steps whatever the enable, and only the quadrant count
 follows it, so every ring byte and every LLR is compared as before. The model's self-test adds
-blocks that step against the reference with the unwrapper disabled, a stream counted the same
-with the unwrapper on and off, and the count's saturation at 0xFFFF with it off; the bench does
-not reach saturation, which takes 65,535 crossings. The ECO's sign-off runs two faults on the
-copy: ECO 2 undone (the enable back in the count), which the ramp run catches, and ECO 1 undone.
+blocks that step against the reference with the unwrapper disabled, a stream counted the same with
+the unwrapper on and off, and the count's saturation at 0xFFFF with it off. The top's bench does
+not reach saturation, which takes 65,535 stepping blocks, and the extra bench does (see Extra
+top-level bench). The top's sign-off runs two faults on the sources: ECO 2 undone (the enable
+back in the count), which the ramp run catches, and ECO 1 undone.
 
 The layout change is proved three ways (runs table, R27): the ECO top equals the patched RTL, its
 routed netlist differs from base 2's at exactly the 16 slip count registers, register by register,
@@ -322,12 +454,18 @@ Known gaps
   not measured.
 - The benches depend on the two-flop depth of the synchronizers, so a change of depth needs the
   models changed with it.
-- ``+test=main_reset`` fails with ``+seed=3`` ("commit at the first ring edge after a main
-  reset: design not seen, model seen"), with base 2's bench as well as the ECO's. The sign-off
-  runs the default seed; the cause was not traced.
-- The slip count's saturation with the unwrapper disabled is checked in the model's self-test
-  only; the bench would need 65,535 crossings. A mutant that wraps the count at 0xFFFF with the
-  unwrapper disabled passes the bench (design review Q2).
+- ``+test=main_reset`` fails at some seeds (18 of seeds 1 to 40 in the sign-off's simulator, among
+  them seed 3, and 11 of 20 in the seed sweep), each time with the one line "commit at the first
+  ring edge after a main reset: design not seen, model seen". Every output of the design matches
+  the model in those runs, so this is the test's aim and not a difference at the design's ports.
+  The test sends its commits a fixed number of clk cycles after each reset starts, and whether one
+  of its twenty frames takes byte 4 exactly at the first ring edge that sees the reset end depends
+  on the phase of the two clocks. The words "design" and "model" in the line only name the two
+  sides of the test's own expectation. The sign-off runs the default seed, which passes, and the
+  extra bench's ``aimed_commit`` run hits that edge in every trial.
+- The extra bench runs in the sign-off's coverage and mutant checks but not in its bench check,
+  so the fault of the wrapping slip count is caught through ``make seeds`` in the simulator, not
+  by the sign-off's own bench runs.
 - The spare cells are checked for place and connection only. A cluster's cells are not
   simulated, since nothing reads them until an ECO wires them in.
 - The input register takes a block in the cycle before tile 0 leaves reset (edge 3 after

@@ -94,3 +94,18 @@ fails = "bench"
 name = "eco2_undone"
 patch = "tests/faults/eco2_undone.patch"
 fails = "bench"
+
+# The slip count must hold at 0xFFFF with the unwrapper disabled (design review Q2). Only the
+# extra bench reaches saturation, and the bench check runs the design's own bench alone, so the
+# fault runs the extra bench's saturation run as a command.
+[[fault]]
+name = "slip_count_wraps"
+patch = "tests/faults/slip_count_wraps.patch"
+command = "make seeds SEEDS=1 SEED_RUNS=sagitta_bps_extra_tb:slip_saturation"
+says = "slip_saturation seed 1: ERROR"
+
+# Commits aimed at the first ring edge after a main reset, and the slip count's saturation
+[[extra_bench]]
+top = "sagitta_bps_extra_tb"
+files = ["tb/bps_ref_pkg.sv", "tb/sagitta_bps_extra_tb.sv"]
+plusargs = ["+test=aimed_commit +seed=1", "+test=aimed_commit +seed=2", "+test=aimed_commit +seed=3", "+test=slip_saturation"]
