@@ -57,22 +57,23 @@ FF       200 ps
 
 The budget is checked by the flat timing of both levels after routing, on the mean of each
 register's arrival midway between early and late, which the port budgets also count from. The
-block misses it at both corners (run R26, release 1.4):
+block misses it at both corners (run R28, release 1.6):
 
 =======  ==========  ===============  ===============  ===================  =====================
 Corner   Budget      Mean, midway     Mean, late       Tile pins (late)     Port registers
 =======  ==========  ===============  ===============  ===================  =====================
-SS       350 ps      362.6 ps         391.6 ps         225.9 to 240.9 ps    within 15.9 ps
-FF       200 ps      241.0 ps         258.7 ps         162.7 to 176.9 ps    within 4.0 ps
+SS       350 ps      362.6 ps         391.6 ps         225.9 to 240.7 ps    within 12.6 ps
+FF       200 ps      240.9 ps         258.6 ps         162.7 to 176.7 ps    within 9.7 ps
 =======  ==========  ===============  ===============  ===================  =====================
 
 This is a change of the interface. The top's clock trunk is drawn at the width that the kit's
 extraction rules tabulate, so that the block's sign-off prices it as drawn, and on such wire no
 balanced tree reaches the budget (see the specification, insertion-delay budget). The chip must
 balance the equalizer's launching and the decoder's capturing clocks to the midway means above,
-12.6 ps later than the budget at SS and 41.0 ps later at FF, or take that difference out of the
+12.6 ps later than the budget at SS and 40.9 ps later at FF, or take that difference out of the
 port budgets. Every tile is clocked within 19 ps of the others, and within the block skew is
-40.8 ps at SS and 27.6 ps at FF. Release 1.2 (R24) measured 357.0 / 238.0 ps midway.
+37.2 ps at SS and 27.6 ps at FF. Releases 1.4 and 1.5 measured 362.6 / 241.0 ps midway, and
+release 1.2 (R24) 357.0 / 238.0 ps.
 Release 1.0 (R15) measured 370.7 / 217.0 ps midway and 399.5 /
 232.8 ps late, on a trunk of wide wires that its sign-off priced at the narrow width.
 
@@ -239,8 +240,8 @@ Release  Commit    Run    What changed
                           at its cause, both levels rebuilt
 1.5      e4bcbe9   R27    ECO 2 (the slip count while the unwrapper is disabled), metal only on
                           base 2's routed top
-1.6      TBD       R28    base 3: ECO 2 in the RTL, a new hold repair in the tile, power by
-                          group in the reports, both levels rebuilt
+1.6      9f7c825   R28    base 3: ECO 2 in the RTL, hold repair at its cause (168 / 180
+                          hold buffers), a 10 ps recovery reserve, both levels rebuilt
 =======  ========  =====  ====================================================================
 
 Release 1.3 changed the sign LLRs to -31..31 and the saturation count rule (specification, *LLR
@@ -276,7 +277,7 @@ with the unwrapper disabled, so scan patterns must be generated again for releas
 Release 1.6 has the function of release 1.5, with the slip count rule in the RTL. Both levels are
 new layouts again, so a chip takes every view of release 1.6 together from ``make handoff`` under
 ``build/handoff/``, orders every mask, and generates the scan patterns again. Its figures come
-from run R28 (commit TBD).
+from run R28 (commit 9f7c825).
 
 Spare cells
 ===========
