@@ -87,7 +87,7 @@ Proofs
 The ECO top is proved equal to the patched RTL. Against base 2's RTL, register by register, it
 fails at 74 points and against the patched RTL at 74; the 16 slip count registers fail only
 against base 2's RTL, and the 16 ``u_config.status_slip_count`` bits fail only against the
-patched RTL, since eqcheck leaves out a point whose data reads a register that already fails.
+patched RTL, since the equivalence checker leaves out a point whose data reads a register that already fails.
 Those 16 each read a slip count register. The other 58 points fail in both runs: status copies
 that no name pairs. The routed netlists of base 2 and of the ECO, which share every instance
 name, were compared register by register as well and differ at exactly the 16 slip count
