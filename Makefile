@@ -98,7 +98,7 @@ place: $(TILE_DIR)/4_place.odb
 timing: $(TILE_DIR)/reports/place_timing/timing.txt
 
 # Tile clock tree and repair, global route, detailed route and fill
-$(eval $(call content_hash,tile_cts,flow/cts.tcl flow/corner_timing.tcl flow/hold_repair.tcl $(CTS_HOOK) $(REPAIR_HOOK) $(SETTINGS) $(TILE_SDC) $(TILE_DIR)/4_place.odb,$(LAYOUT_VERSION)))
+$(eval $(call content_hash,tile_cts,flow/cts.tcl flow/clock_gates.tcl flow/corner_timing.tcl flow/hold_repair.tcl $(CTS_HOOK) $(REPAIR_HOOK) $(SETTINGS) $(TILE_SDC) $(TILE_DIR)/4_place.odb,$(LAYOUT_VERSION)))
 $(TILE_DIR)/5_cts.odb: $(HASH_DIR)/tile_cts.sha
 	$(call layout,flow/cts.tcl,$(TILE_DIR)/logs/5_cts.log,FLOW_HOOK=$(CTS_HOOK) FLOW_REPAIR_HOOK=$(REPAIR_HOOK) FLOW_INPUT=$(TILE_DIR)/4_place.odb FLOW_SDC=$(TILE_SDC) FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(TILE_DIR)/reports/cts)
 
@@ -244,7 +244,7 @@ TOP_CORNER_LIBS := $(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)/$(TILE)_ff.lib
 TOP_CORNER_MACROS := FLOW_MACRO_LEFS=$(TILE_LEF) FLOW_MACRO_LIBS_SS=$(TILE_VIEWS)/$(TILE)_ss.lib \
   FLOW_MACRO_LIBS_FF=$(TILE_VIEWS)/$(TILE)_ff.lib
 
-$(eval $(call content_hash,top_cts,flow/top_cts.tcl $(SETTINGS) $(TOP_SDC) $(TOP_CORNER_LIBS) $(TOP_DIR)/4_place.odb,$(LAYOUT_VERSION)))
+$(eval $(call content_hash,top_cts,flow/top_cts.tcl flow/clock_gates.tcl $(SETTINGS) $(TOP_SDC) $(TOP_CORNER_LIBS) $(TOP_DIR)/4_place.odb,$(LAYOUT_VERSION)))
 $(TOP_DIR)/5_cts.odb: $(HASH_DIR)/top_cts.sha
 	$(call layout,flow/top_cts.tcl,$(TOP_DIR)/logs/5_cts.log,$(TOP_CORNER_MACROS) FLOW_INPUT=$(TOP_DIR)/4_place.odb FLOW_SDC=$(TOP_SDC) FLOW_RESULT=$(basename $@) FLOW_REPORTS=$(TOP_DIR)/reports/cts)
 

@@ -31,8 +31,13 @@ set cts_arguments {}
 if {[info exists ::env(FLOW_HOOK)]} {
   source $::env(FLOW_HOOK)
 }
+unset_dont_use [concat $tile_clock_buffers $tile_clock_root]
 clock_tree_synthesis {*}$cts_arguments
 set_propagated_clock [all_clocks]
+
+# Clock gates on the SLVT cell of their size, as the tree's buffers
+source [file join [file dirname [info script]] clock_gates.tcl]
+clock_gates_slvt
 estimate_parasitics -placement
 report_cts -out_file [file join $report_dir cts.txt]
 
@@ -48,6 +53,7 @@ set_dont_use [lsearch -all -inline -not -exact $dont_use_cells *_ASAP7_75t_SL]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin [file join $report_dir hold_repair.txt] cts
+clock_gates_slvt
 detailed_placement
 check_placement -verbose -report_file_name [file join $report_dir cts_placement_faults.txt]
 estimate_parasitics -placement
