@@ -23,9 +23,9 @@ Run                 What it covers
                     maximum
 ``gaps``            single invalid blocks, short and long idles, symbol by symbol
 ``main_reset``      a main reset in mid-traffic with a non-zero quadrant count, ten
-                    times; the last block before it and the first after it; commits
-                    sent a fixed time after it starts, one of which must land at the
-                    first ring edge after it ends (see Known gaps)
+                    times; the last block before it and the first after it; in every
+                    trial a COMMIT aimed at the first ring edge after it ends (see
+                    Main reset run)
 ``ring_reset``      a ring reset in mid-traffic and in mid-frame; frames from the first
                     cycle after it ends; shadow back to defaults, active copy kept
 ``reset_commit``    each reset alone and both together at their minimum lengths, started
@@ -46,6 +46,38 @@ Run                 What it covers
                     with resets and snapshots (seed 2)
 ==================  ===================================================================
 
+Main reset run
+~~~~~~~~~~~~~~
+
+Each of the ten trials of ``main_reset`` sends one COMMIT whose byte 4 reaches the node at the
+first ring edge that sees the main domain out of reset. The delays from ``rst_n`` to that edge
+are counted as in *Aimed commit* below. The bench drives ``rst_n`` itself, so it plans the frame
+when the reset starts. From the time at which ``rst_n`` will rise and the clk period that it
+measures, it finds the clk edge at which the east reset will end, and on each falling ring edge
+it counts the ring edges up to the target. The frame starts when the target is the fifth rising
+edge ahead, which is before ``rst_n`` rises where the east reset ends less than 1.6 ns ahead of
+the ring edge that samples it. Trials 1, 5 and 9 choose the clk edge at which their reset starts
+so that the east reset ends less than one clk period ahead of a ring edge. The other trials start
+the reset in the cycle after the quadrant count is seen to be non-zero.
+
+A trial fails unless the model's east reset ended at the planned clk edge, byte 4 was taken at
+the first ring edge at which the model's ring side sees the main domain out of reset, the design
+returned status 0x01 and the model loaded the shadow once. The run also fails unless all ten
+commits met that edge. Every trial hit at seeds 1 to 40, both in the simulator and in the
+sign-off's simulator with the bench built as the sign-off builds it. Over those runs the east
+reset ended between 3.8 ps and 8.0 ns before the ring edge that sampled it.
+
+Copies of the bench that planned one ring edge late, one ring edge early or the east reset one
+clk edge early all failed. On a copy of the sources whose bench aimed one ring edge late, ``make
+seeds SEEDS=1 SEED_RUNS=sagitta_bps_tb:main_reset`` failed every trial, the first with::
+
+  ERROR cycle 959 ring cycle 113 aimed commit, trial 0: byte 4 at ring edge 107, first edge out of main reset 106
+
+The sign-off's simulator gave the same first line on that copy. The early copy failed with
+``byte 4 at ring edge 105, first edge out of main reset 106`` and ``status 03``, and the copy
+that planned the east reset one clk edge early failed with ``east reset ended at 825.5965 ns in
+the model, 824.6535 ns planned``.
+
 Tile runs
 ---------
 
@@ -58,10 +90,10 @@ arbitrary incoming best and second metrics) and ``mixed`` with two seeds.
 Extra top-level bench
 ---------------------
 
-A second bench of the top (``tb/sagitta_bps_extra_tb.sv``) covers two cases that the first one
-reaches only by chance or not at all. It is written from the specification and the interface in
-the same way, steps the same model and compares every output in every cycle. The sign-off runs it
-as an extra bench of the top:
+A second bench of the top (``tb/sagitta_bps_extra_tb.sv``) aims commits at the end of main
+resets in traffic with gaps, and reaches the slip count's saturation, which the first bench does
+not. It is written from the specification and the interface in the same way, steps the same model
+and compares every output in every cycle. The sign-off runs it as an extra bench of the top:
 
 =====================  ===================================================================
 Run                    What it covers
@@ -168,20 +200,21 @@ Seed sweep
 run that has a seed of its own in the sign-off's list is run at each of the 20 seeds instead. The
 target writes a table of pass and fail for each run and seed, with the first error line of each
 failure, to ``build/sim/seeds/table.txt``, and fails if any run failed. The simulator draws other
-random numbers than the sign-off's for the same seed, so the two fail at different seeds.
+random numbers than the sign-off's for the same seed, so a seed does not repeat the sign-off's
+run.
 
-From the sources, 409 of the 420 runs passed, in under 10 minutes. Every failure is the top's
-``main_reset``, each with the single line of the known gap below (at seed 1: ``ERROR cycle 4393
-ring cycle 518 commit at the first ring edge after a main reset: design not seen, model seen``):
+From the sources, ``make seeds THREADS=4 SEED_JOBS=4`` passed all 420 runs in 8.4 minutes:
 
-=================================  ======  ==================================
-Runs                               Failed  Seeds
-=================================  ======  ==================================
-``main_reset`` of the top's bench  11      1, 2, 4, 5, 6, 9, 10, 13, 14, 17, 18
-the other 20 runs                  0
-=================================  ======  ==================================
+=================  ====  ======  ======
+Bench              Runs  Passed  Failed
+=================  ====  ======  ======
+the top's own      12    240     0
+the tile's         7     140     0
+the extra bench    2     40      0
+=================  ====  ======  ======
 
-``aimed_commit`` hit the first ring edge in all 16 trials at every seed.
+``main_reset`` hit the first ring edge in all 10 trials and ``aimed_commit`` in all 16 at every
+seed.
 
 Clock gate check
 ----------------
@@ -454,15 +487,13 @@ Known gaps
   not measured.
 - The benches depend on the two-flop depth of the synchronizers, so a change of depth needs the
   models changed with it.
-- ``+test=main_reset`` fails at some seeds (18 of seeds 1 to 40 in the sign-off's simulator, among
-  them seed 3, and 11 of 20 in the seed sweep), each time with the one line "commit at the first
-  ring edge after a main reset: design not seen, model seen". Every output of the design matches
-  the model in those runs, so this is the test's aim and not a difference at the design's ports.
-  The test sends its commits a fixed number of clk cycles after each reset starts, and whether one
-  of its twenty frames takes byte 4 exactly at the first ring edge that sees the reset end depends
-  on the phase of the two clocks. The words "design" and "model" in the line only name the two
-  sides of the test's own expectation. The sign-off runs the default seed, which passes, and the
-  extra bench's ``aimed_commit`` run hits that edge in every trial.
+- The top bench holds ``rst_n`` low for 40 clk cycles in its shortest resets, 37.7 ns at its
+  943 ps period. The specification asks for at least 40 clk cycles and 5 ring_clk cycles, which
+  is 43 clk cycles at that period. So ``main_reset`` trials 0, 3, 6 and 9, the minimum-length
+  cases of ``reset_commit`` and ``reset_snapshot``, ``vectors`` and ``config`` run resets shorter
+  than the interface allows. Design and model agree at every port in those runs, and the extra
+  bench uses 44 cycles. Lengthening them would change the traffic of the other runs, and was not
+  done.
 - The extra bench runs in the sign-off's coverage and mutant checks but not in its bench check,
   so the fault of the wrapping slip count is caught through ``make seeds`` in the simulator, not
   by the sign-off's own bench runs.

@@ -8,6 +8,8 @@ module sagitta_bps_tb;
   localparam int LATENCY = PHASES + 12;
   localparam int MAIN_RESET_CYCLES = 40;
   localparam int RING_RESET_CYCLES = 5;
+  localparam int FRAME_BYTES = 5;
+  localparam real RING_PERIOD_NS = 8.0;
 
   // Clocks
   // The ring clock is offset by 0.3 ps so that its edges never meet a main clock edge, which keeps
@@ -26,7 +28,7 @@ module sagitta_bps_tb;
 
   initial begin
     #0.0003;
-    forever #4.0 ring_clk = ~ring_clk;
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
   end
 
   // Device under test
@@ -65,9 +67,16 @@ module sagitta_bps_tb;
   int unsigned pending_bits = 0;
   bit previous_main_reset_sync = 1'b0;
   int first_access_commits = 0;
+  realtime clk_rise = 0.0;
+  realtime clk_period = 0.0;
+  realtime ring_rise = 0.0;
+  realtime east_release = 0.0;
 
   always @(posedge clk) begin
+    bit east_reset_before;
     cycle++;
+    if (clk_rise > 0.0) clk_period = $realtime - clk_rise;
+    clk_rise = $realtime;
     if (in_valid) valid_in++;
     if (track_latency && in_valid) input_cycles.push_back(cycle - 1);
     if (track_bits && in_valid) sent_bits.push_back(pending_bits);
@@ -76,7 +85,9 @@ module sagitta_bps_tb;
     model.rst_n = rst_n;
     model.in_valid = in_valid;
     model.in_data = in_data;
+    east_reset_before = model.east_rst;
     model.step_main();
+    if (east_reset_before && !model.east_rst) east_release = $realtime;
     if (cycle > cycle_limit) begin
       $display("ERROR watchdog: test did not finish within %0d cycles", cycle_limit);
       $display("BENCH FAIL");
@@ -84,8 +95,22 @@ module sagitta_bps_tb;
     end
   end
 
+  // Ring edges at which a command first sees the main domain out of reset, and at which an aimed
+  // commit takes its byte 4
+  bit aiming = 1'b0;
+  int release_edge = 0;
+  int landed_edge = 0;
+  bit landed_busy = 1'b0;
+
   always @(posedge ring_clk) begin
     ring_cycle++;
+    ring_rise = $realtime;
+    if (previous_main_reset_sync && !model.ring.main_reset_sync) release_edge = ring_cycle;
+    if (aiming && ring_in_valid && model.ring.armed && model.ring.position == 4 && model.ring.target &&
+        model.ring.command == CMD_COMMIT) begin
+      landed_edge = ring_cycle;
+      landed_busy = model.ring.commit_busy();
+    end
     // Commit accepted at the first ring edge after the main reset is seen to end
     if (model.ring.armed && ring_in_valid && model.ring.position == 4 && model.ring.target &&
         model.ring.command == CMD_COMMIT && previous_main_reset_sync && !model.ring.main_reset_sync &&
@@ -99,6 +124,15 @@ module sagitta_bps_tb;
   task automatic mismatch(string name, string actual, string expected);
     errors++;
     $display("ERROR cycle %0d ring cycle %0d %s: design %s, model %s", cycle, ring_cycle, name, actual, expected);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
+  task automatic fail(string message);
+    errors++;
+    $display("ERROR cycle %0d ring cycle %0d %s", cycle, ring_cycle, message);
     if (errors >= MAX_ERRORS) begin
       $display("BENCH FAIL");
       $finish;
@@ -599,6 +633,105 @@ module sagitta_bps_tb;
                $sformatf("cycle %0d", reset_rise_cycle + 3));
   endtask
 
+  // Commit aimed at the end of a main reset
+  //
+  // The release of rst_n passes PHASES + 4 registers on clk (the synchronizer's two flops, the
+  // input stage, one register per tile and the east reset), so the east reset ends PHASES + 3 clk
+  // periods after the first clk edge that samples rst_n high. The ring side samples it at the next
+  // ring edge and passes it through its second flop at the one after that, so the third ring edge
+  // is the first at which a COMMIT is not refused. A frame takes its byte 4 at the fifth rising
+  // ring edge after the falling edge on which it starts.
+  int aim_trials = 0;
+  int aim_hits = 0;
+  realtime lead_min = RING_PERIOD_NS;
+  realtime lead_max = 0.0;
+
+  function automatic realtime east_release_after(realtime rise);
+    realtime clk_edge;
+    clk_edge = clk_rise + clk_period;
+    while (clk_edge < rise) clk_edge += clk_period;
+    return clk_edge + (PHASES + 3) * clk_period;
+  endfunction
+
+  function automatic realtime ring_edge_after(realtime moment);
+    realtime ring_edge;
+    ring_edge = ring_rise + RING_PERIOD_NS;
+    while (ring_edge < moment) ring_edge += RING_PERIOD_NS;
+    return ring_edge;
+  endfunction
+
+  // Rising ring edges from the next one to the first that sees the main domain out of reset,
+  // counted on a falling ring edge
+  function automatic int edges_to_release(realtime east_end);
+    return int'((ring_edge_after(east_end) - ring_rise) / RING_PERIOD_NS) + 2;
+  endfunction
+
+  // Time from the end of the east reset to the ring edge that samples it, for a reset of the given
+  // length started at the next falling clk edge, called on a falling clk edge
+  function automatic realtime reset_lead(int length);
+    realtime east_end;
+    east_end = east_release_after($realtime + (length + 1) * clk_period);
+    return ring_edge_after(east_end) - east_end;
+  endfunction
+
+  // The frame is planned from the time at which rst_n will rise, so where the east reset ends
+  // early in a ring cycle it starts before the release.
+  task automatic reset_with_aimed_commit(int trial, int length);
+    reply_t reply;
+    int bytes [$];
+    int frames_before;
+    int loads_before;
+    int edges;
+    realtime east_end;
+    realtime lead;
+
+    frames_before = frame_lengths.size();
+    loads_before = model.commit_loads;
+    release_edge = 0;
+    landed_edge = 0;
+    fork
+      main_reset(length);
+      begin
+        @(negedge clk);
+        east_end = east_release_after($realtime + length * clk_period);
+        lead = ring_edge_after(east_end) - east_end;
+        do begin
+          @(negedge ring_clk);
+          edges = edges_to_release(east_end);
+        end while (edges > FRAME_BYTES);
+        if (edges == FRAME_BYTES) begin
+          aiming = 1'b1;
+          ring_in_valid = 1'b1;
+          ring_in_data = '0;
+          bytes = {CMD_COMMIT, 0, 0, 0};
+          ring_bytes(bytes);
+          aiming = 1'b0;
+        end else begin
+          fail($sformatf("aimed commit, trial %0d: release seen %0d ring edges ahead, too late for a frame",
+                         trial, edges));
+        end
+      end
+    join
+    ring_cycles(2);
+    reply = last_reply(frames_before);
+    wait_main_ready();
+    wait_handshakes();
+
+    aim_trials++;
+    if (lead < lead_min) lead_min = lead;
+    if (lead > lead_max) lead_max = lead;
+    if (east_release < east_end - 0.001 || east_release > east_end + 0.001)
+      fail($sformatf("aimed commit, trial %0d: east reset ended at %.4f ns in the model, %.4f ns planned",
+                     trial, east_release, east_end));
+    if (landed_edge == release_edge && release_edge != 0 && !landed_busy) aim_hits++;
+    else fail($sformatf("aimed commit, trial %0d: byte 4 at ring edge %0d, first edge out of main reset %0d",
+                        trial, landed_edge, release_edge));
+    expect_reply(reply, STATUS_DONE, $sformatf("aimed commit, trial %0d", trial));
+    if (model.commit_loads != loads_before + 1)
+      fail($sformatf("aimed commit, trial %0d: %0d loads, 1 expected", trial, model.commit_loads - loads_before));
+    check_active(shadow_weight, shadow_shift, shadow_unwrap, $sformatf("aimed commit, trial %0d", trial));
+  endtask
+
   // Tests
   string test = "workload";
   int seed = 1;
@@ -648,28 +781,25 @@ module sagitta_bps_tb;
         scale = 0.9;
         random_config(1'b1);
         for (int trial = 0; trial < 10; trial++) begin
+          int length;
           int guard;
+          length = MAIN_RESET_CYCLES + (trial % 3) * 7;
+          // Trials 1, 5 and 9 end the east reset less than one clk period ahead of a ring edge
           guard = 0;
-          while (model.carry == 0 && guard < 3000) begin
+          do begin
             @(negedge clk);
             guard++;
-          end
-          if (model.carry == 0) mismatch("quadrant count frames_before reset", "0", "non-zero");
-          fork
-            main_reset(MAIN_RESET_CYCLES + (trial % 3) * 7);
-            begin
-              // Commit frames timed to land just as the ring sees the reset end
-              cycles(MAIN_RESET_CYCLES + 14 + 2 * trial);
-              ring_access(0, CMD_COMMIT, 0, 0, reply);
-              ring_access(0, CMD_COMMIT, 0, 0, reply);
-            end
-          join
-          wait_main_ready();
-          wait_handshakes();
+          end while ((model.carry == 0 || (trial % 4 == 1 && reset_lead(length) >= clk_period)) && guard < 3000);
+          if (model.carry == 0) mismatch("quadrant count before a main reset", "0", "non-zero");
+          reset_with_aimed_commit(trial, length);
           cycles(random_range(50, 300));
           check_reset_edges();
         end
-        if (first_access_commits == 0) mismatch("commit at the first ring edge after a main reset", "not seen", "seen");
+        $display("aimed commits: %0d of %0d at the first ring edge out of main reset", aim_hits, aim_trials);
+        $display("east reset released %.4f to %.4f ns before the ring edge that sampled it", lead_min, lead_max);
+        if (first_access_commits != aim_trials)
+          fail($sformatf("commit at the first ring edge after a main reset in %0d of %0d trials",
+                         first_access_commits, aim_trials));
         traffic = 1'b0;
         cycles(LATENCY + 4);
       end
