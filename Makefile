@@ -188,20 +188,33 @@ TILE_LEF := $(TILE_VIEWS)/$(TILE).lef
 TILE_LIBS := $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/$(TILE)_$(corner).lib)
 TILE_SLOW_LIB := $(TILE_VIEWS)/$(TILE)_ss.lib
 TILE_NETLIST := $(TILE_VIEWS)/$(TILE).v
+TILE_VIEW_CHECKS := $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/$(TILE)_$(corner).compare.passed)
+VIEW_TOLERANCE := $(shell echo 'source flow/settings.tcl; puts $$view_tolerance' | tclsh)
 
 $(eval $(call content_hash,tile_abstract,flow/tile_abstract.tcl $(SETTINGS) $(TILE_DIR)/6_final.odb,$(LAYOUT_VERSION)))
 $(TILE_LEF): $(HASH_DIR)/tile_abstract.sha
 	$(call layout,flow/tile_abstract.tcl,$(TILE_DIR)/logs/7_abstract.log,FLOW_INPUT=$(TILE_DIR)/6_final.odb FLOW_RESULT=$@)
 
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call content_hash,tile_view_$(corner),flow/tile_timing_view.tcl $(VIEW_HOOK) $(SETTINGS) $(VIEW_SDC) $(TILE_DIR)/6_final.odb,$(LAYOUT_VERSION))))
-$(TILE_VIEWS)/$(TILE)_%.lib: $(HASH_DIR)/tile_view_%.sha
-	$(call layout,flow/tile_timing_view.tcl,$(TILE_DIR)/logs/7_view_$*.log,FLOW_HOOK=$(VIEW_HOOK) FLOW_CORNER=$* FLOW_INPUT=$(TILE_DIR)/6_final.odb FLOW_SDC=$(VIEW_SDC) FLOW_RESULT=$@)
+$(TILE_VIEWS)/$(TILE)_%.lib $(TILE_VIEWS)/$(TILE)_%.spef: $(HASH_DIR)/tile_view_%.sha
+	$(call layout,flow/tile_timing_view.tcl,$(TILE_DIR)/logs/7_view_$*.log,FLOW_HOOK=$(VIEW_HOOK) FLOW_CORNER=$* FLOW_INPUT=$(TILE_DIR)/6_final.odb FLOW_SDC=$(VIEW_SDC) FLOW_RESULT=$(TILE_VIEWS)/$(TILE)_$*.lib)
 
 $(eval $(call content_hash,tile_netlist,flow/tile_netlist.tcl $(SETTINGS) $(TILE_DIR)/6_final.odb,$(LAYOUT_VERSION)))
 $(TILE_NETLIST): $(HASH_DIR)/tile_netlist.sha
 	$(call layout,flow/tile_netlist.tcl,$(TILE_DIR)/logs/7_netlist.log,FLOW_INPUT=$(TILE_DIR)/6_final.odb FLOW_RESULT=$(basename $@))
 
-views: $(TILE_LEF) $(TILE_LIBS) $(TILE_NETLIST)
+# Each timing view against OpenSTA's timing of the tile, with the netlist, the view session's SPEF
+# and the view's constraints. The report stays beside the view when the comparison fails.
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call content_hash,tile_view_compare_$(corner),flow/tile_view_compare.tcl scripts/view_compare.py scripts/check_views.py $(SETTINGS) $(VIEW_SDC) $(TILE_NETLIST) $(TILE_VIEWS)/$(TILE)_$(corner).lib $(TILE_VIEWS)/$(TILE)_$(corner).spef,$(STA_VERSION))))
+$(TILE_VIEWS)/$(TILE)_%.compare.passed: $(HASH_DIR)/tile_view_compare_%.sha
+	rm -f $(TILE_VIEWS)/$(TILE)_$*.sta.txt $(TILE_VIEWS)/$(TILE)_$*.compare.txt
+	$(call static_timing,flow/tile_view_compare.tcl,$(TILE_DIR)/logs/7_view_compare_$*.log,THREADS=$(THREADS) FLOW_CORNER=$* \
+	  FLOW_NETLIST=$(TILE_NETLIST) FLOW_SPEF=$(TILE_VIEWS)/$(TILE)_$*.spef FLOW_SDC=$(VIEW_SDC) FLOW_RESULT=$(TILE_VIEWS)/$(TILE)_$*.sta.txt)
+	python3 scripts/view_compare.py --view $(TILE_VIEWS)/$(TILE)_$*.lib --timer $(TILE_VIEWS)/$(TILE)_$*.sta.txt \
+	  --tolerance $(VIEW_TOLERANCE) --report $(TILE_VIEWS)/$(TILE)_$*.compare.txt
+	cp $(TILE_VIEWS)/$(TILE)_$*.compare.txt $@
+
+views: $(TILE_LEF) $(TILE_LIBS) $(TILE_NETLIST) $(TILE_VIEW_CHECKS)
 
 # Top floorplan, grid and scan swap, with the tiles as fixed macros
 TOP_MACROS := FLOW_MACRO_LEFS=$(TILE_LEF) FLOW_MACRO_LIBS=$(TILE_SLOW_LIB)

@@ -575,6 +575,21 @@ that chased a few ps added over a hundred hold buffers to the tile (runs R16 and
 tile's ends may sit between 4 and 8 ps after routing (72 ends in base 3's first build, the worst at
 5.2 ps), and the sign-off reads them with 8 ps of uncertainty already in.
 
+The top times each tile through the tile's timing view, so each view must give what OpenSTA reads
+on the tile itself with the same netlist, extracted wires and constraints. The view stage stops
+where the view's minimum period, an input's setup or hold constraint or an output's delay from
+``clk`` differs from OpenSTA's by more than 1 ps. A small difference remains, because the views
+are written by the layout tool's timer, which read base 3's tile 0.17 ps above OpenSTA at SS
+(933.22 against 933.05 ps), and because a view keeps each figure only at its tables' index
+points, to 0.01 ps. Without the joint-input delay, base 3's views gave every input constraint
+within 0.1 ps of OpenSTA and the SS period 0.04 ps under it (design review H1 and H2). The largest
+difference seen is 0.87 ps, the period of release 1.5's TT view over OpenSTA's (0.35 ps at SS, in
+the trials of run R28). The tolerance of 1 ps covers that, and it is the figure that the setup
+reserve below allows for the top's minimum-period check through the view. The joint-input delay
+had put up to 15.4 ps into the input constraints and up to 15 ps into the period (H1, run R22), so
+a view written with it again would stop the stage. On run R28's tile the comparison found at most
+0.67 ps, on an output's late delay at SS.
+
 Setup reserve
 -------------
 

@@ -324,6 +324,75 @@ the shift SDC bounds to 943 ps. On a copy of the shift SDC that gave tile
 hop 12, and on a copy of the script without the Liberty change it failed on the registers without
 a clock edge and on 31 hops without a timed path.
 
+Tile timing views against OpenSTA
+---------------------------------
+
+``make views``, and so ``make all``, compares each of the tile's timing views (SS, TT and FF) with
+OpenSTA's timing of the tile itself. The view session keeps the SPEF that it extracts, and an
+OpenSTA session (``flow/tile_view_compare.tcl``) reads it with the tile's routed netlist and the
+view's constraints. It times every port at zero delay from ``clk`` and without the clock
+uncertainty, which the top adds to the view. For each corner it writes:
+
+- the least period of ``clk`` from register to register,
+- each input's setup and hold constraint for a rising and a falling input, from the slack that
+  the input leaves at zero delay (the period less the setup slack, and the hold slack negated),
+- each output's late and early delay from ``clk``, rising and falling.
+
+``scripts/view_compare.py`` then reads the view's tables at the slews that OpenSTA has at the ports,
+and at the constraints' output load plus the view's own pin capacitance, which the top's timer adds
+to the load. The view's output arcs carry no derate, because the top's timer derates them as it
+derates its own cells, so OpenSTA times the outputs with the derates removed. Timed through run
+R28's SS view in a one-instance wrapper with the same constraints, OpenSTA read ``best_valid_out``
+at 353.24 ps late and 305.04 ps early, against 352.99 and 305.28 ps on the netlist, which bears out
+both rules. The report is ``build/bps_tile/views/bps_tile_CORNER.compare.txt``. It fails on a difference
+above the tolerance of the specification (section Timing margins) and lists each one. It also fails
+on a port that one side lacks or that only one side times, on a table or an arc that it can't read,
+and on an OpenSTA report that is missing or ends early. The OpenSTA session stops on an input port
+or a loaded driver without extracted wires.
+
+On run R28's tile every view passed. The worst differences, view less OpenSTA, were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Item
+     - SS
+     - TT
+     - FF
+   * - Period
+     - -0.03 ps (933.01 against 933.05 ps)
+     - +0.10 ps
+     - +0.10 ps
+   * - Input setup
+     - +0.12 ps, ``second_metric_in[108]`` rising
+     - +0.12 ps, ``feed_data_in[21]`` falling
+     - +0.06 ps, ``phase_index[0]`` falling
+   * - Input hold
+     - -0.09 ps, ``second_metric_in[70]`` rising
+     - +0.05 ps, ``scan_in[2]`` rising
+     - +0.08 ps, ``second_metric_in[54]`` falling
+   * - Output, late
+     - +0.67 ps, ``feed_data_out[11]`` falling
+     - +0.50 ps, ``best_metric_out[83]`` falling
+     - +0.36 ps, ``best_metric_out[51]`` rising
+   * - Output, early
+     - -0.29 ps, ``second_metric_out[119]`` rising
+     - -0.26 ps, ``feed_data_out[41]`` falling
+     - -0.17 ps, ``second_metric_out[49]`` rising
+
+``scan_en``, which the constraints hold at 0, has no path in OpenSTA and no arc in the view. Each
+OpenSTA session takes about 26 s with 4 threads. On a copy of the SS view with the hold table of
+``best_phase_in[15]`` for a rising input raised by 5 ps, the rule failed with::
+
+  input hold       best_phase_in[15]          rise  view     72.73  OpenSTA     67.74     +4.99
+
+It also failed on a copy of the view cut short, on one without ``best_valid_out``, on an OpenSTA
+report without its end line or without ``rst_in``, and the session stopped on a SPEF cut after
+200,000 lines (10,157 loaded drivers without parasitics). The comparison reads each table at one
+point only, the constraints' slews (0 ps) and load. The minimum pulse width, the clock tree path
+arcs, the output transitions and the pin capacitances of the views are not compared.
+
 Hand-off views
 --------------
 

@@ -216,6 +216,9 @@ set klayout_tech [file join $platform_dir KLayout asap7.lyt]
 
 # Tile views for the top
 set view_corners {SS TT FF}
+# Each view's period, input constraints and output delays may differ from OpenSTA's timing of the
+# tile by this much (ps, specification, Timing margins).
+set view_tolerance 1.0
 
 # Top clock trees
 # The main clock's trunk is a balanced tree of repeaters on M6 at the width that the extraction

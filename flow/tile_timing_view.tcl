@@ -16,10 +16,11 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source [file join $platform_dir setRC.tcl]
-# Extraction reaches the timer only through a SPEF
+# Extraction reaches the timer only through a SPEF, which is kept for the view's comparison with OpenSTA
+set spef [file rootname $result].spef
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $result.spef
-read_spef $result.spef
+write_spef $spef
+read_spef $spef
 
 # Tile's own least period and setup slack, as the flow's timing reads them
 report_clock_min_period > $result.clock.txt
@@ -49,7 +50,7 @@ set view [open $result w]
 puts $view "/* $note */"
 puts -nonewline $view [string map [list {comment : "";} "comment : \"$note\";"] $text]
 close $view
-file delete $result.raw $result.spef
+file delete $result.raw
 
 # Least period of the view against the timer's
 # The top holds every tile's clk pin to the view's minimum_period, so any excess over the tile's
