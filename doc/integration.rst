@@ -178,6 +178,14 @@ as the power sources of the top level. The block's static drop budget is 2 % per
 inside each tile and 1.5 % from the sites to the tiles, so the drop of the chip's own grid
 up to the sites comes on top of it.
 
+From these sites the top level drops 0.87 % on VDD and 1.18 % on VSS (trial 3 of the grid on
+R28's build, against 1.11 and 1.48 % in R28), after a change inside the block's own grid
+(specification, *Static drop of the top*). The sites stay as proposed. VSS is the higher rail
+for two reasons in the plan itself. Its sites at y = 17.5 um lie midway between two of the
+block's VSS M8 straps, where the VDD sites stand on a VDD strap, and the east block (x above
+656 um) is fed along M8 from the VSS strap at 637.5 um, since the next VSS site of the pitch
+(x = 687.5 um) would lie beyond the die. The block needs no further site, and none was tried.
+
 Vt mix and leakage
 ==================
 

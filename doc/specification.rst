@@ -697,7 +697,9 @@ The tiles route on M1 to M6, and the top on M1 to M7, with M8 and M9 for power o
 
 The tile's grid uses the kit's M1 and M2 rails under the rows and straps on M5 and M6, with
 its supply pins on M6. The top's own regions (west strip, east block and corridor) get the same
-lower grid. The top adds M7 straps over the whole die, tiles included, to pick up the tiles'
+lower grid, except that the rows of the west strip and the east block take an M5 pair every
+2.7 um, half the tile's pitch, and a row end more than 1.35 um from the nearest pair gets a pair
+just inside it. The top adds M7 straps over the whole die, tiles included, to pick up the tiles'
 M6 pins, and M8 and M9 straps above them. The chip feeds the M9 straps at bump sites (see
 *SAGITTA-BPS integration notes*), which are the top's power sources in sign-off.
 
@@ -705,6 +707,38 @@ The static drop limit of 2 % per rail is shared between the levels, because the 
 0.5 % inside a tile, measured from its M6 pins, and 1.5 % at the top, from the bump sites to
 the tiles' pins and to the top's own cells. At 0.7 V these are 3.5 mV and 10.5 mV. Strap
 widths and pitches are set from the first power analysis.
+
+Static drop of the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top's worst points sit at its own clock leaf buffers. A BUFx12f leaf draws up to 25 uW in
+the workload run, about ten times a register, and its current runs along the 18 nm M1 and M2
+rails to the nearest M5 vias. In R28 the new placement put two leaves within 1.6 um of the east
+block's west row ends. The last tile sets that end, and it lay 4.1 um from the first M5 pair, so
+those rails were fed from one side only. Along the worst row VSS rose from 7.5 mV at the pair to
+10.3 mV at ``clkbuf_leaf_0__09555_`` (1.48 %), and VDD from 4.8 to 7.8 mV.
+
+We rebuilt R28's top from the grid stage and ran the sign-off's power and ir checks on each
+trial:
+
+==================================================  ========  ========  ==========================
+Grid of the top's own regions                       VDD       VSS       Worst VSS point
+==================================================  ========  ========  ==========================
+R28: M5 pairs at 5.4 um                             1.11 %    1.48 %    east block's west row end
+Trial 1: R28 with a pair at that row end            0.87 %    1.28 %    leaf buffer at 680.2 um
+Trial 2: pairs at 2.7 um, corridor included         0.81 %    1.18 %    east block, 681.4 um
+Trial 3: pairs at 2.7 um beside the tiles (kept)    0.87 %    1.18 %    east block, 681.5 um
+==================================================  ========  ========  ==========================
+
+Trial 2's corridor pairs added 3.7 ps to the flow's insertion delay of ``clk`` at SS and were
+left out, since the corridor is not where the drop peaks. With trial 3 the worst VDD point is a
+group driver of the clock trunk in the corridor.
+
+VSS stays the higher rail by about 2.3 mV on average (R27 and R28 alike), for two reasons in the
+bump plan that the trials left alone. The VSS sites at y = 17.5 um lie midway between two VSS M8
+straps, so each carries 5.8 to 7.4 mA along about 1.6 um of M9 first (2.3 to 3.0 mV in R28),
+where the VDD sites there stand on a VDD strap. The east block also takes its VSS along M8 from
+the strap at 637.5 um, because the next site of the pitch would lie beyond the die.
 
 Clock tree
 ----------

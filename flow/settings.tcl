@@ -100,11 +100,16 @@ set m6_pitch 5.4
 set m6_offset 2.7
 
 # Power grid of the top
-# The top's own regions repeat the tile's lower grid. M7 crosses the whole die, M8 runs west to
-# east, and M9 follows the bump pitch of the integration notes (each net every 50 um, VDD first at
-# 12.5 um and VSS at 37.5 um, sites every 50 um from 17.5 um). The drop comes mostly from current
-# that runs along the thin M9 strap from a bump site to the nearest M8 strap of its net, so M8 and
-# M7 pairs repeat every 5.4 um: at 21.6 and 10.8 um the first routed top dropped 6.8 % on VDD.
+# The top's own regions repeat the tile's lower grid, except that the rows of the west strip and
+# the east block take M5 pairs at half the tile's pitch. Their clock leaf buffers draw about ten
+# times a register's current from rails that are fed only at the M5 vias, and at the tile's pitch
+# such a buffer at the east block's row ends took the top's drop to 1.48 % on VSS. M7 crosses the
+# whole die, M8 runs west to east, and M9 follows the bump pitch of the integration notes (each net
+# every 50 um, VDD first at 12.5 um and VSS at 37.5 um, sites every 50 um from 17.5 um). The drop
+# comes mostly from current that runs along the thin M9 strap from a bump site to the nearest M8
+# strap of its net, so M8 and M7 pairs repeat every 5.4 um: at 21.6 and 10.8 um the first routed
+# top dropped 6.8 % on VDD.
+set region_m5_pitch 2.7
 set m7_width 0.544
 set m7_pitch 5.4
 set m7_offset 2.7

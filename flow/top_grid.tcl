@@ -69,6 +69,49 @@ add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset_top
+
+# M5 beside the tiles
+# The rows of the west strip and the east block take a pair between every two of the tile's pitch.
+# A row end more than half a pitch from the nearest pair gets a pair of its own just inside it,
+# because its rails are fed from one side only. The east block's west end is set by the last tile,
+# not by the strap pitch, and stood 4.1 um from its first pair in R28.
+set region_ends {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $tile_top} {
+    dict set region_ends [$box xMin] [$box xMax]
+  }
+}
+set pair_span [expr {2 * $m5_width + $m5_spacing}]
+set end_inset [expr {2 * $site_width}]
+dict for {west_end east_end} $region_ends {
+  set west_end [expr {$west_end / double($dbu)}]
+  set east_end [expr {$east_end / double($dbu)}]
+  set first_step [expr {int(ceil(($west_end + $m5_width / 2 - $m5_offset) / $region_m5_pitch - 1e-6))}]
+  set last_step [expr {int(floor(($east_end - $pair_span + $m5_width / 2 - $m5_offset) / $region_m5_pitch + 1e-6))}]
+  set first_center [expr {$m5_offset + $first_step * $region_m5_pitch}]
+  set last_center [expr {$m5_offset + $last_step * $region_m5_pitch}]
+
+  set first_middle [expr {$first_step % 2 ? $first_center : $first_center + $region_m5_pitch}]
+  set middle_count [expr {int(floor(($last_center - $first_middle) / $m5_pitch + 1e-6)) + 1}]
+  if {$middle_count > 0} {
+    add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $first_middle \
+      -number_of_straps $middle_count
+  }
+
+  set end_pairs {}
+  if {$first_center - $m5_width / 2 - $west_end > $region_m5_pitch / 2} {
+    lappend end_pairs [expr {$west_end + $end_inset + $m5_width / 2}]
+  }
+  if {$east_end - ($last_center + $pair_span - $m5_width / 2) > $region_m5_pitch / 2} {
+    lappend end_pairs [expr {$east_end - $end_inset - $pair_span + $m5_width / 2}]
+  }
+  foreach center $end_pairs {
+    puts [format "M5 pair at a row end, first strap at %.3f um" $center]
+    add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $center -number_of_straps 1
+  }
+}
+
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] -pitch $m7_pitch -offset $m7_offset -extend_to_boundary
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] -pitch $m8_pitch -offset $m8_offset -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_first_center -starts_with POWER -extend_to_boundary
