@@ -786,6 +786,21 @@ builder's own nets keep its double-spaced rule at the minimum widths, so no cloc
 level is wider than its layer's table. The project's clock-wire check holds every clock net of
 both levels to that.
 
+Run R29 looked again for a trunk with less resistance per um, with every drawn wire at its
+layer's tabulated width, and found none that the layer plan and the sign-off allow:
+
+- Parallel strands of 0.032 um M6, tied at each repeater, can't be priced as drawn. The
+  sign-off's extraction orders each net's wires into a tree, so it opened the strands' loops
+  into stubs in series (three strands doubled a stage's wire delay) or cut the net between
+  driver and load (two strands). The flow's extraction merged the strands but priced their
+  capacitance 28 to 43 % above the sign-off's.
+- M8 at its tabulated 0.04 um extracts at 8.4 ohm per um against 11.9 on M6, and a lone 100 um
+  wire at 6.2 fF against 9.5 fF, with the two extractions within 0.2 % on every trunk net. A
+  trunk on M8, in a lane where the corridor's M8 strap stopped short, brought the mean insertion
+  delay to 305.5 / 205.6 ps. But the top may route signals only up to M7, with M8 and M9 for
+  power, and the sign-off's routing check failed that layout on the trunk's nine M8 nets. So
+  the trunk stays on M6.
+
 The top's own registers hang on an end tap at each end of the row, fed from the end group's
 driver: the input stage in the west strip, and the unwrapper, the LLR unit, the configuration
 unit and the east reset register in the east block. The builder builds each end tap's subtree in

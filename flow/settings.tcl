@@ -228,8 +228,8 @@ set view_corners {SS TT FF}
 set view_tolerance 1.0
 
 # Top clock trees
-# The main clock's trunk is a balanced tree of repeaters at the width that the extraction rules
-# tabulate, with a spacing-only rule that clears its neighbours. A group driver
+# The main clock's trunk is a balanced tree of repeaters on M6 at the width that the extraction
+# rules tabulate (0.032 um), with a spacing-only rule that clears its neighbours. A group driver
 # sits in the middle of each group of four tile pins, hubs pair the groups up, and no edge runs
 # longer than the repeater spacing, so each tile pin is five stages from the port. The spacing lies
 # between the optimum lengths at FF and SS for the wire that R19 extracted (13.1 ohm and 0.109 fF
@@ -241,24 +241,13 @@ set clock_repeater_cell BUFx12f_ASAP7_75t_SL
 set clock_hub_cell BUFx12f_ASAP7_75t_SL
 set clock_group_cell BUFx16f_ASAP7_75t_SL
 set clock_port_repeater_x 1.0
-set clock_trunk_spacing {M6 0.24 M7 0.24 M8 0.24}
+set clock_trunk_spacing {M6 0.24 M7 0.24}
 set trunk_wire_rc {0.0131 0.109}
-# The trunk runs on M8 at its tabulated width (0.04 um), which the rules price at 8.4 ohm per um
-# against 11.9 on M6. M8's wide-metal rule keeps any wire 1 um from a power strap, so the
-# corridor's M8 strap stops short of the trunk's lane (see the top grid). The levels above the group
-# drivers are held to M7 and M8, and the group nets may also take M6 on their way to the end taps,
-# which lie beyond the lane. The estimate is trial T8 of run R29. Every other net between clock
-# buffers keeps to M6 and M7.
-set trunk_upper_layers M7-M8
-set trunk_group_layers M6-M8
-set clock_buffer_layers M6-M7
-set trunk_upper_wire_rc {0.0104 0.091}
-set trunk_lane_margin 5.0
 # The end taps' subtrees and the top's clock gates are SLVT like the tiles' trees, so that the port
 # registers keep their place near the mean arrival.
 set clock_tap_cell BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set top_clock_layers M6-M8
+set top_clock_layers M6-M7
 set top_cts_max_skew 40
 # Hold at the top is repaired on extracted wires only, after detailed routing. The top's inputs are
 # timed against a register near the mean arrival, which flat timing picks among the tiles'

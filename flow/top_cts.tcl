@@ -23,11 +23,10 @@ read_db $::env(FLOW_INPUT)
 read_sdc $::env(FLOW_SDC)
 source [file join $platform_dir setRC.tcl]
 set_wire_rc -clock -layer $wire_rc_clock_layer
-# The trunk's wires are estimated as extracted at the tabulated width and wide spacing
+# The trunk's M6 and M7 wires are estimated as extracted at the tabulated width and wide spacing
 foreach layer {M6 M7} {
   set_layer_rc -layer $layer -resistance [lindex $trunk_wire_rc 0] -capacitance [lindex $trunk_wire_rc 1]
 }
-set_layer_rc -layer M8 -resistance [lindex $trunk_upper_wire_rc 0] -capacitance [lindex $trunk_upper_wire_rc 1]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer(top) -clock $top_clock_layers
 estimate_parasitics -placement
@@ -191,50 +190,16 @@ set_dont_touch [get_cells [concat $trunk_cells $end_tap(west) $end_tap(east)]]
 detailed_placement
 puts "clock trunk: [llength $trunk_cells] cells, [expr {$depth + 2}] levels above the groups"
 
-# Trunk wires at the tabulated width with a wide spacing, on M8 where the lane allows
+# Trunk wires at the tabulated width with a wide spacing, held to M6 and M7
 create_ndr -name clock_trunk -spacing $clock_trunk_spacing
-set group_nets [list [get_full_name [get_nets -of_objects [get_ports clk]]]]
-set upper_nets {}
+set trunk_nets [list [get_full_name [get_nets -of_objects [get_ports clk]]]]
 foreach cell $trunk_cells {
-  set net [get_full_name [get_nets -of_objects [get_pins $cell/Y]]]
-  if {[string match clk_group_* $cell]} {
-    lappend group_nets $net
-  } else {
-    lappend upper_nets $net
-  }
+  lappend trunk_nets [get_full_name [get_nets -of_objects [get_pins $cell/Y]]]
 }
-set trunk_nets [concat $group_nets $upper_nets]
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net $net
 }
-set_net_routing -layers $trunk_group_layers [get_nets $group_nets]
-set_net_routing -layers $trunk_upper_layers [get_nets $upper_nets]
-
-# The clock range reaches M8 for the trunk alone, so every other net between clock buffers keeps
-# to M6 and M7.
-set buffer_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [lsearch -exact $trunk_nets [$net getName]] >= 0} continue
-  set clock_net 0
-  set reaches_sink 0
-  foreach iterm [$net getITerms] {
-    set pin [get_pins -quiet [pin_name $iterm]]
-    if {$pin eq ""} continue
-    if {[$iterm isOutputSignal] && [sta::is_clock $pin]} {
-      set clock_net 1
-    }
-    if {[$iterm isInputSignal] && ([get_property $pin is_register_clock] || [[[$iterm getInst] getMaster] isBlock])} {
-      set reaches_sink 1
-    }
-  }
-  if {$clock_net && !$reaches_sink} {
-    lappend buffer_nets [$net getName]
-  }
-}
-if {[llength $buffer_nets]} {
-  set_net_routing -layers $clock_buffer_layers [get_nets $buffer_nets]
-}
-puts "clock nets between buffers held to $clock_buffer_layers: [llength $buffer_nets]"
+set_net_routing -layers $top_clock_layers [get_nets $trunk_nets]
 set_dont_touch [get_nets $trunk_nets]
 
 # Legalize the tree's cells

@@ -63,28 +63,6 @@ set corridor_pair [expr {$tile_top / double($dbu) + $row_height + $m6_width / 2 
 set m6_offset_top [expr {fmod($corridor_pair, $m6_pitch)}]
 set m9_spacing [expr {$m9_pitch / 2 - $m9_width}]
 
-# The trunk runs on M8 in the corridor, from the west edge to the last tile's clk pin (see the top
-# clock trees). M8's wide-metal rule keeps a wire 1 um from a 1.6 um strap, so the corridor's M8
-# straps that lie clear of the tiles stop short of that lane.
-set lane_end {}
-foreach iterm [[lindex $tiles end] getITerms] {
-  if {[[$iterm getMTerm] getName] eq "clk"} {
-    set box [$iterm getBBox]
-    set lane_end [expr {round(([$box xMin] + [$box xMax]) / 2.0 + $trunk_lane_margin * $dbu)}]
-  }
-}
-if {$lane_end eq ""} {
-  error "no clk pin on the last tile"
-}
-set half_strap [expr {$m8_width / 2}]
-for {set center $m8_offset} {$center < $die_height} {set center [expr {$center + $m8_pitch / 2}]} {
-  if {$center - $half_strap > $tile_top / double($dbu) + 1.0} {
-    lappend strap_stops [odb::dbObstruction_create $block [$tech findLayer M8] 0 \
-      [expr {round(($center - $half_strap - 0.05) * $dbu)}] $lane_end [expr {round(($center + $half_strap + 0.05) * $dbu)}]]
-    puts [format "corridor M8 strap at y %.2f um stops at x %.2f um" $center [expr {$lane_end / double($dbu)}]]
-  }
-}
-
 # Grid
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
