@@ -24,8 +24,8 @@ Run                 What it covers
 ``gaps``            single invalid blocks, short and long idles, symbol by symbol
 ``main_reset``      a main reset in mid-traffic with a non-zero quadrant count, ten
                     times; the last block before it and the first after it; in every
-                    trial a COMMIT aimed at the first ring edge after it ends (see
-                    Main reset run)
+                    trial a COMMIT aimed at the first ring edge after it ends, or in
+                    every third trial at the last ring edge before (see Main reset run)
 ``ring_reset``      a ring reset in mid-traffic and in mid-frame; frames from the first
                     cycle after it ends; shadow back to defaults, active copy kept
 ``reset_commit``    each reset alone and both together at their minimum lengths, started
@@ -49,34 +49,61 @@ Run                 What it covers
 Main reset run
 ~~~~~~~~~~~~~~
 
-Each of the ten trials of ``main_reset`` sends one COMMIT whose byte 4 reaches the node at the
-first ring edge that sees the main domain out of reset. The delays from ``rst_n`` to that edge
+Each of the ten trials of ``main_reset`` sends one COMMIT aimed at the end of its main reset.
+In seven trials byte 4 reaches the node at the first ring edge that sees the main domain out of
+reset, and the COMMIT must be accepted. Trials 2, 5 and 8 aim one ring edge early, at the last
+edge that still sees the main domain in reset, and the COMMIT must be refused. The two kinds run
+at every seed, so the run covers both sides of the edge. The delays from ``rst_n`` to that edge
 are counted as in *Aimed commit* below. The bench drives ``rst_n`` itself, so it plans the frame
 when the reset starts. From the time at which ``rst_n`` will rise and the clk period that it
 measures, it finds the clk edge at which the east reset will end, and on each falling ring edge
 it counts the ring edges up to the target. The frame starts when the target is the fifth rising
-edge ahead, which is before ``rst_n`` rises where the east reset ends less than 1.6 ns ahead of
-the ring edge that samples it. Trials 1, 5 and 9 choose the clk edge at which their reset starts
-so that the east reset ends less than one clk period ahead of a ring edge. The other trials start
-the reset in the cycle after the quadrant count is seen to be non-zero.
+edge ahead (the sixth for an early trial), which is before ``rst_n`` rises where the east reset
+ends less than 1.6 ns ahead of the ring edge that samples it. Trials 1, 5 and 9 choose the clk
+edge at which their reset starts so that the east reset ends less than one clk period ahead of a
+ring edge, and fail if no such edge comes within 3000 clk cycles. The other trials start the
+reset in the cycle after the quadrant count is seen to be non-zero.
 
-A trial fails unless the model's east reset ended at the planned clk edge, byte 4 was taken at
-the first ring edge at which the model's ring side sees the main domain out of reset, the design
-returned status 0x01 and the model loaded the shadow once. The run also fails unless all ten
-commits met that edge. Every trial hit at seeds 1 to 40, both in the simulator and in the
-sign-off's simulator with the bench built as the sign-off builds it. Over those runs the east
-reset ended between 3.8 ps and 8.0 ns before the ring edge that sampled it.
+Each trial checks the following:
 
-Copies of the bench that planned one ring edge late, one ring edge early or the east reset one
-clk edge early all failed. On a copy of the sources whose bench aimed one ring edge late, ``make
-seeds SEEDS=1 SEED_RUNS=sagitta_bps_tb:main_reset`` failed every trial, the first with::
+=============================  ===================  ===================  ====================
+Check                          Aimed at the edge    One edge early       Read from
+=============================  ===================  ===================  ====================
+end of the east reset          the planned clk      the planned clk      the model
+                               edge                 edge
+ring edge of byte 4            first out of reset   last in reset        the model
+status of the reply            0x01                 0x03                 the design, and the
+                                                                         model's status
+loads of the shadow            one                  none                 the model
+active configuration           the shadow           the defaults         the model
+=============================  ===================  ===================  ====================
+
+At the end the run also counts the commits that the model accepted at the first edge out of
+reset, which must equal the seven aimed trials. Only the status reads the design. The other checks
+read the model alone, so they hold the bench to its aim and cannot fail on a fault of the design.
+The design's own load is seen through ``out_llr``. A main reset puts the defaults back into the
+active configuration, and the run commits a random configuration before its first trial, so a
+design that loads a refused COMMIT, or misses an accepted one, gives other LLRs than the model.
+
+Every trial hit its edge at seeds 1 to 40, both in the simulator and in the sign-off's simulator
+with the bench built as the sign-off builds it. Over those runs the east reset ended between
+2.8 ps and 8.0 ns before the ring edge that sampled it.
+
+On a copy of the sources whose bench aimed every trial one ring edge late, ``make seeds SEEDS=1
+SEED_RUNS=sagitta_bps_tb:main_reset`` failed each trial until the bench stopped at its tenth
+error (in trial 5), the first line being::
 
   ERROR cycle 959 ring cycle 113 aimed commit, trial 0: byte 4 at ring edge 107, first edge out of main reset 106
 
-The sign-off's simulator gave the same first line on that copy. The early copy failed with
-``byte 4 at ring edge 105, first edge out of main reset 106`` and ``status 03``, and the copy
-that planned the east reset one clk edge early failed with ``east reset ended at 825.5965 ns in
-the model, 824.6535 ns planned``.
+A copy of the sources whose ring node takes the main reset as the AND of its synchronizer's
+output and first flop ends the refusal one ring edge early. Its early COMMIT is accepted, so the
+same command failed at seeds 1 and 2 in trial 2, the first early trial, with::
+
+  ERROR cycle 1400 ring cycle 165 ring_out_data: design 01, model 00000003
+
+and ``out_llr`` differed from the next clk cycle on, as the design loaded the configuration.
+A copy of the bench whose short-lead trials asked for a lead below zero failed with
+``trial 1: no reset start with a lead under one clk period in 3000 cycles``.
 
 Tile runs
 ---------
@@ -203,7 +230,7 @@ failure, to ``build/sim/seeds/table.txt``, and fails if any run failed. The simu
 random numbers than the sign-off's for the same seed, so a seed does not repeat the sign-off's
 run.
 
-From the sources, ``make seeds THREADS=4 SEED_JOBS=4`` passed all 420 runs in 8.4 minutes:
+From the sources, ``make seeds THREADS=4 SEED_JOBS=4`` passed all 420 runs in 8.0 minutes:
 
 =================  ====  ======  ======
 Bench              Runs  Passed  Failed
@@ -213,8 +240,8 @@ the tile's         7     140     0
 the extra bench    2     40      0
 =================  ====  ======  ======
 
-``main_reset`` hit the first ring edge in all 10 trials and ``aimed_commit`` in all 16 at every
-seed.
+``main_reset`` hit its ring edge in all 10 trials (three of them one edge early and refused) and
+``aimed_commit`` in all 16 at every seed.
 
 Clock gate check
 ----------------

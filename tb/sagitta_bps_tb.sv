@@ -101,6 +101,7 @@ module sagitta_bps_tb;
   int release_edge = 0;
   int landed_edge = 0;
   bit landed_busy = 1'b0;
+  int landed_status = -1;
 
   always @(posedge ring_clk) begin
     ring_cycle++;
@@ -118,6 +119,7 @@ module sagitta_bps_tb;
       first_access_commits++;
     previous_main_reset_sync = model.ring.main_reset_sync;
     model.step_ring(ring_rst_n, ring_in_valid, int'(ring_in_data));
+    if (aiming && landed_edge == ring_cycle) landed_status = model.ring.out_data;
   end
 
   // Output checks
@@ -643,6 +645,7 @@ module sagitta_bps_tb;
   // ring edge after the falling edge on which it starts.
   int aim_trials = 0;
   int aim_hits = 0;
+  int early_trials = 0;
   realtime lead_min = RING_PERIOD_NS;
   realtime lead_max = 0.0;
 
@@ -675,13 +678,18 @@ module sagitta_bps_tb;
   endfunction
 
   // The frame is planned from the time at which rst_n will rise, so where the east reset ends
-  // early in a ring cycle it starts before the release.
-  task automatic reset_with_aimed_commit(int trial, int length);
+  // early in a ring cycle it starts before the release. An early commit takes byte 4 at the last
+  // ring edge that still sees the main domain in reset, and must be refused.
+  task automatic reset_with_aimed_commit(int trial, int length, bit early);
     reply_t reply;
     int bytes [$];
     int frames_before;
     int loads_before;
     int edges;
+    int target;
+    int status;
+    int default_weights [WEIGHTS];
+    string what;
     realtime east_end;
     realtime lead;
 
@@ -689,6 +697,8 @@ module sagitta_bps_tb;
     loads_before = model.commit_loads;
     release_edge = 0;
     landed_edge = 0;
+    landed_status = -1;
+    target = FRAME_BYTES + int'(early);
     fork
       main_reset(length);
       begin
@@ -698,8 +708,8 @@ module sagitta_bps_tb;
         do begin
           @(negedge ring_clk);
           edges = edges_to_release(east_end);
-        end while (edges > FRAME_BYTES);
-        if (edges == FRAME_BYTES) begin
+        end while (edges > target);
+        if (edges == target) begin
           aiming = 1'b1;
           ring_in_valid = 1'b1;
           ring_in_data = '0;
@@ -718,18 +728,32 @@ module sagitta_bps_tb;
     wait_handshakes();
 
     aim_trials++;
+    if (early) early_trials++;
     if (lead < lead_min) lead_min = lead;
     if (lead > lead_max) lead_max = lead;
     if (east_release < east_end - 0.001 || east_release > east_end + 0.001)
       fail($sformatf("aimed commit, trial %0d: east reset ended at %.4f ns in the model, %.4f ns planned",
                      trial, east_release, east_end));
-    if (landed_edge == release_edge && release_edge != 0 && !landed_busy) aim_hits++;
-    else fail($sformatf("aimed commit, trial %0d: byte 4 at ring edge %0d, first edge out of main reset %0d",
-                        trial, landed_edge, release_edge));
-    expect_reply(reply, STATUS_DONE, $sformatf("aimed commit, trial %0d", trial));
-    if (model.commit_loads != loads_before + 1)
-      fail($sformatf("aimed commit, trial %0d: %0d loads, 1 expected", trial, model.commit_loads - loads_before));
-    check_active(shadow_weight, shadow_shift, shadow_unwrap, $sformatf("aimed commit, trial %0d", trial));
+
+    // Edge and status
+    what = $sformatf("%s commit, trial %0d", early ? "early" : "aimed", trial);
+    status = early ? (STATUS_DONE | STATUS_REFUSED_RESET) : STATUS_DONE;
+    if (release_edge == 0 || landed_edge != release_edge - int'(early) || (!early && landed_busy))
+      fail($sformatf("%s: byte 4 at ring edge %0d, first edge out of main reset %0d", what, landed_edge, release_edge));
+    else aim_hits++;
+    if (landed_status != status)
+      fail($sformatf("%s: model status %02h, %02h expected", what, landed_status, status));
+    expect_reply(reply, status, what);
+
+    // Loads in the model, which the design shows through out_llr
+    if (model.commit_loads != loads_before + int'(!early))
+      fail($sformatf("%s: %0d loads, %0d expected", what, model.commit_loads - loads_before, int'(!early)));
+    if (early) begin
+      default_weights = DEFAULT_WEIGHT;
+      check_active(default_weights, DEFAULT_SHIFT, DEFAULT_UNWRAP, what);
+    end else begin
+      check_active(shadow_weight, shadow_shift, shadow_unwrap, what);
+    end
   endtask
 
   // Tests
@@ -783,23 +807,29 @@ module sagitta_bps_tb;
         for (int trial = 0; trial < 10; trial++) begin
           int length;
           int guard;
+          bit short_lead;
           length = MAIN_RESET_CYCLES + (trial % 3) * 7;
           // Trials 1, 5 and 9 end the east reset less than one clk period ahead of a ring edge
+          short_lead = (trial % 4 == 1);
           guard = 0;
           do begin
             @(negedge clk);
             guard++;
-          end while ((model.carry == 0 || (trial % 4 == 1 && reset_lead(length) >= clk_period)) && guard < 3000);
+          end while ((model.carry == 0 || (short_lead && reset_lead(length) >= clk_period)) && guard < 3000);
           if (model.carry == 0) mismatch("quadrant count before a main reset", "0", "non-zero");
-          reset_with_aimed_commit(trial, length);
+          if (short_lead && reset_lead(length) >= clk_period)
+            fail($sformatf("trial %0d: no reset start with a lead under one clk period in %0d cycles", trial, guard));
+          // Trials 2, 5 and 8 aim one ring edge early
+          reset_with_aimed_commit(trial, length, trial % 3 == 2);
           cycles(random_range(50, 300));
           check_reset_edges();
         end
-        $display("aimed commits: %0d of %0d at the first ring edge out of main reset", aim_hits, aim_trials);
+        $display("aimed commits: %0d of %0d at their ring edge, %0d of them one edge early and refused",
+                 aim_hits, aim_trials, early_trials);
         $display("east reset released %.4f to %.4f ns before the ring edge that sampled it", lead_min, lead_max);
-        if (first_access_commits != aim_trials)
+        if (first_access_commits != aim_trials - early_trials)
           fail($sformatf("commit at the first ring edge after a main reset in %0d of %0d trials",
-                         first_access_commits, aim_trials));
+                         first_access_commits, aim_trials - early_trials));
         traffic = 1'b0;
         cycles(LATENCY + 4);
       end
