@@ -45,6 +45,28 @@ clock without uncertainty, and on a second clock of 6 ps. With the hook, each vi
 constraints match OpenSTA within 0.1 ps. A 10 ps reserve leaves every setup check of base 3
 positive, the tightest being the top's min_period check on the tiles' ``clk`` pins (9.99 ps).
 
+J1 to J11 came from a review of three changes of base 4, by a reviewer who had no part in them:
+the top's clock trunk on M8 with SLVT clock cells at both levels, the M5 pairs of the top's grid,
+and the aimed commit of the top bench's ``main_reset``. The reviewer worked on base 4's first
+integration build, whose trunk ran on M8. J1 ended that trunk, and the fix column says where the
+trunk's return to M6 (commit afa8945, run R29) settled a row. Its top was extracted again with the sign-off's recipe, which gave the
+sign-off's own SPEF of that build, and the trunk was timed on it. The networks of the ten trunk
+nets were read in both extractions, the routed M8 wires were measured against the straps, and the
+clock networks of both final netlists were traced cell by cell. The reviewer read the build's flat
+timing at SS and FF, the top's sign-off of the build (stopped after its drop check), the strand
+and M8 trials of run R29, and ran isolated strand trials in both extraction engines. The top bench
+ran ``main_reset`` at seeds 1 to 40, and on copies with one bench mutant and three design mutants.
+Much held. Every trunk net is a tree in both extractions, with every load reached and no loop.
+The two extractions price each long trunk net within 2.6 % in capacitance and 1.1 % in
+resistance, where release 1.6's M6 trunk read up to 7.0 % apart. The nine nets on M8 are all
+trunk nets, every wire is drawn at the tabulated width, and the lane keeps 1.036 um from the VDD
+strap below it over its whole run, against the 1.0 um that the wide-metal rule asks. Every clock
+buffer and clock gate of both levels is SLVT in the final netlists. The grid's M5 pairs hold on
+this build: the top drops 0.87 % on VDD and 1.16 % on VSS, from the 54 bump sites of the
+integration notes, and the grid is connected. The aimed commit met its edge in all 400 trials.
+A bench aimed one ring edge late, and a design that refuses one ring edge too long, both fail
+``main_reset``, the first with the line that the verification notes give.
+
 The "covered by" column names the testbench run (``+test=NAME`` of
 ``sagitta_bps_tb`` or ``bps_tile_tb``) or the flow run that shows the case.
 A case whose check is not built yet says so.
@@ -513,9 +535,11 @@ A case whose check is not built yet says so.
        OpenSTA's slack from that input at zero delay gives one figure for all 518 inputs within
        0.1 ps (-8.0 ps for hold, 913.0 ps for setup, at SS and FF). Without it the view was up to
        15.4 ps stricter than OpenSTA. The tools page and the hook's comment now say that the input
-       tables change. Open: the view stage does not compare each view's input constraints with
-       OpenSTA.
-     - None in the flow. The review's comparison was made by hand on base 3's views.
+       tables change. Fixed in base 4: the view stage compares every input's setup and hold
+       constraint, every output's delay and the period of each view with OpenSTA on the same
+       database, and stops beyond 1 ps (specification, *Timing margins*).
+     - The view stage's comparison (``bps_tile_CORNER.compare.txt``), seen to fail on a view with
+       one hold table raised by 5 ps.
    * - H2
      - Each view's period summary compares the view with the layout tool's
        ``report_clock_min_period``, which reads base 3's tile 0.17 ps over OpenSTA at SS (933.22
@@ -525,9 +549,10 @@ A case whose check is not built yet says so.
        changes sign, and nothing stops a view that is shorter than the tile.
      - low
      - The Setup reserve subsection gives the view against OpenSTA (up to 1 ps). A short view
-       hides no path of the tile, whose own sign-off times every path against the period. Open:
-       the view stage does not time the tile in OpenSTA.
-     - The tile's sign-off (``setup/func/SS``); the period summary reads the layout timer only.
+       hides no path of the tile, whose own sign-off times every path against the period. Fixed
+       in base 4: the view stage times the tile in OpenSTA and stops where the view's period is
+       more than 1 ps from OpenSTA's, either way.
+     - The view stage's comparison; the tile's sign-off (``setup/func/SS``).
    * - H3
      - The Setup reserve subsection's terms are not what the builds show. The sign-off read the
        tile's SS setup better than the flow, not worse (12.4 against 10.0 ps in base 3, 22.2
@@ -603,6 +628,132 @@ A case whose check is not built yet says so.
      - Open: the ECO stage should read its constraints through ``read_constraints`` and repair
        through ``repair_hold``.
      - None yet (the ECO stage runs only with ``ECO=NAME``).
+   * - J1
+     - The trunk breaks the top's locked routing limit. The top's sign-off of the integration
+       build fails its routing check with ``top_layer: 9 nets above M7``, which names every trunk
+       net but the port's own (1,443 um of M8 in all). The specification gives the top M1 to
+       M7, with M8 and M9 for power only (*Layers and power*), and the locked limits follow it.
+     - high
+     - Fixed: the trunk is back on M6 and M7 with release 1.6's layers, and the SLVT clock cells
+       stay. The top's sign-off of R29 passes its routing check.
+     - The top's sign-off, routing check (``top_layer``).
+   * - J2
+     - The top's hand-off abstract hides the trunk. The abstract writer closes M8, since the
+       trunk uses it, and the abstract stage then removes every obstruction of the strap layers,
+       so the LEF shows M8 open apart from the strap pins. The same LEF lacks the corridor's VSS
+       strap at y = 112.0 um from x = 0 to 650.4 um, which invites the chip to route or strap
+       over the trunk there. The integration notes still say that M8 and M9 carry power only, and
+       the view check's LEF test passes this LEF with M8 and M9 left open.
+     - high
+     - Fixed with J1: no signal is on M8, and the corridor's M8 strap runs whole again. Open: the
+       view check still compares no routed layer with the abstract's obstructions.
+     - None. ``handoff-check`` loads the LEF but compares no routed layer with it.
+   * - J3
+     - The port registers lost most of their margin. Flat timing at SS puts
+       ``u_input.feed_data[68]`` 27.1 ps before the mean arrival, against the 30 ps rule (12.6 ps
+       in R28), and the west end hop's hold at FF fell from 25.3 to 19.0 ps. The end taps and
+       their subtrees went SLVT so that the port registers would keep their place near the mean,
+       but they gained more than the tiles' trees did. The west tap alone went from 30.3 to
+       22.6 ps at SS, and the west strip's registers, already the earliest in R28, moved further
+       ahead of the tiles.
+     - medium
+     - Accepted within the rule. With the trunk back on M6 the worst port register lies 21.7 ps
+       from the mean at SS and 9.1 ps at FF, and the west end hop keeps 19.3 ps of hold at FF
+       (run R29). The end taps stay SLVT, so that both ends of the block stay on the tiles' cells.
+     - Flat timing, ``port_registers`` and the west end hop, at SS and FF.
+   * - J4
+     - The FF budget is still missed, and the flow now reads the trunk early. Flat timing gives a
+       mean of 305.5 / 205.5 ps midway at SS / FF and fails at FF against 200 ps, which the
+       commit gives as a figure only. On the sign-off's extraction the trunk's tile pins arrive
+       1.5 ps later at SS and 1.0 ps later at FF than on the flow's (190.4 against 188.9 ps,
+       132.7 against 131.7 ps, late means), where R28's sign-off read them 5.4 and 4.0 ps
+       earlier. So the sign-off's mean lies about 1 ps further over the budget.
+     - medium
+     - The FF miss stays open and goes to the chip team with the new means. With the trunk back
+       on M6 the mean is 345.9 / 239.4 ps (run R29), inside the budget at SS only. The M8
+       commit's gains at the tile pins (35.8 and 30.8 ps) compared the new flow arrivals with
+       R28's sign-off arrivals. Flow against flow they were 41.2 and 34.9 ps.
+     - Flat timing at FF (``insertion_mean_ps``); the trunk correlation on the review's
+       extraction (within 1 % in arrival, so it passes).
+   * - J5
+     - The trunk commit changed no document. The specification still routes the top on M1 to M7,
+       draws every trunk wire on M6 at 0.032 um and derives the repeater spacing and the floor of
+       317 / 214 ps from that wire (*Clock tree*, *Insertion-delay budget*), a floor that the new
+       tree beats at FF. It gives the tiles' trees LVT leaf buffers, and its *Vt rules* allow
+       SLVT only in timing repair, while the clock tree stage now swaps the synthesized clock
+       gates to SLVT. The route stage's comment says that no clock goes above M7 while it gives
+       the clocks M6 to M8, and the README still gives the M6 trunk's 6.6 to 7.0 % excess.
+     - medium
+     - Fixed: the change went back (J1), the Vt rules allow SLVT on the clock network, and the
+       specification's clock tree section, the integration notes and the README describe the trunk
+       and the SLVT trees as built. The Vt mix passes.
+     - None (documents).
+   * - J6
+     - The SLVT clock cells add leakage that no report shows. By the kit's typical Liberty the
+       tile's 68 clock cells leak about 2.1 uW as SLVT against 0.21 uW as LVT, a third of R28's
+       5.98 uW tile and about 31 uW on the block's 98.15 uW. The top's ``ring_clk`` tree went SLVT
+       as well (13 cells, against 6 LVT cells in R28), though its 8 ns period needs no such cell.
+       The leakage check gives the clock group as 0.0000 uW, since its session has no clocks, so
+       the increase lands in the combinational group.
+     - low
+     - The run record gives the leakage before and after, and the leakage check no longer prints
+       a clock group. Open: the ``ring_clk`` tree keeps its SLVT cells, about 0.4 uW.
+     - The leakage check (``leakage_uw`` only).
+   * - J7
+     - Every group net may take M6, not only the end groups whose taps lie beyond the lane. Group
+       1, which drives no tap, runs 64.5 um on M6 at y = 109.84 um, so tile 4's pin arrives
+       3.4 ps after tile 7's at SS at the same distance from their driver (191.5 against
+       188.1 ps). The router also reports that group 3 misses its layer range, as in R28.
+     - low
+     - Settled by J1: the group nets run on M6 as in release 1.6.
+     - The trunk report (tile pins); the route stage's log.
+   * - J8
+     - The corridor kept the tile's M5 pitch because trial 2's corridor pairs added 3.7 ps to the
+       insertion delay, a figure measured with the trunk on M6 just above those straps. With the
+       trunk on M8 and the corridor's VSS strap at y = 112.0 um cut short, the corridor's worst VSS
+       point (``clk_group_1702``, 7.83 mV) lies 0.27 mV under the top's worst (8.10 mV), where
+       R28's corridor peaked at 7.69 mV.
+     - low
+     - Settled by J1: the corridor's strap runs whole again.
+     - The top's sign-off, drop check (integration build).
+   * - J9
+     - The strand record puts the flow's extraction about 28 % over the sign-off's in the
+       capacitance of parallel strands, but that is trial T1 alone. T3 reads 43 % over, and
+       isolated 100 um M6 strands joined at both ends read 12 % over for two adjacent strands,
+       22 % for three and 31 % for two at two tracks. T1's and T8's sign-off networks are open
+       (14.57 and 15.95 fF unreached), so T1's pin arrivals (160.8 / 111.1 ps) price no strand.
+     - low
+     - Fixed in run record R29, which gives the range and marks T1 and T8 as opens. Its
+       conclusion holds.
+       The sign-off's extraction keeps each net a tree, so two parallel strands are priced in
+       series (2,412 ohm against 1,188 ohm for one strand, 10.1 against 5.7 ps to the load), also
+       where the loop is drawn as one continuous path, while the flow's extraction merges them
+       (611 ohm).
+     - The review's isolated trials (not kept in the project).
+   * - J10
+     - The aimed commit tests only the late side of its edge. A design that ends the refusal one
+       ring edge early (read from the synchronizer's first stage at the release) passes
+       ``main_reset`` at seeds 1 to 3, and ``ring``, ``busy`` and ``config``. Only
+       ``reset_commit`` fails it (``ring_out_data: design 01, model 00000003``). The run also
+       dropped the second commit that each trial sent before.
+     - low
+     - Fixed: trials 2, 5 and 8 aim one ring edge early and must be refused with status 0x03 by
+       the design as by the model. The reviewer's design copy that ends the refusal one edge
+       early now fails ``main_reset`` at trial 2 (``ring_out_data: design 01, model 00000003``).
+     - ``main_reset``, ``reset_commit``.
+   * - J11
+     - Three of the aimed commit's checks read the model only: the single shadow load,
+       ``check_active`` and the closing count of first-edge commits, which repeats the per-trial
+       edge check on the same model signals. None can fail on a fault of the design, although the
+       verification notes list them beside the design's status. Trials 1, 5 and 9 also go on
+       silently if no reset start with a short lead is found.
+     - low
+     - Fixed: the verification notes give, for each check of a trial, whether it reads the design
+       or the model, and say that the design's load is seen through ``out_llr`` and its status.
+       The trial selection fails when its guard runs out. Nothing was hidden before: a design
+       that acknowledges a commit but does not load it within 48 clk cycles of the east reset
+       fails ``main_reset`` at the first trial (``out_llr`` at cycle 900, seeds 1 and 2).
+     - ``main_reset`` (``out_llr`` against the model).
 
 Noted without a shown failure
 -----------------------------

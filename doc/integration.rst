@@ -57,23 +57,24 @@ FF       200 ps
 
 The budget is checked by the flat timing of both levels after routing, on the mean of each
 register's arrival midway between early and late, which the port budgets also count from. The
-block misses it at both corners (run R28, release 1.6):
+block meets it at SS and misses it at FF (run R29, release 1.7):
 
 =======  ==========  ===============  ===============  ===================  =====================
 Corner   Budget      Mean, midway     Mean, late       Tile pins (late)     Port registers
 =======  ==========  ===============  ===============  ===================  =====================
-SS       350 ps      362.6 ps         391.6 ps         225.9 to 240.7 ps    within 12.6 ps
-FF       200 ps      240.9 ps         258.6 ps         162.7 to 176.7 ps    within 9.7 ps
+SS       350 ps      345.9 ps         371.4 ps         @PINS_SS@    within 21.7 ps
+FF       200 ps      239.4 ps         256.0 ps         @PINS_FF@    within 9.1 ps
 =======  ==========  ===============  ===============  ===================  =====================
 
-This is a change of the interface. The top's clock trunk is drawn at the width that the kit's
-extraction rules tabulate, so that the block's sign-off prices it as drawn, and on such wire no
-balanced tree reaches the budget (see the specification, insertion-delay budget). The chip must
-balance the equalizer's launching and the decoder's capturing clocks to the midway means above,
-12.6 ps later than the budget at SS and 40.9 ps later at FF, or take that difference out of the
-port budgets. Every tile is clocked within 19 ps of the others, and within the block skew is
-37.2 ps at SS and 27.6 ps at FF. Releases 1.4 and 1.5 measured 362.6 / 241.0 ps midway, and
-release 1.2 (R24) 357.0 / 238.0 ps.
+The FF miss is a change of the interface. The top's clock trunk is drawn on M6 at the width that
+the kit's extraction rules tabulate, so that the block's sign-off prices it as drawn, and on such
+wire no balanced tree reaches the FF budget (see the specification, insertion-delay budget). The
+chip must balance the equalizer's launching and the decoder's capturing clocks to the midway mean
+at FF above, 39.4 ps later than the budget, or take that difference out of the port budgets. At
+SS the mean lies 4.1 ps inside the budget since release 1.7, whose clock buffers and clock gates
+are SLVT at both levels. Within the block skew is 43.0 ps at SS and 25.0 ps at FF. Release 1.6
+(R28) measured 362.6 / 240.9 ps midway, releases 1.4 and 1.5 362.6 / 241.0 ps, and release 1.2
+(R24) 357.0 / 238.0 ps.
 Release 1.0 (R15) measured 370.7 / 217.0 ps midway and 399.5 /
 232.8 ps late, on a trunk of wide wires that its sign-off priced at the narrow width.
 
@@ -178,8 +179,8 @@ as the power sources of the top level. The block's static drop budget is 2 % per
 inside each tile and 1.5 % from the sites to the tiles, so the drop of the chip's own grid
 up to the sites comes on top of it.
 
-From these sites the top level drops 0.87 % on VDD and 1.18 % on VSS (trial 3 of the grid on
-R28's build, against 1.11 and 1.48 % in R28), after a change inside the block's own grid
+From these sites the top level drops 0.88 % on VDD and 1.18 % on VSS (run R29, against 1.11 and
+1.48 % in R28), after a change inside the block's own grid
 (specification, *Static drop of the top*). The sites stay as proposed. VSS is the higher rail
 for two reasons in the plan itself. Its sites at y = 17.5 um lie midway between two of the
 block's VSS M8 straps, where the VDD sites stand on a VDD strap, and the east block (x above
@@ -190,21 +191,22 @@ Vt mix and leakage
 ==================
 
 Each level is closed and then its leakage is recovered, moving cells to a higher threshold
-voltage where every mode and corner keeps its margin. Leakage is the cells' leakage at TT,
-0.7 V, 25 C, from the release run R26. The whole block is 16 tiles and the top's own cells,
-spares included.
+voltage where every mode and corner keeps its margin. The clock network's cells, SLVT since
+release 1.7, are kept out of recovery. Leakage is the cells' leakage at TT, 0.7 V, 25 C, from the
+release run R29. The whole block is 16 tiles and the top's own cells, spares included.
 
 ===============  =============================  =============================  ===========  ===========
 Level            RVT / LVT / SLVT before        RVT / LVT / SLVT after         Leakage      Leakage
                                                                                before       after
 ===============  =============================  =============================  ===========  ===========
-``bps_tile``     51.1 / 38.5 / 10.4 %           75.0 / 22.9 / 2.1 %            16.23 uW     6.53 uW
-top's own cells  70.4 / 21.0 / 8.6 %            90.9 / 9.0 / 0.1 %             10.96 uW     2.60 uW
-whole block      52.0 / 37.7 / 10.3 %           75.8 / 22.3 / 2.0 %            270.6 uW     107.1 uW
+``bps_tile``     49.7 / 40.1 / 10.2 %           77.2 / 21.0 / 1.8 %            17.96 uW     7.52 uW
+top's own cells  66.9 / 18.4 / 14.8 %           92.0 / 7.4 / 0.7 %             18.54 uW     4.22 uW
+whole block                                                                    305.9 uW     124.6 uW
 ===============  =============================  =============================  ===========  ===========
 
 Both levels meet the customer's limits (at most 28 % SLVT and at least 30 % RVT at each level)
-before and after recovery.
+before and after recovery. Release 1.6 (R28) recovered to 5.98 uW a tile and 98.15 uW for the
+block. The SLVT clock cells (68 in a tile, 72 in the top) take most of the difference.
 
 Hand-off views
 ==============
@@ -250,6 +252,9 @@ Release  Commit    Run    What changed
                           base 2's routed top
 1.6      9f7c825   R28    base 3: ECO 2 in the RTL, hold repair at its cause (168 / 180
                           hold buffers), a 10 ps recovery reserve, both levels rebuilt
+1.7      @COMMIT@   R29    base 4: SLVT clock trees and gates at both levels (insertion delay
+                          within budget at SS), a denser M5 grid beside the tiles (top drop
+                          1.18 %), both levels rebuilt
 =======  ========  =====  ====================================================================
 
 Release 1.3 changed the sign LLRs to -31..31 and the saturation count rule (specification, *LLR
@@ -286,6 +291,12 @@ Release 1.6 has the function of release 1.5, with the slip count rule in the RTL
 new layouts again, so a chip takes every view of release 1.6 together from ``make handoff`` under
 ``build/handoff/``, orders every mask, and generates the scan patterns again. Its figures come
 from run R28 (commit 9f7c825).
+
+Release 1.7 has the function, pins, outline and latency of release 1.6. Both levels are new
+layouts, so a chip takes every view of release 1.7 together from ``make handoff`` under
+``build/handoff/``, orders every mask, and generates the scan patterns again. The tile's and the
+top's clock buffers and clock gates are SLVT, which adds about 26 uW of leakage to the block at
+TT (*Vt mix and leakage*). Its figures come from run R29 (commit @COMMIT@).
 
 Spare cells
 ===========

@@ -539,7 +539,8 @@ are open during shift. It is held at 0 in functional mode. The modes are ``func`
 Vt rules
 ========
 
-Synthesis maps to RVT and LVT cells. SLVT cells are allowed only in timing repair. After
+Synthesis maps to RVT and LVT cells. SLVT cells are allowed only in timing repair and on the
+clock network, whose buffers and clock gates are SLVT at both levels (see *Clock tree*). After
 closure, a recovery step on the routed database swaps cells to a higher Vt wherever every mode
 and corner keeps its slack, until each level has at most 28 % SLVT and at least 30 % RVT
 cells. It leaves the clock tree's cells alone, so the tile's insertion delay, to which the top
@@ -849,10 +850,13 @@ spread by 15 ps at SS and 14 ps at FF, the largest neighbour step is about 9 ps 
 and the end taps reach their registers at about the tiles' own depth (see the split below).
 
 Each tile's own tree is the builder's tree from the tile's ``clk`` pin, with a BUFx6f root, the
-six clock gates and LVT leaf buffers. Half the tile's registers sit behind the window store's
-gate, and the gate and its leaves take about 106 ps at SS. Shallower trees (no root, own roots,
-gates at their sinks, copied gates) were tried in run R16 and none was faster. The sign-off's
-port limits keep a buffer at the ``clk`` port, so the root stays.
+six clock gates and the leaf buffers, all SLVT. Half the tile's registers sit behind the window
+store's gate. Shallower trees (no root, own roots, gates at their sinks, copied gates) were tried
+in run R16 and none was faster. The sign-off's port limits keep a buffer at the ``clk`` port, so
+the root stays. On release 1.6's routed tile, moving its 66 clock cells from LVT and RVT to SLVT
+shortened the tree by 28 to 30 ps at SS and 8 to 9 ps at FF (run R29), which is why the trees
+of both levels and the end taps' subtrees take SLVT cells since base 4. The clock cells are kept
+out of leakage recovery, and they cost about 2 uW of leakage a tile at TT.
 
 Tile port timing
 ----------------
@@ -992,9 +996,16 @@ At FF the floor lies above the budget, because half of each stage is wire, and t
 slow at FF as at SS. At SS the floor lies 33 ps under the budget, but a balanced tree pays for
 its branching: the short stages from the root down (164, 82 and 61 um) put the tile pins about
 40 ps after the straight line's arrival at the farthest pin. So no balanced tree on wires that
-the sign-off prices as drawn meets the budget at either corner. The built tree misses it by
-6.4 ps at SS and 37.7 ps at FF (run R20), and both misses are listed as open (see the
-integration notes). Larger or smaller trunk cells, two groups of eight, a wider spacing and a
+the sign-off prices as drawn met the budget at either corner with the tiles' LVT trees. The
+built tree missed it by 6.4 ps at SS and 37.7 ps at FF (run R20), and by 12.6 and 40.9 ps in
+release 1.6 (run R28).
+
+Base 4 makes every clock buffer and clock gate of both levels SLVT. That takes the mean to
+345.9 ps at SS, 4.1 ps inside the budget, and to 239.4 ps at FF, only 1.5 ps less than before,
+since the SLVT cells gain little over LVT at FF while the trunk's wire, half of the FF delay, is
+unchanged (run R29). The FF miss of 39.4 ps stays open (see the integration notes). A lower
+resistance per um is what the FF budget needs, and the trunks of run R29 that had it could not be
+used (see *Clock tree*). Larger or smaller trunk cells, two groups of eight, a wider spacing and a
 repeater spacing of 140 um were all slower at SS, and none was more than 1 ps faster at FF (runs
 R19 and R20).
 

@@ -59,7 +59,9 @@ puts $summary "corner TT 0.7 V 25 C"
 puts $summary "cells $counted"
 puts $summary "cells_left_out $left_out"
 puts $summary [format "leakage_uw %.4f" $leakage_uw]
-foreach group {Sequential Combinational Clock} {
+# The session has no clocks, so the timer's clock group stays empty and the clock network leaks in
+# the combinational group. The power by group report splits the clock network out.
+foreach group {Sequential Combinational} {
   puts $summary [format "leakage_%s_uw %.4f" [string tolower $group] [group_leakage_uw $power_text $group]]
 }
 

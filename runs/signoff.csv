@@ -1,32 +1,32 @@
 name,figure,value
 bps_tile,bench_latency_cycles,9
-bps_tile,cell_area_um2,1958.91
+bps_tile,cell_area_um2,1949.71
 bps_tile,core_area_um2,3268.63
 bps_tile,die_area_um2,3569.45
 bps_tile,excepted_endpoints,0
 bps_tile,exceptions,2
-bps_tile,hold_slack_ns,0.00648
+bps_tile,hold_slack_ns,0.007936
 bps_tile,period_ns,0.943
-bps_tile,power_mw,10.4253
-bps_tile,setup_slack_ns,0.012426
+bps_tile,power_mw,10.4601
+bps_tile,setup_slack_ns,0.008153
 bps_tile,synth_cells,11890
 bps_tile,timed_endpoints,9034
-bps_tile,wire_length_um,68277
+bps_tile,wire_length_um,68881.2
 sagitta_bps,bench_latency_cycles,28
 sagitta_bps,bench_symbols_per_cycle,8
-sagitta_bps,cell_area_um2,1414.49
+sagitta_bps,cell_area_um2,1415.6
 sagitta_bps,core_area_um2,76822.8
 sagitta_bps,die_area_um2,78594.6
 sagitta_bps,excepted_endpoints,440
 sagitta_bps,exceptions,18
-sagitta_bps,hold_slack_ns,0.015403
+sagitta_bps,hold_slack_ns,0.015475
 sagitta_bps,max_delays_ns,0.943
 sagitta_bps,period_ns,0.943
-sagitta_bps,power_mw,172.217
-sagitta_bps,setup_slack_ns,0.015633
+sagitta_bps,power_mw,172.774
+sagitta_bps,setup_slack_ns,0.01418
 sagitta_bps,synth_cells,8441
 sagitta_bps,timed_endpoints,21446
-sagitta_bps,wire_length_um,106470
+sagitta_bps,wire_length_um,106377
 sagitta_bps_eco1,bench_latency_cycles,28
 sagitta_bps_eco1,bench_symbols_per_cycle,8
 sagitta_bps_eco1,cell_area_um2,1450.67
