@@ -106,11 +106,28 @@ proc padded_ends {inst known} {
   return $ends
 }
 
+# Cells of the stage's input database, so that the trace also counts hold cells that another
+# repair of the stage adds before the hold repair: the setup repair can insert a few.
+set hold_cell_pattern {^hold[0-9]+$}
+set stage_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set stage_cells [$inst getName] 1
+}
+
 proc repair_hold {margin trace_file stage} {
   set block [ord::get_db_block]
   set known {}
+  set earlier 0
   foreach inst [$block getInsts] {
     dict set known [$inst getName] [[$inst getMaster] getName]
+    if {![dict exists $::stage_cells [$inst getName]] && [regexp $::hold_cell_pattern [$inst getName]]} {
+      incr earlier
+    }
+  }
+  if {$earlier} {
+    set trace [open $trace_file a]
+    puts $trace [format "%s, before the hold repair: %d cells added by the stage's other repairs" $stage $earlier]
+    close $trace
   }
   set slacks [pin_slacks]
 
@@ -154,4 +171,7 @@ proc repair_hold {margin trace_file stage} {
   }
   puts $trace [format "%s: %d ends under the %.1f ps margin after the repair" $stage [ends_under $margin] $margin]
   close $trace
+  foreach inst [$block getInsts] {
+    dict set ::stage_cells [$inst getName] 1
+  }
 }
