@@ -252,6 +252,9 @@ Release  Commit    Run    What changed
                           base 2's routed top
 1.6      9f7c825   R28    base 3: ECO 2 in the RTL, hold repair at its cause (168 / 180
                           hold buffers), a 10 ps recovery reserve, both levels rebuilt
+1.7      4ea7eb9   R29    base 4: SLVT clock trees and gates at both levels (insertion delay
+                          within budget at SS), a denser M5 grid beside the tiles (top drop
+                          1.18 %), both levels rebuilt
 =======  ========  =====  ====================================================================
 
 Release 1.3 changed the sign LLRs to -31..31 and the saturation count rule (specification, *LLR
@@ -288,6 +291,12 @@ Release 1.6 has the function of release 1.5, with the slip count rule in the RTL
 new layouts again, so a chip takes every view of release 1.6 together from ``make handoff`` under
 ``build/handoff/``, orders every mask, and generates the scan patterns again. Its figures come
 from run R28 (commit 9f7c825).
+
+Release 1.7 has the function, pins, outline and latency of release 1.6. Both levels are new
+layouts, so a chip takes every view of release 1.7 together from ``make handoff`` under
+``build/handoff/``, orders every mask, and generates the scan patterns again. The tile's and the
+top's clock buffers and clock gates are SLVT, which adds about 26 uW of leakage to the block at
+TT (*Vt mix and leakage*). Its figures come from run R29 (commit 4ea7eb9).
 
 Spare cells
 ===========

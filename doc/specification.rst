@@ -734,8 +734,8 @@ block's west row ends. The last tile sets that end, and it lay 4.1 um from the f
 those rails were fed from one side only. Along the worst row VSS rose from 7.5 mV at the pair to
 10.3 mV at ``clkbuf_leaf_0__09555_`` (1.48 %), and VDD from 4.8 to 7.8 mV.
 
-We rebuilt R28's top from the grid stage and ran the sign-off's power and ir checks on each
-trial:
+The trials of run R29 rebuilt R28's top from the grid stage and ran the sign-off's power and
+drop checks:
 
 ==================================================  ========  ========  ==========================
 Grid of the top's own regions                       VDD       VSS       Worst VSS point
@@ -748,7 +748,8 @@ Trial 3: pairs at 2.7 um beside the tiles (kept)    0.87 %    1.18 %    east blo
 
 Trial 2's corridor pairs added 3.7 ps to the flow's insertion delay of ``clk`` at SS and were
 left out, since the corridor is not where the drop peaks. With trial 3 the worst VDD point is a
-group driver of the clock trunk in the corridor.
+group driver of the clock trunk in the corridor. Release 1.7's top, with trial 3's grid and the
+SLVT clock trees, drops 0.88 % on VDD and 1.18 % on VSS (run R29).
 
 VSS stays the higher rail by about 2.3 mV on average (R27 and R28 alike), for two reasons in the
 bump plan that the trials left alone. The VSS sites at y = 17.5 um lie midway between two VSS M8
