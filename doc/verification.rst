@@ -26,11 +26,11 @@ Run                 What it covers
                     times; the last block before it and the first after it; in every
                     trial a COMMIT aimed at the first ring edge after it ends, or in
                     every third trial at the last ring edge before (see Main reset run)
-``ring_reset``      a ring reset in mid-traffic and in mid-frame; frames from the first
-                    cycle after it ends; shadow back to defaults, active copy kept
+``ring_reset``      a ring reset in mid-traffic and in mid-frame, 24 times; frames from the
+                    first cycle after it ends; shadow back to defaults, active copy kept
 ``reset_commit``    each reset alone and both together at their minimum lengths, started
-                    in every cycle of a commit (main reset at 111 starts, ring reset at 14,
-                    both together at 28)
+                    in every cycle of a commit (main reset at 114 starts, ring reset at 14,
+                    both together at 29)
 ``reset_snapshot``  the same sweep over a snapshot
 ``ring``            the register map, unknown commands and addresses, frames for other
                     nodes, short and long frames, a commit followed at once by a write, a
@@ -43,8 +43,88 @@ Run                 What it covers
                     against the transmitted bits, the slip count, the unwrapper disabled
 ``vectors``         the three cases of the Python model, cycle by cycle with the counts
 ``config``          random configurations committed during traffic with gaps, mixed
-                    with resets and snapshots (seed 2)
+                    with resets and snapshots, with each reset held at its minimum at
+                    least once and both together at the end (seed 2)
 ==================  ===================================================================
+
+Reset lengths
+~~~~~~~~~~~~~
+
+The bench takes the minimum length of each reset from the specification (*Resets*, *Minimum
+lengths*) and the periods that it drives. It measures the clk period at the start of each run,
+before any reset is released. For ``rst_n`` it rounds the longer of 40 clk cycles and 5 ring_clk
+cycles up to whole clk cycles, and for ``ring_rst_n`` the longer of 5 ring_clk cycles and 8 clk
+cycles up to whole ring_clk cycles. It takes one millionth of a cycle off before rounding up,
+because a minimum of exactly whole cycles otherwise rounds up once more. At 0.8 ns, for example,
+the measured period makes 40 ns slightly more than 50 periods, and without the margin the bench
+held 51 cycles. Each run prints the two counts first::
+
+  reset minimums: rst_n 43 clk cycles, ring_rst_n 5 ring_clk cycles
+
+Every reset that a run means to be short is held for exactly these counts. A longer reset is the
+larger of its own length and the minimum, so it keeps its length at 943 ps and never falls below
+the minimum at another period. At 943 ps the runs hold the following lengths:
+
+=========================  ====================================  ==============================
+Run                        ``rst_n`` low (clk cycles)            ``ring_rst_n`` low (ring_clk
+                                                                 cycles)
+=========================  ====================================  ==============================
+start of a run             51 (50, then to the next falling      6
+                           ring edge and clk edge)
+start of an extra run      60 (54, then the same)                7
+``main_reset``             43 in trials 0, 3, 6 and 9, 47 and
+                           54 in the others
+``ring_reset``                                                   5 in every third trial, 6 and
+                                                                 7 in the others
+``reset_commit``,          43                                    5
+``reset_snapshot``
+``ring``                   440
+``vectors``                43 before each case
+``config``                 43 for the first, 40 to 70 drawn      5 for the first, 5 to 8 for
+                           and raised to 43 for the others, 43   the others, 5 at the end
+                           at the end
+``aimed_commit`` (extra    43 in trials 0, 3, 6, 9, 12 and 15,
+bench)                     44 or more in the others
+=========================  ====================================  ==============================
+
+The ``config`` run draws a length for every reset of its eight rounds, but it holds the first
+main reset and the first ring reset at exactly the minimum. The length is drawn all the same, so
+the random numbers of the run come in the same order as before. A run that drew no reset of one
+kind holds one at the minimum after the rounds, and every run then holds both resets together at
+the minimum, which the rounds never do. These closing resets come while traffic still runs and are
+followed by the same waits as in the rounds. The run fails unless it held at least one pulse of
+each reset at the minimum. Over seeds 1 to 40 in the simulator it held two or three of ``rst_n``
+and two to four of ``ring_rst_n``, where before 34 of those seeds held no ``rst_n`` at the
+minimum. On a copy whose rounds kept every drawn length and had no closing resets, seed 2 failed
+with::
+
+  ERROR cycle 8495 ring cycle 1001 resets at the minimum: 0 of rst_n, 1 of ring_rst_n, not one of each
+
+In the simulator every later reset of the rounds kept its length at seeds 1 to 40, because each
+process draws from its own stream. The sign-off's simulator draws the traffic and the rounds from
+one stream, so there a shorter first reset moves the later draws, and 26 of those 40 seeds ran
+other rounds than before (seed 2 now takes one snapshot where it took none).
+
+The sweeps of ``reset_commit`` and ``reset_snapshot`` start the command frame 60 clk cycles into
+each start. The main reset sweeps begin at an offset of minus the reset's length (-43), where the
+first reset ends as the frame starts, as the 40-cycle resets did at -40. From -40, the first
+43-cycle reset was still seen by the ring side when byte 4 arrived and its commit was refused, so
+the sweep lost the case of a reset that ends just before the command. The ring reset sweep keeps
+its range, since its length is unchanged.
+
+The bench also times every low pulse of both resets against the minimum at the periods that it
+measures. A pulse shorter than the minimum fails the run. A pulse asked for at the minimum count
+fails as well unless it ends less than one period of its own clock after the minimum, which
+catches a count rounded up too far. The run then prints how many pulses were at the minimum
+(143 of ``rst_n`` and 43 of ``ring_rst_n`` in ``reset_commit``). On a copy of the bench whose
+``main_reset`` task held ``rst_n`` one cycle short, ``vectors`` failed with::
+
+  ERROR cycle 144 ring cycle 17 rst_n low for 39.6060 ns, shorter than its minimum of 40.0000 ns
+
+With the count one cycle too high, ``main_reset`` failed with ``rst_n low for 41.4920 ns, not
+within one period of its minimum of 40.0000 ns``. With the ring reset one cycle short,
+``ring_reset`` failed at 32 ns, and with the extra bench's minimum trials one cycle short,
+``aimed_commit`` failed at 39.6060 ns.
 
 Main reset run
 ~~~~~~~~~~~~~~
@@ -62,7 +142,8 @@ edge ahead (the sixth for an early trial), which is before ``rst_n`` rises where
 ends less than 1.6 ns ahead of the ring edge that samples it. Trials 1, 5 and 9 choose the clk
 edge at which their reset starts so that the east reset ends less than one clk period ahead of a
 ring edge, and fail if no such edge comes within 3000 clk cycles. The other trials start the
-reset in the cycle after the quadrant count is seen to be non-zero.
+reset in the cycle after the quadrant count is seen to be non-zero. Trials 0, 3, 6 and 9 hold
+``rst_n`` low for the minimum, and the frame is planned from that length.
 
 Each trial checks the following:
 
@@ -87,17 +168,18 @@ design that loads a refused COMMIT, or misses an accepted one, gives other LLRs 
 
 Every trial hit its edge at seeds 1 to 40, both in the simulator and in the sign-off's simulator
 with the bench built as the sign-off builds it. Over those runs the east reset ended between
-2.8 ps and 8.0 ns before the ring edge that sampled it.
+7.8 ps and 8.0 ns before the ring edge that sampled it.
 
 On a copy of the sources whose bench aimed every trial one ring edge late, ``make seeds SEEDS=1
 SEED_RUNS=sagitta_bps_tb:main_reset`` failed each trial until the bench stopped at its tenth
 error (in trial 5), the first line being::
 
-  ERROR cycle 959 ring cycle 113 aimed commit, trial 0: byte 4 at ring edge 107, first edge out of main reset 106
+  ERROR cycle 967 ring cycle 114 aimed commit, trial 0: byte 4 at ring edge 108, first edge out of main reset 107
 
 A copy of the sources whose ring node takes the main reset as the AND of its synchronizer's
 output and first flop ends the refusal one ring edge early. Its early COMMIT is accepted, so the
-same command failed at seeds 1 and 2 in trial 2, the first early trial, with::
+same command failed at seeds 1 and 2 in trial 2, the first early trial, with the bench's earlier
+40-cycle resets::
 
   ERROR cycle 1400 ring cycle 165 ring_out_data: design 01, model 00000003
 
@@ -125,9 +207,9 @@ and compares every output in every cycle. The sign-off runs it as an extra bench
 =====================  ===================================================================
 Run                    What it covers
 =====================  ===================================================================
-``aimed_commit``       sixteen main resets in traffic with gaps, each followed by a COMMIT
-                       that reaches the node at the first ring edge that sees the main
-                       domain out of reset (seeds 1, 2 and 3)
+``aimed_commit``       sixteen main resets in traffic with gaps, six of them at the minimum
+                       length, each followed by a COMMIT that reaches the node at the first
+                       ring edge that sees the main domain out of reset (seeds 1, 2 and 3)
 ``slip_saturation``    70,236 valid blocks with the unwrapper disabled, each with a quadrant
                        step; the slip count through four snapshots, before and after it
                        reaches 0xFFFF
@@ -153,19 +235,23 @@ falling edge five rising edges ahead of it. After a release in the first 1.6 ns 
 that falling edge comes before ``rst_n`` rises, so the bench then counts from the planned release,
 while the whole main domain is still in reset. Each reset is released at a random clk edge within
 a ring cycle, and every fourth trial takes the clk edge that ends the east reset closest ahead of
-a ring edge. Over seeds 1 to 40 the east reset ended between 2.8 ps and 8.0 ns before the ring
-edge that sampled it.
+a ring edge. Trials 0, 3, 6, 9, 12 and 15 hold ``rst_n`` low for exactly the minimum. They choose
+the release edge first, one minimum ahead, and pull ``rst_n`` low that many cycles before it. They
+begin to plan the frame once the model shows the whole main domain in reset, which at 943 ps came
+two or three ring cycles before the frame had to start (seeds 1 to 6). The other trials hold
+``rst_n`` low for the minimum and up to 20 cycles more before they choose the release edge. Over
+seeds 1 to 40 the east reset ended between 2.8 ps and 8.0 ns before the ring edge that sampled it.
 
 Each trial checks that byte 4 was taken at the first ring edge at which the model's ring side sees
 the main domain out of reset, that the design returned status 0x01, that the shadow was loaded
 once, and that the outputs then match the model with the new configuration. All 16 trials hit at
-seeds 1 to 40 in the sign-off's simulator and at seeds 1 to 20 in the seed sweep below. Copies of
-the bench that aimed one ring cycle late or early failed. The late one failed every trial, the
-first with::
+seeds 1 to 40, both in the simulator and in the sign-off's simulator with the bench built as the
+sign-off builds the top's own. Copies of the bench that aimed one ring cycle late or early failed.
+The late one failed every trial, the first with::
 
-  ERROR cycle 1027 ring cycle 121 aimed commit, trial 0: byte 4 at ring edge 119, first edge out of main reset 118
+  ERROR cycle 1010 ring cycle 119 aimed commit, trial 0: byte 4 at ring edge 117, first edge out of main reset 116
 
-The early one failed with ``byte 4 at ring edge 210, first edge out of main reset 211`` and
+The early one failed with ``byte 4 at ring edge 115, first edge out of main reset 116`` and
 ``status 03, 01 expected``, because the design refused the commit while it still saw the reset.
 
 Slip count saturation
@@ -583,13 +669,16 @@ Known gaps
   not measured.
 - The benches depend on the two-flop depth of the synchronizers, so a change of depth needs the
   models changed with it.
-- The top bench holds ``rst_n`` low for 40 clk cycles in its shortest resets, 37.7 ns at its
-  943 ps period. The specification asks for at least 40 clk cycles and 5 ring_clk cycles, which
-  is 43 clk cycles at that period. So ``main_reset`` trials 0, 3, 6 and 9, the minimum-length
-  cases of ``reset_commit`` and ``reset_snapshot``, ``vectors`` and ``config`` run resets shorter
-  than the interface allows. Design and model agree at every port in those runs, and the extra
-  bench uses 44 cycles. Lengthening them would change the traffic of the other runs, and was not
-  done.
+- The resets at their minimum length run at 943 ps only, in the seed sweep and in the sign-off.
+  At another period the bench computes other counts (50 clk cycles at 0.8 ns, 40 at 1.0 ns), and
+  ``main_reset``, ``reset_commit`` and ``aimed_commit`` passed there at seed 1, but no sweep runs
+  there.
+- The bench drives each reset from a falling edge of its own clock, so a reset of exactly the
+  minimum is always sampled by the same number of edges. A release close to a rising edge, which
+  the specification allows for, is not run at the minimum.
+- The bench checks that design and model agree at the minimum lengths. It does not check the
+  reasons the specification gives for them, such as a cut handshake draining before the main side
+  leaves reset, since the model follows the same rules.
 - The extra bench runs in the sign-off's coverage and mutant checks but not in its bench check,
   so the fault of the wrapping slip count is caught through ``make seeds`` in the simulator, not
   by the sign-off's own bench runs.

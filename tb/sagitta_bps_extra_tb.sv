@@ -6,8 +6,6 @@ module sagitta_bps_extra_tb;
 
   localparam int MAX_ERRORS = 10;
   localparam int LATENCY = PHASES + 12;
-  // A main reset must last 40 clk cycles and 5 ring_clk cycles, which is 44 cycles at 943 ps.
-  localparam int MAIN_RESET_CYCLES = 44;
   localparam int FRAME_BYTES = 5;
   localparam real RING_PERIOD_NS = 8.0;
   localparam int COUNT_MAX = 16'hffff;
@@ -306,9 +304,64 @@ module sagitta_bps_extra_tb;
     slips = (high << 8) | low;
   endtask
 
-  // Start-up: both resets from time zero
+  // Reset minimums
+  // The specification asks for rst_n low for 40 clk and 5 ring_clk cycles, and for ring_rst_n low
+  // for 5 ring_clk and 8 clk cycles. The bench turns each into whole cycles of its own clock at the
+  // periods it drives. The margin keeps an exact multiple from rounding up one cycle too far.
+  int main_reset_min = 0;
+  int ring_reset_min = 0;
+
+  function automatic realtime main_reset_min_time();
+    return (40 * clk_period > 5 * RING_PERIOD_NS) ? 40 * clk_period : 5 * RING_PERIOD_NS;
+  endfunction
+
+  function automatic realtime ring_reset_min_time();
+    return (8 * clk_period > 5 * RING_PERIOD_NS) ? 8 * clk_period : 5 * RING_PERIOD_NS;
+  endfunction
+
+  function automatic int whole_cycles(realtime span, realtime period);
+    return int'($ceil(span / period - 1.0e-6));
+  endfunction
+
+  // Called once the clk period has been measured
+  task automatic find_reset_minimums();
+    main_reset_min = whole_cycles(main_reset_min_time(), clk_period);
+    ring_reset_min = whole_cycles(ring_reset_min_time(), RING_PERIOD_NS);
+    $display("reset minimums: rst_n %0d clk cycles, ring_rst_n %0d ring_clk cycles", main_reset_min, ring_reset_min);
+  endtask
+
+  // Reset pulse lengths
+  // Every low pulse must reach its minimum time. A pulse meant to be at the minimum must also end
+  // less than one clk period after the minimum time.
+  localparam real TIME_STEP = 0.0001;
+  realtime main_fall = 0.0;
+  realtime ring_fall = 0.0;
+  bit main_at_min = 1'b0;
+  int main_min_pulses = 0;
+
+  task automatic check_pulse(string name, realtime low, realtime minimum, realtime period, bit at_min);
+    if (low < minimum - TIME_STEP)
+      fail($sformatf("%s low for %.4f ns, shorter than its minimum of %.4f ns", name, low, minimum));
+    else if (at_min && low > minimum + period - TIME_STEP)
+      fail($sformatf("%s low for %.4f ns, not within one period of its minimum of %.4f ns", name, low, minimum));
+  endtask
+
+  always @(negedge rst_n) main_fall = $realtime;
+  always @(negedge ring_rst_n) ring_fall = $realtime;
+
+  always @(posedge rst_n) begin
+    check_pulse("rst_n", $realtime - main_fall, main_reset_min_time(), clk_period, main_at_min);
+    if (main_at_min) main_min_pulses++;
+  end
+
+  always @(posedge ring_rst_n)
+    check_pulse("ring_rst_n", $realtime - ring_fall, ring_reset_min_time(), RING_PERIOD_NS, 1'b0);
+
+  // Start-up: both resets from time zero, for 54 clk cycles or the minimum if longer
   task automatic start_up();
-    cycles(MAIN_RESET_CYCLES + 10);
+    cycles(2);
+    find_reset_minimums();
+    cycles(((main_reset_min > 54) ? main_reset_min : 54) - 2);
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
     @(negedge clk);
@@ -333,13 +386,29 @@ module sagitta_bps_extra_tb;
   // one after that is the first to refuse no command.
   realtime sample_lead = 0.0;
 
+  // End of the east reset for rst_n rising at the given time
+  function automatic realtime east_release_time(realtime rise);
+    realtime first_edge;
+    first_edge = clk_rise + clk_period;
+    while (first_edge < rise) first_edge += clk_period;
+    return first_edge + (PHASES + 3) * clk_period;
+  endfunction
+
+  // Ring edges from now to the first one that sees the east reset out, and the lead of the release
+  // on the ring edge that samples it
+  function automatic int ring_edges_after(realtime release_time);
+    realtime next_rise;
+    int step;
+    next_rise = ring_rise + RING_PERIOD_NS;
+    step = 0;
+    while (next_rise + step * RING_PERIOD_NS < release_time) step++;
+    sample_lead = next_rise + step * RING_PERIOD_NS - release_time;
+    return step + 3;
+  endfunction
+
   function automatic int ring_edges_to_release(realtime planned);
     bit in_reset [PHASES + 5];
     int released;
-    int step;
-    realtime first_edge;
-    realtime release_time;
-    realtime next_rise;
     in_reset[0] = !rst_n;
     in_reset[1] = !model.reset_first;
     in_reset[2] = !model.reset_second;
@@ -349,25 +418,16 @@ module sagitta_bps_extra_tb;
     released = -1;
     for (int n = 0; n <= PHASES + 4; n++) if (!in_reset[n]) released = n;
     if (released == PHASES + 4) return 0;
-    if (released >= 0) begin
-      release_time = clk_rise + (PHASES + 4 - released) * clk_period;
-    end else begin
-      if (planned <= $realtime) return 0;
-      first_edge = clk_rise + clk_period;
-      while (first_edge < planned) first_edge += clk_period;
-      release_time = first_edge + (PHASES + 3) * clk_period;
-    end
-
-    next_rise = ring_rise + RING_PERIOD_NS;
-    step = 0;
-    while (next_rise + step * RING_PERIOD_NS < release_time) step++;
-    sample_lead = next_rise + step * RING_PERIOD_NS - release_time;
-    return step + 3;
+    if (released >= 0) return ring_edges_after(clk_rise + (PHASES + 4 - released) * clk_period);
+    if (planned <= $realtime) return 0;
+    return ring_edges_after(east_release_time(planned));
   endfunction
 
   // Main reset, released at a random point of a ring cycle, and a commit whose byte 4 reaches the
   // node exactly at the first ring edge that sees the main domain out of reset. Where the release
-  // falls early in a ring cycle, the frame starts before the release.
+  // falls early in a ring cycle, the frame starts before the release. Trials 0, 3, 6 and so on hold
+  // rst_n for exactly the minimum, so they choose the release before rst_n falls. The others hold
+  // it for the minimum and up to 20 cycles more, and then for up to one ring cycle while they aim.
   int aim_trials = 0;
   int aim_hits = 0;
   realtime lead_min = RING_PERIOD_NS;
@@ -382,6 +442,8 @@ module sagitta_bps_extra_tb;
     realtime planned;
     realtime lead;
     int weights [WEIGHTS];
+    bit at_min;
+    int hold;
 
     wait_main_ready();
     wait_handshakes();
@@ -389,28 +451,33 @@ module sagitta_bps_extra_tb;
     write_config(weights, random_range(0, 8), ($urandom % 2) == 1);
     cycles(random_range(20, 200));
 
-    @(negedge clk);
-    rst_n = 1'b0;
-    cycles(MAIN_RESET_CYCLES + random_range(0, 20));
+    at_min = (trial % 3 == 0);
+    hold = at_min ? main_reset_min : 0;
+    if (!at_min) begin
+      @(negedge clk);
+      main_at_min = 1'b0;
+      rst_n = 1'b0;
+      cycles(main_reset_min + random_range(0, 20));
+    end
 
-    // Every fourth trial takes the clk edge within the next ring cycle that ends the east reset
+    // Every fourth trial takes the clk edge within one ring cycle that ends the east reset
     // closest ahead of a ring edge.
     @(negedge ring_clk);
     release_cycles = 0;
     if (trial % 4 == 0) begin
       lead = RING_PERIOD_NS;
       for (int n = 0; (n + 1) * clk_period < RING_PERIOD_NS; n++) begin
-        void'(ring_edges_to_release(clk_fall + (n + 1) * clk_period));
+        void'(ring_edges_after(east_release_time(clk_fall + (hold + n + 1) * clk_period)));
         if (sample_lead < lead) begin
           lead = sample_lead;
           release_cycles = n;
         end
       end
     end else begin
-      planned = $realtime + RING_PERIOD_NS * uniform();
-      while (clk_fall + (release_cycles + 1) * clk_period < planned) release_cycles++;
+      planned = $realtime + hold * clk_period + RING_PERIOD_NS * uniform();
+      while (clk_fall + (hold + release_cycles + 1) * clk_period < planned) release_cycles++;
     end
-    planned = clk_fall + (release_cycles + 1) * clk_period;
+    planned = clk_fall + (hold + release_cycles + 1) * clk_period;
     release_edge = 0;
     landed_edge = 0;
     loads_before = model.commit_loads;
@@ -418,9 +485,16 @@ module sagitta_bps_extra_tb;
     fork
       begin
         cycles(release_cycles + 1);
+        if (at_min) begin
+          main_at_min = 1'b1;
+          rst_n = 1'b0;
+          cycles(main_reset_min);
+        end
         rst_n = 1'b1;
       end
       begin
+        // The plan reads the model, so it waits until the whole main domain is in reset
+        while (!model.east_rst) @(negedge ring_clk);
         edges = ring_edges_to_release(planned);
         lead = sample_lead;
         while (edges > FRAME_BYTES) begin
@@ -532,6 +606,7 @@ module sagitta_bps_extra_tb;
         cycles(LATENCY + 4);
         $display("aimed commits: %0d of %0d at the first ring edge out of main reset", aim_hits, aim_trials);
         $display("east reset released %.4f to %.4f ns before the ring edge that sampled it", lead_min, lead_max);
+        $display("resets at the minimum: %0d of rst_n", main_min_pulses);
         if (aim_trials == 0) fail("aimed commit: no trial ran");
       end
 

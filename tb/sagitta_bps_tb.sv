@@ -6,8 +6,6 @@ module sagitta_bps_tb;
 
   localparam int MAX_ERRORS = 10;
   localparam int LATENCY = PHASES + 12;
-  localparam int MAIN_RESET_CYCLES = 40;
-  localparam int RING_RESET_CYCLES = 5;
   localparam int FRAME_BYTES = 5;
   localparam real RING_PERIOD_NS = 8.0;
 
@@ -287,12 +285,74 @@ module sagitta_bps_tb;
     repeat (count) @(negedge ring_clk);
   endtask
 
-  // Resets at their minimum length unless told otherwise
+  // Reset minimums
+  // The specification asks for rst_n low for 40 clk and 5 ring_clk cycles, and for ring_rst_n low
+  // for 5 ring_clk and 8 clk cycles. The bench turns each into whole cycles of its own clock at the
+  // periods it drives. The margin keeps an exact multiple from rounding up one cycle too far.
+  int main_reset_min = 0;
+  int ring_reset_min = 0;
+
+  function automatic realtime main_reset_min_time();
+    return (40 * clk_period > 5 * RING_PERIOD_NS) ? 40 * clk_period : 5 * RING_PERIOD_NS;
+  endfunction
+
+  function automatic realtime ring_reset_min_time();
+    return (8 * clk_period > 5 * RING_PERIOD_NS) ? 8 * clk_period : 5 * RING_PERIOD_NS;
+  endfunction
+
+  function automatic int whole_cycles(realtime span, realtime period);
+    return int'($ceil(span / period - 1.0e-6));
+  endfunction
+
+  function automatic int larger(int first, int second);
+    return (first > second) ? first : second;
+  endfunction
+
+  // Called once the clk period has been measured
+  task automatic find_reset_minimums();
+    main_reset_min = whole_cycles(main_reset_min_time(), clk_period);
+    ring_reset_min = whole_cycles(ring_reset_min_time(), RING_PERIOD_NS);
+    $display("reset minimums: rst_n %0d clk cycles, ring_rst_n %0d ring_clk cycles", main_reset_min, ring_reset_min);
+  endtask
+
+  // Reset pulse lengths
+  // Every low pulse must reach its minimum time. A pulse asked for at the minimum count must also
+  // end less than one period of its clock after the minimum time.
+  localparam real TIME_STEP = 0.0001;
+  realtime main_fall = 0.0;
+  realtime ring_fall = 0.0;
+  bit main_at_min = 1'b0;
+  bit ring_at_min = 1'b0;
+  int main_min_pulses = 0;
+  int ring_min_pulses = 0;
+
+  task automatic check_pulse(string name, realtime low, realtime minimum, realtime period, bit at_min);
+    if (low < minimum - TIME_STEP)
+      fail($sformatf("%s low for %.4f ns, shorter than its minimum of %.4f ns", name, low, minimum));
+    else if (at_min && low > minimum + period - TIME_STEP)
+      fail($sformatf("%s low for %.4f ns, not within one period of its minimum of %.4f ns", name, low, minimum));
+  endtask
+
+  always @(negedge rst_n) main_fall = $realtime;
+  always @(negedge ring_rst_n) ring_fall = $realtime;
+
+  always @(posedge rst_n) begin
+    check_pulse("rst_n", $realtime - main_fall, main_reset_min_time(), clk_period, main_at_min);
+    if (main_at_min) main_min_pulses++;
+  end
+
+  always @(posedge ring_rst_n) begin
+    check_pulse("ring_rst_n", $realtime - ring_fall, ring_reset_min_time(), RING_PERIOD_NS, ring_at_min);
+    if (ring_at_min) ring_min_pulses++;
+  end
+
+  // Resets of a given length
   int reset_fall_cycle = 0;
   int reset_rise_cycle = 0;
 
   task automatic main_reset(int length);
     @(negedge clk);
+    main_at_min = (length == main_reset_min);
     rst_n = 1'b0;
     reset_fall_cycle = cycle;
     cycles(length);
@@ -302,6 +362,7 @@ module sagitta_bps_tb;
 
   task automatic ring_reset(int length);
     @(negedge ring_clk);
+    ring_at_min = (length == ring_reset_min);
     ring_rst_n = 1'b0;
     ring_cycles(length);
     ring_rst_n = 1'b1;
@@ -492,11 +553,13 @@ module sagitta_bps_tb;
     read_register(ADDR_MAIN_CUT, cut);
   endtask
 
-  // Start-up: both resets from time zero
+  // Start-up: both resets from time zero, for 50 clk cycles or the minimum if longer
   task automatic start_up();
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    cycles(MAIN_RESET_CYCLES + 10);
+    cycles(2);
+    find_reset_minimums();
+    cycles(larger(50, main_reset_min) - 2);
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
     @(negedge clk);
@@ -526,7 +589,9 @@ module sagitta_bps_tb;
   endtask
 
   // Resets of one or both domains started at every offset of a commit or snapshot. The command is
-  // followed at once by a write-one-to-clear of both cut flags, which can meet a new cut.
+  // followed at once by a write-one-to-clear of both cut flags, which can meet a new cut. The frame
+  // starts 60 clk cycles in, so the main reset sweeps begin at minus the reset's length, where the
+  // reset ends just as the frame starts.
   task automatic reset_sweep(int command, int kind, int first, int last, int stride);
     string kinds [3] = '{"main reset", "ring reset", "both resets"};
     string name;
@@ -570,8 +635,8 @@ module sagitta_bps_tb;
         begin
           cycles(60 + offset);
           fork
-            if (kind != 1) main_reset(MAIN_RESET_CYCLES);
-            if (kind != 0) ring_reset(RING_RESET_CYCLES);
+            if (kind != 1) main_reset(main_reset_min);
+            if (kind != 0) ring_reset(ring_reset_min);
           join
         end
       join
@@ -808,7 +873,8 @@ module sagitta_bps_tb;
           int length;
           int guard;
           bit short_lead;
-          length = MAIN_RESET_CYCLES + (trial % 3) * 7;
+          // Trials 0, 3, 6 and 9 at the minimum, the others 47 and 54 cycles or the minimum if longer
+          length = (trial % 3 == 0) ? main_reset_min : larger(40 + (trial % 3) * 7, main_reset_min);
           // Trials 1, 5 and 9 end the east reset less than one clk period ahead of a ring edge
           short_lead = (trial % 4 == 1);
           guard = 0;
@@ -849,7 +915,7 @@ module sagitta_bps_tb;
             end
             begin
               ring_cycles(trial % 6);
-              ring_reset(RING_RESET_CYCLES + trial % 3);
+              ring_reset(ring_reset_min + trial % 3);
             end
           join
           // Frames that start right at the release and a few cycles after it. With the release
@@ -887,9 +953,9 @@ module sagitta_bps_tb;
 
       "reset_commit": begin
         traffic = 1'b1;
-        reset_sweep(CMD_COMMIT, 0, -40, 70, 1);
+        reset_sweep(CMD_COMMIT, 0, -main_reset_min, 70, 1);
         reset_sweep(CMD_COMMIT, 1, -40, 70, 8);
-        reset_sweep(CMD_COMMIT, 2, -40, 70, 4);
+        reset_sweep(CMD_COMMIT, 2, -main_reset_min, 70, 4);
         traffic = 1'b0;
         cycles(LATENCY + 4);
       end
@@ -898,9 +964,9 @@ module sagitta_bps_tb;
         traffic = 1'b1;
         gaps = 1'b1;
         source = SOURCE_MIXED;
-        reset_sweep(CMD_SNAPSHOT, 0, -40, 70, 1);
+        reset_sweep(CMD_SNAPSHOT, 0, -main_reset_min, 70, 1);
         reset_sweep(CMD_SNAPSHOT, 1, -40, 70, 8);
-        reset_sweep(CMD_SNAPSHOT, 2, -40, 70, 4);
+        reset_sweep(CMD_SNAPSHOT, 2, -main_reset_min, 70, 4);
         traffic = 1'b0;
         cycles(LATENCY + 4);
       end
@@ -953,7 +1019,7 @@ module sagitta_bps_tb;
         check_shadow("write after a commit");
         // A commit and a snapshot during a main reset
         fork
-          main_reset(MAIN_RESET_CYCLES + 400);
+          main_reset(larger(440, main_reset_min));
           begin
             cycles(40);
             read_register(ADDR_FLAGS, data);
@@ -1124,21 +1190,64 @@ module sagitta_bps_tb;
       end
 
       "config": begin
+        int length;
+        bit main_drawn;
+        bit ring_drawn;
+        main_drawn = 1'b0;
+        ring_drawn = 1'b0;
         traffic = 1'b1;
         gaps = 1'b1;
         source = SOURCE_MIXED;
         for (int round = 0; round < 8; round++) begin
           random_config(($urandom % 4) != 0);
           cycles(random_range(100, 400));
+          // Main resets of 40 to 70 cycles, raised to the minimum where shorter. The first reset of
+          // each kind is held at the minimum, but its length is still drawn so that the later
+          // resets keep theirs.
           case ($urandom % 4)
-            0: begin main_reset(MAIN_RESET_CYCLES + random_range(0, 30)); wait_main_ready(); end
-            1: begin ring_reset(RING_RESET_CYCLES + random_range(0, 3)); wait_handshakes(); defaults_to_shadow(); end
+            0: begin
+              length = larger(40 + random_range(0, 30), main_reset_min);
+              main_reset(main_drawn ? length : main_reset_min);
+              main_drawn = 1'b1;
+              wait_main_ready();
+            end
+            1: begin
+              length = ring_reset_min + random_range(0, 3);
+              ring_reset(ring_drawn ? length : ring_reset_min);
+              ring_drawn = 1'b1;
+              wait_handshakes();
+              defaults_to_shadow();
+            end
             2: snapshot_and_read(slip, saturation, cut);
             default: cycles(100);
           endcase
         end
+
+        // Minimum resets the rounds did not draw
+        if (!main_drawn) begin
+          main_reset(main_reset_min);
+          wait_main_ready();
+        end
+        if (!ring_drawn) begin
+          ring_reset(ring_reset_min);
+          wait_handshakes();
+          defaults_to_shadow();
+        end
+
+        // Both resets together
+        fork
+          main_reset(main_reset_min);
+          ring_reset(ring_reset_min);
+        join
+        wait_main_ready();
+        wait_handshakes();
+        defaults_to_shadow();
+
         traffic = 1'b0;
         cycles(LATENCY + 4);
+        if (main_min_pulses == 0 || ring_min_pulses == 0)
+          fail($sformatf("resets at the minimum: %0d of rst_n, %0d of ring_rst_n, not one of each",
+                         main_min_pulses, ring_min_pulses));
       end
 
       default: begin
@@ -1153,6 +1262,8 @@ module sagitta_bps_tb;
       if (input_cycles.size() != 0) mismatch("blocks in flight at the end", $sformatf("%0d", input_cycles.size()), "0");
     end
     if (track_bits && sign_checks == 0) mismatch("LLR signs", "none checked", "checked");
+    if (main_min_pulses + ring_min_pulses > 0)
+      $display("resets at the minimum: %0d of rst_n, %0d of ring_rst_n", main_min_pulses, ring_min_pulses);
     errors += gate_report(PHASES, 1'b1, $test$plusargs("gate_check"));
     $display("top test %s: %0d cycles, %0d ring cycles, %0d blocks in, %0d out, %0d commits loaded, %0d snapshots, %0d mismatches",
              test, cycle, ring_cycle, valid_in, valid_out, model.commit_loads, model.snapshot_loads, errors);
@@ -1201,7 +1312,7 @@ module sagitta_bps_tb;
     $readmemh({stem, "_counts.hex"}, vector_counts);
 
     // Fresh main reset, default configuration, no block since
-    main_reset(MAIN_RESET_CYCLES);
+    main_reset(main_reset_min);
     wait_main_ready();
     ring_cycles(10);
     case_errors = errors;
