@@ -178,10 +178,10 @@ error (in trial 5), the first line being::
 
 A copy of the sources whose ring node takes the main reset as the AND of its synchronizer's
 output and first flop ends the refusal one ring edge early. Its early COMMIT is accepted, so the
-same command failed at seeds 1 and 2 in trial 2, the first early trial, with the bench's earlier
-40-cycle resets::
+same command failed at seeds 1 and 2 in trial 2, the first early trial. With the resets at their
+minimum length, seed 1 failed with::
 
-  ERROR cycle 1400 ring cycle 165 ring_out_data: design 01, model 00000003
+  ERROR cycle 1408 ring cycle 166 ring_out_data: design 01, model 00000003
 
 and ``out_llr`` differed from the next clk cycle on, as the design loaded the configuration.
 A copy of the bench whose short-lead trials asked for a lead below zero failed with
