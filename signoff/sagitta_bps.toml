@@ -104,6 +104,14 @@ patch = "tests/faults/slip_count_wraps.patch"
 command = "make seeds SEEDS=1 SEED_RUNS=sagitta_bps_extra_tb:slip_saturation"
 says = "slip_saturation seed 1: ERROR"
 
+# A handshake in flight at a main reset must be dropped within a minimum-length rst_n
+# (specification, Minimum lengths). This copy drops it only at the sixth ring_clk sample of the
+# reset, so the reset sweeps leave its request high and the handshake busy for good.
+[[fault]]
+name = "late_request_drop"
+patch = "tests/faults/late_request_drop.patch"
+fails = "bench"
+
 # Commits aimed at the first ring edge after a main reset, and the slip count's saturation
 [[extra_bench]]
 top = "sagitta_bps_extra_tb"
