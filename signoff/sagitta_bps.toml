@@ -106,7 +106,8 @@ says = "slip_saturation seed 1: ERROR"
 
 # A handshake in flight at a main reset must be dropped within a minimum-length rst_n
 # (specification, Minimum lengths). This copy drops it only at the sixth ring_clk sample of the
-# reset, so the reset sweeps leave its request high and the handshake busy for good.
+# east reset, which most minimum resets at 943 ps do not give, so the reset sweeps leave its
+# request high and the handshake busy for good.
 [[fault]]
 name = "late_request_drop"
 patch = "tests/faults/late_request_drop.patch"
