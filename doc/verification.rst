@@ -72,8 +72,8 @@ Run                        ``rst_n`` low (clk cycles)            ``ring_rst_n`` 
 start of a run             51 (50, then to the next falling      6
                            ring edge and clk edge)
 start of an extra run      60 (54, then the same)                7
-``main_reset``             43 in trials 0, 3, 6 and 9, 47 and
-                           54 in the others
+``main_reset``             43 in trials 0, 3, 6, 8 and 9, 47
+                           and 54 in the others
 ``ring_reset``                                                   5 in every third trial, 6 and
                                                                  7 in the others
 ``reset_commit``,          43                                    5
@@ -84,7 +84,8 @@ start of an extra run      60 (54, then the same)                7
                            and raised to 43 for the others, 43   the others, 5 at the end
                            at the end
 ``aimed_commit`` (extra    43 in trials 0, 3, 6, 9, 12 and 15,
-bench)                     44 or more in the others
+bench)                     44 to 64 in the others, then up to
+                           two ring cycles while they aim
 =========================  ====================================  ==============================
 
 The ``config`` run draws a length for every reset of its eight rounds, but it holds the first
@@ -92,10 +93,10 @@ main reset and the first ring reset at exactly the minimum. The length is drawn 
 the random numbers of the run come in the same order as before. A run that drew no reset of one
 kind holds one at the minimum after the rounds, and every run then holds both resets together at
 the minimum, which the rounds never do. These closing resets come while traffic still runs and are
-followed by the same waits as in the rounds. The run fails unless it held at least one pulse of
-each reset at the minimum. Over seeds 1 to 40 in the simulator it held two or three of ``rst_n``
-and two to four of ``ring_rst_n``, where before 34 of those seeds held no ``rst_n`` at the
-minimum. On a copy whose rounds kept every drawn length and had no closing resets, seed 2 failed
+followed by the same waits as in the rounds. Besides the count check below, the run fails unless
+it held at least one pulse of each reset at the minimum. Over seeds 1 to 40 in the simulator it
+held two or three of ``rst_n`` and two to four of ``ring_rst_n``, where before 34 of those seeds
+held no ``rst_n`` at the minimum. On a copy whose rounds kept every drawn length and had no closing resets, seed 2 failed
 with::
 
   ERROR cycle 8495 ring cycle 1001 resets at the minimum: 0 of rst_n, 1 of ring_rst_n, not one of each
@@ -115,9 +116,8 @@ its range, since its length is unchanged.
 The bench also times every low pulse of both resets against the minimum at the periods that it
 measures. A pulse shorter than the minimum fails the run. A pulse asked for at the minimum count
 fails as well unless it ends less than one period of its own clock after the minimum, which
-catches a count rounded up too far. The run then prints how many pulses were at the minimum
-(143 of ``rst_n`` and 43 of ``ring_rst_n`` in ``reset_commit``). On a copy of the bench whose
-``main_reset`` task held ``rst_n`` one cycle short, ``vectors`` failed with::
+catches a count rounded up too far. On a copy of the bench whose ``main_reset`` task held
+``rst_n`` one cycle short, ``vectors`` failed with::
 
   ERROR cycle 144 ring cycle 17 rst_n low for 39.6060 ns, shorter than its minimum of 40.0000 ns
 
@@ -125,6 +125,41 @@ With the count one cycle too high, ``main_reset`` failed with ``rst_n low for 41
 within one period of its minimum of 40.0000 ns``. With the ring reset one cycle short,
 ``ring_reset`` failed at 32 ns, and with the extra bench's minimum trials one cycle short,
 ``aimed_commit`` failed at 39.6060 ns.
+
+The timing alone does not catch a run that asks for a longer reset where it means the minimum,
+because such a pulse is only held to the lower bound. So each run also counts the resets that it
+means to hold at the minimum, where it chooses them and apart from the length that it then asks
+for, and the pulse checks count the pulses asked for at the minimum that ended within one period
+of it. The two counts must be equal at the end of the run, for ``rst_n`` and ``ring_rst_n``
+apart. A longer reset raised to the minimum counts on both sides, as a drawn length of 40 to 43
+cycles in ``config`` does at 943 ps. At 943 ps the runs hold these counts at every seed:
+
+======================================  ===========  ==============
+Run                                     ``rst_n``    ``ring_rst_n``
+======================================  ===========  ==============
+``main_reset``                          5            0
+``ring_reset``                          0            8
+``reset_commit``, ``reset_snapshot``    143          43
+``vectors``                             3            0
+``config``                              as drawn     as drawn
+``aimed_commit`` (extra bench)          6            0
+======================================  ===========  ==============
+
+The top's runs print both counts at the end::
+
+  resets at the minimum: 143 of rst_n and 43 of ring_rst_n, 143 and 43 meant
+
+On a copy whose sweeps asked for ``rst_n`` one cycle over the minimum, ``reset_commit`` and
+``reset_snapshot`` failed at seed 1 with the line below (cycle 129542 in ``reset_snapshot``).
+The bench before the count passed ``reset_commit`` with the same change. With the ring reset sweep one cycle over, both
+failed with ``ring_rst_n held at the minimum 0 times, 43 meant``, and with the minimum trials of
+``main_reset`` one cycle over, that run failed with ``0 times, 5 meant``::
+
+  ERROR cycle 89465 ring cycle 10546 rst_n held at the minimum 0 times, 143 meant
+
+The extra bench marks its minimum trials itself rather than from the length, so a minimum trial
+held one cycle over fails at once on its timing (``rst_n low for 41.4920 ns``), as well as on
+its aim.
 
 Main reset run
 ~~~~~~~~~~~~~~
@@ -142,8 +177,9 @@ edge ahead (the sixth for an early trial), which is before ``rst_n`` rises where
 ends less than 1.6 ns ahead of the ring edge that samples it. Trials 1, 5 and 9 choose the clk
 edge at which their reset starts so that the east reset ends less than one clk period ahead of a
 ring edge, and fail if no such edge comes within 3000 clk cycles. The other trials start the
-reset in the cycle after the quadrant count is seen to be non-zero. Trials 0, 3, 6 and 9 hold
-``rst_n`` low for the minimum, and the frame is planned from that length.
+reset in the cycle after the quadrant count is seen to be non-zero. Trials 0, 3, 6, 8 and 9
+hold ``rst_n`` low for the minimum, and the frame is planned from that length. Trial 8 is an early
+trial, so a COMMIT is refused at the end of a minimum reset as well as accepted.
 
 Each trial checks the following:
 
@@ -168,7 +204,7 @@ design that loads a refused COMMIT, or misses an accepted one, gives other LLRs 
 
 Every trial hit its edge at seeds 1 to 40, both in the simulator and in the sign-off's simulator
 with the bench built as the sign-off builds it. Over those runs the east reset ended between
-7.8 ps and 8.0 ns before the ring edge that sampled it.
+2.8 ps and 8.0 ns before the ring edge that sampled it.
 
 On a copy of the sources whose bench aimed every trial one ring edge late, ``make seeds SEEDS=1
 SEED_RUNS=sagitta_bps_tb:main_reset`` failed each trial until the bench stopped at its tenth
@@ -239,8 +275,13 @@ a ring edge. Trials 0, 3, 6, 9, 12 and 15 hold ``rst_n`` low for exactly the min
 the release edge first, one minimum ahead, and pull ``rst_n`` low that many cycles before it. They
 begin to plan the frame once the model shows the whole main domain in reset, which at 943 ps came
 two or three ring cycles before the frame had to start (seeds 1 to 6). The other trials hold
-``rst_n`` low for the minimum and up to 20 cycles more before they choose the release edge. Over
-seeds 1 to 40 the east reset ended between 2.8 ps and 8.0 ns before the ring edge that sampled it.
+``rst_n`` low for 44 cycles, or the minimum if that is longer, and a drawn 0 to 20 cycles more
+before they choose the release edge. Every trial draws that number and the minimum trials ignore
+it, so at 943 ps the other trials hold the same drawn lengths as before there were minimum trials.
+At seed 1 their whole pulses, which also take the wait for the ring edge, matched the earlier ones
+in eight of ten trials and were one cycle shorter in trials 8 and 11, because the shorter minimum
+trials before them moved the phase of ``ring_clk``. Over seeds 1 to 40 the east reset ended
+between 2.8 ps and 8.0 ns before the ring edge that sampled it.
 
 Each trial checks that byte 4 was taken at the first ring edge at which the model's ring side sees
 the main domain out of reset, that the design returned status 0x01, that the shadow was loaded
@@ -676,6 +717,9 @@ Known gaps
 - The bench drives each reset from a falling edge of its own clock, so a reset of exactly the
   minimum is always sampled by the same number of edges. A release close to a rising edge, which
   the specification allows for, is not run at the minimum.
+- Each run keeps its own count of the resets that it means to hold at the minimum, next to the
+  place where it chooses them. A change that lengthens such a reset and drops it from the count
+  as well is not caught.
 - The bench checks that design and model agree at the minimum lengths. It does not check the
   reasons the specification gives for them, such as a cut handshake draining before the main side
   leaves reset, since the model follows the same rules.

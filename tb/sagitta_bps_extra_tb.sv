@@ -323,6 +323,10 @@ module sagitta_bps_extra_tb;
     return int'($ceil(span / period - 1.0e-6));
   endfunction
 
+  function automatic int larger(int first, int second);
+    return (first > second) ? first : second;
+  endfunction
+
   // Called once the clk period has been measured
   task automatic find_reset_minimums();
     main_reset_min = whole_cycles(main_reset_min_time(), clk_period);
@@ -332,36 +336,46 @@ module sagitta_bps_extra_tb;
 
   // Reset pulse lengths
   // Every low pulse must reach its minimum time. A pulse meant to be at the minimum must also end
-  // less than one clk period after the minimum time.
+  // less than one clk period after the minimum time, and only then counts as held there. The
+  // trials count the resets they mean to hold at the minimum, and the two counts must match at the
+  // end. No run holds ring_rst_n at its minimum.
   localparam real TIME_STEP = 0.0001;
   realtime main_fall = 0.0;
   realtime ring_fall = 0.0;
   bit main_at_min = 1'b0;
   int main_min_pulses = 0;
+  int main_min_meant = 0;
 
-  task automatic check_pulse(string name, realtime low, realtime minimum, realtime period, bit at_min);
+  task automatic check_pulse(input string name, input realtime low, input realtime minimum,
+                             input realtime period, input bit at_min, output bit held);
+    held = 1'b0;
     if (low < minimum - TIME_STEP)
       fail($sformatf("%s low for %.4f ns, shorter than its minimum of %.4f ns", name, low, minimum));
     else if (at_min && low > minimum + period - TIME_STEP)
       fail($sformatf("%s low for %.4f ns, not within one period of its minimum of %.4f ns", name, low, minimum));
+    else
+      held = at_min;
   endtask
 
   always @(negedge rst_n) main_fall = $realtime;
   always @(negedge ring_rst_n) ring_fall = $realtime;
 
   always @(posedge rst_n) begin
-    check_pulse("rst_n", $realtime - main_fall, main_reset_min_time(), clk_period, main_at_min);
-    if (main_at_min) main_min_pulses++;
+    bit held;
+    check_pulse("rst_n", $realtime - main_fall, main_reset_min_time(), clk_period, main_at_min, held);
+    if (held) main_min_pulses++;
   end
 
-  always @(posedge ring_rst_n)
-    check_pulse("ring_rst_n", $realtime - ring_fall, ring_reset_min_time(), RING_PERIOD_NS, 1'b0);
+  always @(posedge ring_rst_n) begin
+    bit held;
+    check_pulse("ring_rst_n", $realtime - ring_fall, ring_reset_min_time(), RING_PERIOD_NS, 1'b0, held);
+  end
 
   // Start-up: both resets from time zero, for 54 clk cycles or the minimum if longer
   task automatic start_up();
     cycles(2);
     find_reset_minimums();
-    cycles(((main_reset_min > 54) ? main_reset_min : 54) - 2);
+    cycles(larger(54, main_reset_min) - 2);
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
     @(negedge clk);
@@ -427,7 +441,7 @@ module sagitta_bps_extra_tb;
   // node exactly at the first ring edge that sees the main domain out of reset. Where the release
   // falls early in a ring cycle, the frame starts before the release. Trials 0, 3, 6 and so on hold
   // rst_n for exactly the minimum, so they choose the release before rst_n falls. The others hold
-  // it for the minimum and up to 20 cycles more, and then for up to one ring cycle while they aim.
+  // it for 44 cycles or the minimum if longer, and up to 20 cycles more, before they aim.
   int aim_trials = 0;
   int aim_hits = 0;
   realtime lead_min = RING_PERIOD_NS;
@@ -444,6 +458,7 @@ module sagitta_bps_extra_tb;
     int weights [WEIGHTS];
     bit at_min;
     int hold;
+    int extra_cycles;
 
     wait_main_ready();
     wait_handshakes();
@@ -451,13 +466,17 @@ module sagitta_bps_extra_tb;
     write_config(weights, random_range(0, 8), ($urandom % 2) == 1);
     cycles(random_range(20, 200));
 
+    // The minimum trials draw the extra cycles too, so that the later draws keep their place
     at_min = (trial % 3 == 0);
     hold = at_min ? main_reset_min : 0;
-    if (!at_min) begin
+    extra_cycles = random_range(0, 20);
+    if (at_min) begin
+      main_min_meant++;
+    end else begin
       @(negedge clk);
       main_at_min = 1'b0;
       rst_n = 1'b0;
-      cycles(main_reset_min + random_range(0, 20));
+      cycles(larger(44, main_reset_min) + extra_cycles);
     end
 
     // Every fourth trial takes the clk edge within one ring cycle that ends the east reset
@@ -606,7 +625,7 @@ module sagitta_bps_extra_tb;
         cycles(LATENCY + 4);
         $display("aimed commits: %0d of %0d at the first ring edge out of main reset", aim_hits, aim_trials);
         $display("east reset released %.4f to %.4f ns before the ring edge that sampled it", lead_min, lead_max);
-        $display("resets at the minimum: %0d of rst_n", main_min_pulses);
+        $display("resets at the minimum: %0d of rst_n, %0d meant", main_min_pulses, main_min_meant);
         if (aim_trials == 0) fail("aimed commit: no trial ran");
       end
 
@@ -616,6 +635,9 @@ module sagitta_bps_extra_tb;
 
       default: fail($sformatf("unknown test %s", test));
     endcase
+
+    if (main_min_pulses != main_min_meant)
+      fail($sformatf("rst_n held at the minimum %0d times, %0d meant", main_min_pulses, main_min_meant));
 
     $display("extra test %s: %0d cycles, %0d ring cycles, %0d blocks in, %0d out, %0d commits loaded, %0d snapshots, %0d errors",
              test, cycle, ring_cycle, valid_in, valid_out, model.commit_loads, model.snapshot_loads, errors);

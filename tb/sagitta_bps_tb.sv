@@ -317,7 +317,9 @@ module sagitta_bps_tb;
 
   // Reset pulse lengths
   // Every low pulse must reach its minimum time. A pulse asked for at the minimum count must also
-  // end less than one period of its clock after the minimum time.
+  // end less than one period of its clock after the minimum time, and only then counts as held
+  // there. Each run also counts the resets it means to hold at the minimum where it chooses them,
+  // apart from the length it asks for, and the two counts must match at the end.
   localparam real TIME_STEP = 0.0001;
   realtime main_fall = 0.0;
   realtime ring_fall = 0.0;
@@ -325,26 +327,41 @@ module sagitta_bps_tb;
   bit ring_at_min = 1'b0;
   int main_min_pulses = 0;
   int ring_min_pulses = 0;
+  int main_min_meant = 0;
+  int ring_min_meant = 0;
 
-  task automatic check_pulse(string name, realtime low, realtime minimum, realtime period, bit at_min);
+  task automatic check_pulse(input string name, input realtime low, input realtime minimum,
+                             input realtime period, input bit at_min, output bit held);
+    held = 1'b0;
     if (low < minimum - TIME_STEP)
       fail($sformatf("%s low for %.4f ns, shorter than its minimum of %.4f ns", name, low, minimum));
     else if (at_min && low > minimum + period - TIME_STEP)
       fail($sformatf("%s low for %.4f ns, not within one period of its minimum of %.4f ns", name, low, minimum));
+    else
+      held = at_min;
   endtask
 
   always @(negedge rst_n) main_fall = $realtime;
   always @(negedge ring_rst_n) ring_fall = $realtime;
 
   always @(posedge rst_n) begin
-    check_pulse("rst_n", $realtime - main_fall, main_reset_min_time(), clk_period, main_at_min);
-    if (main_at_min) main_min_pulses++;
+    bit held;
+    check_pulse("rst_n", $realtime - main_fall, main_reset_min_time(), clk_period, main_at_min, held);
+    if (held) main_min_pulses++;
   end
 
   always @(posedge ring_rst_n) begin
-    check_pulse("ring_rst_n", $realtime - ring_fall, ring_reset_min_time(), RING_PERIOD_NS, ring_at_min);
-    if (ring_at_min) ring_min_pulses++;
+    bit held;
+    check_pulse("ring_rst_n", $realtime - ring_fall, ring_reset_min_time(), RING_PERIOD_NS, ring_at_min, held);
+    if (held) ring_min_pulses++;
   end
+
+  task automatic check_min_counts();
+    if (main_min_pulses != main_min_meant)
+      fail($sformatf("rst_n held at the minimum %0d times, %0d meant", main_min_pulses, main_min_meant));
+    if (ring_min_pulses != ring_min_meant)
+      fail($sformatf("ring_rst_n held at the minimum %0d times, %0d meant", ring_min_pulses, ring_min_meant));
+  endtask
 
   // Resets of a given length
   int reset_fall_cycle = 0;
@@ -634,6 +651,8 @@ module sagitta_bps_tb;
         end
         begin
           cycles(60 + offset);
+          if (kind != 1) main_min_meant++;
+          if (kind != 0) ring_min_meant++;
           fork
             if (kind != 1) main_reset(main_reset_min);
             if (kind != 0) ring_reset(ring_reset_min);
@@ -873,8 +892,11 @@ module sagitta_bps_tb;
           int length;
           int guard;
           bit short_lead;
-          // Trials 0, 3, 6 and 9 at the minimum, the others 47 and 54 cycles or the minimum if longer
-          length = (trial % 3 == 0) ? main_reset_min : larger(40 + (trial % 3) * 7, main_reset_min);
+          bit at_min;
+          // Trials 0, 3, 6, 8 and 9 at the minimum, the others 47 and 54 cycles or the minimum if longer
+          at_min = (trial % 3 == 0 || trial == 8);
+          length = at_min ? main_reset_min : larger(40 + (trial % 3) * 7, main_reset_min);
+          if (at_min || length == main_reset_min) main_min_meant++;
           // Trials 1, 5 and 9 end the east reset less than one clk period ahead of a ring edge
           short_lead = (trial % 4 == 1);
           guard = 0;
@@ -915,6 +937,7 @@ module sagitta_bps_tb;
             end
             begin
               ring_cycles(trial % 6);
+              if (trial % 3 == 0) ring_min_meant++;
               ring_reset(ring_reset_min + trial % 3);
             end
           join
@@ -1207,12 +1230,14 @@ module sagitta_bps_tb;
           case ($urandom % 4)
             0: begin
               length = larger(40 + random_range(0, 30), main_reset_min);
+              if (!main_drawn || length == main_reset_min) main_min_meant++;
               main_reset(main_drawn ? length : main_reset_min);
               main_drawn = 1'b1;
               wait_main_ready();
             end
             1: begin
               length = ring_reset_min + random_range(0, 3);
+              if (!ring_drawn || length == ring_reset_min) ring_min_meant++;
               ring_reset(ring_drawn ? length : ring_reset_min);
               ring_drawn = 1'b1;
               wait_handshakes();
@@ -1225,16 +1250,20 @@ module sagitta_bps_tb;
 
         // Minimum resets the rounds did not draw
         if (!main_drawn) begin
+          main_min_meant++;
           main_reset(main_reset_min);
           wait_main_ready();
         end
         if (!ring_drawn) begin
+          ring_min_meant++;
           ring_reset(ring_reset_min);
           wait_handshakes();
           defaults_to_shadow();
         end
 
         // Both resets together
+        main_min_meant++;
+        ring_min_meant++;
         fork
           main_reset(main_reset_min);
           ring_reset(ring_reset_min);
@@ -1262,8 +1291,10 @@ module sagitta_bps_tb;
       if (input_cycles.size() != 0) mismatch("blocks in flight at the end", $sformatf("%0d", input_cycles.size()), "0");
     end
     if (track_bits && sign_checks == 0) mismatch("LLR signs", "none checked", "checked");
-    if (main_min_pulses + ring_min_pulses > 0)
-      $display("resets at the minimum: %0d of rst_n, %0d of ring_rst_n", main_min_pulses, ring_min_pulses);
+    if (main_min_pulses + ring_min_pulses + main_min_meant + ring_min_meant > 0)
+      $display("resets at the minimum: %0d of rst_n and %0d of ring_rst_n, %0d and %0d meant",
+               main_min_pulses, ring_min_pulses, main_min_meant, ring_min_meant);
+    check_min_counts();
     errors += gate_report(PHASES, 1'b1, $test$plusargs("gate_check"));
     $display("top test %s: %0d cycles, %0d ring cycles, %0d blocks in, %0d out, %0d commits loaded, %0d snapshots, %0d mismatches",
              test, cycle, ring_cycle, valid_in, valid_out, model.commit_loads, model.snapshot_loads, errors);
@@ -1312,6 +1343,7 @@ module sagitta_bps_tb;
     $readmemh({stem, "_counts.hex"}, vector_counts);
 
     // Fresh main reset, default configuration, no block since
+    main_min_meant++;
     main_reset(main_reset_min);
     wait_main_ready();
     ring_cycles(10);
