@@ -150,16 +150,44 @@ The top's runs print both counts at the end::
   resets at the minimum: 143 of rst_n and 43 of ring_rst_n, 143 and 43 meant
 
 On a copy whose sweeps asked for ``rst_n`` one cycle over the minimum, ``reset_commit`` and
-``reset_snapshot`` failed at seed 1 with the line below (cycle 129542 in ``reset_snapshot``).
-The bench before the count passed ``reset_commit`` with the same change. With the ring reset sweep one cycle over, both
-failed with ``ring_rst_n held at the minimum 0 times, 43 meant``, and with the minimum trials of
-``main_reset`` one cycle over, that run failed with ``0 times, 5 meant``::
+``reset_snapshot`` failed at seed 1 with the line below (cycle 129542 in ``reset_snapshot``). The
+bench before the count passed ``reset_commit`` with the same change. With the ring reset sweep one
+cycle over, both failed with ``ring_rst_n held at the minimum 0 times, 43 meant``, and with the
+minimum trials of ``main_reset`` one cycle over, that run failed with ``0 times, 5 meant``::
 
   ERROR cycle 89465 ring cycle 10546 rst_n held at the minimum 0 times, 143 meant
 
 The extra bench marks its minimum trials itself rather than from the length, so a minimum trial
 held one cycle over fails at once on its timing (``rst_n low for 41.4920 ns``), as well as on
 its aim.
+
+A design that needs a longer reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification's minimum of ``rst_n`` rests on the ring side seeing the east reset in enough
+ring_clk samples to drop a handshake that the reset cuts (*Resets*, *Minimum lengths*). The fault
+``tests/faults/late_request_drop.patch`` breaks that part of the derivation: its ring node drops a
+request in flight at a main reset only at the sixth ring_clk sample of the east reset, and takes
+the cut flag from the first sample only. A 43-cycle reset at 943 ps gives five samples at most
+phases and six at a few, so the node keeps such a request high, the main side leaves reset with
+the synchronized request high and its previous value at 1, loads nothing and never acknowledges,
+and the handshake stays busy for good. The top's sign-off plants it as a fault (``fails =
+"bench"``), and its own ``reset_commit`` run fails with::
+
+  ERROR cycle 19894 ring cycle 2345 ring_out_data: design 08, model 00000000
+
+which is the flags register read after the sweep's cut commit, with the commit still busy. Its
+``reset_snapshot`` fails the same way (cycle 39737, ``design 10``). ``main_reset`` passes on it,
+since no handshake is in flight when its resets start. In the simulator the same two runs fail at
+seeds 1 to 3, and the top bench's other ten runs and ``aimed_commit`` pass. On a copy of the bench whose minimum was raised
+to 52 clk cycles (six ring_clk samples at every phase), ``main_reset``, ``ring_reset``,
+``reset_commit``, ``reset_snapshot``, ``vectors`` and ``config`` passed on the fault at seeds 1 to 3, so it is
+the reset's length that the copy needs. It still failed at 44, 46, 48 and 50 cycles and passed at
+51. Two other copies drawn from the derivation were run before this one. A third synchronizer flop
+on the ring side's view of the east reset fails ``main_reset`` and ``reset_commit`` at every reset
+length, because it moves the refusal by one ring edge, not because the reset is short. A drain that
+ends one ring_clk cycle later passed ``main_reset``, ``reset_commit`` and ``reset_snapshot``, since
+the drain ends long before the ring side sees the main domain leave reset (see *Known gaps*).
 
 Main reset run
 ~~~~~~~~~~~~~~
@@ -672,8 +700,9 @@ follows it, so every ring byte and every LLR is compared as before. The model's 
 blocks that step against the reference with the unwrapper disabled, a stream counted the same with
 the unwrapper on and off, and the count's saturation at 0xFFFF with it off. The top's bench does
 not reach saturation, which takes 65,535 stepping blocks, and the extra bench does (see Extra
-top-level bench). The top's sign-off runs two faults on the sources: ECO 2 undone (the enable
-back in the count), which the ramp run catches, and ECO 1 undone.
+top-level bench). The top's sign-off runs four faults on the sources: ECO 2 undone (the enable
+back in the count), which the ramp run catches, ECO 1 undone, the wrapping slip count, and a ring
+node that needs a longer main reset (see *A design that needs a longer reset*).
 
 The layout change is proved three ways (runs table, R27): the ECO top equals the patched RTL, its
 routed netlist differs from base 2's at exactly the 16 slip count registers, register by register,
@@ -720,9 +749,23 @@ Known gaps
 - Each run keeps its own count of the resets that it means to hold at the minimum, next to the
   place where it chooses them. A change that lengthens such a reset and drops it from the count
   as well is not caught.
-- The bench checks that design and model agree at the minimum lengths. It does not check the
-  reasons the specification gives for them, such as a cut handshake draining before the main side
-  leaves reset, since the model follows the same rules.
+- Parts of the derivation of the minimum lengths (specification, *Minimum lengths*) that no
+  bench can see. The synchronizers are ideal in simulation, so whether four samples of the east
+  reset are enough against metastability is not judged. The 40-cycle bound of ``rst_n`` keeps the
+  main domain in reset together, but no run depends on it: the design passes the reset sweeps
+  with 9- and 10-cycle resets and fails at 8, 6 and 5 cycles, where the ring side can miss the east reset.
+  A cut handshake that has not drained when the main side leaves reset does no harm, because the
+  main side's previous request resets to 1, so a drain one ring_clk cycle later passes the reset runs,
+  and only a request that is never dropped, as in the fault above, shows.
+- The top bench runs ``ring_clk`` at 8 ns only, so the 8-cycle clk term of ``ring_rst_n``'s
+  minimum, which decides only when clk is slower than 5 ns (scan shift at 10 ns), never decides in
+  a run. At a 10 ns clk, ``reset_commit`` fails its ring reset sweep (``ring reset sweep: design
+  no lost frame or no main cut, model both``), because the sweep's offsets are counted in clk
+  cycles and miss the handshake there. Release 1.7's bench fails the same way.
+- The four-state reset bench, from a random start state, holds ``rst_n`` for 43 clk cycles but
+  ``ring_rst_n`` for 6 ring_clk cycles, one over its minimum, since it releases the ring reset at
+  the first falling ring edge after the main reset. Its file is locked with the sign-off's
+  limits and was not changed.
 - The extra bench runs in the sign-off's coverage and mutant checks but not in its bench check,
   so the fault of the wrapping slip count is caught through ``make seeds`` in the simulator, not
   by the sign-off's own bench runs.
