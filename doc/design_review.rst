@@ -67,6 +67,24 @@ integration notes, and the grid is connected. The aimed commit met its edge in a
 A bench aimed one ring edge late, and a design that refuses one ring edge too long, both fail
 ``main_reset``, the first with the line that the verification notes give.
 
+K1 to K6 came from a review of release 1.8's bench change, by a reviewer who had no part in the
+design or the benches: the minimum reset lengths that the top and extra benches work out and
+hold, and the design copy ``late_request_drop`` that needs a longer main reset. The reviewer read
+the change against the specification's *Resets*, counted the clock edges of every reset pulse in
+probe copies of both benches, ran the benches at 0.8, 0.943, 1.0 and 10 ns, broke the pulse
+check in scratch copies, compared every check of the runs with release 1.7's bench, and ran the
+fault and the design with shorter and longer minimums. Much held. The counts are 43 and 5 at
+943 ps, 50 and 5 at 0.8 ns, 40 and 5 at 1.0 ns and 40 and 10 at 10 ns, and the margin before
+rounding up cannot take off a true remainder. Every pulse meant at the minimum is exactly 43 clk
+or 5 ring_clk edges, and no reset in either bench is under its minimum at any of those periods.
+Every check of release 1.7's runs is still there, and the runs that do not mean the minimum gave
+the same result lines at seed 1. The fault fails ``reset_commit`` and ``reset_snapshot`` at the minimum and
+passes with six ring_clk cycles. The specification's minimum holds for this RTL: the design
+passed the reset sweeps with 10-cycle resets and failed with 5, so the path needs about one
+ring_clk period of east reset, well inside 40 ns. The reviewer did not check releases close to a
+rising edge, coverage or mutants. K1 to K4 and K6 are fixed at commit e421cb0 and after, and K5
+is listed in the verification notes, *Known gaps*.
+
 The "covered by" column names the testbench run (``+test=NAME`` of
 ``sagitta_bps_tb`` or ``bps_tile_tb``) or the flow run that shows the case.
 A case whose check is not built yet says so.
@@ -754,6 +772,62 @@ A case whose check is not built yet says so.
        that acknowledges a commit but does not load it within 48 clk cycles of the east reset
        fails ``main_reset`` at the first trial (``out_llr`` at cycle 900, seeds 1 and 2).
      - ``main_reset`` (``out_llr`` against the model).
+   * - K1
+     - Nothing stops a run meant to be at the minimum from drifting longer. The upper bound of the
+       pulse check applies only where the length asked for equals the minimum, so a copy whose
+       sweeps ask for ``main_reset_min + 1`` and ``ring_reset_min + 1`` passes ``reset_commit``
+       and ``reset_snapshot`` at seed 1, and prints no count of minimum pulses. The fault
+       guards it only in part: it still fails at 44 cycles.
+     - medium
+     - Fixed: each run counts the resets that it means at the minimum and fails unless exactly
+       that many pulses were timed at it. The reviewer's copy now fails with ``rst_n held at the
+       minimum 0 times, 143 meant`` (cycle 89465).
+     - ``reset_commit``, ``reset_snapshot``, ``main_reset``, ``ring_reset``, ``vectors``,
+       ``config``; ``aimed_commit`` of the extra bench.
+   * - K2
+     - The fault's description says that a minimum ``rst_n`` gives only five ring_clk samples.
+       At 943 ps a 43-cycle reset lasts 40.549 ns, and in ``reset_commit`` at seed 1 a probe
+       counted 133 pulses of the east reset seen five times and 11 seen six times. The fault is
+       caught, since most cut starts get five samples.
+     - low
+     - Fixed: the patch's description and its entry in the sign-off's configuration say that
+       most minimum resets give five samples and a few six. The verification notes say the same.
+     - The top's sign-off, faults check (``late_request_drop``).
+   * - K3
+     - The extra bench's longer aimed-commit trials changed length. They held the minimum plus
+       0 to 20 cycles where they held 44 plus 0 to 20, and the minimum trials no longer drew that
+       number, so every later draw moved (seed 1: 48 69 54 74 66 ... before, 43 48 54 43 65 ...
+       after).
+     - low
+     - Fixed: every trial draws its number, and the longer ones hold the larger of 44 and the
+       minimum plus that number, the same draws as release 1.7's bench at seed 1. Two of the ten
+       whole pulses are one cycle shorter, because the wait for a ring edge follows the ring
+       phase, which the shorter minimum trials move.
+     - ``aimed_commit`` of the extra bench.
+   * - K4
+     - ``main_reset`` never runs an early, refused trial at the minimum: the minimum trials are
+       0, 3, 6 and 9, and the early ones, 2, 5 and 8, hold 54 cycles.
+     - low
+     - Fixed: trial 8 holds ``rst_n`` for the minimum too, still aimed one ring edge early and
+       refused. Every trial hit at seeds 1 to 40.
+     - ``main_reset``.
+   * - K5
+     - At a 10 ns clk, ``reset_commit`` fails its ring reset sweep (``ring reset sweep: design no
+       lost frame or no main cut, model both``, seed 1), because the sweep's offsets are counted
+       in clk cycles. Release 1.7's bench fails the same way. The bench's ``ring_clk`` is fixed at
+       8 ns, so the case of both clocks at 10 ns, where the clk term of ``ring_rst_n``'s minimum
+       decides, cannot be run.
+     - low
+     - Open: listed in the verification notes, *Known gaps*. The functional benches run at the
+       mission periods only.
+     - None.
+   * - K6
+     - The verification notes do not describe ``late_request_drop`` and still say that the top's
+       sign-off runs two faults, where it runs four.
+     - low
+     - Fixed: the verification notes give the fault, the runs that catch it, its failing line and
+       the lengths at which it passes.
+     - The verification notes, *A design that needs a longer reset*.
 
 Noted without a shown failure
 -----------------------------
