@@ -68,22 +68,22 @@ A bench aimed one ring edge late, and a design that refuses one ring edge too lo
 ``main_reset``, the first with the line that the verification notes give.
 
 K1 to K6 came from a review of release 1.8's bench change, by a reviewer who had no part in the
-design or the benches: the minimum reset lengths that the top and extra benches work out and
-hold, and the design copy ``late_request_drop`` that needs a longer main reset. The reviewer read
-the change against the specification's *Resets*, counted the clock edges of every reset pulse in
-probe copies of both benches, ran the benches at 0.8, 0.943, 1.0 and 10 ns, broke the pulse
-check in scratch copies, compared every check of the runs with release 1.7's bench, and ran the
-fault and the design with shorter and longer minimums. Much held. The counts are 43 and 5 at
-943 ps, 50 and 5 at 0.8 ns, 40 and 5 at 1.0 ns and 40 and 10 at 10 ns, and the margin before
-rounding up cannot take off a true remainder. Every pulse meant at the minimum is exactly 43 clk
-or 5 ring_clk edges, and no reset in either bench is under its minimum at any of those periods.
-Every check of release 1.7's runs is still there, and the runs that do not mean the minimum gave
-the same result lines at seed 1. The fault fails ``reset_commit`` and ``reset_snapshot`` at the minimum and
-passes with six ring_clk cycles. The specification's minimum holds for this RTL: the design
-passed the reset sweeps with 10-cycle resets and failed with 5, so the path needs about one
-ring_clk period of east reset, well inside 40 ns. The reviewer did not check releases close to a
-rising edge, coverage or mutants. K1 to K4 and K6 are fixed at commit e421cb0 and after, and K5
-is listed in the verification notes, *Known gaps*.
+design or the benches: the minimum reset lengths that the top and extra benches work out and hold,
+and the design copy ``late_request_drop`` that needs a longer main reset. The reviewer read the
+change against the specification's *Resets*, counted the clock edges of every reset pulse in probe
+copies of both benches, ran the benches at 0.8, 0.943, 1.0 and 10 ns, broke the pulse check in
+scratch copies, compared every check of the runs with release 1.7's bench, and ran the fault and
+the design with shorter and longer minimums. Much held. The counts are 43 and 5 at 943 ps, 50 and 5
+at 0.8 ns, 40 and 5 at 1.0 ns and 40 and 10 at 10 ns, and the margin before rounding up cannot take
+off a true remainder. Every pulse meant at the minimum is exactly 43 clk or 5 ring_clk edges, and
+no reset in either bench is under its minimum at any of those periods. Every check of release 1.7's
+runs is still there, and the runs that do not mean the minimum gave the same result lines at seed
+1. The fault fails ``reset_commit`` and ``reset_snapshot`` at the minimum and passes with six
+ring_clk cycles. The specification's minimum holds for this RTL: the design passed the reset sweeps
+with 10-cycle resets and failed with 5, so the path needs about one ring_clk period of east reset,
+well inside 40 ns. The reviewer did not check releases close to a rising edge, coverage or mutants.
+K1 to K4 and K6 are fixed at commit e421cb0 and after, and K5 is listed in the verification notes,
+*Known gaps*.
 
 The "covered by" column names the testbench run (``+test=NAME`` of
 ``sagitta_bps_tb`` or ``bps_tile_tb``) or the flow run that shows the case.
