@@ -255,6 +255,9 @@ Release  Commit    Run    What changed
 1.7      4ea7eb9   R29    base 4: SLVT clock trees and gates at both levels (insertion delay
                           within budget at SS), a denser M5 grid beside the tiles (top drop
                           1.18 %), both levels rebuilt
+1.8      e421cb0   R30    release 1.7's layout and views unchanged; the benches hold each reset
+                          for exactly its minimum, and a design copy that needs a longer reset
+                          is among the top's faults
 =======  ========  =====  ====================================================================
 
 Release 1.3 changed the sign LLRs to -31..31 and the saturation count rule (specification, *LLR
@@ -297,6 +300,11 @@ layouts, so a chip takes every view of release 1.7 together from ``make handoff`
 ``build/handoff/``, orders every mask, and generates the scan patterns again. The tile's and the
 top's clock buffers and clock gates are SLVT, which adds about 26 uW of leakage to the block at
 TT (*Vt mix and leakage*). Its figures come from run R29 (commit 4ea7eb9).
+
+Release 1.8 changes nothing that a chip takes. Its hand-off views under ``build/handoff/``, and
+both levels' DEF and GDS, are byte for byte those of release 1.7, so a chip that holds release
+1.7 needs no new view, mask or scan pattern. Only the benches and the top's faults changed. Its
+figures come from run R30 (commit e421cb0).
 
 Spare cells
 ===========

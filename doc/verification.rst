@@ -279,8 +279,9 @@ Run                    What it covers
                        reaches 0xFFFF
 =====================  ===================================================================
 
-The four runs took 2.4 s together, and the twelve runs of the top's own bench 6.5 s, well inside
-the sign-off's 40 s for all runs together.
+The four runs took 2.4 s together before the reset change and were not timed again. The
+sign-off's time for the twelve runs of the top's own bench was 6.8 s in run R30 (5.9 s in R29),
+well inside the sign-off's 40 s for all runs together.
 
 Aimed commit
 ~~~~~~~~~~~~

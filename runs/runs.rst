@@ -40,6 +40,7 @@ R26   both           52a8837     release, sign-off   +20.0     0        +10.8 FF
 R27   ECO 2 top      e4bcbe9     release, sign-off   +20.0     0        +10.8 FF  \-        0      10,989 cells top (0 changed), 2 nets rerouted; masks M2 to M4, V2, V3
 R28   both           9f7c825     release, sign-off   +10.0     0        +10.0 FF  \-        0      13,488 cells tile, 10,990 top; 168 / 180 hold buffers, 10 ps reserve
 R29   both           4ea7eb9     release, sign-off   +10.0     0        +8.8 FF   \-        0      13,415 cells tile, 10,930 top; SLVT clock trees, 77 / 176 hold buffers
+R30   both           e421cb0     release, sign-off   +10.0     0        +8.8 FF   \-        0      13,415 cells tile, 10,930 top; R29's layout, benches at the minimum resets
 ====  =============  ==========  ==================  ========  =======  ========  ========  =====  ===========
 
 Records: ``r01_first_synthesis.rst``, ``r02_tile_placement.rst``, ``r03_top_placement.rst``, ``r04_tile_route.rst``,
@@ -52,4 +53,4 @@ Records: ``r01_first_synthesis.rst``, ``r02_tile_placement.rst``, ``r03_top_plac
 the base 2 trials before it), with ``r26_signoff.txt``, ``r27_eco2.rst`` (R27 and the ECO 2 trials
 before it), with ``r27_signoff.txt``, ``r28_base3.rst`` (R28 and the base 3 trials before it), with
 ``r28_signoff.txt``, ``r29_base4.rst`` (R29 and the base 4 trials before it), with
-``r29_signoff.txt``.
+``r29_signoff.txt``, ``r30_release18.rst`` (R30), with ``r30_signoff.txt``.
