@@ -52,7 +52,9 @@ The fault, seeds 1 to 3, every top run and ``aimed_commit``: ``reset_commit`` an
 ``reset_snapshot`` fail at every seed, the other 33 runs pass. With the minimum at 52 cycles: 18
 of 18 reset runs pass.
 
-Both levels gave SIGNOFF PASS in the clean run, and ``--release`` passed on both. Every own check
+Both levels gave SIGNOFF PASS in the clean run, and ``--release`` passed on both. ``signoff run
+--record`` on both levels of the same build, each in a run of its own, wrote ``runs/signoff.csv``
+with the same content as R29's record. Every own check
 passed but the mean insertion delay at FF (239.4 ps against 200 ps), which the pending file lists.
 
 Figures against R29
