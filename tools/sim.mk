@@ -2,17 +2,19 @@
 
 POPPY ?= poppy
 POPPY_THREADS ?= 4
-SIM_DIR ?= build/sim
+SIM_DIR ?= $(BUILD)/sim
 XCHECK_SEED ?= 7
 
 # The kit's behavioural ICG, which the clock gate wrapper instantiates
 KIT_SEQ_MODEL ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(TOP_DESIGN)'))['files']))")
+# The main clock's period of the grade's design description
+MAIN_PERIOD_NS := $(shell python3 -c "import json; print(json.load(open('$(TOP_DESIGN)'))['clocks'][0]['period_ns'])")
 # XCHECK_ROOT may name a patched copy of the sources, with its RTL_FILES
 XCHECK_ROOT ?=
 XCHECK_FILES = $(RTL_FILES) $(KIT_SEQ_MODEL) $(XCHECK_ROOT)tb/bps_ref_pkg.sv $(XCHECK_ROOT)tb/sagitta_bps_xcheck_tb.sv
-POPPY_FLAGS = --top sagitta_bps_xcheck_tb --threads $(POPPY_THREADS) --build-threads $(POPPY_THREADS) -nospecify +period_ns=0.943
+POPPY_FLAGS = --top sagitta_bps_xcheck_tb --threads $(POPPY_THREADS) --build-threads $(POPPY_THREADS) -nospecify +period_ns=$(MAIN_PERIOD_NS)
 
 .PHONY: xcheck xcheck-x xcheck-random
 
@@ -30,7 +32,7 @@ xcheck-random: $(SIM_DIR)/xcheck.f
 	@tail -1 $(SIM_DIR)/xcheck_random.log | grep -qx "BENCH PASS" || { tail -20 $(SIM_DIR)/xcheck_random.log; exit 1; }
 	@grep "reset check" $(SIM_DIR)/xcheck_random.log
 
-$(SIM_DIR)/xcheck.f: design.json
+$(SIM_DIR)/xcheck.f: $(TOP_DESIGN)
 	@mkdir -p $(SIM_DIR)
 	@printf '%s\n' $(XCHECK_FILES) > $@
 
@@ -102,11 +104,11 @@ SEED_JOBS ?= 4
 SEED_RUNS ?=
 .PHONY: seeds
 
-seeds: design.json designs/bps_tile.json signoff/$(TOP).toml
+seeds: $(TOP_DESIGN) $(TILE_DESIGN) signoff/$(TOP)$(GRADE_SUFFIX).toml
 	@rm -rf $(SEED_DIR)
 	@mkdir -p $(SEED_DIR)/logs
 	@python3 scripts/seed_runs.py list --out $(SEED_DIR) --model $(KIT_SEQ_MODEL) \
-	  --configuration signoff/$(TOP).toml design.json designs/bps_tile.json $(if $(SEED_RUNS),--only $(SEED_RUNS)) \
+	  --configuration signoff/$(TOP)$(GRADE_SUFFIX).toml $(TOP_DESIGN) $(TILE_DESIGN) $(if $(SEED_RUNS),--only $(SEED_RUNS)) \
 	  > $(SEED_DIR)/runs.txt
 	@while read top design period test; do for seed in $(SEEDS); do \
 	    log=$(SEED_DIR)/logs/$$top.$$test.$$seed; \
@@ -121,10 +123,10 @@ seeds: design.json designs/bps_tile.json signoff/$(TOP).toml
 # Clock gate rule: the benches with the gate checker bound into every kit clock gate cell
 # The sign-off's own bench runs may not reach inside the design, so this runs here, on the RTL.
 GATE_DIR ?= $(SIM_DIR)/gate_check
-TILE_RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/bps_tile.json'))['files']))")
+TILE_RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(TILE_DESIGN)'))['files']))")
 GATE_TOP_FILES = $(RTL_FILES) $(KIT_SEQ_MODEL) tb/bps_ref_pkg.sv tb/bps_gate_check.sv tb/sagitta_bps_tb.sv
 GATE_TILE_FILES = $(TILE_RTL_FILES) $(KIT_SEQ_MODEL) tb/bps_ref_pkg.sv tb/bps_gate_check.sv tb/bps_tile_tb.sv
-GATE_FLAGS = --threads $(POPPY_THREADS) --build-threads $(POPPY_THREADS) -nospecify --seed 1 --two-state=0 +gate_check +period_ns=0.943
+GATE_FLAGS = --threads $(POPPY_THREADS) --build-threads $(POPPY_THREADS) -nospecify --seed 1 --two-state=0 +gate_check +period_ns=$(MAIN_PERIOD_NS)
 .PHONY: gate-check
 
 # $(call gate_run,FILELIST,TOP,MODULE,NAME,PLUSARGS)
@@ -135,7 +137,7 @@ $(POPPY) sim -f $(1) --top $(2) --two-state-module $(3) $(GATE_FLAGS) $(5) > $(G
 @grep "clock gate check" $(GATE_DIR)/$(3)_$(4).log
 endef
 
-gate-check: design.json designs/bps_tile.json
+gate-check: $(TOP_DESIGN) $(TILE_DESIGN)
 	@mkdir -p $(GATE_DIR)
 	@printf '%s\n' $(GATE_TOP_FILES) > $(GATE_DIR)/top.f
 	@printf '%s\n' $(GATE_TILE_FILES) > $(GATE_DIR)/tile.f
