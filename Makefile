@@ -4,8 +4,15 @@ SHELL := /bin/bash
 # The kit's flow folder, where the machine's environment does not name it
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
-.DEFAULT_GOAL := all
-BUILD ?= build
+.DEFAULT_GOAL := everything
+# Speed grade: empty for the 1.06 GHz grade, 1200 for the 1.2 GHz grade (specification, Speed
+# grades). A grade has its own design descriptions, constraints, flow settings, sign-off
+# configurations and build folder, and the 1.06 GHz grade keeps the names that it always had.
+GRADE ?=
+GRADES := 1200
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+BUILD ?= build$(if $(GRADE),/grade_$(GRADE))
+export FLOW_GRADE := $(GRADE)
 THREADS ?= 4
 SIGNOFF_JOBS ?= 12
 
@@ -16,17 +23,23 @@ TOP_DIR := $(BUILD)/$(TOP)
 HASH_DIR := $(BUILD)/hash
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
-TILE_RTL := $(call design_files,designs/$(TILE).json)
-TOP_RTL := $(call design_files,design.json)
+TILE_DESIGN := designs/$(TILE)$(GRADE_SUFFIX).json
+TOP_DESIGN := $(if $(GRADE),designs/$(TOP)$(GRADE_SUFFIX).json,design.json)
+TILE_RTL := $(call design_files,$(TILE_DESIGN))
+TOP_RTL := $(call design_files,$(TOP_DESIGN))
 TILE_RESETS := rst_in
 TOP_RESETS := rst_n ring_rst_n
-TILE_SDC := constraints/$(TILE).func.sdc
-TOP_SDC := constraints/$(TOP).func.sdc
-SLOW_LIBS := $(shell echo 'source flow/settings.tcl; puts $$slow_libs' | tclsh)
-LEFS := $(shell echo 'source flow/settings.tcl; puts $$lefs' | tclsh)
-PHASES := $(shell echo 'source flow/settings.tcl; puts $$phases' | tclsh)
-VIEW_CORNERS := $(shell echo 'source flow/settings.tcl; puts [string tolower $$view_corners]' | tclsh)
-SETTINGS := flow/settings.tcl
+TILE_SDC := constraints/$(TILE)$(GRADE_SUFFIX).func.sdc
+TOP_SDC := constraints/$(TOP)$(GRADE_SUFFIX).func.sdc
+settings_value = $(shell echo 'source flow/settings.tcl; puts $(1)' | FLOW_GRADE=$(GRADE) tclsh)
+SLOW_LIBS := $(call settings_value,$$slow_libs)
+LEFS := $(call settings_value,$$lefs)
+PHASES := $(call settings_value,$$phases)
+VIEW_CORNERS := $(call settings_value,[string tolower $$view_corners])
+# Every stage hashes the grade's settings with the common ones; the floorplan check reads the
+# common file, which the grades share for what it checks.
+SETTINGS := flow/settings.tcl $(if $(GRADE),flow/settings_$(GRADE).tcl)
+SETTINGS_COMMON := flow/settings.tcl
 
 include tools/tools.mk
 SIM_DIR := $(BUILD)/sim
@@ -113,8 +126,8 @@ $(TILE_DIR)/6_route.odb: $(HASH_DIR)/tile_route.sha
 # Leakage recovery of the routed tile: its final database
 RECOVER_MODES := func shift
 RECOVER_CORNERS := ss tt ff
-recover_sdcs = $(foreach mode,$(RECOVER_MODES),constraints/$(1).$(mode).sdc)
-recover_sdc_variables = $(foreach mode,$(RECOVER_MODES),FLOW_SDC_$(shell echo $(mode) | tr a-z A-Z)=constraints/$(1).$(mode).sdc)
+recover_sdcs = $(foreach mode,$(RECOVER_MODES),constraints/$(1)$(GRADE_SUFFIX).$(mode).sdc)
+recover_sdc_variables = $(foreach mode,$(RECOVER_MODES),FLOW_SDC_$(shell echo $(mode) | tr a-z A-Z)=constraints/$(1)$(GRADE_SUFFIX).$(mode).sdc)
 
 $(eval $(call content_hash,tile_recover,flow/recover.tcl $(SETTINGS) $(call recover_sdcs,$(TILE)) $(TILE_DIR)/6_route.odb,$(LAYOUT_VERSION)))
 $(TILE_DIR)/6_final.odb: $(HASH_DIR)/tile_recover.sha
@@ -125,9 +138,9 @@ $(TILE_DIR)/6_final.odb: $(HASH_DIR)/tile_recover.sha
 # Timing of a recovered level, one session for each mode and corner, which fails on a negative slack
 # $(call recover_timing,LEVEL_DIR,LEVEL,MODE,CORNER,MACRO_LIBS)
 define recover_timing
-$(1)/reports/recover/timing_$(3)_$(4).txt: $(1)/6_final.odb flow/recover_timing.tcl $(SETTINGS) constraints/$(2).$(3).sdc $(5)
+$(1)/reports/recover/timing_$(3)_$(4).txt: $(1)/6_final.odb flow/recover_timing.tcl $(SETTINGS) constraints/$(2)$(GRADE_SUFFIX).$(3).sdc $(5)
 	$$(call layout,flow/recover_timing.tcl,$(1)/logs/6_recover_timing_$(3)_$(4).log,FLOW_MODE=$(3) FLOW_CORNER=$(4) \
-	  FLOW_INPUT=$(1)/6_final.odb FLOW_SDC=constraints/$(2).$(3).sdc FLOW_REPORTS=$(1)/reports/recover $(if $(5),FLOW_MACRO_LIBS=$(5)))
+	  FLOW_INPUT=$(1)/6_final.odb FLOW_SDC=constraints/$(2)$(GRADE_SUFFIX).$(3).sdc FLOW_REPORTS=$(1)/reports/recover $(if $(5),FLOW_MACRO_LIBS=$(5)))
 endef
 recover_sessions = $(foreach mode,$(RECOVER_MODES),$(foreach corner,$(RECOVER_CORNERS),$(1)/reports/recover/timing_$(mode)_$(corner).txt))
 $(foreach mode,$(RECOVER_MODES),$(foreach corner,$(RECOVER_CORNERS),$(eval $(call recover_timing,$(TILE_DIR),$(TILE),$(mode),$(corner),))))
@@ -143,8 +156,8 @@ $(eval $(call recover_report,$(TILE_DIR)))
 recover-timing: $(TILE_DIR)/reports/recover/report.txt
 
 # Tile GDS: the routed DEF with the kit's cell layouts
-GDS_CELLS := $(shell echo 'source flow/settings.tcl; puts $$gds_files' | tclsh)
-KLAYOUT_TECH := $(shell echo 'source flow/settings.tcl; puts $$klayout_tech' | tclsh)
+GDS_CELLS := $(call settings_value,$$gds_files)
+KLAYOUT_TECH := $(call settings_value,$$klayout_tech)
 $(TILE_DIR)/6_final.gds: scripts/gds_merge.py $(TILE_DIR)/6_final.odb
 	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/gds_merge.py -rd def=$(TILE_DIR)/6_final.def -rd lefs='$(LEFS)' \
 	  -rd cells='$(GDS_CELLS)' -rd tech=$(KLAYOUT_TECH) -rd gds=$@ > $(TILE_DIR)/logs/6_gds.log 2>&1 \
@@ -177,19 +190,41 @@ $(TILE_DIR)/proof/passed: $(HASH_DIR)/tile_proof.sha
 	$(call prove,$(TILE),$(@D),$(TILE_DIR)/4_place_proof.v,$(TILE_DIR)/synth/stages,$(SLOW_LIBS),$(TILE_RTL))
 	touch $@
 
+# The final netlists of both levels against the RTL; the top's tiles are compared at their pins
+$(eval $(call content_hash,tile_final_proof_netlist,flow/proof_netlist.tcl $(SETTINGS) $(TILE_DIR)/6_final.odb,$(LAYOUT_VERSION)))
+$(TILE_DIR)/final_proof/netlist.v: $(HASH_DIR)/tile_final_proof_netlist.sha
+	$(call layout,flow/proof_netlist.tcl,$(TILE_DIR)/logs/7_proof_netlist.log,FLOW_INPUT=$(TILE_DIR)/6_final.odb FLOW_RESULT=$@)
+
+$(eval $(call content_hash,tile_final_proof,$(PROOF_INPUTS) $(TILE_RTL) $(TILE_DIR)/final_proof/netlist.v $(TILE_DIR)/synth/$(TILE).v,$(PROOF_VERSION) $(PROOF_BUDGET)))
+$(TILE_DIR)/final_proof/passed: $(HASH_DIR)/tile_final_proof.sha
+	$(call prove,$(TILE),$(TILE_DIR)/final_proof/run,$(TILE_DIR)/final_proof/netlist.v,$(TILE_DIR)/synth/stages,$(SLOW_LIBS),$(TILE_RTL))
+	touch $@
+
+$(eval $(call content_hash,top_final_proof_netlist,flow/eco_proof_netlist.tcl $(SETTINGS) $(TOP_DIR)/6_final.odb,$(LAYOUT_VERSION)))
+$(TOP_DIR)/final_proof/netlist.v: $(HASH_DIR)/top_final_proof_netlist.sha
+	$(call layout,flow/eco_proof_netlist.tcl,$(TOP_DIR)/logs/7_proof_netlist.log,FLOW_INPUT=$(TOP_DIR)/6_final.odb FLOW_RESULT=$@)
+
+$(eval $(call content_hash,top_final_proof,tools/eco_proof.py $(TOP_RTL) $(TOP_DIR)/final_proof/netlist.v $(TILE_SLOW_LIB),$(PROOF_VERSION) $(SYNTH_VERSION) $(PROOF_BUDGET)))
+$(TOP_DIR)/final_proof/passed: $(HASH_DIR)/top_final_proof.sha
+	$(call eco_proof,$(TOP_DIR)/final_proof/netlist.v,$(TOP_RTL),$(TILE_SLOW_LIB),$(TOP_DIR)/final_proof/run)
+	touch $@
+
+.PHONY: final-proof
+final-proof: $(TILE_DIR)/final_proof/passed $(TOP_DIR)/final_proof/passed
+
 checks: $(TILE_DIR)/reports/place_checks/checks.txt
 proof: $(TILE_DIR)/proof/passed
 ci-flow: checks proof
 
 # Tile views for the top: abstract, one timing view a corner, netlist and parasitics, from the routed tile
 TILE_VIEWS := $(TILE_DIR)/views
-VIEW_SDC := constraints/$(TILE).views.sdc
+VIEW_SDC := constraints/$(TILE)$(GRADE_SUFFIX).views.sdc
 TILE_LEF := $(TILE_VIEWS)/$(TILE).lef
 TILE_LIBS := $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/$(TILE)_$(corner).lib)
 TILE_SLOW_LIB := $(TILE_VIEWS)/$(TILE)_ss.lib
 TILE_NETLIST := $(TILE_VIEWS)/$(TILE).v
 TILE_VIEW_CHECKS := $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/$(TILE)_$(corner).compare.passed)
-VIEW_TOLERANCE := $(shell echo 'source flow/settings.tcl; puts $$view_tolerance' | tclsh)
+VIEW_TOLERANCE := $(call settings_value,$$view_tolerance)
 
 $(eval $(call content_hash,tile_abstract,flow/tile_abstract.tcl $(SETTINGS) $(TILE_DIR)/6_final.odb,$(LAYOUT_VERSION)))
 $(TILE_LEF): $(HASH_DIR)/tile_abstract.sha
@@ -298,6 +333,20 @@ hold-trace: $(TILE_DIR)/reports/hold_trace.txt $(TOP_DIR)/reports/hold_trace.txt
 	cat $^
 top-gds: $(TOP_DIR)/6_final.gds
 
+# Setup paths at SS by unit, and the cells on paths that miss, at a stage of each level (4_place
+# by default, with ideal clocks and wires estimated from the placement; a routed stage is read
+# with propagated clocks on extracted wires)
+UNITS_STAGE ?= 4_place
+units_variables = FLOW_INPUT=$(1)/$(UNITS_STAGE).odb FLOW_SDC=$(2) \
+  $(if $(filter 4_place,$(UNITS_STAGE)),FLOW_CLOCKS=ideal FLOW_PARASITICS=placement,FLOW_CLOCKS=propagated FLOW_PARASITICS=extract) \
+  FLOW_RESULT=$(1)/reports/units/$(UNITS_STAGE).txt
+.PHONY: path-units
+path-units:
+	$(call layout,flow/path_units.tcl,$(TILE_DIR)/logs/units_$(UNITS_STAGE).log,$(call units_variables,$(TILE_DIR),$(TILE_SDC)))
+	$(call layout,flow/path_units.tcl,$(TOP_DIR)/logs/units_$(UNITS_STAGE).log,$(call units_variables,$(TOP_DIR),$(TOP_SDC)) \
+	  FLOW_MACRO_LIBS=$(TILE_SLOW_LIB))
+	cat $(TILE_DIR)/reports/units/$(UNITS_STAGE).txt $(TOP_DIR)/reports/units/$(UNITS_STAGE).txt
+
 # Pictures of the placed levels for the README
 # $(call picture,DEF,LEFS,PNG,LONGEST_SIDE_PX,LAYERS)
 define picture
@@ -314,27 +363,27 @@ QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_picture.py -rd gds=$(1) 
   -rd pixels=$(3) -rd layers='$(4)' -rd nets='$(5)' $(6) > $(BUILD)/logs/$(notdir $(2:.png=.log)) 2>&1 \
   || { tail -n 30 $(BUILD)/logs/$(notdir $(2:.png=.log)); exit 1; }
 endef
-PICTURES := doc/images/$(TILE)_placed.png doc/images/$(TILE)_routed.png doc/images/$(TOP)_placed.png \
-  doc/images/$(TOP)_routed.png doc/images/$(TILE)_spares.png doc/images/$(TOP)_spares.png
+PICTURES := doc/images/$(TILE)$(GRADE_SUFFIX)_placed.png doc/images/$(TILE)$(GRADE_SUFFIX)_routed.png doc/images/$(TOP)$(GRADE_SUFFIX)_placed.png \
+  doc/images/$(TOP)$(GRADE_SUFFIX)_routed.png doc/images/$(TILE)$(GRADE_SUFFIX)_spares.png doc/images/$(TOP)$(GRADE_SUFFIX)_spares.png
 
-doc/images/$(TILE)_placed.png: scripts/layout_picture.py $(TILE_DIR)/4_place.odb
+doc/images/$(TILE)$(GRADE_SUFFIX)_placed.png: scripts/layout_picture.py $(TILE_DIR)/4_place.odb
 	$(call picture,$(TILE_DIR)/4_place.def,$(LEFS),$@,900,)
 
-doc/images/$(TILE)_routed.png: scripts/layout_picture.py $(TILE_DIR)/6_final.odb
+doc/images/$(TILE)$(GRADE_SUFFIX)_routed.png: scripts/layout_picture.py $(TILE_DIR)/6_final.odb
 	$(call picture,$(TILE_DIR)/6_final.def,$(LEFS),$@,900,OUTLINE M5 M6 M6.PIN M4.PIN M5.PIN)
 
-doc/images/$(TOP)_placed.png: scripts/layout_picture.py $(TOP_DIR)/4_place.odb $(TILE_LEF)
+doc/images/$(TOP)$(GRADE_SUFFIX)_placed.png: scripts/layout_picture.py $(TOP_DIR)/4_place.odb $(TILE_LEF)
 	$(call picture,$(TOP_DIR)/4_place.def,$(LEFS) $(TILE_LEF),$@,2000,OUTLINE M6.PIN M9 M4.PIN)
 
 # The routed top is drawn from its merged GDS, so that the tiles show their cells
-doc/images/$(TOP)_routed.png: scripts/layout_picture.py $(TOP_DIR)/6_final.gds
+doc/images/$(TOP)$(GRADE_SUFFIX)_routed.png: scripts/layout_picture.py $(TOP_DIR)/6_final.gds
 	$(call gds_picture,$(TOP_DIR)/6_final.gds,$@,2000,,*clk*)
 
 # Spares marked on the final layouts
-doc/images/$(TILE)_spares.png: scripts/layout_picture.py $(TILE_DIR)/6_final.gds $(TILE_DIR)/3_spares.odb
+doc/images/$(TILE)$(GRADE_SUFFIX)_spares.png: scripts/layout_picture.py $(TILE_DIR)/6_final.gds $(TILE_DIR)/3_spares.odb
 	$(call gds_picture,$(TILE_DIR)/6_final.gds,$@,900,DIEAREA ACTIVE,,-rd marks=$(TILE_DIR)/reports/spares_marks.txt)
 
-doc/images/$(TOP)_spares.png: scripts/layout_picture.py $(TOP_DIR)/6_final.gds $(TOP_DIR)/3_spares.odb
+doc/images/$(TOP)$(GRADE_SUFFIX)_spares.png: scripts/layout_picture.py $(TOP_DIR)/6_final.gds $(TOP_DIR)/3_spares.odb
 	$(call gds_picture,$(TOP_DIR)/6_final.gds,$@,2000,DIEAREA ACTIVE,,-rd marks=$(TOP_DIR)/reports/spares_marks.txt)
 
 pictures: $(PICTURES)
@@ -342,50 +391,76 @@ pictures: $(PICTURES)
 # Floorplan and scan targets of the placed top
 top-floorplan-check: $(TOP_DIR)/4_place.odb $(TILE_LEF)
 	python3 scripts/check_floorplan.py --level top --def $(TOP_DIR)/4_place.def --lef $(LEFS) $(TILE_LEF) \
-	  --settings $(SETTINGS) --phases $(PHASES) --spares $(TOP_DIR)/reports/spares.txt | tee $(TOP_DIR)/reports/floorplan_check.txt; \
+	  --settings $(SETTINGS_COMMON) --phases $(PHASES) --spares $(TOP_DIR)/reports/spares.txt | tee $(TOP_DIR)/reports/floorplan_check.txt; \
 	  exit $${PIPESTATUS[0]}
 
 # Early sign-off of the placed top, with the tile's views
 top-early: $(TOP_DIR)/4_place.odb views
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) --early $(TOP_DIR)/4_place.def --out $(BUILD)/signoff/$(TOP).placed.early
+	signoff run signoff/$(TOP)$(GRADE_SUFFIX).toml -D build=$(BUILD) --early $(TOP_DIR)/4_place.def --out $(BUILD)/signoff/$(TOP).placed.early
 
 # Early sign-off of the constraints, one level at a time
 # The tile's views come from its routed layout, which CI does not build, so the top's early run
 # judges the paths into the tiles only where the views are already built.
 early: $(TILE_DIR)/4_place.odb $(TOP_DIR)/synth/$(TOP).v
-	signoff run signoff/$(TILE).toml -D build=$(BUILD) --early $(TILE_DIR)/4_place.def --out $(BUILD)/signoff/$(TILE).early
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) --early $(TOP_DIR)/synth/$(TOP).v --out $(BUILD)/signoff/$(TOP).early
+	signoff run signoff/$(TILE)$(GRADE_SUFFIX).toml -D build=$(BUILD) --early $(TILE_DIR)/4_place.def --out $(BUILD)/signoff/$(TILE).early
+	signoff run signoff/$(TOP)$(GRADE_SUFFIX).toml -D build=$(BUILD) --early $(TOP_DIR)/synth/$(TOP).v --out $(BUILD)/signoff/$(TOP).early
 
 # Floorplan and scan targets of the placed tile
 floorplan-check: $(TILE_DIR)/4_place.odb
 	python3 scripts/check_floorplan.py --level tile --def $(TILE_DIR)/4_place.def --lef $(LEFS) \
-	  --settings $(SETTINGS) --phases $(PHASES) --spares $(TILE_DIR)/reports/spares.txt | tee $(TILE_DIR)/reports/floorplan_check.txt; \
+	  --settings $(SETTINGS_COMMON) --phases $(PHASES) --spares $(TILE_DIR)/reports/spares.txt | tee $(TILE_DIR)/reports/floorplan_check.txt; \
 	  exit $${PIPESTATUS[0]}
 
 # Whole sign-off of the routed tile
 tile-signoff: $(TILE_DIR)/6_final.gds
-	signoff run signoff/$(TILE).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TILE)
+	signoff run signoff/$(TILE)$(GRADE_SUFFIX).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TILE)
 
 # Whole sign-off of the routed top, which reads the tile's own whole run
 top-signoff: $(TOP_DIR)/6_final.gds views
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) -D tile_report=$(BUILD)/signoff/$(TILE)/report.json \
+	signoff run signoff/$(TOP)$(GRADE_SUFFIX).toml -D build=$(BUILD) -D tile_report=$(BUILD)/signoff/$(TILE)/report.json \
 	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP)
 
-# Whole sign-off from a clean build: the tile first, since the top's levels check reads its run,
-# then the project's own checks, each run even where another fails
-.PHONY: signoff
-signoff:
+# Whole sign-off of one grade from a clean build: the tile first, since the top's levels check
+# reads its run, then the project's own checks, each run even where another fails
+.PHONY: signoff signoff-grade everything
+signoff-grade:
 	$(MAKE) --no-print-directory all
 	$(MAKE) --no-print-directory tile-signoff
 	$(MAKE) --no-print-directory top-signoff
 	$(if $(ECO),$(MAKE) --no-print-directory eco-signoff)
-	$(MAKE) --no-print-directory -k signoff-own scan-sim handoff-check $(if $(ECO),eco-checks)
+	$(MAKE) --no-print-directory -k signoff-own scan-sim final-proof handoff-check-grade $(if $(ECO),eco-checks)
+
+# Every grade: the 1.06 GHz grade in BUILD, each other grade in BUILD/grade_NAME. SIGNOFF_PARALLEL=1
+# signs the grades off side by side; each grade's output then comes when it ends.
+grade_make = $(MAKE) --no-print-directory GRADE=$(1) BUILD=$(BUILD)/grade_$(1)
+.PHONY: $(GRADES:%=signoff-grade-%) $(GRADES:%=all-grade-%) signoff-grade-default
+signoff-grade-default:
+	$(MAKE) --no-print-directory signoff-grade
+$(GRADES:%=signoff-grade-%): signoff-grade-%:
+	$(call grade_make,$*) signoff-grade
+$(GRADES:%=all-grade-%): all-grade-%:
+	$(call grade_make,$*) all
+
+ifeq ($(GRADE),)
+everything: all $(GRADES:%=all-grade-%)
+
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory -k $(if $(filter 1,$(SIGNOFF_PARALLEL)),-j 2 --output-sync=recurse) \
+	  signoff-grade-default $(GRADES:%=signoff-grade-%) || status=1; \
+	$(MAKE) --no-print-directory -k dropin-check || status=1; \
+	exit $$status
+else
+everything: all
+
+signoff: signoff-grade
+endif
 
 # Landing checks
 # The model's self-test and the four-state reset run come first, since they take seconds.
 ci: model-check xcheck gate-check ci-flow early floorplan-check scan-sim $(if $(ECO),eco-ci)
-	signoff run signoff/$(TILE).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(TILE).quick
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants,faults --out $(BUILD)/signoff/$(TOP).quick
+	signoff run signoff/$(TILE)$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(TILE).quick
+	signoff run signoff/$(TOP)$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants,faults --out $(BUILD)/signoff/$(TOP).quick
 
 model-check:
 	python3 model/bps_model.py --selftest
@@ -425,7 +500,7 @@ $(OWN_DIR)/estimate/%.spef $(OWN_DIR)/estimate/%.v: $(HASH_DIR)/$(OWN_TAG)_estim
 # Each reads the top's SDC of its mode, whose clocks and case analysis reach the tiles through the
 # flat netlist; the tiles' own SDC are not read.
 FLAT_CORNERS := ss ff
-TOP_SHIFT_SDC := constraints/$(TOP).shift.sdc
+TOP_SHIFT_SDC := constraints/$(TOP)$(GRADE_SUFFIX).shift.sdc
 OWN_FLAT_LEVELS := $(foreach level,$(OWN_LEVELS),$(OWN_NETLIST_$(level)) $(OWN_SPEF_$(level)))
 OWN_FLAT_INPUTS := flow/flat_timing.tcl $(SETTINGS) $(TOP_SDC) $(OWN_FLAT_LEVELS)
 OWN_SHIFT_INPUTS := flow/flat_timing.tcl $(SETTINGS) $(TOP_SHIFT_SDC) $(OWN_FLAT_LEVELS)
@@ -512,7 +587,7 @@ $(foreach level,$(OWN_LEVELS),$(eval $(call content_hash,$(OWN_TAG)_targets_$(le
 $(OWN_DIR)/targets/%.passed: $(HASH_DIR)/$(OWN_TAG)_targets_%.sha
 	mkdir -p $(@D)
 	python3 scripts/check_floorplan.py --level $(OWN_LEVEL_$*) --stage $(if $(filter %/4_place,$(OWN_DB_$*)),placed,routed) \
-	  --def $(OWN_DB_$*).def --lef $(OWN_LEFS_$*) --settings $(SETTINGS) --phases $(PHASES) \
+	  --def $(OWN_DB_$*).def --lef $(OWN_LEFS_$*) --settings $(SETTINGS_COMMON) --phases $(PHASES) \
 	  --spares $(OWN_FOLDER_$*)/reports/spares.txt $(if $(and $(OWN_SPARE_USE),$(filter $(TOP),$*)),--spare-use $(OWN_SPARE_USE)) > $(@D)/$*.txt; \
 	  status=$$?; cat $(@D)/$*.txt; exit $$status
 	cp $(@D)/$*.txt $@
@@ -544,7 +619,7 @@ trunk-report: $(OWN_DIR)/trunk/ss.txt $(OWN_DIR)/trunk/ff.txt
 
 # The same on the sign-off's extraction of the top, and the correlation of the two
 TRUNK_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
-CLOCK_GROUPS := $(shell echo 'source flow/settings.tcl; puts $$clock_groups' | tclsh)
+CLOCK_GROUPS := $(call settings_value,$$clock_groups)
 $(foreach corner,ss ff,$(eval $(call content_hash,$(OWN_TAG)_trunk_signoff_$(corner),flow/trunk_report.tcl $(SETTINGS) $(TOP_SDC) $(CHECKED_TOP)/6_final.odb $(TRUNK_SIGNOFF)/parasitics/$(shell echo $(corner) | tr a-z A-Z).spef $(CHECKED_TILE)/views/$(TILE)_$(corner).lib,$(LAYOUT_VERSION))))
 $(OWN_DIR)/trunk/signoff_%.txt: $(HASH_DIR)/$(OWN_TAG)_trunk_signoff_%.sha
 	$(call layout,flow/trunk_report.tcl,$(OWN_DIR)/logs/trunk_signoff_$*.log,FLOW_CORNER=$* FLOW_INPUT=$(CHECKED_TOP)/6_final.odb \
@@ -563,9 +638,9 @@ trunk-correlation: $(OWN_DIR)/trunk/ss.txt $(OWN_DIR)/trunk/ff.txt $(OWN_DIR)/tr
 # as the sign-off counts it.
 .PHONY: power-groups
 POWER_SIGNOFF ?= $(BUILD)/signoff
-power_inputs = flow/power_groups.tcl $(SETTINGS) constraints/$(1).func.sdc $(2)/6_final.odb $(2)/6_final.spef \
+power_inputs = flow/power_groups.tcl $(SETTINGS) constraints/$(1)$(GRADE_SUFFIX).func.sdc $(2)/6_final.odb $(2)/6_final.spef \
   $(2)/6_route.odb $(POWER_SIGNOFF)/$(1)/activity/activity.tcl $(POWER_SIGNOFF)/$(1)/report.json
-power_variables = FLOW_DESIGN=$(1) FLOW_INPUT=$(2)/6_final.odb FLOW_SPEF=$(2)/6_final.spef FLOW_SDC=constraints/$(1).func.sdc \
+power_variables = FLOW_DESIGN=$(1) FLOW_INPUT=$(2)/6_final.odb FLOW_SPEF=$(2)/6_final.spef FLOW_SDC=constraints/$(1)$(GRADE_SUFFIX).func.sdc \
   FLOW_HOLD_TRACES='$(wildcard $(2)/reports/cts/hold_repair.txt) $(2)/reports/route/hold_repair.txt' FLOW_ACTIVITY=$(POWER_SIGNOFF)/$(1)/activity/activity.tcl \
   FLOW_SIGNOFF_REPORT=$(POWER_SIGNOFF)/$(1)/report.json
 

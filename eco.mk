@@ -204,7 +204,7 @@ eco-handoff: eco-final
 	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF)
 
 eco-handoff-check: eco-handoff
-	$(MAKE) --no-print-directory handoff-check $(ECO_HANDOFF)
+	$(MAKE) --no-print-directory handoff-check-grade $(ECO_HANDOFF)
 
 eco-checks:
 	$(MAKE) --no-print-directory -k eco-signoff-own eco-scan-sim eco-xcheck eco-handoff-check

@@ -1,6 +1,6 @@
 # Hand-off views of both levels, from each level's routed database; included after the Makefile
 
-.PHONY: handoff handoff-check
+.PHONY: handoff handoff-check handoff-check-grade
 
 # Inputs and outputs
 # Each level's views come from one database. Its GDS is by default the merged layout beside it
@@ -15,7 +15,7 @@ HANDOFF_TILE := $(HANDOFF_OUT)/$(TILE)
 HANDOFF_TOP := $(HANDOFF_OUT)/$(TOP)
 HANDOFF_LOGS := $(HANDOFF_OUT)/logs
 HANDOFF_MODES := func shift
-TOP_VIEW_SDC := constraints/$(TOP).views.sdc
+TOP_VIEW_SDC := constraints/$(TOP)$(GRADE_SUFFIX).views.sdc
 
 handoff_views = $(1).gds $(1).lef $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib) $(1).v $(1).pg.v $(1).spef \
   $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc)
@@ -61,9 +61,9 @@ $(eval $(call content_hash,$(HANDOFF_TAG)_tile_spef,flow/handoff_parasitics.tcl 
 $(HANDOFF_TILE)/$(TILE).spef: $(HASH_DIR)/$(HANDOFF_TAG)_tile_spef.sha
 	$(call layout,flow/handoff_parasitics.tcl,$(HANDOFF_LOGS)/$(TILE)_spef.log,FLOW_INPUT=$(HANDOFF_DB_TILE) FLOW_RESULT=$@)
 
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call content_hash,$(HANDOFF_TAG)_tile_sdc_$(mode),flow/handoff_constraints.tcl $(SETTINGS) constraints/$(TILE).$(mode).sdc $(HANDOFF_DB_TILE),$(LAYOUT_VERSION) $(HANDOFF_DB_TILE))))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call content_hash,$(HANDOFF_TAG)_tile_sdc_$(mode),flow/handoff_constraints.tcl $(SETTINGS) constraints/$(TILE)$(GRADE_SUFFIX).$(mode).sdc $(HANDOFF_DB_TILE),$(LAYOUT_VERSION) $(HANDOFF_DB_TILE))))
 $(HANDOFF_TILE)/$(TILE).%.sdc: $(HASH_DIR)/$(HANDOFF_TAG)_tile_sdc_%.sha
-	$(call layout,flow/handoff_constraints.tcl,$(HANDOFF_LOGS)/$(TILE)_sdc_$*.log,FLOW_INPUT=$(HANDOFF_DB_TILE) FLOW_SDC=constraints/$(TILE).$*.sdc FLOW_RESULT=$@)
+	$(call layout,flow/handoff_constraints.tcl,$(HANDOFF_LOGS)/$(TILE)_sdc_$*.log,FLOW_INPUT=$(HANDOFF_DB_TILE) FLOW_SDC=constraints/$(TILE)$(GRADE_SUFFIX).$*.sdc FLOW_RESULT=$@)
 
 $(HANDOFF_TILE)/views.txt: $(addprefix $(HANDOFF_TILE)/,$(call handoff_views,$(TILE)))
 	$(call handoff_listing,$(TILE),$(HANDOFF_DB_TILE),$(HANDOFF_GDS_TILE),$@)
@@ -91,10 +91,10 @@ $(HANDOFF_TOP)/$(TOP).spef: $(HASH_DIR)/$(HANDOFF_TAG)_top_spef.sha
 	$(call layout,flow/handoff_parasitics.tcl,$(HANDOFF_LOGS)/$(TOP)_spef.log,FLOW_INPUT=$(HANDOFF_DB_TOP) FLOW_RESULT=$@)
 
 HANDOFF_TOP_MACROS := FLOW_MACRO_LIBS_SS=$(HANDOFF_TILE)/$(TILE)_ss.lib FLOW_MACRO_LIBS_FF=$(HANDOFF_TILE)/$(TILE)_ff.lib
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call content_hash,$(HANDOFF_TAG)_top_sdc_$(mode),flow/handoff_constraints.tcl $(SETTINGS) constraints/$(TOP).$(mode).sdc $(HANDOFF_DB_TOP) $(HANDOFF_TILE)/$(TILE)_ss.lib $(HANDOFF_TILE)/$(TILE)_ff.lib,$(LAYOUT_VERSION) $(HANDOFF_DB_TOP))))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call content_hash,$(HANDOFF_TAG)_top_sdc_$(mode),flow/handoff_constraints.tcl $(SETTINGS) constraints/$(TOP)$(GRADE_SUFFIX).$(mode).sdc $(HANDOFF_DB_TOP) $(HANDOFF_TILE)/$(TILE)_ss.lib $(HANDOFF_TILE)/$(TILE)_ff.lib,$(LAYOUT_VERSION) $(HANDOFF_DB_TOP))))
 $(HANDOFF_TOP)/$(TOP).%.sdc: $(HASH_DIR)/$(HANDOFF_TAG)_top_sdc_%.sha
 	$(call layout,flow/handoff_constraints.tcl,$(HANDOFF_LOGS)/$(TOP)_sdc_$*.log,$(HANDOFF_TOP_MACROS) FLOW_INPUT=$(HANDOFF_DB_TOP) \
-	  FLOW_SDC=constraints/$(TOP).$*.sdc FLOW_RESULT=$@)
+	  FLOW_SDC=constraints/$(TOP)$(GRADE_SUFFIX).$*.sdc FLOW_RESULT=$@)
 
 $(HANDOFF_TOP)/views.txt: $(addprefix $(HANDOFF_TOP)/,$(call handoff_views,$(TOP)))
 	$(call handoff_listing,$(TOP),$(HANDOFF_DB_TOP),$(HANDOFF_GDS_TOP),$@,$(TILE))
@@ -115,7 +115,7 @@ $(HANDOFF_CHECK)/%/session.txt: FORCE
 	  FLOW_MODES='$(HANDOFF_MODES)' FLOW_BLOCKS='$(HANDOFF_BLOCKS_$*)' \
 	  FLOW_BLOCK_VIEWS='$(foreach block,$(HANDOFF_BLOCKS_$*),$(HANDOFF_OUT)/$(block))' FLOW_REPORT=$@)
 
-handoff-check: $(HANDOFF_CHECK)/$(TILE)/session.txt $(HANDOFF_CHECK)/$(TOP)/session.txt
+handoff-check-grade: $(HANDOFF_CHECK)/$(TILE)/session.txt $(HANDOFF_CHECK)/$(TOP)/session.txt
 	status=0; \
 	for level in $(TILE) $(TOP); do \
 	  $(HANDOFF_PYTHON) scripts/check_views.py --level $$level --views $(HANDOFF_OUT)/$$level \
@@ -124,4 +124,27 @@ handoff-check: $(HANDOFF_CHECK)/$(TILE)/session.txt $(HANDOFF_CHECK)/$(TOP)/sess
 	    $$([ $$level = $(TOP) ] && echo --blocks $(HANDOFF_TILE) --short-edges) \
 	    --output $(HANDOFF_CHECK)/$$level/check.txt || status=1; \
 	done; \
+	exit $$status
+
+# Both grades' views: this grade's, then each other grade's from its own build folder
+ifeq ($(GRADE),)
+handoff-check:
+	status=0; $(MAKE) --no-print-directory handoff-check-grade || status=1; \
+	$(foreach grade,$(GRADES),$(call grade_make,$(grade)) handoff-check-grade || status=1;) \
+	exit $$status
+else
+handoff-check: handoff-check-grade
+endif
+
+# Drop-in rule: each grade's abstract of each level has the 1.06 GHz grade's outline, pin names,
+# pin layers and pin positions (specification, Speed grades)
+.PHONY: dropin-check
+DROPIN_DIR := $(BUILD)/checks/dropin
+dropin-check:
+	mkdir -p $(DROPIN_DIR)
+	status=0; \
+	for grade in $(GRADES); do for level in $(TILE) $(TOP); do \
+	  python3 scripts/check_dropin.py --level $$level --reference $(HANDOFF_OUT)/$$level/$$level.lef \
+	    --grade $(BUILD)/grade_$$grade/handoff/$$level/$$level.lef --output $(DROPIN_DIR)/$${level}_$$grade.txt || status=1; \
+	done; done; \
 	exit $$status

@@ -58,6 +58,10 @@ set height [expr {$base + 2 * $tile_margin + $slope * $width}]
 # Snap the core to whole sites and to an even number of rows, so that the tile abuts the top's rails
 set core_sites [expr {int(ceil(($width - 2 * $tile_margin) / $site_width))}]
 set core_rows [expr {2 * int(ceil(($height - 2 * $tile_margin) / (2 * $row_height)))}]
+# A speed grade takes the 1.06 GHz grade's core, so that its outline and pins are the same
+if {[info exists tile_core]} {
+  lassign $tile_core core_sites core_rows
+}
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $tile_margin}]

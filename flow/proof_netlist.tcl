@@ -1,4 +1,4 @@
-# Netlist of a placed stage for the equivalence proof: the scan outputs, which the RTL ties low, are taken off
+# Netlist of a placed or routed tile for the equivalence proof: the scan outputs, which the RTL ties low, are taken off
 source [file join [file dirname [info script]] settings.tcl]
 
 read_db $::env(FLOW_INPUT)
@@ -10,5 +10,16 @@ foreach term [$block getBTerms] {
   }
 }
 
+# Taps, and on a routed level fillers and decaps, have no function
+set physical [list $tap_cell]
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    foreach pattern [concat $filler_cells {DECAP*}] {
+      if {[string match $pattern [$master getName]]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+}
 file mkdir [file dirname $::env(FLOW_RESULT)]
-write_verilog -remove_cells [list $tap_cell] $::env(FLOW_RESULT)
+write_verilog -remove_cells $physical $::env(FLOW_RESULT)

@@ -277,3 +277,11 @@ set recovery_steps {SLVT LVT LVT RVT}
 set recovery_kept_cells {ICG* TAPCELL* FILLER* DECAP*}
 set recovery_slvt_max_pct 28
 set recovery_rvt_min_pct 30
+
+# Speed grade
+# FLOW_GRADE names a grade other than the 1.06 GHz one, whose settings amend these
+# (specification, Speed grades).
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne "" && ![info exists grade]} {
+  set grade $::env(FLOW_GRADE)
+  source [file join $project_dir flow settings_$grade.tcl]
+}
