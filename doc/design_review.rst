@@ -85,6 +85,33 @@ well inside 40 ns. The reviewer did not check releases close to a rising edge, c
 K1 to K4 and K6 are fixed at commit e421cb0 and after, and K5 is listed in the verification notes,
 *Known gaps*.
 
+G1 to G5 came from a review of the 1.2 GHz grade's plan (the specification's *Speed grades*), by a
+reviewer who had no part in it, before any layout of the grade existed. The reviewer recomputed the
+section's figures against the requirements, the grade's limits and the sections that it leans on,
+and timed release 1.8's routed tile and top (run R30) at SS and FF on their extracted wires with the
+grade's constraints, in the layout tool's timer. On copies held in memory the reviewer then moved
+logic cells between flavours: every RVT cell to LVT, every logic cell to SLVT, and a stepwise
+promotion that makes the cells of every path under 10 ps one flavour faster until no such path is
+left or no cell on it can move. The reviewer ran the layout tool's setup repair on the all-SLVT
+tile, counted the ends under each level's hold margin at FF for each mix, priced the workload power
+of each mix at TT in OpenSTA with run R30's activity, and compared the grade's synthesis with the
+1.06 GHz grade's. Much held. The section's arithmetic recomputes, from the margins and their shares
+to the hop split, the hop hold terms, the top's inside budgets, the Vt table, the leakage weights
+and the drop and clock tables, and a NAND2x1 at SS is 19 to 25 % faster as LVT than as RVT and 15
+to 21 % faster as SLVT than as LVT. The grade's limits differ from the 1.06 GHz grade's only in the
+period of ``clk``, so none is looser. The critical cone reproduces (7,490 tile cells, -100.0 ps,
+-31.8 ns), as do ``in_*`` at +127.9 ps and ``out_*`` at +75.6 ps, and the worst hop through the
+views has +99.9 ps (tile 7 to tile 8). Every path that starts at a register closes by flavour alone
+on R30's layout. LVT for every RVT cell moves the tile's worst slack only from -100.0 to -97.2 ps,
+since the worst paths are LVT already, but the stepwise promotion brings every register path of the
+tile to +10.1 ps with 2,485 SLVT cells (18.5 %) and 61.2 % RVT, and the top to +11.2 ps with 814
+SLVT cells (7.4 %) and 78.3 % RVT, so neither cap binds. On those mixes 17 tile ends sit under the
+8 ps hold margin at FF (29 ps short in all, one of them an east output) and 83 top ends under 16 ps
+(none at the top's inputs), and no end misses hold. Added to R30's 77 and 176 hold buffers, that
+stays inside the aims of 200 and 350. The reviewer did not time the shift mode, TT or flat timing
+at 833 ps. The mixes are the reviewer's, on R30's placement, sizes and hold buffers, not the flow's.
+G1 to G5 are open.
+
 The "covered by" column names the testbench run (``+test=NAME`` of
 ``sagitta_bps_tb`` or ``bps_tile_tb``) or the flow run that shows the case.
 A case whose check is not built yet says so.
@@ -828,6 +855,66 @@ A case whose check is not built yet says so.
      - Fixed: the verification notes give the fault, the runs that catch it, its failing line and
        the lengths at which it passes.
      - The verification notes, *A design that needs a longer reset*.
+   * - G1
+     - The tile can't meet its own input budget at 833 ps with any flavour. On R30's tile at SS,
+       ``best_metric_in[45]`` to ``u_select.second_metric[50]`` has -52.8 ps as built and -13.3 ps
+       with every logic cell SLVT, and the layout tool's setup repair on that tile changes nothing.
+       The path is the select's ripple compare (eleven gates, seven of them OA, 277 ps after the
+       input buffer), an AND2 of fanout 18 (43 ps), the AO332 (44 ps) and a hold buffer (18 ps),
+       and the grade's synthesis maps the same compare. The stepwise promotion of every path stops at -15.0 ps with
+       22.3 % SLVT. The same hop has +99.9 ps through the views at the top, because the channel's
+       83.3 ps carries a 16 ps clock offset and a few ps of wire, and each tile keeps its own 30 ps
+       of uncertainty.
+     - high
+     - Open: split the hop by what each part needs at 833 ps. With an input delay of 334 ps (40 %)
+       and the output delay of 542 ps, the channel keeps 43 ps, and the stepwise promotion on R30's
+       tile closes every path at +10.0 ps with 20.0 % SLVT and 60.1 % RVT, leaving 18 ends under
+       the hold margin at FF. The top's hop check does not move.
+     - None yet. The grade's tile sign-off (timing) and path-units on the grade's tile would show it.
+   * - G2
+     - The grade's placed tile would lie above the utilization band. The grade keeps the 1.06 GHz
+       grade's rows (3,268.6 um²), and its synthesis gives 1,736.4 um² in 12,548 cells against
+       1,670.0 um² in 11,890. R30's placed tile fills 59.3 % of the rows in the floorplan check, so
+       the grade's would fill about 59.3 + 100 · 66.4 / 3,268.6 = 61.3 %, over the 61 % top of the
+       band (58 ± 3 %).
+     - medium
+     - Open: synthesize the grade as the 1.06 GHz grade is synthesized and leave the speed to the
+       layout's repair, which closed every path of R30's netlist by flavour alone once the input
+       delay is 334 ps (G1), or give the grade a band of its own with its reason.
+     - The floorplan check on the grade's placed tile (utilization).
+   * - G3
+     - The drop estimate leaves out the faster flavours' own switching power. On R30's tile with
+       R30's workload activity at TT, the leakiest mix that the rules allow (30 % RVT, 42 % LVT,
+       28 % SLVT) raises the dynamic power from 10.56 to 11.14 mW (+5.5 %), mostly internal power
+       (6.02 to 6.51 mW), and a mix that closes R30's register paths raises it by 3.0 %. At the
+       bound a tile takes 12.53 mW at 833 ps and the block 207 mW, with the top's own cells taken
+       alike, so the top drops 1.41 % and has 6 % of power in hand instead of 12 %. If the
+       synthesized tile's 4.0 % more area switches like the rest, the block takes about 215 mW and
+       the top drops 1.47 %.
+     - medium
+     - Open: carry the flavour term and the grade's area in the estimate, and name the grid change
+       that the top takes if the grade's first layout drops more than 1.5 %.
+     - The grade's top sign-off (power and ir checks).
+   * - G4
+     - The section says that every path loses the whole 110 ps, and that the tile's worst path
+       before recovery (+20.9 ps) would miss by 89.1 ps. The tile's port delays scale with the
+       period, so an input path loses 61 ps and an output path 39 ps. On R30's tile before recovery
+       the worst path at 943 ps is an input path (+19.1 ps), which has -41.9 ps at 833 ps, and the
+       worst at 833 ps is a register path at -71.0 ps (+39.0 ps at 943 ps).
+     - low
+     - Open: give the loss by kind of path and the measured -71.0 ps. The section's conclusion
+       stands.
+     - None (documents).
+   * - G5
+     - Two of the grade's Vt rules have no stage behind them. SLVT is to be freed from the first
+       repair after placement, but the flow's first setup repair is the clock tree stage's, which
+       frees SLVT already, and the grade's own settings change only the tile core. No stage counts
+       SLVT against 40 % before recovery, whose own bars are 28 % and 30 %.
+     - low
+     - Open: add a setup repair with SLVT to the placement stage and a count of SLVT after it, or
+       drop both rules. The reviewer's mixes needed at most 22.3 % SLVT, so the cap would not bind
+       on R30's layout.
+     - None yet.
 
 Noted without a shown failure
 -----------------------------
@@ -852,4 +939,8 @@ Noted without a shown failure
 - With the new tile's views in R21's top, the top's hold requirement at tile
   0's ``feed_data_in`` rises from 36.0 to 49.7 ps, so the top's hold repair
   must run again. It does in every build.
+- The speed grade's cone counts leave out the tie cells (13,405 and 10,451
+  timed cells against the Vt check's 13,415 and 10,930), and about 33 of the
+  tile cone's 206 SLVT cells are clock cells, which no swap moves. Neither
+  changes a conclusion.
 

@@ -1070,6 +1070,318 @@ The trunk's edges at the tile pins are 48 to 78 ps at SS, well within the 311 ps
 view allows at its ``clk`` pin. The tile's constraints model the slowest of them (see *Tile port
 timing*).
 
+Speed grades
+============
+
+The block is built in two speed grades. The 1.06 GHz grade runs ``clk`` at 943 ps. It is the
+default grade, in which releases 1.0 to 1.8 are built and which the sections above describe. The
+1.2 GHz grade runs ``clk`` at 833 ps. Both grades are the same design, with the same RTL
+(PHASES = 16), the same ports, the same pins and the same outlines of both levels (tile die
+32.886 × 108.540 um, top die 686.176 × 114.540 um). The latency of 28 cycles and the cycle
+behaviour given in *SAGITTA-BPS interface* hold for both. The 1.2 GHz grade takes its speed from
+the implementation alone: the Vt mix within its limits, sizing, placement, the clock tree and
+repair.
+
+Grades and the slot
+-------------------
+
+Each grade has its own constraints by mode, flow settings, design descriptions (which carry the
+clock periods), sign-off configurations and limits, build folder and hand-off views. The files of
+the 1.2 GHz grade carry ``_1200`` in their names, as its limits do
+(``signoff/bps_tile_1200.limits.toml`` and ``signoff/sagitta_bps_1200.limits.toml``). The grade's
+top is built on the grade's tile views. The two grades give the tile different port budgets (see
+*Hop budget at 833 ps*), so a row never mixes tiles of the two grades.
+
+Either grade must drop into the same slot of the chip. So the 1.2 GHz grade's abstract of each
+level has the same outline, pin names, pin layers and pin positions as the 1.06 GHz grade's, and
+a project check compares the two abstracts of each level, supply pins included, and fails on any
+difference. Blockages inside a level may differ between the grades and are not compared.
+
+The grade's limits are the 1.06 GHz grade's with ``clk`` at 833 ps, and none of them is looser. The
+1.06 GHz grade's die areas are the 1.2 GHz grade's maxima (3,570 um² a tile, 78,600 um² the top).
+Figures given in ns stay in ns, so only their count of clk cycles changes. The ring_clk bound of
+the ``rst_n`` minimum (5 ring_clk cycles, 40 ns) is 49 clk cycles at 833 ps, against 43 at 943 ps,
+and the crossings and the reset ports are bounded to one main period, 833 ps.
+
+Margins at 833 ps
+-----------------
+
+The uncertainty comes from the limits, and every margin of the repair and recovery steps from a
+difference between two tools or two extractions. None of them comes from the period, so the grade
+keeps each one in ps:
+
+- The setup and hold uncertainty, 30 ps and 8 ps, are given in ps by the limits of both grades.
+  At 833 ps the setup uncertainty is 3.6 % of the period, against 3.2 % at 943 ps.
+- The setup repair margin of 20 ps covers the wire estimates before routing. Their error grows
+  with a path's wire, and the grade's paths are the same logic on the same floorplan. Taken as a
+  share of the period (2.1 %), it would be 17.7 ps at 833 ps, which is looser, so it stays 20 ps.
+- The recovery reserve of 10 ps covers the ways in which the flow's extracted timing reads a path
+  better than the checks that judge it (up to 4, 1 and 0.15 ps, see *Setup reserve*) and the drift
+  of 6 ps between runs. None of these depends on the period. As a share it would be 8.8 ps, so it
+  stays 10 ps.
+- The hold margins (8 ps in the tile, 16 ps at the top) cover the extraction against the
+  sign-off's at FF and flat timing's reading of the west inputs. A hold check compares a launch and
+  a capture at the same clock edge, so no hold margin has the period in it.
+
+=============================  ==========  ==========  ==============================
+Margin                         943 ps      833 ps      Share of the period, 943 / 833
+=============================  ==========  ==========  ==============================
+setup uncertainty              30 ps       30 ps       3.2 / 3.6 %
+hold uncertainty               8 ps        8 ps        none
+setup, repair                  20 ps       20 ps       2.1 / 2.4 %
+setup, recovery reserve        10 ps       10 ps       1.1 / 1.2 %
+hold, tile / top               8 / 16 ps   8 / 16 ps   none
+=============================  ==========  ==========  ==============================
+
+A register-to-register path at SS thus has 833 - 30 - 20 = 783 ps at repair and may sit at
+833 - 30 - 10 = 793 ps after recovery, against 893 and 903 ps in the 1.06 GHz grade. Every path
+loses the whole 110 ps of the shorter period.
+
+Hop budget at 833 ps
+--------------------
+
+The hop keeps its split of the period:
+
+===========================================  =====  ==========  ==========
+Part                                         Share  At 943 ps   At 833 ps
+===========================================  =====  ==========  ==========
+inside the sender (register to east pin)     35 %   330 ps      291.55 ps
+channel wire and skew between neighbours     10 %   94 ps       83.3 ps
+inside the receiver (west pin to register)   55 %   519 ps      458.15 ps
+===========================================  =====  ==========  ==========
+
+In the tile's constraints the input delay is 45 % of the period (374.85 ps) and the output delay
+65 % (541.45 ps). Both are rounded up to whole ps, to 375 and 542 ps. A larger input delay leaves
+the receiver less time (458 ps) and a larger output delay leaves the sender less (291 ps), so
+neither tile's check is looser than its share, and the 0.7 ps that the two give up goes to the
+channel (84 ps). The 1.06 GHz grade's constraints are 424 and 613 ps. The north inputs take the
+same input delay, and the shift mode keeps 4.0 ns on both sides.
+
+The channel's 83.3 ps must cover the M4 wire across the 8 um channel, the neighbour step of the
+clock (up to 16 ps) and the on-chip variation on the part of the clock path that the two tiles do
+not share. The last two are the hop's clock offset, which is limited to 16 ps (12.9 ps at SS in
+run R30). That leaves about 67 ps for 8 um of wire into 1.7 to 3.7 fF, which takes a few ps. In
+the 1.06 GHz grade the worst hop had +211.1 ps of setup at SS and +46.2 ps of hold at FF (run R30).
+The same hop keeps about 101 ps of setup at 833 ps, so the hops are not where the grade is tight.
+
+The hop hold budget does not change. Its terms (*Hop hold budget*) are the guarantee of 36 ps, the
+hold uncertainty of 8 ps, the load term of 12 ps, the receiver's driver of 1 ps and the hop's clock
+offset of 16 ps, so 36 + 8 - 12 - 1 = 31 ps reach the receiver's pin and 31 - 16 = 15 ps are held.
+Each term is a delay at FF or a clock offset between two tiles at one edge, and none holds the
+period. The grade keeps the guarantee of 36 ps and the held time of 15 ps. Faster cells on an east
+output make it change earlier, and the sender's hold repair then buys the guarantee back with
+buffers on those outputs. The load term belongs to the port buffer as built, so it is measured
+again on the grade's tile.
+
+Top port budgets at 833 ps
+--------------------------
+
+The top's port budgets are the same in ps as in the 1.06 GHz grade and count from the mean clock
+arrival. What is left inside is the period less the outside budget less the 30 ps of setup
+uncertainty, as in *Tile port timing*. For ``in_*`` the period less the budget is
+833 - 425 = 408 ps, and 378 ps are left from the west pins to the input register. For ``out_*``
+it is 833 - 470 = 363 ps, and 333 ps are left from the output register to the east pins:
+
+================================  ===============  =============  =============
+Ports                             Outside          Inside, 943    Inside, 833
+================================  ===============  =============  =============
+``in_*`` to the input register    425 ps           488 ps         378 ps
+output register to ``out_*``      470 ps           443 ps         333 ps
+main scan ports                   40 %, 333.2 ps   535.8 ps       469.8 ps
+ring ports                        3.2 ns           4,770 ps       4,770 ps
+every port in scan shift          4 ns             5,970 ps       5,970 ps
+================================  ===============  =============  =============
+
+The outside budgets do not move with the period, so the whole 110 ps comes off the inside. The
+LLR outputs are where the grade is tightest at the top's ports, with 40 % of the period left
+inside against 47 % at 943 ps. A port register may sit up to 30 ps from the mean arrival (21.7 ps
+at SS in run R30), which at worst leaves 348 ps on the input side and 303 ps on the output side.
+Both paths are short, a register and a port buffer next to their pins. On release 1.8's routed top
+at SS with the grade's constraints, ``in_*`` has +127.9 ps and ``out_*`` +75.6 ps.
+
+Vt rules of the grade
+---------------------
+
+Synthesis maps to RVT and LVT as in the 1.06 GHz grade, and the clock network's buffers and gates
+stay SLVT. In the grade, SLVT is freed from the first repair after placement instead of after the
+clock tree, and repair may give it to any logic cell on a path that misses its setup margin at SS.
+No logic cell off such a path takes SLVT. Synthesis does not map SLVT, because its timing has no
+wires and charges the clock tree's latency to every output path, so it would put SLVT on paths that
+meet once the tree is built.
+
+Before recovery a level may have at most 40 % SLVT cells. Recovery then brings each level to at
+most 28 % SLVT and at least 30 % RVT, with every mode and corner meeting timing afterwards. The
+clock network's SLVT cells count in these shares. On release 1.8's cell counts this gives:
+
+=====  ======  ================  ===============  ===================  =================
+Level  Cells   SLVT, before      SLVT, after      RVT, after           Of these, clock
+               recovery (40 %)   recovery (28 %)  recovery (30 %)      network (SLVT)
+=====  ======  ================  ===============  ===================  =================
+tile   13,415  at most 5,366     at most 3,756    at least 4,025       68
+top    10,930  at most 4,372     at most 3,060    at least 3,279       72
+=====  ======  ================  ===============  ===================  =================
+
+The 1.06 GHz grade's figures for comparison (run R30):
+
+==================  ==========================  ==========================
+Level               RVT / LVT / SLVT before     RVT / LVT / SLVT after
+==================  ==========================  ==========================
+tile, 13,415 cells  49.7 / 40.1 / 10.2 %        77.2 / 21.0 / 1.8 %
+top, 10,930 cells   66.9 / 18.4 / 14.8 %        92.0 / 7.4 / 0.7 %
+==================  ==========================  ==========================
+
+The tile had +20.9 ps of setup at SS before recovery and +10.0 ps after it in the flow, and
+recovery refused 2,692 swaps from LVT to RVT on setup, so that many LVT cells already sat on paths
+that needed them at 943 ps.
+
+The critical cone is the set of cells with an output on a path that would miss at 833 ps. It was
+measured on release 1.8's routed tile at SS, and on its routed top, with their extracted wires,
+propagated clocks and the grade's constraints. In the tile the worst slack is -100.0 ps and the
+total -31.8 ns, and 7,490 of 13,405 timed cells (55.9 %) lie on missing paths: 4,624 RVT, 2,660
+LVT and 206 SLVT. In the top the worst slack is -100.0 ps and the total -9.9 ns, and 3,885 of
+10,451 cells (37.2 %) lie on missing paths: 3,126 RVT, 730 LVT and 29 SLVT.
+
+=====  =============================================  ===========
+Level  Paths                                          Worst slack
+=====  =============================================  ===========
+tile   inside the window                              -100.0 ps
+tile   phase table to rotator                         -100.0 ps
+tile   feed registers to rotator                      -100.0 ps
+tile   distance to window                             -99.8 ps
+tile   west metric inputs to select                   -52.8 ps
+tile   ``feed_data_out`` register to its pins         -26.5 ps
+tile   select to ``second_metric_out``                -12.6 ps
+top    inside the LLR unit                            -100.0 ps
+top    unwrapper to LLR unit                          -99.9 ps
+top    tile to unwrapper                              -99.9 ps
+top    configuration to LLR unit                      -99.6 ps
+top    hops, through the tile's views                 +99.9 ps
+=====  =============================================  ===========
+
+A worst slack of -100.0 ps is the recovery reserve of 10 ps less the 110 ps of the shorter period.
+Recovery at 943 ps had slowed these paths to its reserve, so the cone is larger than that of a
+layout built for 833 ps, and most of it is RVT that recovery put there. The cone is about twice the
+tile's SLVT allowance (7,490 against 3,756 cells) and above the top's (3,885 against 3,060), so
+SLVT can't go to the whole cone. LVT in place of RVT must close most of it, and SLVT is kept for
+the paths that LVT can't close. In the kit's tables at SS a NAND2x1 is about 20 % faster as LVT
+than as RVT and about 15 % faster as SLVT than as LVT. Note that the tile's worst path before
+recovery at 943 ps (+20.9 ps, with 10.2 % SLVT) would miss by 89.1 ps at 833 ps, so the flavour mix
+of the 1.06 GHz grade's closure alone does not reach the grade's period. Sizing, placement and the
+earlier SLVT repair must find the rest.
+
+Static drop at the grade
+------------------------
+
+The static drop scales with the current at a fixed supply and grid. The dynamic power scales with
+the frequency, by 943 / 833 = 1.132. The leakage scales with the Vt mix. By the kit's typical
+Liberty (TT, 0.7 V, 25 C) an INVx1 leaks 51.2 pW as RVT, 503.1 pW as LVT and 5,103.7 pW as SLVT,
+so 1 : 9.8 : 99.8. Weighting release 1.8's mixes after recovery by these ratios and moving them to
+the leakiest mix that the rules allow (30 % RVT, 42 % LVT, 28 % SLVT) multiplies the tile's leakage
+by 7.0 and the top's own by 13.8. That gives 52.5 uW a tile, 58.2 uW for the top's own cells and
+0.90 mW for the block. The same weighting from the tile's mix after recovery to its mix before
+gives 23.7 uW against the 17.96 uW measured, so the figures are a bound.
+
+=====================================  ==================  ==================
+Figure                                 Tile                Top (block)
+=====================================  ==================  ==================
+workload power, run R30                10.460 mW           172.77 mW
+leakage in it at TT, run R30           7.52 uW             124.6 uW
+dynamic power at 833 ps (× 1.132)      11.833 mW           195.44 mW
+leakage at the Vt rules' bound         52.5 uW             0.90 mW
+power at 833 ps                        11.885 mW           196.35 mW
+against run R30                        × 1.136             × 1.136
+static drop, run R30                   0.33 %              1.18 %
+expected static drop at 833 ps         0.375 % (2.6 mV)    1.34 % (9.4 mV)
+limit                                  0.5 % (3.5 mV)      1.5 % (10.5 mV)
+margin to the limit                    0.125 % (0.9 mV)    0.16 % (1.1 mV)
+power at which the limit is reached    15.85 mW (+33 %)    219.6 mW (+12 %)
+=====================================  ==================  ==================
+
+The estimate takes the grade's cells as switching like release 1.8's. Larger cells and more hold
+buffers add power that it leaves out, and the top, with 12 % in hand, is the level to watch. Its
+worst point is at the east block's clock leaf buffers (*Static drop of the top*), whose power
+scales with the frequency alone.
+
+Clocking at the grade
+---------------------
+
+The clock rules are the same in ps as in the 1.06 GHz grade:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 38 15 15
+
+   * - Rule
+     - Limit
+     - Why it does not scale with the period
+     - Share of 943 / 833 ps
+     - Run R30, SS / FF
+   * - skew over both levels
+     - 100 ps
+     - the block's limit, given in ps
+     - 10.6 / 12.0 %
+     - 43.0 / 25.0 ps
+   * - neighbour step
+     - 16 ps
+     - set by the hop hold budget at FF, which has no period term
+     - 1.7 / 1.9 %
+     - 9.6 / 9.3 ps
+   * - port registers from the mean
+     - 30 ps
+     - the top's port budgets are given in ps from the mean arrival
+     - 3.2 / 3.6 %
+     - 21.7 / 9.1 ps
+   * - mean insertion delay, SS / FF
+     - 350 / 200 ps
+     - the latency to which the chip balances the equalizer and the decoder, the same for
+       either grade in the slot
+     - 37.1 / 42.0 % at SS
+     - 345.9 / 239.4 ps
+
+The skew and the insertion delay are a larger share of the shorter period. Within a level the
+insertion delay is common to launch and capture, and costs setup only through the 5 % derate on
+the part of the clock path that two registers don't share. The clock cells are SLVT already, so
+the grade can't shorten the trees by their flavour. The trunk's wire is the same in both grades,
+so the FF miss of the insertion-delay budget (239.4 ps in run R30) stays open in the grade. The
+chip balances to the FF mean given in *SAGITTA-BPS integration notes*, so a grade whose FF mean is
+later than 239.4 ps does not fit the same balance, and its own figure must go to the chip.
+
+At FF the grade costs hold, although no hold figure has the period in it. More LVT and SLVT cells
+make the short paths faster as well, so we expect more hold buffers than the 1.06 GHz grade's aims
+of 200 a tile and 350 at the top (77 and 176 in run R30).
+
+The grades side by side
+-----------------------
+
+=============================================  ========================  ========================
+Figure                                         1.06 GHz grade            1.2 GHz grade
+=============================================  ========================  ========================
+``clk``, ``ring_clk``, shift                   943 ps, 8 ns, 10 ns       833 ps, 8 ns, 10 ns
+setup / hold uncertainty                       30 / 8 ps                 30 / 8 ps
+setup repair margin, recovery reserve          20 ps, 10 ps              20 ps, 10 ps
+hold margin, tile / top                        8 / 16 ps                 8 / 16 ps
+register-to-register time at repair, SS        893 ps                    783 ps
+hop: sender / channel / receiver               330 / 94 / 519 ps         291.55 / 83.3 / 458.15 ps
+tile input / output delay                      424 / 613 ps              375 / 542 ps
+hop guarantee, held time                       36 ps, 15 ps              36 ps, 15 ps
+``in_*`` / ``out_*`` outside                   425 / 470 ps              425 / 470 ps
+``in_*`` / ``out_*`` inside                    488 / 443 ps              378 / 333 ps
+main scan ports outside (40 %)                 377.2 ps                  333.2 ps
+ring ports, shift ports outside                3.2 ns, 4 ns              3.2 ns, 4 ns
+``rst_n`` minimum                              43 clk cycles             49 clk cycles
+SLVT before recovery                           not limited               at most 40 %
+SLVT after recovery                            at most 28 %              at most 28 %
+RVT after recovery                             at least 30 %             at least 30 %
+SLVT cells after recovery, tile / top          at most 3,756 / 3,060     at most 3,756 / 3,060
+static drop limit, tile / top                  0.5 / 1.5 %               0.5 / 1.5 %
+static drop, tile / top                        0.33 / 1.18 % (R30)       0.375 / 1.34 % expected
+skew, neighbour step, port registers           100, 16, 30 ps            100, 16, 30 ps
+mean insertion delay budget, SS / FF           350 / 200 ps              350 / 200 ps
+latency (limit)                                28 cycles (31)            28 cycles (31)
+throughput                                     8 symbols a cycle         8 symbols a cycle
+die area, tile / top (maximum)                 3,570 / 78,600 um²        3,570 / 78,600 um²
+=============================================  ========================  ========================
+
 Spare cells
 ===========
 
