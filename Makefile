@@ -428,7 +428,7 @@ signoff-grade:
 	$(MAKE) --no-print-directory tile-signoff
 	$(MAKE) --no-print-directory top-signoff
 	$(if $(ECO),$(MAKE) --no-print-directory eco-signoff)
-	$(MAKE) --no-print-directory -k signoff-own scan-sim final-proof handoff-check-grade $(if $(ECO),eco-checks)
+	$(MAKE) --no-print-directory -k signoff-own scan-sim xcheck final-proof handoff-check-grade $(if $(ECO),eco-checks)
 
 # Every grade: the 1.06 GHz grade in BUILD, each other grade in BUILD/grade_NAME. SIGNOFF_PARALLEL=1
 # signs the grades off side by side; each grade's output then comes when it ends.
@@ -461,6 +461,9 @@ endif
 ci: model-check xcheck gate-check ci-flow early floorplan-check scan-sim $(if $(ECO),eco-ci)
 	signoff run signoff/$(TILE)$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(TILE).quick
 	signoff run signoff/$(TOP)$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants,faults --out $(BUILD)/signoff/$(TOP).quick
+	$(foreach grade,$(if $(GRADE),,$(GRADES)),$(foreach level,$(TILE) $(TOP),signoff run signoff/$(level)_$(grade).toml -j $(SIGNOFF_JOBS) \
+	  --only lock,design --out $(BUILD)/signoff/$(level)_$(grade).quick;))
+	$(foreach grade,$(if $(GRADE),,$(GRADES)),$(call grade_make,$(grade)) early xcheck;)
 
 model-check:
 	python3 model/bps_model.py --selftest

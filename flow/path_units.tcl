@@ -91,6 +91,7 @@ foreach path $paths {
 set block [ord::get_db_block]
 array set cone {}
 set cone_total 0
+set cone_examples {}
 set cells_total 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -99,7 +100,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$master getName]
-  if {[string match "TAPCELL*" $name] || [string match "FILLER*" $name] || [string match "DECAP*" $name]} {
+  # Clock gates drive clock pins, whose slack is not a data path's
+  if {[string match "TAPCELL*" $name] || [string match "FILLER*" $name] || [string match "DECAP*" $name] || [string match "ICG*" $name]} {
     continue
   }
   incr cells_total
@@ -126,6 +128,9 @@ foreach inst [$block getInsts] {
   if {$late} {
     incr cone($vt)
     incr cone_total
+    if {[llength $cone_examples] < 20} {
+      lappend cone_examples "[$inst getName] $name"
+    }
   }
 }
 
@@ -147,5 +152,9 @@ foreach vt {RVT LVT SLVT} {
   puts $out [format "  %-5s %d" $vt [expr {[info exists cone($vt)] ? $cone($vt) : 0}]]
 }
 puts $out [format "slvt_allowance_28pct %d" [expr {int(floor(0.28 * $cells_total))}]]
+puts $out "first cells on missing paths:"
+foreach example $cone_examples {
+  puts $out "  $example"
+}
 close $out
 report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > [file rootname $result]_paths.txt
