@@ -40,6 +40,8 @@ VIEW_CORNERS := $(call settings_value,[string tolower $$view_corners])
 # common file, which the grades share for what it checks.
 SETTINGS := flow/settings.tcl $(if $(GRADE),flow/settings_$(GRADE).tcl)
 SETTINGS_COMMON := flow/settings.tcl
+# The tile's placed utilization is judged against 58 %, or against the grade's own target
+UTILIZATION_TARGET := $(call settings_value,[expr {[info exists tile_utilization_target] ? $$tile_utilization_target : 58.0}])
 
 include tools/tools.mk
 SIM_DIR := $(BUILD)/sim
@@ -391,7 +393,7 @@ pictures: $(PICTURES)
 # Floorplan and scan targets of the placed top
 top-floorplan-check: $(TOP_DIR)/4_place.odb $(TILE_LEF)
 	python3 scripts/check_floorplan.py --level top --def $(TOP_DIR)/4_place.def --lef $(LEFS) $(TILE_LEF) \
-	  --settings $(SETTINGS_COMMON) --phases $(PHASES) --spares $(TOP_DIR)/reports/spares.txt | tee $(TOP_DIR)/reports/floorplan_check.txt; \
+	  --settings $(SETTINGS_COMMON) --utilization-target $(UTILIZATION_TARGET) --phases $(PHASES) --spares $(TOP_DIR)/reports/spares.txt | tee $(TOP_DIR)/reports/floorplan_check.txt; \
 	  exit $${PIPESTATUS[0]}
 
 # Early sign-off of the placed top, with the tile's views
@@ -408,7 +410,7 @@ early: $(TILE_DIR)/4_place.odb $(TOP_DIR)/synth/$(TOP).v
 # Floorplan and scan targets of the placed tile
 floorplan-check: $(TILE_DIR)/4_place.odb
 	python3 scripts/check_floorplan.py --level tile --def $(TILE_DIR)/4_place.def --lef $(LEFS) \
-	  --settings $(SETTINGS_COMMON) --phases $(PHASES) --spares $(TILE_DIR)/reports/spares.txt | tee $(TILE_DIR)/reports/floorplan_check.txt; \
+	  --settings $(SETTINGS_COMMON) --utilization-target $(UTILIZATION_TARGET) --phases $(PHASES) --spares $(TILE_DIR)/reports/spares.txt | tee $(TILE_DIR)/reports/floorplan_check.txt; \
 	  exit $${PIPESTATUS[0]}
 
 # Whole sign-off of the routed tile
@@ -590,7 +592,7 @@ $(foreach level,$(OWN_LEVELS),$(eval $(call content_hash,$(OWN_TAG)_targets_$(le
 $(OWN_DIR)/targets/%.passed: $(HASH_DIR)/$(OWN_TAG)_targets_%.sha
 	mkdir -p $(@D)
 	python3 scripts/check_floorplan.py --level $(OWN_LEVEL_$*) --stage $(if $(filter %/4_place,$(OWN_DB_$*)),placed,routed) \
-	  --def $(OWN_DB_$*).def --lef $(OWN_LEFS_$*) --settings $(SETTINGS_COMMON) --phases $(PHASES) \
+	  --def $(OWN_DB_$*).def --lef $(OWN_LEFS_$*) --settings $(SETTINGS_COMMON) --utilization-target $(UTILIZATION_TARGET) --phases $(PHASES) \
 	  --spares $(OWN_FOLDER_$*)/reports/spares.txt $(if $(and $(OWN_SPARE_USE),$(filter $(TOP),$*)),--spare-use $(OWN_SPARE_USE)) > $(@D)/$*.txt; \
 	  status=$$?; cat $(@D)/$*.txt; exit $$status
 	cp $(@D)/$*.txt $@

@@ -113,7 +113,7 @@ def check_hop_pins(report, design):
                 f"hop pins on {HOP_LAYER}; others {wrong_layer[:5]}")
 
 
-def check_utilization(report, design, sizes, row_site_height, judged=True):
+def check_utilization(report, design, sizes, row_site_height, judged=True, target=TILE_UTILIZATION_PCT):
     area = 0.0
     missing = set()
     for component in design.components.values():
@@ -132,10 +132,10 @@ def check_utilization(report, design, sizes, row_site_height, judged=True):
     if not judged:
         print(f"note: utilization {utilization:.1f} % of the rows after the back end")
         return
-    low = TILE_UTILIZATION_PCT - TILE_UTILIZATION_TOLERANCE
-    high = TILE_UTILIZATION_PCT + TILE_UTILIZATION_TOLERANCE
+    low = target - TILE_UTILIZATION_TOLERANCE
+    high = target + TILE_UTILIZATION_TOLERANCE
     report.item(low <= utilization <= high, "utilization",
-                f"{utilization:.1f} % of the rows (target {TILE_UTILIZATION_PCT} % +- {TILE_UTILIZATION_TOLERANCE})")
+                f"{utilization:.1f} % of the rows (target {target} % +- {TILE_UTILIZATION_TOLERANCE})")
 
 
 def check_core_keepout(report, design, sizes, row_site_height):
@@ -490,6 +490,9 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", required=True)
+    # A speed grade that keeps another grade's core gives the share of it that its own netlist was
+    # placed for (specification, Speed grades)
+    parser.add_argument("--utilization-target", type=float, default=TILE_UTILIZATION_PCT)
     parser.add_argument("--phases", type=int, default=16)
     parser.add_argument("--row-height", type=float, default=0.27)
     parser.add_argument("--stage", choices=["placed", "routed"], default="placed")
@@ -517,7 +520,8 @@ def main():
     if arguments.level == "tile":
         long_edge = check_pin_edges(report, design, TILE_EDGES)
         check_hop_pins(report, design)
-        check_utilization(report, design, sizes, arguments.row_height, arguments.stage == "placed")
+        check_utilization(report, design, sizes, arguments.row_height, arguments.stage == "placed",
+                          arguments.utilization_target)
         check_core_keepout(report, design, sizes, arguments.row_height)
     else:
         long_edge = check_pin_edges(report, design, TOP_EDGES)
