@@ -12,6 +12,19 @@ bps_tile,setup_slack_ns,0.008153
 bps_tile,synth_cells,11890
 bps_tile,timed_endpoints,9034
 bps_tile,wire_length_um,68881.2
+bps_tile_1200,bench_latency_cycles,9
+bps_tile_1200,cell_area_um2,2046.54
+bps_tile_1200,core_area_um2,3268.63
+bps_tile_1200,die_area_um2,3569.45
+bps_tile_1200,excepted_endpoints,0
+bps_tile_1200,exceptions,2
+bps_tile_1200,hold_slack_ns,0.007147
+bps_tile_1200,period_ns,0.833
+bps_tile_1200,power_mw,12.1942
+bps_tile_1200,setup_slack_ns,0.011201
+bps_tile_1200,synth_cells,12548
+bps_tile_1200,timed_endpoints,9034
+bps_tile_1200,wire_length_um,70478
 sagitta_bps,bench_latency_cycles,28
 sagitta_bps,bench_symbols_per_cycle,8
 sagitta_bps,cell_area_um2,1415.6
@@ -27,6 +40,21 @@ sagitta_bps,setup_slack_ns,0.01418
 sagitta_bps,synth_cells,8441
 sagitta_bps,timed_endpoints,21446
 sagitta_bps,wire_length_um,106377
+sagitta_bps_1200,bench_latency_cycles,28
+sagitta_bps_1200,bench_symbols_per_cycle,8
+sagitta_bps_1200,cell_area_um2,1432.5
+sagitta_bps_1200,core_area_um2,76822.8
+sagitta_bps_1200,die_area_um2,78594.6
+sagitta_bps_1200,excepted_endpoints,440
+sagitta_bps_1200,exceptions,18
+sagitta_bps_1200,hold_slack_ns,0.015502
+sagitta_bps_1200,max_delays_ns,0.833
+sagitta_bps_1200,period_ns,0.833
+sagitta_bps_1200,power_mw,201.321
+sagitta_bps_1200,setup_slack_ns,0.015
+sagitta_bps_1200,synth_cells,8662
+sagitta_bps_1200,timed_endpoints,21446
+sagitta_bps_1200,wire_length_um,106004
 sagitta_bps_eco1,bench_latency_cycles,28
 sagitta_bps_eco1,bench_symbols_per_cycle,8
 sagitta_bps_eco1,cell_area_um2,1450.67
