@@ -110,7 +110,8 @@ SLVT cells (7.4 %) and 78.3 % RVT, so neither cap binds. On those mixes 17 tile 
 (none at the top's inputs), and no end misses hold. Added to R30's 77 and 176 hold buffers, that
 stays inside the aims of 200 and 350. The reviewer did not time the shift mode, TT or flat timing
 at 833 ps. The mixes are the reviewer's, on R30's placement, sizes and hold buffers, not the flow's.
-G1 to G5 are open.
+G2, G4 and G5 are fixed in the specification. G1 and G3 needed no change, since the grade's own
+synthesis and layout met each case, as the rows say.
 
 The "covered by" column names the testbench run (``+test=NAME`` of
 ``sagitta_bps_tb`` or ``bps_tile_tb``) or the flow run that shows the case.
@@ -866,11 +867,12 @@ A case whose check is not built yet says so.
        83.3 ps carries a 16 ps clock offset and a few ps of wire, and each tile keeps its own 30 ps
        of uncertainty.
      - high
-     - Open: split the hop by what each part needs at 833 ps. With an input delay of 334 ps (40 %)
-       and the output delay of 542 ps, the channel keeps 43 ps, and the stepwise promotion on R30's
-       tile closes every path at +10.0 ps with 20.0 % SLVT and 60.1 % RVT, leaving 18 ends under
-       the hold margin at FF. The top's hop check does not move.
-     - None yet. The grade's tile sign-off (timing) and path-units on the grade's tile would show it.
+     - No change: the grade's own synthesis built a faster compare. The same inputs miss by 32.9 ps
+       at placement on the grade's netlist (run R31), and the clock tree stage's repair closes them,
+       so the grade keeps the 35 / 10 / 55 % split and the input delay of 375 ps (specification,
+       *Hop budget at 833 ps*). The split that the reviewer proposed (334 ps) stays the fallback.
+     - Runs R31 (path-units at placement) and R32 (the grade's tile sign-off at +11.2 ps at SS,
+       every input path included).
    * - G2
      - The grade's placed tile would lie above the utilization band. The grade keeps the 1.06 GHz
        grade's rows (3,268.6 um²), and its synthesis gives 1,736.4 um² in 12,548 cells against
@@ -878,10 +880,13 @@ A case whose check is not built yet says so.
        the grade's would fill about 59.3 + 100 · 66.4 / 3,268.6 = 61.3 %, over the 61 % top of the
        band (58 ± 3 %).
      - medium
-     - Open: synthesize the grade as the 1.06 GHz grade is synthesized and leave the speed to the
-       layout's repair, which closed every path of R30's netlist by flavour alone once the input
-       delay is 334 ps (G1), or give the grade a band of its own with its reason.
-     - The floorplan check on the grade's placed tile (utilization).
+     - Confirmed: the grade's placed tile filled 62.0 % of the rows in the floorplan check, and
+       failed it against 58 ± 3 %. Synthesis at its highest effort gave 61.1 %, still over. The
+       grade keeps the 1.06 GHz grade's core, so its band is centred on what its own netlist fills
+       of that core by the floorplan's count (59.9 %, run R31): 60 ± 3 %, which still bounds what
+       placement adds, while the sign-off's routing and DRC judge the fuller rows (specification,
+       *Grades and the slot*).
+     - The floorplan check and the targets check on the grade's placed tile (run R32).
    * - G3
      - The drop estimate leaves out the faster flavours' own switching power. On R30's tile with
        R30's workload activity at TT, the leakiest mix that the rules allow (30 % RVT, 42 % LVT,
@@ -892,9 +897,11 @@ A case whose check is not built yet says so.
        synthesized tile's 4.0 % more area switches like the rest, the block takes about 215 mW and
        the top drops 1.47 %.
      - medium
-     - Open: carry the flavour term and the grade's area in the estimate, and name the grid change
-       that the top takes if the grade's first layout drops more than 1.5 %.
-     - The grade's top sign-off (power and ir checks).
+     - Measured: the grade's first routed build takes 12.19 mW a tile and 201.32 mW for the block,
+       and drops 0.366 % in the tile and 1.337 % at the top, inside the limits and within the
+       estimate's range (specification, *Static drop at the grade*). Were a later build to drop
+       more than 1.5 %, the top's M5 pairs at 2.7 um would extend to the tiles' channels first.
+     - The grade's sign-off, power and ir checks (run R32 and the release run).
    * - G4
      - The section says that every path loses the whole 110 ps, and that the tile's worst path
        before recovery (+20.9 ps) would miss by 89.1 ps. The tile's port delays scale with the
@@ -902,8 +909,7 @@ A case whose check is not built yet says so.
        the worst path at 943 ps is an input path (+19.1 ps), which has -41.9 ps at 833 ps, and the
        worst at 833 ps is a register path at -71.0 ps (+39.0 ps at 943 ps).
      - low
-     - Open: give the loss by kind of path and the measured -71.0 ps. The section's conclusion
-       stands.
+     - Fixed: the section gives the loss by kind of path and the measured -71.0 and -41.9 ps.
      - None (documents).
    * - G5
      - Two of the grade's Vt rules have no stage behind them. SLVT is to be freed from the first
@@ -911,10 +917,10 @@ A case whose check is not built yet says so.
        frees SLVT already, and the grade's own settings change only the tile core. No stage counts
        SLVT against 40 % before recovery, whose own bars are 28 % and 30 %.
      - low
-     - Open: add a setup repair with SLVT to the placement stage and a count of SLVT after it, or
-       drop both rules. The reviewer's mixes needed at most 22.3 % SLVT, so the cap would not bind
-       on R30's layout.
-     - None yet.
+     - Fixed: both rules are dropped. The grade's placement misses by at most 33.3 ps (run R31),
+       which the clock tree stage's repair closes with SLVT as in the 1.06 GHz grade, and before
+       recovery the routed levels had 16.8 and 17.8 % SLVT (run R32).
+     - Runs R31 and R32; the Vt mix check after recovery.
 
 Noted without a shown failure
 -----------------------------

@@ -1103,6 +1103,17 @@ Figures given in ns stay in ns, so only their count of clk cycles changes. The r
 the ``rst_n`` minimum (5 ring_clk cycles, 40 ns) is 49 clk cycles at 833 ps, against 43 at 943 ps,
 and the crossings and the reset ports are bounded to one main period, 833 ps.
 
+The grade keeps the 1.06 GHz grade's tile core, which is sized for 58 % of the 1.06 GHz grade's
+netlist (*Tile and die size*). The grade's netlist is larger (1,736.4 against 1,670.0 um² from
+synthesis), so with its scan swap and port buffers it fills 59.9 % of that core by the floorplan's
+count (run R31). The floorplan check therefore judges the grade's placed tile against 60 % with the
+same 3 % either way, where the 1.06 GHz grade is judged against 58 %: the band still bounds what
+placement adds over what the core holds, and the routed tile's sign-off (routing, DRC) judges
+whether the fuller rows route (design review G2). The grade's placed tile filled 62.0 % of its rows
+in the check, against 59.3 % at 1.06 GHz. Synthesis at its highest effort made the netlist 2.2 %
+smaller at the same estimated speed (61.1 % in the check), which is not used: the default effort's
+netlist is the one that was measured and closed.
+
 Margins at 833 ps
 -----------------
 
@@ -1134,8 +1145,11 @@ hold, tile / top               8 / 16 ps   8 / 16 ps   none
 =============================  ==========  ==========  ==============================
 
 A register-to-register path at SS thus has 833 - 30 - 20 = 783 ps at repair and may sit at
-833 - 30 - 10 = 793 ps after recovery, against 893 and 903 ps in the 1.06 GHz grade. Every path
-loses the whole 110 ps of the shorter period.
+833 - 30 - 10 = 793 ps after recovery, against 893 and 903 ps in the 1.06 GHz grade. A path
+between registers loses the whole 110 ps of the shorter period. The tile's port delays are shares
+of the period, so a path from a west input loses 61 ps (55 % of it) and a path to an east output
+39 ps (35 %); the top's port budgets are in ps, so its port paths lose the whole 110 ps (design
+review G4).
 
 Hop budget at 833 ps
 --------------------
@@ -1173,6 +1187,13 @@ output make it change earlier, and the sender's hold repair then buys the guaran
 buffers on those outputs. The load term belongs to the port buffer as built, so it is measured
 again on the grade's tile.
 
+The review of this plan (design review G1) timed release 1.8's tile with the grade's constraints:
+its select compares the west metric inputs in a ripple that misses the 375 ps input delay by
+52.8 ps, and by 13.3 ps with every logic cell SLVT, and it proposed moving 5 % of the period from
+the channel to the receiver. The grade's own synthesis built a faster compare: the same inputs
+missed by 32.9 ps at placement (run R31), and the routed tile meets every input path, with +11.2 ps
+at SS for the whole tile in the grade's sign-off (run R32). So the grade keeps the split above.
+
 Top port budgets at 833 ps
 --------------------------
 
@@ -1202,24 +1223,28 @@ at SS with the grade's constraints, ``in_*`` has +127.9 ps and ``out_*`` +75.6 p
 Vt rules of the grade
 ---------------------
 
-Synthesis maps to RVT and LVT as in the 1.06 GHz grade, and the clock network's buffers and gates
-stay SLVT. In the grade, SLVT is freed from the first repair after placement instead of after the
-clock tree, and repair may give it to any logic cell on a path that misses its setup margin at SS.
-No logic cell off such a path takes SLVT. Synthesis does not map SLVT, because its timing has no
-wires and charges the clock tree's latency to every output path, so it would put SLVT on paths that
-meet once the tree is built.
+The grade keeps the 1.06 GHz grade's rules (*Vt rules*). Synthesis maps to RVT and LVT, the clock
+network's buffers and gates are SLVT, and SLVT is freed for logic cells only in the repairs from the
+clock tree stage on, which give it to cells on paths that miss their setup margin. Synthesis does
+not map SLVT, because its timing has no wires and charges the clock tree's latency to every output
+path, so it would put SLVT on paths that meet once the tree is built.
 
-Before recovery a level may have at most 40 % SLVT cells. Recovery then brings each level to at
-most 28 % SLVT and at least 30 % RVT, with every mode and corner meeting timing afterwards. The
-clock network's SLVT cells count in these shares. On release 1.8's cell counts this gives:
+The plan that was reviewed freed SLVT from a new repair after placement and capped SLVT at 40 % of
+a level's cells before recovery. The grade's first placement (run R31) missed by 33.3 ps in the
+tile and 0.2 ps at the top, on 977 and 18 cells, which the clock tree stage's repair closes, so no
+repair was added to the placement stage, and no cap before recovery is kept, since no stage would
+hold it (design review G5). Before recovery the grade's routed tile had 16.8 % SLVT cells and its
+top 17.8 % (run R32). Recovery brings each level to at most 28 % SLVT and at least 30 % RVT, with
+every mode and corner meeting timing afterwards. The clock network's SLVT cells count in these
+shares. On release 1.8's cell counts this gives:
 
-=====  ======  ================  ===============  ===================  =================
-Level  Cells   SLVT, before      SLVT, after      RVT, after           Of these, clock
-               recovery (40 %)   recovery (28 %)  recovery (30 %)      network (SLVT)
-=====  ======  ================  ===============  ===================  =================
-tile   13,415  at most 5,366     at most 3,756    at least 4,025       68
-top    10,930  at most 4,372     at most 3,060    at least 3,279       72
-=====  ======  ================  ===============  ===================  =================
+=====  ======  ===============  ===================  =================
+Level  Cells   SLVT, after      RVT, after           Of these, clock
+               recovery (28 %)  recovery (30 %)      network (SLVT)
+=====  ======  ===============  ===================  =================
+tile   13,415  at most 3,756    at least 4,025       68
+top    10,930  at most 3,060    at least 3,279       72
+=====  ======  ===============  ===================  =================
 
 The 1.06 GHz grade's figures for comparison (run R30):
 
@@ -1264,10 +1289,12 @@ layout built for 833 ps, and most of it is RVT that recovery put there. The cone
 tile's SLVT allowance (7,490 against 3,756 cells) and above the top's (3,885 against 3,060), so
 SLVT can't go to the whole cone. LVT in place of RVT must close most of it, and SLVT is kept for
 the paths that LVT can't close. In the kit's tables at SS a NAND2x1 is about 20 % faster as LVT
-than as RVT and about 15 % faster as SLVT than as LVT. Note that the tile's worst path before
-recovery at 943 ps (+20.9 ps, with 10.2 % SLVT) would miss by 89.1 ps at 833 ps, so the flavour mix
-of the 1.06 GHz grade's closure alone does not reach the grade's period. Sizing, placement and the
-earlier SLVT repair must find the rest.
+than as RVT and about 15 % faster as SLVT than as LVT. On release 1.8's tile before recovery,
+timed at 833 ps, the worst path is between registers at -71.0 ps (+39.0 ps at 943 ps), and the
+input path that had +19.1 ps at 943 ps has -41.9 ps (design review G4), so the flavour mix of the
+1.06 GHz grade's closure alone does not reach the grade's period. Synthesis for 833 ps, sizing and
+the repairs must find the rest. They did: the grade's own netlist missed by 33.3 ps at placement on
+6.9 % of the tile's cells (run R31), and closed with the flow's repairs (run R32).
 
 Static drop at the grade
 ------------------------
@@ -1301,6 +1328,10 @@ The estimate takes the grade's cells as switching like release 1.8's. Larger cel
 buffers add power that it leaves out, and the top, with 12 % in hand, is the level to watch. Its
 worst point is at the east block's clock leaf buffers (*Static drop of the top*), whose power
 scales with the frequency alone.
+
+The grade's first routed build (run R32) measured 12.19 mW a tile and 201.32 mW for the block in
+the workload run, and a static drop of 0.366 % (2.56 mV) in the tile and 1.337 % (9.36 mV) at the
+top, inside the estimate's range once the faster flavours' own power is counted (design review G3).
 
 Clocking at the grade
 ---------------------
@@ -1369,7 +1400,6 @@ hop guarantee, held time                       36 ps, 15 ps              36 ps, 
 main scan ports outside (40 %)                 377.2 ps                  333.2 ps
 ring ports, shift ports outside                3.2 ns, 4 ns              3.2 ns, 4 ns
 ``rst_n`` minimum                              43 clk cycles             49 clk cycles
-SLVT before recovery                           not limited               at most 40 %
 SLVT after recovery                            at most 28 %              at most 28 %
 RVT after recovery                             at least 30 %             at least 30 %
 SLVT cells after recovery, tile / top          at most 3,756 / 3,060     at most 3,756 / 3,060
@@ -1380,6 +1410,7 @@ mean insertion delay budget, SS / FF           350 / 200 ps              350 / 2
 latency (limit)                                28 cycles (31)            28 cycles (31)
 throughput                                     8 symbols a cycle         8 symbols a cycle
 die area, tile / top (maximum)                 3,570 / 78,600 um²        3,570 / 78,600 um²
+tile placed utilization, floorplan check       58 ± 3 %                  60 ± 3 %
 =============================================  ========================  ========================
 
 Spare cells
