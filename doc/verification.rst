@@ -726,6 +726,38 @@ SE too) is on its cluster's tie net, no output has a load, and no spare flop is 
 The equivalence proofs and the sign-off's gate-level runs take the final netlists with the spares
 in them.
 
+The 1.2 GHz grade
+-----------------
+
+The 1.2 GHz grade has the same RTL and the same benches, and its checks run at its own period
+(specification, *Speed grades*). Its design descriptions give ``clk`` at 0.833 ns, and the
+sign-off adds the first clock's period to every bench run, so the grade's sign-off runs the top's
+and the tile's benches, the extra bench, the coverage and mutant runs and the top's four faults at
+833 ps. The benches work out ``rst_n``'s minimum there as 49 clk cycles (``ring_rst_n`` stays at 5
+ring_clk cycles). The fault ``slip_count_wraps`` runs the extra bench's saturation run through
+``make GRADE=1200 seeds``, at the grade's period. The project's own simulations take the period
+from the grade's design description too:
+
+- ``make GRADE=1200 xcheck``: the four-state reset run passed from X and from a random start at
+  833 ps (1,297 cycles, 1,388 output checks, 0 errors; outputs unknown for the first 20 cycles
+  from X).
+- ``make GRADE=1200 gate-check``: the clock gate rule held in all four runs (102 gate cells at
+  the top, 6 in the tile, 0 errors).
+- ``make GRADE=1200 seeds SEED_JOBS=2``: all 420 runs passed at 833 ps (seeds 1 to 20, the same
+  runs as at 943 ps), in ``build/grade_1200/sim/seeds/table.txt``. The benches printed their
+  minimums as 49 ``rst_n`` and 5 ``ring_rst_n`` cycles, ``reset_commit`` held 150 and 44 resets at
+  the minimum as it meant to at seed 1, and at every seed ``main_reset`` hit its ring edge in all 10
+  trials and ``aimed_commit`` in all 16.
+- ``make GRADE=1200 scan-sim``: on the grade's placed netlists, 16 of 16 tile chains and 17 of 17
+  top chains shift as stitched.
+- ``make GRADE=1200 final-proof``: the grade's final netlists of both levels are equal to the RTL
+  (and so are the 1.06 GHz grade's, with ``make final-proof``).
+
+``make dropin-check`` compares each level's hand-off abstract of the grade with the 1.06 GHz
+grade's, and passed on both levels in runs R32 and R33. On a copy of the grade's tile abstract with
+``best_metric_in[0]`` moved one M4 track north it failed with ``signal pin positions: 1 of 1035
+pins differ`` (run R32). The grade's flat timing, hops and clock rules are in run R33's record.
+
 Known gaps
 ----------
 

@@ -41,6 +41,8 @@ R27   ECO 2 top      e4bcbe9     release, sign-off   +20.0     0        +10.8 FF
 R28   both           9f7c825     release, sign-off   +10.0     0        +10.0 FF  \-        0      13,488 cells tile, 10,990 top; 168 / 180 hold buffers, 10 ps reserve
 R29   both           4ea7eb9     release, sign-off   +10.0     0        +8.8 FF   \-        0      13,415 cells tile, 10,930 top; SLVT clock trees, 77 / 176 hold buffers
 R30   both           e421cb0     release, sign-off   +10.0     0        +8.8 FF   \-        0      13,415 cells tile, 10,930 top; R29's layout, benches at the minimum resets
+R31   both, 1.2 GHz  29de593     placement           -33.3     -3,147   +15.9     \-        \-     1.2 GHz grade: 12,548 cells tile synthesized (1,736 um²), 977 tile cells on missing paths
+R32   both, 1.2 GHz  29de593     routed, sign-off    +10.0     0        +7.4 FF   1 / 2     0      14,331 cells tile, 11,157 top; release 1.8's flow, sign-off PASS, own checks but FF insertion
 ====  =============  ==========  ==================  ========  =======  ========  ========  =====  ===========
 
 Records: ``r01_first_synthesis.rst``, ``r02_tile_placement.rst``, ``r03_top_placement.rst``, ``r04_tile_route.rst``,
@@ -53,4 +55,5 @@ Records: ``r01_first_synthesis.rst``, ``r02_tile_placement.rst``, ``r03_top_plac
 the base 2 trials before it), with ``r26_signoff.txt``, ``r27_eco2.rst`` (R27 and the ECO 2 trials
 before it), with ``r27_signoff.txt``, ``r28_base3.rst`` (R28 and the base 3 trials before it), with
 ``r28_signoff.txt``, ``r29_base4.rst`` (R29 and the base 4 trials before it), with
-``r29_signoff.txt``, ``r30_release18.rst`` (R30), with ``r30_signoff.txt``.
+``r29_signoff.txt``, ``r30_release18.rst`` (R30), with ``r30_signoff.txt``,
+``r31_grade1200_measure.rst`` (R31), ``r32_grade1200_first.rst`` (R32).
