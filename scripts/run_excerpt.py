@@ -5,11 +5,12 @@ import re
 import sys
 
 log, rel_tile, rel_top, commit, run = sys.argv[1:6]
-out = [f"Excerpt of make signoff THREADS=8 at commit {commit} from a clean checkout (run {run}), one line per check "
+grade = f", {sys.argv[6]}" if len(sys.argv) > 6 else ""
+out = [f"Excerpt of make signoff THREADS=8 at commit {commit} from a clean checkout (run {run}{grade}), one line per check "
        "of the tile and the top, and the lines of the own checks that judge, written by scripts/run_excerpt.py from its log"]
 level = None
 own = False
-own_re = re.compile(r"^(FAIL |result |\d+ passed, \d+ failed|trunk_nets_over|tile_pins_over|hold_buffers_added|total_mw|  (RVT|LVT|SLVT) |leakage_uw|block_leakage_uw|\d+ of \d+ chains|bps_tile PASS|sagitta_bps PASS|bps_tile FAIL|sagitta_bps FAIL)")
+own_re = re.compile(r"^(FAIL |result |\d+ passed, \d+ failed|trunk_nets_over|tile_pins_over|hold_buffers_added|total_mw|  (RVT|LVT|SLVT) |leakage_uw|block_leakage_uw|\d+ of \d+ chains|(bps_tile|sagitta_bps)(_\d+)? (PASS|FAIL)|reset check:|clock gate check:|touch \S+/final_proof/passed)")
 for line in open(log, errors="replace"):
     line = line.rstrip("\n")
     m = re.match(r"^signoff \S+: (\S+) \(block", line)
@@ -19,7 +20,7 @@ for line in open(log, errors="replace"):
         out.append(f"{level}: {line}"); continue
     if level and line.startswith("SIGNOFF "):
         out.append(f"{level}: {line}")
-        if level == "sagitta_bps":
+        if level.startswith("sagitta_bps"):
             out.append("own checks (build/checks, build/sim, build/handoff):"); own = True
         level = None; continue
     if own and own_re.match(line) and not line.startswith("  ok"):
