@@ -41,7 +41,8 @@ Clocks
 ======
 
 ``clk`` is 943 ps (1.06 GHz) and ``ring_clk`` 8 ns (125 MHz), asynchronous to each other. In
-scan shift both run at 10 ns.
+scan shift both run at 10 ns. The 1.2 GHz grade runs ``clk`` at 833 ps; its figures are in
+*Speed grades* below, and this section gives the 1.06 GHz grade's.
 
 The port budgets assume that the equalizer's launching registers and the decoder's capturing
 registers see ``clk`` with the same insertion delay as the block's own registers. The chip
@@ -84,7 +85,9 @@ Reusing the tile
 The block is a row of sixteen copies of the hardened tile ``bps_tile``, and the hand-off includes
 the tile's own views and constraints. A chip that places the tile in a row of its own inherits the
 hop budgets below, with port delays counted from the mean clock arrival at the tile's registers, as
-the tile's constraints set them with the sign-off's reference register.
+the tile's constraints set them with the sign-off's reference register. The setup figures are the
+1.06 GHz grade's; the 1.2 GHz grade's tile takes 375 and 542 ps, the same shares of 833 ps, and the
+same hold figures (see *Speed grades*).
 
 ===============================  ==============  =============  =======================================
 Ports                            Setup (max)     Hold (min)     Meaning of the hold figure
@@ -231,6 +234,68 @@ resolves only with the netlist loaded. A chip that times the block by its Libert
 should set its port delays from the numbers in *Port timing* above and the measured insertion
 delay.
 
+Speed grades
+============
+
+Release 2.0 comes in two speed grades of the same design, RTL and interface: the 1.06 GHz grade
+(``clk`` at 943 ps), which the sections above describe, and the 1.2 GHz grade (``clk`` at
+833 ps). ``ring_clk`` stays 8 ns and scan shift 10 ns in both. Latency (28 cycles), cycle
+behaviour, ports, resets and the configuration ring are the same (specification, *Speed grades*).
+
+Drop-in rule. Either grade fits the same slot: each level of the 1.2 GHz grade has the 1.06 GHz
+grade's outline (686.176 × 114.540 um for the block, 32.886 × 108.540 um for the tile), pin names,
+pin layers and pin positions, supply pins included. ``make dropin-check`` compares the two grades'
+hand-off abstracts of each level and fails on any difference; blockages inside a level are not
+compared. The supplies, the bump sites of *Power* and the port budgets of *Port timing* are the
+same for both grades. Only the grades' views differ: a chip that swaps grades takes the other
+grade's GDS, Liberty, netlists, SPEF and SDC, and balances its clocks to that grade's insertion
+delay below. A row never mixes tiles of the two grades, since their tiles have different port
+budgets.
+
+Views. ``make`` builds both grades. The 1.2 GHz grade's views are written under
+``build/grade_1200/handoff/LEVEL/`` with the same names and contents as the 1.06 GHz grade's
+under ``build/handoff/LEVEL/`` (see *Hand-off views*), and ``make handoff-check`` loads both
+sets.
+
+The grades side by side, from the release run R33 (both levels, after leakage recovery):
+
+========================================  ============================  ============================
+Figure                                    1.06 GHz grade                1.2 GHz grade
+========================================  ============================  ============================
+``clk``                                   943 ps                        833 ps
+mean insertion, midway, SS / FF           345.9 / 239.4 ps              331.4 / 229.5 ps
+(budget 350 / 200 ps)
+skew, SS / FF                             43.0 / 25.0 ps                36.5 / 31.8 ps
+port registers from the mean, SS          within 21.7 ps                within 14.9 ps
+tile port delays, input / output (max)    424 / 613 ps                  375 / 542 ps
+tile port hold (min), west / east         15 / -36 ps                   15 / -36 ps
+Vt mix after recovery, tile               77.2 / 21.0 / 1.8 %           71.8 / 26.4 / 1.8 %
+(RVT / LVT / SLVT)
+Vt mix after recovery, top's own cells    92.0 / 7.4 / 0.7 %            89.0 / 10.3 / 0.7 %
+leakage at TT, 25 C, before / after       17.96 / 7.52 uW               24.12 / 8.46 uW
+recovery, tile
+leakage, top's own cells                  18.54 / 4.22 uW               21.97 / 4.72 uW
+leakage, whole block                      305.9 / 124.6 uW              407.9 / 140.1 uW
+workload power, tile / block (sign-off)   10.460 / 172.77 mW            12.194 / 201.32 mW
+static drop, tile VDD / VSS               0.302 / 0.334 %               0.363 / 0.366 %
+static drop, top VDD / VSS                0.882 / 1.177 %               1.026 / 1.337 %
+hold buffers, tile / top                  77 / 176                      63 / 235
+cells, tile / top's own                   13,415 / 10,930               14,331 / 11,157
+========================================  ============================  ============================
+
+The 1.2 GHz grade's FF mean lies 29.5 ps over the budget (39.4 ps in the 1.06 GHz grade), for the
+same reason (see *Clocks*), so the chip balances the equalizer's and the decoder's clocks to
+229.5 ps at FF with this grade, or takes the difference out of the port budgets. The grade's power
+by group at TT (the project's own count, 1.02 % over the sign-off's) puts 22.1 mW of the block's
+203.4 mW in the clock network, 79.3 mW in registers and 100.9 mW in logic. Its block leaks more
+after recovery (140.1 against 124.6 uW), since more of its paths need LVT at 833 ps.
+
+The 1.2 GHz tile's functional hand-off constraints, whose port delays count from one register
+picked near the mean clock arrival, read the tile 2.8 ps short of its setup at SS in the hand-off
+check's session (+6.4 ps in the 1.06 GHz tile), where the sign-off, which counts from the mean
+arrival itself, reads +11.2 ps. A chip that re-times the tile on its own with that file should
+expect this difference on the west inputs.
+
 Releases
 ========
 
@@ -258,6 +323,8 @@ Release  Commit    Run    What changed
 1.8      e421cb0   R30    release 1.7's layout and views unchanged; the benches hold each reset
                           for exactly its minimum, and a design copy that needs a longer reset
                           is among the top's faults
+2.0      95c66a5   R33    a 1.2 GHz grade of both levels beside the 1.06 GHz grade (whose layout
+                          and views are release 1.8's), with the same RTL, pins and outline
 =======  ========  =====  ====================================================================
 
 Release 1.3 changed the sign LLRs to -31..31 and the saturation count rule (specification, *LLR

@@ -43,6 +43,7 @@ R29   both           4ea7eb9     release, sign-off   +10.0     0        +8.8 FF 
 R30   both           e421cb0     release, sign-off   +10.0     0        +8.8 FF   \-        0      13,415 cells tile, 10,930 top; R29's layout, benches at the minimum resets
 R31   both, 1.2 GHz  29de593     placement           -33.3     -3,147   +15.9     \-        \-     1.2 GHz grade: 12,548 cells tile synthesized (1,736 um²), 977 tile cells on missing paths
 R32   both, 1.2 GHz  29de593     routed, sign-off    +10.0     0        +7.4 FF   1 / 2     0      14,331 cells tile, 11,157 top; release 1.8's flow, sign-off PASS, own checks but FF insertion
+R33   both grades    95c66a5     release, sign-off   +10.0     0        +7.4 FF   \-        0      1.2 GHz: 14,331 cells tile, 11,157 top; 1.06 GHz: R30's layout byte for byte (+10.0, +8.8 FF)
 ====  =============  ==========  ==================  ========  =======  ========  ========  =====  ===========
 
 Records: ``r01_first_synthesis.rst``, ``r02_tile_placement.rst``, ``r03_top_placement.rst``, ``r04_tile_route.rst``,
@@ -56,4 +57,5 @@ the base 2 trials before it), with ``r26_signoff.txt``, ``r27_eco2.rst`` (R27 an
 before it), with ``r27_signoff.txt``, ``r28_base3.rst`` (R28 and the base 3 trials before it), with
 ``r28_signoff.txt``, ``r29_base4.rst`` (R29 and the base 4 trials before it), with
 ``r29_signoff.txt``, ``r30_release18.rst`` (R30), with ``r30_signoff.txt``,
-``r31_grade1200_measure.rst`` (R31), ``r32_grade1200_first.rst`` (R32).
+``r31_grade1200_measure.rst`` (R31), ``r32_grade1200_first.rst`` (R32), ``r33_release20.rst``
+(R33), with ``r33_signoff.txt`` and ``r33_signoff_1200.txt``.
