@@ -4,6 +4,7 @@
     "rtl/bps_pkg.sv",
     "rtl/bps_clock_gate.sv",
     "rtl/bps_sync.sv",
+    "rtl/bps_sync_fall.sv",
     "rtl/bps_reset_sync.sv",
     "rtl/bps_phase_table.sv",
     "rtl/bps_rotator.sv",

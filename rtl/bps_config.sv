@@ -14,6 +14,7 @@ module bps_config
 
   // From the ring domain
   input  logic                              ring_in_reset,
+  input  logic                              ring_reset_cut,
   input  logic                              commit_request,
   input  logic [WEIGHTS*WEIGHT_BITS-1:0]    transfer_weights,
   input  logic [SHIFT_BITS-1:0]             transfer_gap_shift,
@@ -38,6 +39,7 @@ module bps_config
 );
 
   logic ring_in_reset_sync;
+  logic ring_reset_cut_sync;
   logic commit_request_sync;
   logic commit_request_previous;
   logic commit_load;
@@ -53,6 +55,12 @@ module bps_config
     .clk      (clk),
     .async_in (ring_in_reset),
     .sync_out (ring_in_reset_sync)
+  );
+
+  bps_sync u_ring_reset_cut_sync (
+    .clk      (clk),
+    .async_in (ring_reset_cut),
+    .sync_out (ring_reset_cut_sync)
   );
 
   bps_sync u_commit_request_sync (
@@ -119,12 +127,14 @@ module bps_config
     end
   end
 
-  // A ring reset during either handshake cuts it. A new cut wins over the clear by a
-  // snapshot in the same cycle, which has already captured the old value.
+  // A ring reset that takes effect while either handshake is busy on the ring side cuts it, and so
+  // does one that this side sees while either of its own handshake signals is high. A new cut wins
+  // over the clear by a snapshot in the same cycle, which has already captured the old value.
   always_ff @(posedge clk) begin
     if (rst) begin
       main_cut <= 1'b0;
-    end else if (ring_in_reset_sync && (commit_request_sync || commit_ack || snapshot_request_sync || snapshot_ack)) begin
+    end else if (ring_reset_cut_sync ||
+                 (ring_in_reset_sync && (commit_request_sync || commit_ack || snapshot_request_sync || snapshot_ack))) begin
       main_cut <= 1'b1;
     end else if (snapshot_capture) begin
       main_cut <= 1'b0;

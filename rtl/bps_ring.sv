@@ -4,7 +4,9 @@
 // enters. The node decrements the hop count of each frame and is the target when it was zero,
 // substitutes the read data for the DATA byte and the status for the STATUS byte, and executes
 // the command at the STATUS byte. Commits and snapshots cross to the main domain by four-phase
-// handshakes, and either is refused while the main domain is in reset or its handshake is busy.
+// handshakes, and either is refused while the node sees the main domain in reset or its handshake
+// is busy. The node sees the main domain in reset from the moment it samples rst_n low, which is
+// well before the east reset rises, until it samples the east reset low again.
 module bps_ring
   import bps_pkg::*;
 (
@@ -16,9 +18,11 @@ module bps_ring
   output logic                              ring_out_valid,
   output logic [RING_BITS-1:0]              ring_out_data,
 
-  // Reset states of both domains
+  // Reset states of both domains: rst_n as it arrives at the pin, and the east reset
   output logic                              ring_rst,
+  input  logic                              main_rst_n,
   input  logic                              main_in_reset,
+  output logic                              ring_reset_cut,
 
   // Commit handshake and transfer register
   output logic                              commit_request,
@@ -67,7 +71,11 @@ module bps_ring
   } handshake_t;
 
   logic                            rst;
+  logic                            rst_previous;
+  logic                            rst_older;
+  logic                            main_rst_n_sync;
   logic                            main_in_reset_sync;
+  logic                            main_reset_seen;
   logic                            commit_ack_sync;
   logic                            snapshot_ack_sync;
 
@@ -130,6 +138,16 @@ module bps_ring
     .async_in (main_in_reset),
     .sync_out (main_in_reset_sync)
   );
+
+  // rst_n reaches the east reset through PHASES + 4 clk registers, and this synchronizer shows it
+  // within one and a half ring_clk periods, so the node refuses before the east reset rises.
+  bps_sync_fall u_main_rst_n_sync (
+    .clk      (ring_clk),
+    .async_in (main_rst_n),
+    .sync_out (main_rst_n_sync)
+  );
+
+  assign main_reset_seen = !main_rst_n_sync | main_in_reset_sync;
 
   bps_sync u_commit_ack_sync (
     .clk      (ring_clk),
@@ -201,7 +219,7 @@ module bps_ring
         ADDRESS_SLIP_HIGH: read_data = snapshot_slip_count[15:8];
         ADDRESS_SATURATION_LOW: read_data = snapshot_saturation_count[7:0];
         ADDRESS_SATURATION_HIGH: read_data = snapshot_saturation_count[15:8];
-        ADDRESS_FLAGS: read_data = RING_BITS'({snapshot_busy, commit_busy, main_in_reset_sync, snapshot_cut, commit_cut});
+        ADDRESS_FLAGS: read_data = RING_BITS'({snapshot_busy, commit_busy, main_reset_seen, snapshot_cut, commit_cut});
         ADDRESS_MAIN_CUT: read_data = RING_BITS'(snapshot_main_cut);
         default: read_data = '0;
       endcase
@@ -229,14 +247,14 @@ module bps_ring
         end
         COMMAND_READ: bad = !readable;
         COMMAND_COMMIT: begin
-          commit_refused_reset = main_in_reset_sync;
-          commit_refused_busy = !main_in_reset_sync && commit_busy;
-          commit_accept = !main_in_reset_sync && !commit_busy;
+          commit_refused_reset = main_reset_seen;
+          commit_refused_busy = !main_reset_seen && commit_busy;
+          commit_accept = !main_reset_seen && !commit_busy;
         end
         COMMAND_SNAPSHOT: begin
-          snapshot_refused_reset = main_in_reset_sync;
-          snapshot_refused_busy = !main_in_reset_sync && snapshot_busy;
-          snapshot_accept = !main_in_reset_sync && !snapshot_busy;
+          snapshot_refused_reset = main_reset_seen;
+          snapshot_refused_busy = !main_reset_seen && snapshot_busy;
+          snapshot_accept = !main_reset_seen && !snapshot_busy;
         end
         default: bad = 1'b1;
       endcase
@@ -350,6 +368,23 @@ module bps_ring
       snapshot_state <= snapshot_state_next;
       commit_request <= (commit_state_next == REQUEST);
       snapshot_request <= (snapshot_state_next == REQUEST);
+    end
+  end
+
+  // Ring reset met by a busy handshake. The edge at which the ring reset takes effect is the first
+  // with rst high and rst_previous low. ring_reset_cut then holds whether either handshake was
+  // busy before that edge, for two ring cycles, so that the main side can synchronize it and set
+  // main_cut. The two delayed copies of rst have no reset, like the synchronizers.
+  always_ff @(posedge ring_clk) begin
+    rst_previous <= rst;
+    rst_older <= rst_previous;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!rst || rst_older) begin
+      ring_reset_cut <= 1'b0;
+    end else if (!rst_previous) begin
+      ring_reset_cut <= commit_busy | snapshot_busy;
     end
   end
 

@@ -57,6 +57,7 @@ module sagitta_bps
   logic                              unwrap_enable;
 
   logic                              ring_rst;
+  logic                              ring_reset_cut;
   logic                              commit_request;
   logic                              commit_ack;
   logic [WEIGHTS*WEIGHT_BITS-1:0]    transfer_weights;
@@ -160,6 +161,7 @@ module sagitta_bps
     .rst                     (east_rst),
     .scan_en                 (scan_en),
     .ring_in_reset           (ring_rst),
+    .ring_reset_cut          (ring_reset_cut),
     .commit_request          (commit_request),
     .transfer_weights        (transfer_weights),
     .transfer_gap_shift      (transfer_gap_shift),
@@ -186,7 +188,9 @@ module sagitta_bps
     .ring_out_valid          (ring_out_valid),
     .ring_out_data           (ring_out_data),
     .ring_rst                (ring_rst),
+    .main_rst_n              (rst_n),
     .main_in_reset           (east_rst),
+    .ring_reset_cut          (ring_reset_cut),
     .commit_request          (commit_request),
     .commit_ack              (commit_ack),
     .transfer_weights        (transfer_weights),
