@@ -65,8 +65,9 @@ set_output_delay {*}$ring_outside -max $ring_test_budget [get_ports scan_ring_ou
 set_output_delay {*}$ring_outside -min 0 [get_ports scan_ring_out]
 
 # Asynchronous resets
-# rst_n and ring_rst_n are asserted and released at any time and reach only their two-flop reset synchronizers,
-# so each path is bounded to one main period and its hold is not checked.
+# rst_n and ring_rst_n are asserted and released at any time and reach only two-flop synchronizers (rst_n
+# also the ring node's, whose refusal margin counts this bound), so each path is bounded to one main
+# period and its hold is not checked.
 set_max_delay $main_period -ignore_clock_latency -from [get_ports rst_n]
 # Hold from rst_n is meaningless, since the synchronizer takes any edge.
 set_false_path -hold -from [get_ports rst_n]

@@ -44,8 +44,8 @@ set_output_delay {*}$ring_outside -max $port_budget $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # Asynchronous resets
-# rst_n and ring_rst_n reach only their two-flop reset synchronizers, so each path is bounded
-# to one main period as in functional mode and its hold is not checked.
+# rst_n and ring_rst_n reach only two-flop synchronizers, so each path is bounded to one main
+# period as in functional mode and its hold is not checked.
 set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
 # Hold from rst_n is meaningless, since the synchronizer takes any edge.
 set_false_path -hold -from [get_ports rst_n]

@@ -45,17 +45,33 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
-# Every register must now be a scan flop; a hardened block brings its own chains
+# Every register must now be a scan flop, but for the listed exemptions; a hardened block brings
+# its own chains
+set exempt_left {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
   if {[$master isSequential] && ![string match SDF* [$master getName]] && ![string match ICG* [$master getName]]} {
-    lappend plain_left "[$inst getName] ([$master getName])"
+    set exempt 0
+    foreach pattern $scan_exempt {
+      if {[string match $pattern [$inst getName]]} {
+        set exempt 1
+      }
+    }
+    if {$exempt} {
+      lappend exempt_left "[$inst getName] ([$master getName])"
+    } else {
+      lappend plain_left "[$inst getName] ([$master getName])"
+    }
   }
 }
 
 set summary [open [file join $report_dir scan_swap.txt] w]
 puts $summary "swapped $swapped"
+puts $summary "exempt [llength $exempt_left]"
+foreach item $exempt_left {
+  puts $summary "  $item"
+}
 puts $summary "left [llength $plain_left]"
 foreach item $plain_left {
   puts $summary "  $item"

@@ -128,6 +128,9 @@ set m8_m9_cut_pitch 0.114
 
 # Scan
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+# The falling-edge first stage of the ring side's rst_n synchronizer has no scan twin of that edge
+# in a rising-edge chain, and it feeds only its own second stage, which is scanned.
+set scan_exempt {*u_main_rst_n_sync*fall_stage*}
 set scan_column 2.0
 
 # Spare cells

@@ -2,6 +2,7 @@
 """Hold a placed level and the flow's settings to the floorplan and scan targets."""
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -255,7 +256,7 @@ def trace_chains(design, sizes, start_pins, end_pins, through_macros):
     return chains
 
 
-def check_chains(report, design, sizes, level, tiles):
+def check_chains(report, design, sizes, level, tiles, exempt):
     starts = sorted(name for name in design.pins if re.match(r"scan_in\[\d+\]$", name))
     ends = {name for name in design.pins if re.match(r"scan_out\[\d+\]$", name)}
     if level == "top":
@@ -266,8 +267,11 @@ def check_chains(report, design, sizes, level, tiles):
                   if is_scan_flop(component.cell) and not name.startswith(SPARE_PREFIX)}
     spare_flops = {name for name, component in design.components.items()
                    if is_scan_flop(component.cell) and name.startswith(SPARE_PREFIX)}
-    plain_flops = {name for name, component in design.components.items()
-                   if re.match(r"DFF", component.cell)}
+    # The settings' scan exemptions may stay plain flops, and are counted apart
+    all_plain = {name for name, component in design.components.items() if re.match(r"DFF", component.cell)}
+    exempt_flops = {name for name in all_plain
+                    if any(fnmatch.fnmatchcase(name.replace("\\", ""), pattern) for pattern in exempt)}
+    plain_flops = all_plain - exempt_flops
     in_chains = [member for _, _, members, _ in chains for member in members]
     broken = [start for start, end, _, _ in chains if end is None]
     twice = len(in_chains) - len(set(in_chains))
@@ -278,7 +282,7 @@ def check_chains(report, design, sizes, level, tiles):
                 f"{len(starts)} chains, {len(broken)} do not reach a scan output {broken[:4]}")
     report.item(not left_out and twice == 0 and not plain_flops, "chains_cover_flops",
                 f"{len(scan_flops)} scan flops, {len(left_out)} in no chain, {twice} in two, "
-                f"{len(plain_flops)} flops without scan")
+                f"{len(plain_flops)} flops without scan, {len(exempt_flops)} exempt by the settings")
     # Spare flops stay out of the chains, with D, SI and SE tied low, until an ECO wires them in.
     report.item(not spares_in_chains, "chains_leave_spares",
                 f"{len(spare_flops)} spare flops outside the chains by design; in a chain {sorted(spares_in_chains)[:4]}")
@@ -511,6 +515,10 @@ def main():
         reach = re.search(r"^set spare_reach_um ([\d.]+)", settings_text, re.M)
         if not reach:
             raise ValueError(f"{arguments.settings}: no spare_reach_um")
+        exempt_setting = re.search(r"^set scan_exempt \{([^}]*)\}", settings_text, re.M)
+        if not exempt_setting:
+            raise ValueError(f"{arguments.settings}: no scan_exempt")
+        exempt = exempt_setting.group(1).split()
     except (OSError, ValueError) as error:
         print(f"FAIL read: {error}")
         print("0 passed, 1 failed")
@@ -532,7 +540,7 @@ def main():
     # Wires of the routed layout are held to the same layers by the sign-off's routing check.
     if wires is not None:
         check_wire_layers(report, wires, arguments.level)
-    check_chains(report, design, sizes, arguments.level, tiles)
+    check_chains(report, design, sizes, arguments.level, tiles, exempt)
     check_spares(report, design, spares, arguments.level, float(reach.group(1)), read_lef_pins(arguments.lef), taken)
 
     print(f"{report.passed} passed, {report.failed} failed")

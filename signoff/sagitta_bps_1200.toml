@@ -49,18 +49,31 @@ sdc = ["constraints/sagitta_bps_1200.func.sdc"]
 name = "shift"
 sdc = ["constraints/sagitta_bps_1200.shift.sdc"]
 
+# rst_n into the ring domain, ahead of the reset entry, which would otherwise take it
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_ring.u_main_rst_n_sync.fall_stage"]
+modes = ["func"]
+reason = "Outside pin, asynchronous to ring_clk. The ring node refuses COMMIT and SNAPSHOT from its first sample of rst_n low, through bps_sync_fall (first flop on the falling edge), so that it refuses before the east reset rises (specification, Handshakes and resets)."
+
 # Resets
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "Outside pins, asynchronous to both clocks; each reaches only the two-flop bps_reset_sync of its own domain."
+reason = "Outside pins, asynchronous to both clocks; each reaches the two-flop bps_reset_sync of its own domain, and rst_n also the ring node's bps_sync_fall, listed above."
 
 # Ring to main
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.commit_request", "u_ring.snapshot_request", "u_ring.u_reset_sync.second_stage"]
 reason = "Four-phase requests and the ring reset state, each through a bps_sync in u_config."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.ring_reset_cut"]
+reason = "Whether a handshake was busy at the edge at which a ring reset took effect, held for two ring_clk cycles, through a bps_sync in u_config, which sets main_cut on it."
 
 [[crossing]]
 scheme = "qualified"
