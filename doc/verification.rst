@@ -12,7 +12,8 @@ Top-level runs
 
 The top's bench toggles ``clk`` at the period that the sign-off passes in and ``ring_clk`` at
 8 ns. It offsets ``ring_clk`` by 0.3 ps so that no two edges of the two clocks meet, and its
-model follows the two-flop synchronizers cycle by cycle.
+model follows the synchronizers cycle by cycle, including the ring node's sample of ``rst_n`` on
+the falling ``ring_clk`` edge.
 
 ==================  ===================================================================
 Run                 What it covers
@@ -25,9 +26,11 @@ Run                 What it covers
 ``main_reset``      a main reset in mid-traffic with a non-zero quadrant count, ten
                     times; the last block before it and the first after it; in every
                     trial a COMMIT aimed at the first ring edge after it ends, or in
-                    every third trial at the last ring edge before (see Main reset run)
+                    every third trial at the last ring edge before (see Main reset run);
+                    then the ``reset_refusal`` trials
 ``ring_reset``      a ring reset in mid-traffic and in mid-frame, 24 times; frames from the
-                    first cycle after it ends; shadow back to defaults, active copy kept
+                    first cycle after it ends; shadow back to defaults, active copy kept;
+                    then the ``ring_reset_cut`` trials
 ``reset_commit``    each reset alone and both together at their minimum lengths, started
                     in every cycle of a commit (main reset at 114 starts, ring reset at 14,
                     both together at 29)
@@ -45,7 +48,22 @@ Run                 What it covers
 ``config``          random configurations committed during traffic with gaps, mixed
                     with resets and snapshots, with each reset held at its minimum at
                     least once and both together at the end (seed 2)
+``reset_refusal``   (also alone) a COMMIT, a SNAPSHOT and a READ of the flags register whose last
+                    byte lands at each of the three ring edges before the rise of the
+                    east reset and the two after it, in 40 minimum main resets with no
+                    gaps in the stream. A command taken with the east reset high must
+                    be refused with 0x03, and every status and flags bit 2 must follow
+                    the node's sample of ``rst_n``
+``ring_reset_cut``  (also alone) a minimum ring reset falling in each ring cycle from three before to
+                    six after the edge that takes byte 4 of a COMMIT, and of a SNAPSHOT.
+                    The next SNAPSHOT must report ``main_cut`` at 0x15 wherever the
+                    reset acted while a handshake was busy, also after a snapshot that
+                    took a set ``main_cut`` and was cut in turn
 ==================  ===================================================================
+
+The sign-off takes twelve runs of the bench at most, so the ``reset_refusal`` and
+``ring_reset_cut`` trials run at the end of ``main_reset`` and ``ring_reset``. Each can also be
+run alone by its name.
 
 Reset lengths
 ~~~~~~~~~~~~~
@@ -78,6 +96,8 @@ start of an extra run      60 (54, then the same)                7
                                                                  7 in the others
 ``reset_commit``,          43                                    5
 ``reset_snapshot``
+``reset_refusal``          43
+``ring_reset_cut``                                               5
 ``ring``                   440
 ``vectors``                43 before each case
 ``config``                 43 for the first, 40 to 70 drawn      5 for the first, 5 to 8 for
@@ -137,9 +157,11 @@ cycles in ``config`` does at 943 ps. At 943 ps the runs hold these counts at eve
 ======================================  ===========  ==============
 Run                                     ``rst_n``    ``ring_rst_n``
 ======================================  ===========  ==============
-``main_reset``                          5            0
-``ring_reset``                          0            8
+``main_reset``                          45           0
+``ring_reset``                          0            29
 ``reset_commit``, ``reset_snapshot``    143          43
+``reset_refusal``                       40           0
+``ring_reset_cut``                      0            21
 ``vectors``                             3            0
 ``config``                              as drawn     as drawn
 ``aimed_commit`` (extra bench)          6            0
@@ -797,8 +819,7 @@ Known gaps
   cycles and miss the handshake there. Release 1.7's bench fails the same way.
 - The four-state reset bench, from a random start state, holds ``rst_n`` for 43 clk cycles but
   ``ring_rst_n`` for 6 ring_clk cycles, one over its minimum, since it releases the ring reset at
-  the first falling ring edge after the main reset. Its file is locked with the sign-off's
-  limits and was not changed.
+  the first falling ring edge after the main reset.
 - The extra bench runs in the sign-off's coverage and mutant checks but not in its bench check,
   so the fault of the wrapping slip count is caught through ``make seeds`` in the simulator, not
   by the sign-off's own bench runs.

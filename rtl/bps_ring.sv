@@ -139,8 +139,8 @@ module bps_ring
     .sync_out (main_in_reset_sync)
   );
 
-  // rst_n reaches the east reset through PHASES + 4 clk registers, and this synchronizer shows it
-  // within one and a half ring_clk periods, so the node refuses before the east reset rises.
+  // rst_n reaches the east reset through PHASES + 4 clk registers. This synchronizer takes it
+  // within one and a half ring_clk periods, so no edge after the east reset rises accepts.
   bps_sync_fall u_main_rst_n_sync (
     .clk      (ring_clk),
     .async_in (main_rst_n),

@@ -414,8 +414,9 @@ package bps_ref_pkg;
 
   // One ring node with its shadow, flags, handshakes and snapshot
   class ring_node_model;
-    // Inputs, set before step()
+    // Inputs, set before step(), and rst_n at the pin, set before step_fall()
     bit ring_rst_n;
+    bit main_rst_n;
     bit in_valid;
     int in_data;
     bit main_rst;
@@ -430,6 +431,8 @@ package bps_ref_pkg;
     bit reset_second;
     bit main_reset_first;
     bit main_reset_sync;
+    bit main_rst_n_fall;
+    bit main_rst_n_sync;
     bit commit_ack_first;
     bit commit_ack_sync;
     bit snapshot_ack_first;
@@ -457,6 +460,11 @@ package bps_ref_pkg;
     int snapshot_saturation;
     bit snapshot_main_cut;
 
+    // Ring reset met by a busy handshake, and the two delayed copies of the reset, which have no reset
+    bit ring_reset_cut;
+    bit rst_previous;
+    bit rst_older;
+
     // Commit transfer register, no reset
     int transfer_weight [WEIGHTS];
     int transfer_shift;
@@ -473,6 +481,7 @@ package bps_ref_pkg;
 
     function new();
       ring_rst_n = 0;
+      main_rst_n = 0;
       in_valid = 0;
       in_data = 0;
       main_rst = 0;
@@ -485,6 +494,8 @@ package bps_ref_pkg;
       reset_second = 0;
       main_reset_first = 0;
       main_reset_sync = 0;
+      main_rst_n_fall = 0;
+      main_rst_n_sync = 0;
       commit_ack_first = 0;
       commit_ack_sync = 0;
       snapshot_ack_first = 0;
@@ -492,6 +503,10 @@ package bps_ref_pkg;
       for (int w = 0; w < WEIGHTS; w++) transfer_weight[w] = DEFAULT_WEIGHT[w];
       transfer_shift = DEFAULT_SHIFT;
       transfer_unwrap = DEFAULT_UNWRAP;
+      // As after a long ring reset, so that the first edge loads no cut
+      ring_reset_cut = 0;
+      rst_previous = 1;
+      rst_older = 1;
       known = 0;
       cut_collisions = 0;
       clear();
@@ -539,9 +554,14 @@ package bps_ref_pkg;
       return (snapshot_state != HS_IDLE) || snapshot_ack_sync;
     endfunction
 
+    // Main domain in reset as the node sees it: rst_n sampled low, or the east reset synchronized
+    function bit main_reset_seen();
+      return !main_rst_n_sync || main_reset_sync;
+    endfunction
+
     function int flags();
       return (commit_cut ? FLAG_COMMIT_CUT : 0) | (snapshot_cut ? FLAG_SNAPSHOT_CUT : 0) |
-             (main_reset_sync ? FLAG_MAIN_RESET : 0) | (commit_busy() ? FLAG_COMMIT_BUSY : 0) |
+             (main_reset_seen() ? FLAG_MAIN_RESET : 0) | (commit_busy() ? FLAG_COMMIT_BUSY : 0) |
              (snapshot_busy() ? FLAG_SNAPSHOT_BUSY : 0);
     endfunction
 
@@ -586,7 +606,7 @@ package bps_ref_pkg;
         end
         CMD_READ: if (!readable(address)) status |= STATUS_BAD;
         CMD_COMMIT: begin
-          if (main_reset_sync) status |= STATUS_REFUSED_RESET;
+          if (main_reset_seen()) status |= STATUS_REFUSED_RESET;
           else if (commit_busy()) status |= STATUS_REFUSED_BUSY;
           else begin
             transfer_weight = shadow_weight;
@@ -596,7 +616,7 @@ package bps_ref_pkg;
           end
         end
         CMD_SNAPSHOT: begin
-          if (main_reset_sync) status |= STATUS_REFUSED_RESET;
+          if (main_reset_seen()) status |= STATUS_REFUSED_RESET;
           else if (snapshot_busy()) status |= STATUS_REFUSED_BUSY;
           else snapshot_accept = 1;
         end
@@ -621,6 +641,13 @@ package bps_ref_pkg;
       old_main_reset = main_reset_sync;
       old_commit_ack = commit_ack_sync;
       old_snapshot_ack = snapshot_ack_sync;
+
+      // Ring reset met by a busy handshake: loaded at the first edge of the reset, held for two
+      // ring cycles, and cleared at once by a release
+      if (!in_reset || rst_older) ring_reset_cut = 0;
+      else if (!rst_previous) ring_reset_cut = commit_busy() || snapshot_busy();
+      rst_older = rst_previous;
+      rst_previous = in_reset;
 
       if (in_reset) begin
         clear();
@@ -700,12 +727,18 @@ package bps_ref_pkg;
       // Crossings and the reset synchronizer
       main_reset_sync = main_reset_first;
       main_reset_first = main_rst;
+      main_rst_n_sync = main_rst_n_fall;
       commit_ack_sync = commit_ack_first;
       commit_ack_first = commit_ack;
       snapshot_ack_sync = snapshot_ack_first;
       snapshot_ack_first = snapshot_ack;
       reset_second = reset_first;
       reset_first = ring_rst_n;
+    endfunction
+
+    // Falling ring clock edge: first stage of the rst_n synchronizer
+    function void step_fall();
+      main_rst_n_fall = main_rst_n;
     endfunction
   endclass
 
@@ -760,6 +793,8 @@ package bps_ref_pkg;
     bit snapshot_req_sync;
     bit ring_reset_first;
     bit ring_reset_sync;
+    bit ring_reset_cut_first;
+    bit ring_reset_cut_sync;
     bit commit_req_prev;
     bit snapshot_req_prev;
     bit commit_ack;
@@ -795,6 +830,8 @@ package bps_ref_pkg;
       snapshot_req_sync = 0;
       ring_reset_first = 0;
       ring_reset_sync = 0;
+      ring_reset_cut_first = 0;
+      ring_reset_cut_sync = 0;
       hold_slip = 0;
       hold_saturation = 0;
       hold_cut = 0;
@@ -936,7 +973,8 @@ package bps_ref_pkg;
           hold_saturation = saturation_before;
           hold_cut = main_cut;
         end
-        if (ring_reset_sync && (commit_req_sync || commit_ack || snapshot_req_sync || snapshot_ack))
+        if (ring_reset_cut_sync ||
+            (ring_reset_sync && (commit_req_sync || commit_ack || snapshot_req_sync || snapshot_ack)))
           main_cut = 1;
         else if (snapshot_rise)
           main_cut = 0;
@@ -992,6 +1030,8 @@ package bps_ref_pkg;
       snapshot_req_first = ring.snapshot_req();
       ring_reset_sync = ring_reset_first;
       ring_reset_first = ring.ring_rst();
+      ring_reset_cut_sync = ring_reset_cut_first;
+      ring_reset_cut_first = ring.ring_reset_cut;
       reset_second = reset_first;
       reset_first = rst_n;
     endfunction
@@ -1008,6 +1048,12 @@ package bps_ref_pkg;
       ring.hold_saturation = hold_saturation;
       ring.hold_cut = hold_cut;
       ring.step();
+    endfunction
+
+    // Falling ring clock edge, with rst_n as it stands at the pin then
+    function void step_ring_fall(bit main_rst_n);
+      ring.main_rst_n = main_rst_n;
+      ring.step_fall();
     endfunction
   endclass
 

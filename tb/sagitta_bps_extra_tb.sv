@@ -98,6 +98,9 @@ module sagitta_bps_extra_tb;
     model.step_ring(ring_rst_n, ring_in_valid, int'(ring_in_data));
   end
 
+  // The node's rst_n synchronizer takes its first sample on the falling ring edge
+  always @(negedge ring_clk) model.step_ring_fall(rst_n);
+
   // Checks
   task automatic stop_if_many();
     if (errors >= MAX_ERRORS) begin

@@ -48,7 +48,7 @@ module sagitta_bps_tb;
 
   sagitta_bps dut (.*);
 
-  // Reference model, stepped on the rising edge of each clock
+  // Reference model, stepped on the rising edge of each clock and on the falling ring_clk edge
   demapper_model model = new();
   demapper_gates gates = new();
   int cycle = 0;
@@ -63,12 +63,13 @@ module sagitta_bps_tb;
   bit track_latency = 1'b0;
   bit track_bits = 1'b0;
   int unsigned pending_bits = 0;
-  bit previous_main_reset_sync = 1'b0;
+  bit previous_main_reset_seen = 1'b0;
   int first_access_commits = 0;
   realtime clk_rise = 0.0;
   realtime clk_period = 0.0;
   realtime ring_rise = 0.0;
   realtime east_release = 0.0;
+  realtime east_rise = 0.0;
 
   always @(posedge clk) begin
     bit east_reset_before;
@@ -86,6 +87,7 @@ module sagitta_bps_tb;
     east_reset_before = model.east_rst;
     model.step_main();
     if (east_reset_before && !model.east_rst) east_release = $realtime;
+    if (!east_reset_before && model.east_rst) east_rise = $realtime;
     if (cycle > cycle_limit) begin
       $display("ERROR watchdog: test did not finish within %0d cycles", cycle_limit);
       $display("BENCH FAIL");
@@ -101,10 +103,22 @@ module sagitta_bps_tb;
   bit landed_busy = 1'b0;
   int landed_status = -1;
 
+  // Ring edge at which a ring reset acts on the node, with the handshakes as they were before it
+  bit ring_reset_acting = 1'b0;
+  int reset_act_edge = 0;
+  bit reset_met_busy = 1'b0;
+  handshake_state_t reset_met_commit = HS_IDLE;
+
   always @(posedge ring_clk) begin
     ring_cycle++;
     ring_rise = $realtime;
-    if (previous_main_reset_sync && !model.ring.main_reset_sync) release_edge = ring_cycle;
+    if (model.ring.ring_rst() && !ring_reset_acting) begin
+      reset_act_edge = ring_cycle;
+      reset_met_busy = model.ring.commit_busy() || model.ring.snapshot_busy();
+      reset_met_commit = model.ring.commit_state;
+    end
+    ring_reset_acting = model.ring.ring_rst();
+    if (previous_main_reset_seen && !model.ring.main_reset_seen()) release_edge = ring_cycle;
     if (aiming && ring_in_valid && model.ring.armed && model.ring.position == 4 && model.ring.target &&
         model.ring.command == CMD_COMMIT) begin
       landed_edge = ring_cycle;
@@ -112,13 +126,16 @@ module sagitta_bps_tb;
     end
     // Commit accepted at the first ring edge after the main reset is seen to end
     if (model.ring.armed && ring_in_valid && model.ring.position == 4 && model.ring.target &&
-        model.ring.command == CMD_COMMIT && previous_main_reset_sync && !model.ring.main_reset_sync &&
+        model.ring.command == CMD_COMMIT && previous_main_reset_seen && !model.ring.main_reset_seen() &&
         !model.ring.commit_busy())
       first_access_commits++;
-    previous_main_reset_sync = model.ring.main_reset_sync;
+    previous_main_reset_seen = model.ring.main_reset_seen();
     model.step_ring(ring_rst_n, ring_in_valid, int'(ring_in_data));
     if (aiming && landed_edge == ring_cycle) landed_status = model.ring.out_data;
   end
+
+  // The node's rst_n synchronizer takes its first sample on the falling ring edge
+  always @(negedge ring_clk) model.step_ring_fall(rst_n);
 
   // Output checks
   task automatic mismatch(string name, string actual, string expected);
@@ -388,7 +405,7 @@ module sagitta_bps_tb;
   task automatic wait_main_ready();
     int guard;
     guard = 0;
-    while ((model.west_rst() || model.east_rst || model.ring.main_reset_sync || !rst_n) && guard < 400) begin
+    while ((model.west_rst() || model.east_rst || model.ring.main_reset_seen() || !rst_n) && guard < 400) begin
       @(negedge clk);
       guard++;
     end
@@ -840,6 +857,257 @@ module sagitta_bps_tb;
     end
   endtask
 
+  // Commands at the start of a main reset
+  //
+  // rst_n falls on a falling clk edge, and the east reset rises at the 20th rising clk edge after
+  // it (PHASES + 4). The node samples rst_n on the falling ring edge and passes the sample on at
+  // the next rising one, so a command is refused, and flags bit 2 is read as set, at a rising ring
+  // edge at least one and a half ring cycles after a falling edge that saw rst_n low. The sample
+  // is passed on within 12 ns, before the east reset rises, so every ring edge after the rise
+  // refuses. Each trial starts its frame on a falling ring edge, which puts byte 4 at the fifth
+  // rising edge (byte 3 at the fourth), and then picks the clk edge for rst_n that lands that byte
+  // in a chosen ring cycle around the rise of the east reset. Edge 1 is the first ring edge after
+  // the rise and edge 0 the last one before it. The first round takes the latest point of each
+  // ring cycle, the second the earliest and the third a random one.
+  localparam int EDGE_FIRST = -2;
+  localparam int EDGE_LAST = 2;
+  localparam int EDGES = EDGE_LAST - EDGE_FIRST + 1;
+
+  int edge_trials [3][EDGES];
+  int edge_refused [3][EDGES];
+
+  // Last clk edge at which out_valid fell, from the ports
+  realtime out_stop = 0.0;
+  bit out_was_valid = 1'b0;
+
+  always @(negedge clk) begin
+    if (out_valid === 1'b1) out_was_valid = 1'b1;
+    else if (out_was_valid) begin
+      out_was_valid = 1'b0;
+      out_stop = clk_rise;
+    end
+  end
+
+  task automatic edge_trial(int kind, int target, int round);
+    string names [3] = '{"COMMIT", "SNAPSHOT", "READ of the flags"};
+    int commands [3] = '{CMD_COMMIT, CMD_SNAPSHOT, CMD_READ};
+    int command;
+    int bytes [$];
+    int candidates [$];
+    int frames_before;
+    int pick;
+    int expected;
+    bit seen;
+    string what;
+    reply_t reply;
+    realtime start;
+    realtime taken;
+    realtime first_fall;
+    realtime fall;
+    realtime rise;
+    realtime lead;
+
+    command = commands[kind];
+    what = $sformatf("%s at edge %0d of the east reset", names[kind], target);
+    wait_main_ready();
+    wait_handshakes();
+    cycles(random_range(1, 12));
+
+    // Frame start and the clk edge for rst_n
+    @(negedge ring_clk);
+    start = $realtime;
+    taken = start + ((command == CMD_READ) ? 3.5 : 4.5) * RING_PERIOD_NS;
+    first_fall = clk_rise + clk_period / 2.0;
+    while (first_fall < start) first_fall += clk_period;
+    for (int n = 0; n < 100; n++) begin
+      lead = taken - (first_fall + (n + PHASES + 3.5) * clk_period);
+      if (lead > (target - 1) * RING_PERIOD_NS && lead <= target * RING_PERIOD_NS) candidates.push_back(n);
+    end
+    if (candidates.size() == 0) begin
+      fail($sformatf("%s: no clk edge for rst_n puts the byte there", what));
+      return;
+    end
+    case (round)
+      0: pick = candidates[0];
+      1: pick = candidates[$];
+      default: pick = candidates[$urandom % candidates.size()];
+    endcase
+    fall = first_fall + pick * clk_period;
+    rise = fall + (PHASES + 3.5) * clk_period;
+
+    frames_before = frame_lengths.size();
+    out_stop = 0.0;
+    main_min_meant++;
+    fork
+      begin
+        ring_in_valid = 1'b1;
+        ring_in_data = '0;
+        if (command == CMD_READ) bytes = {command, ADDR_FLAGS, 0, 0};
+        else bytes = {command, 0, 0, 0};
+        ring_bytes(bytes);
+      end
+      begin
+        cycles(pick);
+        main_reset(main_reset_min);
+      end
+    join
+    ring_cycles(2);
+    reply = last_reply(frames_before);
+    wait_main_ready();
+    wait_handshakes();
+
+    // Rise of the east reset in the model and at the ports, where the output register clears at
+    // the next clk edge
+    if (main_fall < fall - 0.001 || main_fall > fall + 0.001)
+      fail($sformatf("%s: rst_n fell at %.4f ns, %.4f ns planned", what, main_fall, fall));
+    if (east_rise < rise - 0.001 || east_rise > rise + 0.001)
+      fail($sformatf("%s: east reset rose at %.4f ns in the model, %.4f ns planned", what, east_rise, rise));
+    if (out_stop - clk_period < rise - 0.001 || out_stop - clk_period > rise + 0.001)
+      fail($sformatf("%s: out_valid fell at %.4f ns, one clk period after the east reset at %.4f ns expected",
+                     what, out_stop, rise));
+
+    // Outcome
+    seen = (taken - 1.5 * RING_PERIOD_NS > fall);
+    edge_trials[kind][target - EDGE_FIRST]++;
+    if (!reply.answered) begin
+      mismatch(what, "no reply", "a reply");
+    end else if (command == CMD_READ) begin
+      if (seen) edge_refused[kind][target - EDGE_FIRST]++;
+      if (((reply.read_data & FLAG_MAIN_RESET) != 0) != seen)
+        fail($sformatf("%s, byte 3 %.4f ns after rst_n fell: flags %02h, bit 2 %0d expected", what, taken - fall,
+                       reply.read_data, seen));
+    end else begin
+      expected = seen ? (STATUS_DONE | STATUS_REFUSED_RESET) : STATUS_DONE;
+      if (reply.status == (STATUS_DONE | STATUS_REFUSED_RESET)) edge_refused[kind][target - EDGE_FIRST]++;
+      if (taken > rise && reply.status != (STATUS_DONE | STATUS_REFUSED_RESET))
+        fail($sformatf("%s, byte 4 %.4f ns after the east reset rose: status %02h, 03 expected", what,
+                       taken - rise, reply.status));
+      else if (reply.status != expected)
+        fail($sformatf("%s, byte 4 %.4f ns after rst_n fell: status %02h, %02h expected", what, taken - fall,
+                       reply.status, expected));
+    end
+
+    if (model.ring.commit_cut || model.ring.snapshot_cut) clear_cuts();
+  endtask
+
+  // Ring resets met by a busy handshake
+  //
+  // A trial sends a COMMIT or SNAPSHOT, whose byte 4 is taken at ring edge R0, and lets ring_rst_n
+  // fall on the falling edge between R(offset) and R(offset + 1). The node's reset is then high
+  // from R(offset + 2) and acts at R(offset + 3), where the bench notes from the model whether
+  // either handshake was busy before that edge. If it was, the next SNAPSHOT must report main_cut
+  // at 0x15.
+  int cut_busy [2];
+  int cut_idle [2];
+
+  task automatic ring_cut_trial(int command, int offset);
+    int bytes [$];
+    int accept_edge;
+    wait_main_ready();
+    wait_handshakes();
+    if (command == CMD_COMMIT) write_register(2 * ($urandom % 4), int'($urandom % 256));
+    cycles(random_range(1, 12));
+    @(negedge ring_clk);
+    accept_edge = ring_cycle + FRAME_BYTES;
+    reset_act_edge = 0;
+    ring_min_meant++;
+    fork
+      begin
+        ring_in_valid = 1'b1;
+        ring_in_data = '0;
+        bytes = {command, 0, 0, 0};
+        ring_bytes(bytes);
+      end
+      begin
+        ring_cycles(FRAME_BYTES - 1 + offset);
+        ring_reset(ring_reset_min);
+      end
+    join
+    ring_cycles(2);
+    wait_handshakes();
+    defaults_to_shadow();
+    if (reset_act_edge != accept_edge + offset + 3)
+      fail($sformatf("ring reset for R%0d acted at ring edge %0d, R0 at %0d", offset + 3, reset_act_edge, accept_edge));
+  endtask
+
+  task automatic check_main_cut(string what, int kind);
+    int slip;
+    int saturation;
+    int cut;
+    snapshot_and_read(slip, saturation, cut);
+    if (reset_met_busy) cut_busy[kind]++;
+    else cut_idle[kind]++;
+    if (reset_met_busy && cut != 1)
+      fail($sformatf("%s, with a handshake busy: main_cut %02h at 0x15, 01 expected", what, cut));
+  endtask
+
+  // COMMIT, SNAPSHOT and a flags READ around the rise of the east reset
+  task automatic reset_refusal_run();
+    string names [3] = '{"COMMIT", "SNAPSHOT", "READ of the flags"};
+    string outcomes [3] = '{"refused", "refused", "bit 2 set"};
+    string counts;
+    int accepted;
+    int refused_early;
+    traffic = 1'b1;
+    cycles(LATENCY);
+    for (int round = 0; round < 3; round++)
+      for (int target = EDGE_FIRST; target <= EDGE_LAST; target++)
+        for (int kind = 0; kind < 3; kind++)
+          if (kind < 2 || round < 2) edge_trial(kind, target, round);
+    traffic = 1'b0;
+    cycles(LATENCY + 4);
+    for (int kind = 0; kind < 3; kind++) begin
+      counts = "";
+      accepted = 0;
+      refused_early = 0;
+      for (int target = EDGE_FIRST; target <= EDGE_LAST; target++) begin
+        counts = {counts, $sformatf(" %0d/%0d", edge_refused[kind][target - EDGE_FIRST],
+                                    edge_trials[kind][target - EDGE_FIRST])};
+        accepted += edge_trials[kind][target - EDGE_FIRST] - edge_refused[kind][target - EDGE_FIRST];
+        if (target <= 0) refused_early += edge_refused[kind][target - EDGE_FIRST];
+      end
+      $display("%s around the east reset, %s at edges %0d to %0d:%s", names[kind], outcomes[kind],
+               EDGE_FIRST, EDGE_LAST, counts);
+      if (accepted == 0 || refused_early == 0)
+        fail($sformatf("%s: %0d taken before rst_n was seen and %0d refused before the east reset rose, some of each expected",
+                       names[kind], accepted, refused_early));
+    end
+  endtask
+
+  // Ring resets in each ring cycle of a commit's and a snapshot's busy period
+  task automatic ring_reset_cut_run();
+    string names [2] = '{"commit", "snapshot"};
+    traffic = 1'b1;
+    gaps = 1'b1;
+    for (int kind = 0; kind < 2; kind++)
+      for (int offset = -3; offset <= 5; offset++) begin
+        ring_cut_trial(kind ? CMD_SNAPSHOT : CMD_COMMIT, offset);
+        check_main_cut($sformatf("%s, ring reset acting at R%0d", names[kind], offset + 3), kind);
+      end
+
+    // A commit in its release phase when the ring reset acts
+    ring_cut_trial(CMD_COMMIT, 2);
+    if (reset_met_commit != HS_RELEASE)
+      fail($sformatf("commit with a ring reset acting at R5: state %s, RELEASE planned", reset_met_commit.name()));
+    check_main_cut("commit in its release phase, ring reset acting at R5", 0);
+
+    // A snapshot that takes main_cut set by a cut commit, and is cut in turn before it is read
+    ring_cut_trial(CMD_COMMIT, 1);
+    if (!model.main_cut) fail("commit with a ring reset acting at R4: main_cut not set in the model");
+    ring_cut_trial(CMD_SNAPSHOT, 2);
+    if (!model.hold_cut) fail("snapshot after a cut commit: main_cut 0 taken in the model, 1 planned");
+    check_main_cut("snapshot of a set main_cut, ring reset acting at R5", 1);
+
+    traffic = 1'b0;
+    cycles(LATENCY + 4);
+    for (int kind = 0; kind < 2; kind++) begin
+      $display("%s met by a ring reset: %0d with a handshake busy, %0d with none", names[kind],
+               cut_busy[kind], cut_idle[kind]);
+      if (cut_busy[kind] == 0 || cut_idle[kind] == 0)
+        fail($sformatf("%s: ring resets only with a handshake busy or only without", names[kind]));
+    end
+  endtask
+
   // Tests
   string test = "workload";
   int seed = 1;
@@ -920,6 +1188,8 @@ module sagitta_bps_tb;
                          first_access_commits, aim_trials - early_trials));
         traffic = 1'b0;
         cycles(LATENCY + 4);
+        // The bench allows twelve runs, so the refusal trials ride on this one too
+        reset_refusal_run();
       end
 
       "ring_reset": begin
@@ -972,6 +1242,8 @@ module sagitta_bps_tb;
         end
         traffic = 1'b0;
         cycles(LATENCY + 4);
+        // The bench allows twelve runs, so the ring-reset cut trials ride on this one too
+        ring_reset_cut_run();
       end
 
       "reset_commit": begin
@@ -1278,6 +1550,10 @@ module sagitta_bps_tb;
           fail($sformatf("resets at the minimum: %0d of rst_n, %0d of ring_rst_n, not one of each",
                          main_min_pulses, ring_min_pulses));
       end
+
+      "reset_refusal": reset_refusal_run();
+
+      "ring_reset_cut": ring_reset_cut_run();
 
       default: begin
         $display("ERROR unknown test %s", test);

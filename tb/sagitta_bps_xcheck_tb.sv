@@ -65,6 +65,8 @@ module sagitta_bps_xcheck_tb;
     model.step_ring(ring_rst_n, ring_in_valid, int'(ring_in_data));
   end
 
+  always @(negedge ring_clk) model.step_ring_fall(rst_n);
+
   task automatic fail(string what);
     errors++;
     $display("ERROR cycle %0d ring cycle %0d: %s", cycle, ring_cycle, what);
