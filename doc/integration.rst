@@ -42,7 +42,9 @@ Clocks
 
 ``clk`` is 943 ps (1.06 GHz) and ``ring_clk`` 8 ns (125 MHz), asynchronous to each other. In
 scan shift both run at 10 ns. The 1.2 GHz grade runs ``clk`` at 833 ps; its figures are in
-*Speed grades* below, and this section gives the 1.06 GHz grade's.
+*Speed grades* below, and this section gives the 1.06 GHz grade's. The function is specified
+with ``clk`` at the grade's period and ``ring_clk`` at 8 ns, at any phase between the two, and
+with both clocks at 10 ns.
 
 The port budgets assume that the equalizer's launching registers and the decoder's capturing
 registers see ``clk`` with the same insertion delay as the block's own registers. The chip
@@ -114,7 +116,8 @@ Resets
 ======
 
 Both resets are active low and asynchronous at the ports, and both clocks must run while
-either is low.
+either is low. Outside a reset either clock may stop, and a handshake in flight then waits for
+it.
 
 ==============  ========================================  ====================================
 Reset           Low for at least                          First transfer accepted

@@ -164,7 +164,7 @@ Release                  Sign LLRs (b0, b2)     Magnitude LLRs (b1, b3)
 1.3 (ECO 1)              -31..31                -30..30
 1.4 (base 2)             -31..31                -30..30
 1.5 (ECO 2)              -31..31                -30..30
-1.6 (base 3)             -31..31                -30..30
+1.6 on                   -31..31                -30..30
 =======================  =====================  =====================
 
 From release 1.3 on, no LLR is ever ``100000``, so a decoder that reads sign and magnitude can
@@ -333,7 +333,8 @@ Byte   Name      Sent as            What the node forwards
 0      HOP       distance in nodes  HOP - 1 (mod 256). The node is the target if HOP = 0
 1      CMD       command            unchanged
 2      ADDR      register           unchanged
-3      DATA      write data         read data if the target executes a READ, else unchanged
+3      DATA      write data         read data if the frame is a READ for this node (also in a
+                                    frame that ends before byte 4), else unchanged
 4      STATUS    0x00               the status byte if the node is the target, else unchanged
 =====  ========  =================  ==========================================================
 
@@ -344,8 +345,10 @@ executed by no node.
 
 Only the target executes the frame, in the cycle that it takes byte 4. A frame of more than
 five bytes is executed on its first five, and the rest passes unchanged. A frame of fewer
-than five bytes is forwarded (with HOP decremented) and executed by no node. Two frames with
-no low cycle between them are one long frame.
+than five bytes is forwarded (with HOP decremented) and executed by no node. The node sends
+byte 3 before it can see whether byte 4 follows, which is why a short READ still returns its
+data. A read has no side effects, so nothing else happens. Two frames with no low cycle between
+them are one long frame.
 
 Commands
 --------
@@ -458,9 +461,11 @@ Flags register (0x14):
 ===  ===================  ======  =============================================================
 Bit  Name                 Access  Meaning
 ===  ===================  ======  =============================================================
-0    ``commit_cut``       W1C     A reset cut a commit handshake. Sticky
+0    ``commit_cut``       W1C     A main reset cut a commit handshake. Sticky
 1    ``snapshot_cut``     W1C     A main reset cut a snapshot handshake. Sticky
-2    main in reset        RO      The main domain is in reset, as seen through the synchronizer
+2    main in reset        RO      The ring side sees the main domain in reset, from shortly after
+                                  ``rst_n`` falls until the east reset is seen low again
+                                  (specification, *Handshakes and resets*)
 3    commit busy          RO      The commit handshake is not idle
 4    snapshot busy        RO      The snapshot handshake is not idle
 7:5  (zero)               RO
@@ -538,14 +543,17 @@ interface accepts a transfer after its reset are given in the specification (sec
      - Kept
      - Back to their reset values
    * - Handshake in flight
-     - Cut: the ring side sets ``commit_cut`` or ``snapshot_cut``. A commit cut in this way
-       is lost, because the active configuration returns to the default
-     - The main side completes a commit whose request it has seen, and sets ``main_cut``.
-       A snapshot in flight is lost with the snapshot registers
+     - Cut, with ``commit_cut`` or ``snapshot_cut`` set, if the ring side sees the east reset
+       before the handshake ends. The active configuration is the default after the reset
+       either way
+     - Dropped on the ring side. ``main_cut`` is set if either handshake is busy when the
+       ring reset takes effect. The main side completes a commit whose request it has seen,
+       and a snapshot in flight is lost with the snapshot registers
 
 After a main reset the software must commit again to restore a configuration other than the
-default. Flags bit 2 follows the main domain's reset with a delay of up to three ring_clk
-cycles on each side.
+default. Flags bit 2 is set within one and a half ring_clk cycles of ``rst_n`` reaching the
+node, before the east reset rises, and clears up to three ring_clk cycles after the main domain
+leaves reset. The delays are derived in the specification (*Handshakes and resets*).
 
 Where requests meet
 ===================
@@ -575,7 +583,9 @@ main domain.
      - Independent. The order in which their main-side loads happen is free.
    * - SNAPSHOT while the main domain counts
      - The counts are taken at one clk edge after the accepting ring_clk edge and before the
-       busy bit clears. A block counted after that edge is in the next snapshot.
+       busy bit clears. A block is counted at the edge that loads it into the unwrapper
+       register (slip count) or into the output register (saturation count). A block counted
+       at the taking edge or later is in the next snapshot.
    * - SNAPSHOT while a snapshot is busy
      - Refused with REFUSED_BUSY.
    * - READ of 0x10..0x13 or 0x15 while a snapshot is busy
@@ -588,20 +598,29 @@ main domain.
    * - WRITE 1 to clear a cut flag in the cycle that a new cut sets it
      - The set wins. The flag stays 1, and CUT is 1 in that frame's status.
    * - COMMIT or SNAPSHOT during a main reset
-     - Refused with REFUSED_RESET once flags bit 2 is set. In the first cycles of a main reset,
-       before bit 2 is set, it can still be accepted, and it is then cut (``commit_cut`` or
-       ``snapshot_cut``).
+     - Refused with REFUSED_RESET (status 0x03) while flags bit 2 is set. Bit 2 is set before
+       the east reset rises, so none is accepted at a ring_clk edge at which the east reset is
+       high. One accepted shortly before bit 2 is set goes on and meets the reset as a
+       handshake in flight (below).
    * - COMMIT or SNAPSHOT at the end of a main reset
      - Refused with REFUSED_RESET until flags bit 2 clears, up to three ring_clk cycles after
        the main domain leaves reset.
    * - Main reset while a handshake is in flight
-     - The handshake is cut and its flag is set, unless it has already finished on the main
-       side and only its last acknowledge is crossing, in which case it can also end
-       normally. Either way the active configuration is the default after the reset.
+     - The ring side cuts a handshake that is requesting or releasing when it sees the east
+       reset, not on flags bit 2 alone. It drops its request, sets ``commit_cut`` or
+       ``snapshot_cut`` and waits for the acknowledge to fall. A handshake that the main side
+       has already answered can also end normally. Either way the active configuration is the
+       default after the reset.
    * - Ring reset while a handshake is in flight
-     - The ring side returns to idle with the rest of its state. The main side finishes a
-       commit whose request it has seen (the active configuration changes) and sets
-       ``main_cut``, which the next snapshot reports at 0x15.
+     - The ring side drops both requests with the rest of its state and returns to idle once
+       the acknowledges are low. If either handshake is busy (R0 to R6 in *Commit and
+       snapshot as seen from the ring*) at the edge at which the ring reset takes effect, the
+       node passes this to the main side, which sets ``main_cut`` unless it is in reset
+       itself. The main side also sets ``main_cut`` if it sees the ring
+       reset while its own synchronized request or its acknowledge is high. It finishes a
+       commit whose request it has seen (the active configuration changes). The next snapshot
+       reports ``main_cut`` at 0x15. A ring reset after both handshakes have ended only clears
+       the snapshot registers with the rest of the ring state.
    * - Frame during a main reset
      - Forwarded and executed as usual, except for the refusals above.
    * - Frame during a ring reset

@@ -392,10 +392,14 @@ Resets
 
 There are two resets, both active low and asynchronous at the ports. ``bps_reset_sync`` turns
 each into a synchronous active-high reset of its own domain. No flop has an asynchronous
-reset. The commit transfer register, the status hold register, the synchronizer flops and the
-registers of the reset wave itself have no reset. Neither have the tile's strap register and its C and S registers, which reload
+reset. The commit transfer register, the status hold register, the flops of every synchronizer
+(``bps_sync``, ``bps_sync_fall`` and ``bps_reset_sync``), the ring node's two delayed copies of
+its reset (``rst_previous``, ``rst_older``) and the registers of the reset wave itself have no
+reset. Neither have the tile's strap register and its C and S registers, which reload
 in every cycle from the straps: a reset value would still stand in C and S when the first block
-after a reset reaches the rotator. Every other register has a reset.
+after a reset reaches the rotator. Every other register has a reset. The ring node's
+``ring_reset_cut`` is cleared whenever the ring reset is low and is loaded only while it is high
+(see *Handshakes and resets*).
 
 Main reset and the reset wave
 -----------------------------
@@ -408,8 +412,8 @@ east end follows the west register by PHASES + 1 cycles.
 
 A main reset alone resets the whole main domain, including the active configuration (back to
 the defaults), both counters and ``main_cut``. It keeps the ring's shadow, the snapshot
-registers and the ring state. A handshake in progress is cut and flagged, as described under
-*Handshakes and resets* below.
+registers and the ring state. How a handshake in progress is cut and flagged is described
+under *Handshakes and resets* below.
 
 Blocks in flight are dropped where the wave overtakes them. If ``rst_n`` is low in cycle y
 (sampled at the edge that ends cycle y, and high before), the last block whose LLRs come out
@@ -443,24 +447,59 @@ after a low cycle. A ring reset therefore costs at most the frame it interrupts.
 Handshakes and resets
 ---------------------
 
-The reset state of each domain crosses to the other: the east reset through ``bps_sync`` to
-the ring side (main in reset, flags bit 2), and the ring reset through ``bps_sync`` to the main
-side. The ring side refuses a COMMIT or SNAPSHOT while it sees the main domain in reset.
+The reset state of each domain crosses to the other. The ring side takes ``rst_n`` from the pin
+through ``bps_sync_fall``, a two-flop synchronizer whose first flop samples on the falling
+ring_clk edge, and the east reset through ``bps_sync``. It sees the main domain in reset (flags
+bit 2) from the rising ring_clk edge that follows the falling edge at which ``bps_sync_fall``
+takes ``rst_n`` low, until ``bps_sync`` has taken the east reset low again. The main side takes
+the ring reset and the ring node's ``ring_reset_cut`` through ``bps_sync``.
 
-- If the ring side sees the main domain in reset while a handshake is requesting or releasing,
-  it drops its request, sets that handshake's cut flag, and waits in a drain state until the
-  acknowledge is low. The main side holds its acknowledge at 0 during its reset. Its
-  ``req_prev`` resets to 1, so a request still high at the end of a main reset is not taken
-  as new.
-- A ring reset puts both ring-side handshakes in the drain state with the request low. The
-  main side sets ``main_cut`` if it sees the ring in reset while either of its handshakes is
-  active (synchronized request or acknowledge high), and drops its acknowledge when the
-  request falls. A commit whose request the main side has seen is still loaded.
+While the ring side sees the main domain in reset, it refuses COMMIT and SNAPSHOT with
+REFUSED_RESET (status 0x03). Bit 2 is set before the east reset rises, so no COMMIT or SNAPSHOT
+is accepted at a ring_clk edge at which the east reset is high. The east reset rises at the
+(PHASES + 4)th clk edge after ``rst_n`` falls, which is at least PHASES + 3 clk periods after it.
+The last ring_clk edge that can still accept comes at most one and a half ring_clk periods after
+``rst_n`` falls, plus the delay from the pin to the falling-edge flop, which the constraints bound
+to one clk period:
+
+=====================  ==========================  ===========================  ========
+``clk``, ``ring_clk``  East reset rises, earliest  Last accepting edge, latest  Margin
+=====================  ==========================  ===========================  ========
+943 ps, 8 ns           17.9 ns                     12.0 + 0.94 ns               5.0 ns
+833 ps, 8 ns           15.8 ns                     12.0 + 0.83 ns               3.0 ns
+10 ns, 10 ns           190 ns                      15 + 10 ns                   165 ns
+=====================  ==========================  ===========================  ========
+
+The early sample costs settling time. The falling-edge flop has half a ring_clk period
+(4 ns less its clock-to-output and setup time) to resolve, against a full period in the other
+synchronizers.
+
+- A COMMIT or SNAPSHOT accepted before bit 2 was set goes on. The ring side cuts a handshake
+  only when its synchronizer of the east reset shows the reset while the handshake is
+  requesting or releasing. It then drops its request, sets that handshake's cut flag and waits
+  in a drain state until the acknowledge is low. If the main side answers first, the handshake
+  can also complete, and the main reset then returns the active configuration to the defaults.
+  The main side holds its acknowledges at 0 during its reset, and the previous values of its
+  synchronized requests reset to 1, so a request still high at the end of a main reset is not
+  taken as new.
+- A ring reset puts both ring-side handshakes in the drain state with the requests low. At the
+  ring_clk edge at which the ring reset takes effect (the first edge with the node's internal
+  reset high, normally the third after ``ring_rst_n`` falls), the node loads ``ring_reset_cut``
+  with whether either handshake is busy (not idle, or its synchronized acknowledge still high),
+  holds it for two ring_clk cycles and clears it. The two delayed copies of the reset,
+  ``rst_previous`` and ``rst_older``, mark that edge and the end of the pulse. The main side sets
+  ``main_cut`` on the synchronized ``ring_reset_cut``, unless it is in reset itself. It also sets
+  ``main_cut`` when it sees the ring reset while its own synchronized request or its acknowledge
+  is high. So a ring reset that takes effect while either handshake is busy sets ``main_cut``,
+  which the next snapshot reports at 0x15. The main side drops its acknowledge when the request
+  falls and still loads a commit whose request it has seen. A ring reset that takes effect after
+  a snapshot has ended clears the snapshot registers with the rest of the ring state.
 
 Minimum lengths
 ---------------
 
-Both clocks must run during either reset.
+Both clocks must run during either reset. Outside a reset either clock may stop, and a
+handshake in flight then waits for it, because both sides only follow levels of the other.
 
 .. list-table::
    :header-rows: 1
@@ -486,10 +525,20 @@ Both clocks must run during either reset.
        ring_clk cycles to cross back, so the drain has ended by the release. The clk bound
        is the longer one when clk is as slow as ring_clk (both 10 ns in scan shift).
 
-The ring side sees the main domain enter reset about PHASES + 4 clk cycles plus up to three
-ring_clk cycles after ``rst_n`` falls, and sees it leave reset as long after ``rst_n`` rises.
-The controller should wait at least 8 ring_clk cycles after ``rst_n`` rises, or poll flags
-bit 2, before it commits.
+Neither ``bps_sync_fall`` nor ``ring_reset_cut`` lengthens a minimum. ``ring_reset_cut`` needs
+the ring reset high at two consecutive ring_clk edges, which 5 ring_clk cycles give. Flags bit 2
+stays set without a gap through a main reset, because the ring side's synchronizer of the east
+reset shows the east reset before ``bps_sync_fall`` can show ``rst_n`` high again. The first
+happens at most PHASES + 4 clk periods, two wire delays of up to one clk period each (pin to
+reset synchronizer, east reset to ring node) and two ring_clk periods after ``rst_n`` falls.
+That is 36.7 ns at 943 ps, 34.3 ns at 833 ps and 240 ns with both clocks at 10 ns. The second
+comes no earlier than the ``rst_n`` minimum plus half a ring_clk period, which is 44 ns with
+``ring_clk`` at 8 ns and 405 ns with both clocks at 10 ns.
+
+The ring side sees the main domain enter reset at most one and a half ring_clk cycles after
+``rst_n`` falls, plus the delay from the pin (12.9 ns at 943 ps), and leave it PHASES + 4 clk
+cycles plus up to three ring_clk cycles after ``rst_n`` rises. The controller should wait at
+least 8 ring_clk cycles after ``rst_n`` rises, or poll flags bit 2, before it commits.
 
 Configuration ring
 ==================
@@ -518,8 +567,10 @@ acknowledge through ``bps_sync``, one handshake for the commit and one for the s
   rising acknowledge.
 
 Held data on either side (the transfer register, the status hold register) changes only in
-those events and has no reset, so it is never sampled while it changes. Every crossing goes
-through ``bps_sync`` and is bounded by ``set_max_delay`` of one main period.
+those events and has no reset, so it is never sampled while it changes. Every other crossing
+goes through ``bps_sync``, apart from ``rst_n`` into the ring domain, which goes through
+``bps_sync_fall``. Each crossing, and each path from the ``rst_n`` pin, is bounded by
+``set_max_delay`` of one main period.
 
 Test
 ====

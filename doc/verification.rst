@@ -807,8 +807,9 @@ Known gaps
 - Parts of the derivation of the minimum lengths (specification, *Minimum lengths*) that no
   bench can see. The synchronizers are ideal in simulation, so whether four samples of the east
   reset are enough against metastability is not judged. The 40-cycle bound of ``rst_n`` keeps the
-  main domain in reset together, but no run depends on it: the design passes the reset sweeps
-  with 9- and 10-cycle resets and fails at 8, 6 and 5 cycles, where the ring side can miss the east reset.
+  main domain in reset together, but no run depends on it: in run R30 the design passed the reset
+  sweeps with 9- and 10-cycle resets and failed at 8, 6 and 5 cycles, where the ring side can miss
+  the east reset. That trial was not repeated with the ring node's synchronizer of ``rst_n``.
   A cut handshake that has not drained when the main side leaves reset does no harm, because the
   main side's previous request resets to 1, so a drain one ring_clk cycle later passes the reset runs,
   and only a request that is never dropped, as in the fault above, shows.

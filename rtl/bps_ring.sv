@@ -6,7 +6,7 @@
 // the command at the STATUS byte. Commits and snapshots cross to the main domain by four-phase
 // handshakes, and either is refused while the node sees the main domain in reset or its handshake
 // is busy. The node sees the main domain in reset from the moment it samples rst_n low, which is
-// well before the east reset rises, until it samples the east reset low again.
+// before the east reset rises, until it samples the east reset low again.
 module bps_ring
   import bps_pkg::*;
 (
