@@ -19,6 +19,36 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer(top) -clock M4-
 global_placement -density $place_density
 source [file join [file dirname [info script]] top_scan_stitch.tcl]
 
+# Falling-edge synchronizer stages
+# Such a first stage hangs between the far rst_n pin and its second stage by the ring node, so the
+# placer can leave it anywhere along the die. That would take part of its half period to resolve
+# and stretch the ring_clk tree across the die. It is held to a box beside its second stage.
+set synchronizer_reach 5.0
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match *fall_stage* $name]} continue
+  set stem [string range $name 0 [expr {[string first fall_stage $name] - 1}]]
+  set second "NULL"
+  foreach other [$block getInsts] {
+    if {[string match "${stem}rise_stage*" [$other getName]]} {
+      set second $other
+    }
+  }
+  if {$second eq "NULL"} {
+    error "$name has no rise_stage beside it"
+  }
+  lassign [$second getLocation] x y
+  set reach [expr {round($synchronizer_reach * $dbu)}]
+  set region [odb::dbRegion_create $block "near_[$second getName]"]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {max($x - $reach, [$core xMin])}] [expr {max($y - $reach, [$core yMin])}] \
+    [expr {min($x + $reach, [$core xMax])}] [expr {min($y + $reach, [$core yMax])}]
+  set group [odb::dbGroup_create $region "near_[$second getName]"]
+  $group addInst $inst
+}
+
 # Port buffers
 # scan_en is under case analysis, which buffer_ports passes over: repair_design -case_ports
 # builds its tree below.
