@@ -73,6 +73,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Input pin nets
+# Each input pin now meets a buffer. A later repair can hang a load straight on a pin's net, which
+# the sign-off refuses, so these nets are held as they stand. The clock pins are left to the tree
+# builder.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk ring_clk}} continue
+  [$bterm getNet] setDoNotTouch 1
+}
+
 detailed_placement
 check_placement -verbose -report_file_name [file join $report_dir placement_faults.txt]
 
