@@ -27,34 +27,34 @@ bps_tile_1200,timed_endpoints,9034
 bps_tile_1200,wire_length_um,70478
 sagitta_bps,bench_latency_cycles,28
 sagitta_bps,bench_symbols_per_cycle,8
-sagitta_bps,cell_area_um2,1415.6
+sagitta_bps,cell_area_um2,1401.6
 sagitta_bps,core_area_um2,76822.8
 sagitta_bps,die_area_um2,78594.6
-sagitta_bps,excepted_endpoints,440
+sagitta_bps,excepted_endpoints,448
 sagitta_bps,exceptions,18
-sagitta_bps,hold_slack_ns,0.015475
+sagitta_bps,hold_slack_ns,0.01546
 sagitta_bps,max_delays_ns,0.943
 sagitta_bps,period_ns,0.943
-sagitta_bps,power_mw,172.774
-sagitta_bps,setup_slack_ns,0.01418
-sagitta_bps,synth_cells,8441
-sagitta_bps,timed_endpoints,21446
-sagitta_bps,wire_length_um,106377
+sagitta_bps,power_mw,172.685
+sagitta_bps,setup_slack_ns,0.012477
+sagitta_bps,synth_cells,8423
+sagitta_bps,timed_endpoints,21472
+sagitta_bps,wire_length_um,107045
 sagitta_bps_1200,bench_latency_cycles,28
 sagitta_bps_1200,bench_symbols_per_cycle,8
-sagitta_bps_1200,cell_area_um2,1432.5
+sagitta_bps_1200,cell_area_um2,1436.92
 sagitta_bps_1200,core_area_um2,76822.8
 sagitta_bps_1200,die_area_um2,78594.6
-sagitta_bps_1200,excepted_endpoints,440
+sagitta_bps_1200,excepted_endpoints,448
 sagitta_bps_1200,exceptions,18
-sagitta_bps_1200,hold_slack_ns,0.015502
+sagitta_bps_1200,hold_slack_ns,0.015068
 sagitta_bps_1200,max_delays_ns,0.833
 sagitta_bps_1200,period_ns,0.833
-sagitta_bps_1200,power_mw,201.321
-sagitta_bps_1200,setup_slack_ns,0.015
-sagitta_bps_1200,synth_cells,8662
-sagitta_bps_1200,timed_endpoints,21446
-sagitta_bps_1200,wire_length_um,106004
+sagitta_bps_1200,power_mw,201.34
+sagitta_bps_1200,setup_slack_ns,0.013933
+sagitta_bps_1200,synth_cells,8700
+sagitta_bps_1200,timed_endpoints,21472
+sagitta_bps_1200,wire_length_um,107855
 sagitta_bps_eco1,bench_latency_cycles,28
 sagitta_bps_eco1,bench_symbols_per_cycle,8
 sagitta_bps_eco1,cell_area_um2,1450.67
