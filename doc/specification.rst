@@ -580,7 +580,10 @@ top links tile k's chain outputs to tile k+1's inputs, puts its own west-strip f
 ``scan_in`` and tile 0 and its east-block flops of the main domain between the last tile and
 ``scan_out``, so every main chain runs west to east. The ring domain has one chain of its own,
 from ``scan_ring_in`` to ``scan_ring_out``, shifted by ``ring_clk``. No chain ends on the first
-stage of a synchronizer. Spare flops (see spare cells) are in no chain.
+stage of a synchronizer. Spare flops (see spare cells) are in no chain, and neither is the
+falling-edge first stage of the ring node's ``rst_n`` synchronizer, which would shift on the
+wrong edge in the ring chain. It feeds only its second stage, which is in the ring chain, and
+is placed beside it, so that it keeps its half period to resolve.
 
 ``scan_en`` is the shift enable and drives the test enable of every clock gate, so the gates
 are open during shift. It is held at 0 in functional mode. The modes are ``func`` and
