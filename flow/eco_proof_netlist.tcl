@@ -16,6 +16,8 @@ set tile [$block findInst {g_tile[0].u_tile}]
 foreach iterm [$tile getITerms] {
   if {[regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} {
     set port [$block findBTerm "scan_in\[$bit\]"]
+    # The placement holds the input pins' nets, which this copy must rewire
+    [$port getNet] setDoNotTouch 0
     $iterm disconnect
     $iterm connect [$port getNet]
   }
