@@ -60,13 +60,13 @@ FF       200 ps
 
 The budget is checked by the flat timing of both levels after routing, on the mean of each
 register's arrival midway between early and late, which the port budgets also count from. The
-block meets it at SS and misses it at FF (run R29, release 1.7):
+block meets it at SS and misses it at FF (run R35, release 2.1, 1.06 GHz grade):
 
 =======  ==========  ===============  ===============  ===================  =====================
 Corner   Budget      Mean, midway     Mean, late       Tile pins (late)     Port registers
 =======  ==========  ===============  ===============  ===================  =====================
-SS       350 ps      345.9 ps         371.4 ps         226.4 to 241.6 ps    within 21.7 ps
-FF       200 ps      239.4 ps         256.0 ps         163.1 to 177.5 ps    within 9.1 ps
+SS       350 ps      345.8 ps         371.4 ps         226.4 to 241.7 ps    within 20.4 ps
+FF       200 ps      239.4 ps         255.9 ps         163.1 to 177.7 ps    within 9.3 ps
 =======  ==========  ===============  ===============  ===================  =====================
 
 The FF miss is a change of the interface. The top's clock trunk is drawn on M6 at the width that
@@ -75,7 +75,8 @@ wire no balanced tree reaches the FF budget (see the specification, insertion-de
 chip must balance the equalizer's launching and the decoder's capturing clocks to the midway mean
 at FF above, 39.4 ps later than the budget, or take that difference out of the port budgets. At
 SS the mean lies 4.1 ps inside the budget since release 1.7, whose clock buffers and clock gates
-are SLVT at both levels. Within the block skew is 43.0 ps at SS and 25.0 ps at FF. Release 1.6
+are SLVT at both levels. Within the block skew is 42.0 ps at SS and 25.7 ps at FF. Release 1.7
+(R29) measured 345.9 / 239.4 ps midway, release 1.6
 (R28) measured 362.6 / 240.9 ps midway, releases 1.4 and 1.5 362.6 / 241.0 ps, and release 1.2
 (R24) 357.0 / 238.0 ps.
 Release 1.0 (R15) measured 370.7 / 217.0 ps midway and 399.5 /
@@ -199,15 +200,16 @@ Vt mix and leakage
 Each level is closed and then its leakage is recovered, moving cells to a higher threshold
 voltage where every mode and corner keeps its margin. The clock network's cells, SLVT since
 release 1.7, are kept out of recovery. Leakage is the cells' leakage at TT, 0.7 V, 25 C, from the
-release run R29. The whole block is 16 tiles and the top's own cells, spares included.
+release run R35 (release 2.1, 1.06 GHz grade). The whole block is 16 tiles and the top's own
+cells, spares included.
 
 ===============  =============================  =============================  ===========  ===========
 Level            RVT / LVT / SLVT before        RVT / LVT / SLVT after         Leakage      Leakage
                                                                                before       after
 ===============  =============================  =============================  ===========  ===========
 ``bps_tile``     49.7 / 40.1 / 10.2 %           77.2 / 21.0 / 1.8 %            17.96 uW     7.52 uW
-top's own cells  66.9 / 18.4 / 14.8 %           92.0 / 7.4 / 0.7 %             18.54 uW     4.22 uW
-whole block                                                                    305.9 uW     124.6 uW
+top's own cells  74.8 / 21.2 / 3.9 %            91.1 / 8.2 / 0.7 %             7.45 uW      4.22 uW
+whole block                                                                    294.8 uW     124.6 uW
 ===============  =============================  =============================  ===========  ===========
 
 Both levels meet the customer's limits (at most 28 % SLVT and at least 30 % RVT at each level)
@@ -240,7 +242,7 @@ delay.
 Speed grades
 ============
 
-Release 2.0 comes in two speed grades of the same design, RTL and interface: the 1.06 GHz grade
+Releases 2.0 and 2.1 come in two speed grades of the same design, RTL and interface: the 1.06 GHz grade
 (``clk`` at 943 ps), which the sections above describe, and the 1.2 GHz grade (``clk`` at
 833 ps). ``ring_clk`` stays 8 ns and scan shift 10 ns in both. Latency (28 cycles), cycle
 behaviour, ports, resets and the configuration ring are the same (specification, *Speed grades*).
@@ -260,35 +262,35 @@ Views. ``make`` builds both grades. The 1.2 GHz grade's views are written under
 under ``build/handoff/LEVEL/`` (see *Hand-off views*), and ``make handoff-check`` loads both
 sets.
 
-The grades side by side, from the release run R33 (both levels, after leakage recovery):
+The grades side by side, from release 2.1's run R35 (both levels, after leakage recovery):
 
 ========================================  ============================  ============================
 Figure                                    1.06 GHz grade                1.2 GHz grade
 ========================================  ============================  ============================
 ``clk``                                   943 ps                        833 ps
-mean insertion, midway, SS / FF           345.9 / 239.4 ps              331.4 / 229.5 ps
+mean insertion, midway, SS / FF           345.8 / 239.4 ps              331.7 / 229.7 ps
 (budget 350 / 200 ps)
-skew, SS / FF                             43.0 / 25.0 ps                36.5 / 31.8 ps
-port registers from the mean, SS          within 21.7 ps                within 14.9 ps
+skew, SS / FF                             42.0 / 25.7 ps                36.0 / 32.7 ps
+port registers from the mean, SS          within 20.4 ps                within 21.3 ps
 tile port delays, input / output (max)    424 / 613 ps                  375 / 542 ps
 tile port hold (min), west / east         15 / -36 ps                   15 / -36 ps
 Vt mix after recovery, tile               77.2 / 21.0 / 1.8 %           71.8 / 26.4 / 1.8 %
 (RVT / LVT / SLVT)
-Vt mix after recovery, top's own cells    92.0 / 7.4 / 0.7 %            89.0 / 10.3 / 0.7 %
+Vt mix after recovery, top's own cells    91.1 / 8.2 / 0.7 %            88.4 / 10.9 / 0.7 %
 leakage at TT, 25 C, before / after       17.96 / 7.52 uW               24.12 / 8.46 uW
 recovery, tile
-leakage, top's own cells                  18.54 / 4.22 uW               21.97 / 4.72 uW
-leakage, whole block                      305.9 / 124.6 uW              407.9 / 140.1 uW
-workload power, tile / block (sign-off)   10.460 / 172.77 mW            12.194 / 201.32 mW
+leakage, top's own cells                  7.45 / 4.22 uW                23.87 / 4.79 uW
+leakage, whole block                      294.8 / 124.6 uW              409.8 / 140.1 uW
+workload power, tile / block (sign-off)   10.460 / 172.69 mW            12.194 / 201.34 mW
 static drop, tile VDD / VSS               0.302 / 0.334 %               0.363 / 0.366 %
-static drop, top VDD / VSS                0.882 / 1.177 %               1.026 / 1.337 %
-hold buffers, tile / top                  77 / 176                      63 / 235
-cells, tile / top's own                   13,415 / 10,930               14,331 / 11,157
+static drop, top VDD / VSS                0.882 / 1.146 %               1.026 / 1.327 %
+hold buffers, tile / top                  77 / 177                      63 / 210
+cells, tile / top's own                   13,415 / 10,980               14,331 / 11,204
 ========================================  ============================  ============================
 
-The 1.2 GHz grade's FF mean lies 29.5 ps over the budget (39.4 ps in the 1.06 GHz grade), for the
+The 1.2 GHz grade's FF mean lies 29.7 ps over the budget (39.4 ps in the 1.06 GHz grade), for the
 same reason (see *Clocks*), so the chip balances the equalizer's and the decoder's clocks to
-229.5 ps at FF with this grade, or takes the difference out of the port budgets. The grade's power
+229.7 ps at FF with this grade, or takes the difference out of the port budgets. The grade's power
 by group at TT (the project's own count, 1.02 % over the sign-off's) puts 22.1 mW of the block's
 203.4 mW in the clock network, 79.3 mW in registers and 100.9 mW in logic. Its block leaks more
 after recovery (140.1 against 124.6 uW), since more of its paths need LVT at 833 ps.
@@ -328,6 +330,9 @@ Release  Commit    Run    What changed
                           is among the top's faults
 2.0      95c66a5   R33    a 1.2 GHz grade of both levels beside the 1.06 GHz grade (whose layout
                           and views are release 1.8's), with the same RTL, pins and outline
+2.1      3075b9d   R34    the ring node refuses COMMIT and SNAPSHOT from its first sample of
+                          ``rst_n`` low, and a ring reset that meets a busy handshake sets
+                          ``main_cut``; both grades' tops rebuilt, the tiles unchanged
 =======  ========  =====  ====================================================================
 
 Release 1.3 changed the sign LLRs to -31..31 and the saturation count rule (specification, *LLR
@@ -375,6 +380,18 @@ Release 1.8 changes nothing that a chip takes. Its hand-off views under ``build/
 both levels' DEF and GDS, are byte for byte those of release 1.7, so a chip that holds release
 1.7 needs no new view, mask or scan pattern. Only the benches and the top's faults changed. Its
 figures come from run R30 (commit e421cb0).
+
+Release 2.1 changes the ring node and the main side of its handshakes, in both grades, and
+nothing else (interface, *Resets as seen at the ports* and *Where requests meet*). Software sees
+two changes. Flags bit 2 is set within one and a half ring_clk cycles of ``rst_n`` falling, so a
+COMMIT or SNAPSHOT near the start of a main reset is refused with 0x03 where release 2.0 could
+accept it and then cut it. A ring reset that takes effect late in a handshake now sets
+``main_cut``. The tile of each grade is byte for byte release 2.0's (DEF, GDS and every hand-off
+view), so a chip keeps the tile's views and masks. The top of each grade is a new layout with
+release 2.0's LEF, pins and outline, so a chip takes the top's GDS, netlist, parasitics, timing
+views and constraints again from ``make handoff`` (``build/handoff/``, and
+``build/grade_1200/handoff/`` for the 1.2 GHz grade), orders the top's masks, and generates the
+scan patterns again. Its figures come from run R34 (commit 3075b9d).
 
 Spare cells
 ===========

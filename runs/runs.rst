@@ -44,6 +44,8 @@ R30   both           e421cb0     release, sign-off   +10.0     0        +8.8 FF 
 R31   both, 1.2 GHz  29de593     placement           -33.3     -3,147   +15.9     \-        \-     1.2 GHz grade: 12,548 cells tile synthesized (1,736 um²), 977 tile cells on missing paths
 R32   both, 1.2 GHz  29de593     routed, sign-off    +10.0     0        +7.4 FF   1 / 2     0      14,331 cells tile, 11,157 top; release 1.8's flow, sign-off PASS, own checks but FF insertion
 R33   both grades    95c66a5     release, sign-off   +10.0     0        +7.4 FF   \-        0      1.2 GHz: 14,331 cells tile, 11,157 top; 1.06 GHz: R30's layout byte for byte (+10.0, +8.8 FF)
+R34   both grades    7a784ff     sign-off            +11.2     0        +15.1 FF  \-        0      ring node repairs, tops rebuilt (tops' sign-off slacks, no own checks); 1.06 GHz top: rst_n port buffer, both tops' record fail
+R35   both grades    ff04c19     release, sign-off   +10.0     0        +2.3 FF   \-        0      release 2.1: tops 10,980 / 11,204 cells; tiles release 2.0's byte for byte
 ====  =============  ==========  ==================  ========  =======  ========  ========  =====  ===========
 
 Records: ``r01_first_synthesis.rst``, ``r02_tile_placement.rst``, ``r03_top_placement.rst``, ``r04_tile_route.rst``,
@@ -58,4 +60,5 @@ before it), with ``r27_signoff.txt``, ``r28_base3.rst`` (R28 and the base 3 tria
 ``r28_signoff.txt``, ``r29_base4.rst`` (R29 and the base 4 trials before it), with
 ``r29_signoff.txt``, ``r30_release18.rst`` (R30), with ``r30_signoff.txt``,
 ``r31_grade1200_measure.rst`` (R31), ``r32_grade1200_first.rst`` (R32), ``r33_release20.rst``
-(R33), with ``r33_signoff.txt`` and ``r33_signoff_1200.txt``.
+(R33), with ``r33_signoff.txt`` and ``r33_signoff_1200.txt``, ``r35_release21.rst`` (R34 and R35), with
+``r35_signoff.txt`` and ``r35_signoff_1200.txt``.
