@@ -330,7 +330,7 @@ Release  Commit    Run    What changed
                           is among the top's faults
 2.0      95c66a5   R33    a 1.2 GHz grade of both levels beside the 1.06 GHz grade (whose layout
                           and views are release 1.8's), with the same RTL, pins and outline
-2.1      3075b9d   R34    the ring node refuses COMMIT and SNAPSHOT from its first sample of
+2.1      3075b9d   R35    the ring node refuses COMMIT and SNAPSHOT from its first sample of
                           ``rst_n`` low, and a ring reset that meets a busy handshake sets
                           ``main_cut``; both grades' tops rebuilt, the tiles unchanged
 =======  ========  =====  ====================================================================
@@ -391,7 +391,8 @@ view), so a chip keeps the tile's views and masks. The top of each grade is a ne
 release 2.0's LEF, pins and outline, so a chip takes the top's GDS, netlist, parasitics, timing
 views and constraints again from ``make handoff`` (``build/handoff/``, and
 ``build/grade_1200/handoff/`` for the 1.2 GHz grade), orders the top's masks, and generates the
-scan patterns again. Its figures come from run R34 (commit 3075b9d).
+scan patterns again. Its figures come from run R35 (commit ff04c19); the release is commit
+3075b9d.
 
 Spare cells
 ===========
